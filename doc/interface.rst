@@ -1,0 +1,574 @@
+Interface
+=========
+
+Kirtle-VSQ is the vector store queue of the vector load-store unit. It takes
+store chunks from the vector address unit, forwards their bytes to younger
+loads, drains committed lines to the L1 data cache and trims itself back to a
+checkpoint on a branch, a fault or a runahead exit. This chapter is the
+specification of what is seen at the ports and registers. The testbench and
+the reference model are written from it.
+
+Conventions
+-----------
+
+Both clocks are rising-edge. A transfer is *taken* at a rising edge of its
+clock at which its valid (and ready, where the port has one) are sampled
+high. Edges of ``clk`` are counted as edge k, k+1 and so on, and "the cycle
+after edge k" is the clock period that edge k starts. A request presented in
+the cycle before edge k is taken at edge k.
+
+Every output comes straight from a register. Every input reaches its first
+register through a few gates only.
+
+``NUM_ENTRIES`` (N below) is the number of entries, 40 in this build. It is a
+parameter of the top level and may lie from 32 to 48.
+
+Queue positions
+~~~~~~~~~~~~~~~
+
+A position is 7 bits: an entry index in bits 5:0 (0 to N-1) and a wrap bit in
+bit 6. The position after {w, N-1} is {not w, 0}. The distance from position
+a to position b is ((b.w * N + b.index) - (a.w * N + a.index)) modulo 2N, so
+it runs from 0 to 2N-1. Chunks take consecutive positions in program order.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 6 7 8 61
+
+   * - port
+     - dir
+     - width
+     - clock
+     - meaning
+   * - ``clk``
+     - in
+     - 1
+     -
+     - core clock, 1.25 ns
+   * - ``rst_n``
+     - in
+     - 1
+     -
+     - core-domain reset, active low, asynchronous
+   * - ``enq_valid``
+     - in
+     - 1
+     - clk
+     - a store chunk is offered
+   * - ``enq_ready``
+     - out
+     - 1
+     - clk
+     - a position is free for a chunk taken at the next edge
+   * - ``enq_addr``
+     - in
+     - 40
+     - clk
+     - byte address of the line; bits 5:0 must be zero
+   * - ``enq_data``
+     - in
+     - 512
+     - clk
+     - line data, byte b in bits 8b+7:8b
+   * - ``enq_mask``
+     - in
+     - 64
+     - clk
+     - byte mask, bit b for byte b
+   * - ``enq_ckpt``
+     - in
+     - 3
+     - clk
+     - checkpoint tag
+   * - ``enq_runahead``
+     - in
+     - 1
+     - clk
+     - the chunk is a runahead store
+   * - ``ld_valid``
+     - in
+     - 1
+     - clk
+     - a load search is presented (no ready)
+   * - ``ld_line``
+     - in
+     - 34
+     - clk
+     - line address, address bits 39:6
+   * - ``ld_mask``
+     - in
+     - 64
+     - clk
+     - bytes the load reads
+   * - ``ld_age``
+     - in
+     - 7
+     - clk
+     - position of the first chunk younger than the load
+   * - ``fwd_valid``
+     - out
+     - 1
+     - clk
+     - answer of the search taken at the fifth edge before
+   * - ``fwd_data``
+     - out
+     - 512
+     - clk
+     - forwarded bytes, zero where ``fwd_hit`` is low
+   * - ``fwd_hit``
+     - out
+     - 64
+     - clk
+     - bytes that are forwarded
+   * - ``fwd_replay``
+     - out
+     - 1
+     - clk
+     - the load must be replayed; ``fwd_hit`` and ``fwd_data`` are zero
+   * - ``drn_valid``
+     - out
+     - 1
+     - clk
+     - a committed line is offered to the L1D
+   * - ``drn_ready``
+     - in
+     - 1
+     - clk
+     - the L1D takes the offered line
+   * - ``drn_line``
+     - out
+     - 34
+     - clk
+     - line address of the offered line
+   * - ``drn_data``
+     - out
+     - 512
+     - clk
+     - data of the offered line, every byte as it was enqueued
+   * - ``drn_mask``
+     - out
+     - 64
+     - clk
+     - byte mask of the offered line
+   * - ``cmt_valid``
+     - in
+     - 1
+     - clk
+     - commit of one checkpoint
+   * - ``cmt_ckpt``
+     - in
+     - 3
+     - clk
+     - tag of the committed checkpoint
+   * - ``cmt_drained``
+     - out
+     - 1
+     - clk
+     - no committed line awaits the L1D
+   * - ``rcv_valid``
+     - in
+     - 1
+     - clk
+     - recovery
+   * - ``rcv_squash``
+     - in
+     - 8
+     - clk
+     - bit t set: checkpoint t is squashed
+   * - ``rcv_cause``
+     - in
+     - 2
+     - clk
+     - 0 branch, 1 fault, 2 runahead exit, 3 reserved
+   * - ``apb_clk``
+     - in
+     - 1
+     -
+     - register clock, 10 ns, asynchronous to ``clk``
+   * - ``apb_rst_n``
+     - in
+     - 1
+     -
+     - register-domain reset, active low, asynchronous
+   * - ``apb_sel``, ``apb_enable``, ``apb_write``
+     - in
+     - 3
+     - apb_clk
+     - APB select, enable and direction
+   * - ``apb_addr``
+     - in
+     - 12
+     - apb_clk
+     - byte address; bits 1:0 are ignored
+   * - ``apb_wdata``
+     - in
+     - 32
+     - apb_clk
+     - write data
+   * - ``apb_rdata``
+     - out
+     - 32
+     - apb_clk
+     - read data, valid with ``apb_ready`` on a read
+   * - ``apb_ready``
+     - out
+     - 1
+     - apb_clk
+     - the access completes
+   * - ``apb_slverr``
+     - out
+     - 1
+     - apb_clk
+     - the access failed, valid with ``apb_ready``
+   * - ``scan_en``
+     - in
+     - 1
+     -
+     - scan shift enable, low in functional mode
+   * - ``scan_in``
+     - in
+     - 17
+     -
+     - chain inputs, chains 0 to 15 on ``clk``, chain 16 on ``apb_clk``
+   * - ``scan_out``
+     - out
+     - 17
+     -
+     - chain outputs
+
+The core-clock interfaces never stall one another. ``ld_valid``,
+``cmt_valid`` and ``rcv_valid`` have no ready and are taken at every edge at
+which they are high while the core domain is out of reset.
+
+Enqueue
+-------
+
+A chunk is taken at an edge at which ``enq_valid`` and ``enq_ready`` are both
+high. Its position is the tail, the position after the youngest chunk in the
+queue, as left by every recovery taken at an earlier edge. A chunk whose
+``enq_addr[5:0]`` is not zero is taken as if those bits were zero and sets
+error flag ALIGN.
+
+``enq_ready`` in the cycle before edge u is high exactly when fewer than N
+positions are held for edge u. A position is held for edge u while it holds a
+chunk taken at an edge up to u-1, unless
+
+* a recovery taken at an edge up to u-3 removed the chunk, or
+* the L1D accepted the chunk's line at an edge up to u-5.
+
+``enq_ready`` takes ``enq_valid`` from the port, so it stays high while one
+position is free and nothing is offered. The delay of five edges after
+acceptance lets every search that can still select the line read the banks
+before the position is written again.
+
+Search
+------
+
+A search taken at edge k is answered in the fifth cycle after it is
+presented, the cycle after edge k+4, with ``fwd_valid`` high whatever its
+outcome. The forwarding latency is therefore five cycles, one less than the
+six that the load pipe allows. There is no back-pressure. Answers
+come in the order the searches were taken.
+
+The search sees every chunk taken at an edge up to and including k, except
+
+* chunks removed by a recovery taken at an edge before k, and
+* chunks whose line the L1D accepted at an edge up to k-3.
+
+A chunk is older than the load if its line was already accepted by the L1D,
+or if its distance from the head is below the distance from the head to
+``ld_age``. The head is the position of the oldest chunk whose line the L1D
+has not accepted, as it stands after edge k. Where ``ld_age`` lies beyond
+the tail, every chunk the search sees is older. Every distance from 0 to
+2N-1 reads as ahead of the head, because a live load's age is never behind
+it.
+
+For each byte b with ``ld_mask[b]`` set, the candidates are the older chunks
+that the search sees with the same line address and ``enq_mask[b]`` set. The
+winner of byte b is the youngest candidate. Column c holds bytes 8c to 8c+7.
+
+* If the winners within some column are two or more different chunks, the
+  answer is a replay: ``fwd_replay`` is high and ``fwd_hit`` and
+  ``fwd_data`` are zero.
+* If the starvation guard fires for this search, the answer is a replay too.
+* Otherwise ``fwd_hit[b]`` is set for every byte with a winner,
+  ``fwd_data`` holds the winner's byte there, and every other byte is zero.
+
+A search needs the banks if at least one byte has a winner and the search is
+not replayed for two winners in a column.
+
+If a recovery taken at edge k or k+1 removes a chunk that the search
+selects, its answer is not specified, because the position can be written
+again before the search reads the banks. Such a load is younger than the
+restored checkpoint, so the core squashes it too.
+
+Commit
+------
+
+A commit taken at edge c with ``cmt_ckpt`` = T acts on the uncommitted chunks
+in queue order, including a chunk taken at the same edge. It commits the
+longest run of them, starting from the oldest, that are tagged T and are not
+runahead chunks. It sets error flag CMT_ORDER if a chunk tagged T remains
+uncommitted behind that run, and flag CMT_RUNAHEAD if a runahead chunk is
+tagged T. A commit of a tag that no uncommitted chunk carries does nothing.
+Chunks taken after edge c are never committed by it, so a tag can be reused
+from the next edge on.
+
+The core gives checkpoint tags in order and reuses a tag only after its
+checkpoint has been committed or squashed. A checkpoint holds at most 32
+chunks, which fits every accepted entry count, so the core opens a new
+checkpoint before the 33rd. Without that rule a checkpoint larger than the
+queue can never commit, and nothing drains.
+
+Recovery
+--------
+
+A recovery taken at edge r acts after any commit taken at the same edge. It
+removes every uncommitted chunk whose tag t has ``rcv_squash[t]`` set, and,
+with cause 2 (runahead exit), every uncommitted runahead chunk. A chunk taken
+at edge r is judged by the same rule. The tail moves back to the position of
+the oldest removed chunk, so every chunk behind it goes as well. A chunk
+taken at edge r+1 or later takes the new tail. Committed chunks are never
+removed. A recovery that removes nothing changes nothing. Cause 3 acts as
+cause 0 and sets error flag CAUSE.
+
+The core sets ``rcv_squash`` for the restored checkpoint and every live
+checkpoint younger than it, and offers no wrong-path chunk after edge r.
+
+Drain
+-----
+
+Committed lines are offered on the ``drn_`` ports in queue order, each
+exactly once, and the L1D accepts a line at an edge at which ``drn_valid``
+and ``drn_ready`` are high. Uncommitted and runahead chunks are never
+offered. An empty output register loads the next line whatever
+``drn_ready`` is, so an L1D may wait for ``drn_valid`` before it raises
+``drn_ready``. While ``drn_ready`` stays high, no search is presented and
+committed lines wait, one line is accepted at every edge.
+
+The drain reads the banks in cycles in which no search needs them, into a
+buffer of three lines whose head is the output register. A search that needs
+the banks takes precedence, within the limit of the starvation guard.
+
+A line accepted at edge j is still seen by searches taken at edges up to j+2.
+The L1D must return the accepted bytes to loads presented to it at edge j+3
+or later.
+
+Starvation guard
+~~~~~~~~~~~~~~~~
+
+The guard counts the cycles in which a committed line has not been read from
+the banks, a buffer line is free for it, and a search takes the banks
+instead. A drain read clears the count. When the count has reached the limit
+in register GUARD, the next search that needs the banks is answered with a
+replay, and the drain reads in its slot. The limit lies from 1 to 255, and
+64 after reset.
+
+``cmt_drained``
+~~~~~~~~~~~~~~~
+
+``cmt_drained`` is a level. It is low in the cycles after the edge at which a
+commit is taken and after the edge that follows it. Otherwise it is high
+exactly when every committed line has been accepted by the L1D, counting a
+line accepted at the edge that starts the cycle. A fence may therefore
+complete in the first cycle after its commit in which ``cmt_drained`` is
+high. It is high while the core domain is in reset.
+
+Rules for the core
+~~~~~~~~~~~~~~~~~~
+
+A load whose bytes in one column come from two chunks of its own checkpoint
+is replayed until the older chunk drains, and that checkpoint can't commit
+before the load completes. After its second replay for that reason, the core
+must restore the load's checkpoint and execute again with a new checkpoint
+opened directly before the load, so that the older chunks commit and drain
+first.
+
+Ages presented on ``ld_age`` lie at most 2N-1 positions ahead of the head.
+Chunks that the core has not yet offered are its own concern.
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - requests
+     - outcome
+   * - enqueue and search at one edge
+     - the search sees the chunk
+   * - search at edge k, enqueue at edge k+1 or later
+     - the search does not see the chunk
+   * - commit and recovery at one edge
+     - the commit is applied first, and its chunks are safe from the recovery
+   * - a chunk taken at the edge of a commit or a recovery
+     - judged by the same rule as the chunks already in the queue
+   * - a chunk taken at the edge after a recovery
+     - takes the moved-back tail and is kept
+   * - search and recovery at one edge
+     - the search still sees the chunks that the recovery removes
+   * - drain read and a search that needs the banks
+     - the search goes first, unless the guard fires
+   * - L1D acceptance at edge j and a search
+     - seen by searches up to edge j+2, not from edge j+3
+   * - reuse of a drained position
+     - from edge j+5 after acceptance at edge j
+   * - reuse of a removed position
+     - by the first chunk taken after the recovery
+   * - reuse of a checkpoint tag
+     - from the edge after its commit or recovery
+   * - commit of a tag not in the queue
+     - nothing happens
+   * - APB access to a core register and core traffic
+     - the order is free, the value is one that the register held during the
+       access
+   * - error event and clear of the same flag in one core cycle
+     - the flag stays set
+
+Registers
+---------
+
+The registers are 32 bits wide, on an APB3 slave. ``apb_addr[1:0]`` is
+ignored. ID and CONFIG live in the register domain and complete in the first
+access cycle. The others live in the core domain and are reached through a
+request and acknowledge crossing, so an access to them takes wait states, at
+most 16 ``apb_clk`` cycles while both domains run. An access to an unmapped
+address completes in the first access cycle with ``apb_slverr``; a read
+returns zero and a write is dropped. Fields not listed read zero and ignore writes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 14 10 14 52
+
+   * - offset
+     - name
+     - access
+     - reset
+     - fields
+   * - 0x000
+     - ID
+     - RO
+     - 0x4B565351
+     - block identifier
+   * - 0x004
+     - CONFIG
+     - RO
+     - N
+     - 7:0 entry count
+   * - 0x008
+     - GUARD
+     - RW
+     - 64
+     - 7:0 starvation guard limit; a write of zero is refused with
+       ``apb_slverr`` and leaves the limit unchanged
+   * - 0x00C
+     - ERROR
+     - RW1C
+     - 0
+     - 0 ALIGN, 1 CMT_ORDER, 2 CMT_RUNAHEAD, 3 CAUSE; writing 1 clears
+   * - 0x010
+     - STATUS
+     - RO
+     - see fields
+     - 6:0 chunks in the queue, 14:8 committed lines not accepted, 17:16
+       drain buffer lines in use, 24 cmt_drained
+   * - 0x020
+     - ENQ_COUNT
+     - RO
+     - 0
+     - chunks taken
+   * - 0x024
+     - SEARCH_COUNT
+     - RO
+     - 0
+     - searches taken
+   * - 0x028
+     - HIT_COUNT
+     - RO
+     - 0
+     - answers with at least one ``fwd_hit`` bit
+   * - 0x02C
+     - REPLAY_COUNT
+     - RO
+     - 0
+     - answers with ``fwd_replay``
+   * - 0x030
+     - GUARD_COUNT
+     - RO
+     - 0
+     - replays forced by the starvation guard
+   * - 0x034
+     - DRAIN_COUNT
+     - RO
+     - 0
+     - lines accepted by the L1D
+   * - 0x038
+     - SQUASH_COUNT
+     - RO
+     - 0
+     - chunks removed by recoveries
+
+The counters are 32 bits and wrap. STATUS counts chunks in the queue from the
+head to the tail. "Chunks in the queue" after reset is 0, and cmt_drained is
+1.
+
+Resets
+------
+
+Each reset is asynchronous at the pin and passes a two-flop synchronizer in
+its own domain, then acts synchronously. Each half of a crossing is also
+cleared by the other domain's reset, through a synchronized copy of it.
+
+Minimum length
+~~~~~~~~~~~~~~
+
+``rst_n`` and ``apb_rst_n`` must each be held low for at least 80 ns (8
+``apb_clk`` cycles, 64 ``clk`` cycles) with both clocks running. That covers
+the synchronizers of both domains and the round trip of a crossing, about
+four ``apb_clk`` cycles.
+
+Core reset
+~~~~~~~~~~
+
+Let F be the first ``clk`` edge at which ``rst_n`` is sampled low. The core
+domain is in reset from edge F+2 on. Transfers taken at edges before F+2 are
+lost with the rest of the queue, and answers due at or after F+2 are not
+given. After edge F+2, ``enq_ready``, ``fwd_valid`` and ``drn_valid`` are low
+and ``cmt_drained`` is high.
+
+Let R be the first ``clk`` edge at which ``rst_n`` is sampled high again. The
+core domain is out of reset from edge R+2 on. A search, commit or recovery
+can be taken from edge R+2, and ``enq_ready`` is first high in the cycle after
+edge R+2, so the first chunk can be taken at edge R+3.
+
+A core reset clears the queue and the core-domain registers: GUARD to 64,
+ERROR and the counters to zero. The register domain is not reset. An access
+to a core-domain register that the register domain starts while it sees the
+core in reset completes in its first access cycle with ``apb_slverr`` and
+read data zero. An access in progress when the core reset reaches it
+completes with ``apb_slverr`` within 8 ``apb_clk`` cycles. The register
+domain sees the core reset from about two ``apb_clk`` edges after ``rst_n``
+falls to about two after it rises; an access within three ``apb_clk`` cycles
+of either change may see either state. ID and CONFIG answer normally
+throughout.
+
+Register reset
+~~~~~~~~~~~~~~
+
+Let A be the first ``apb_clk`` edge at which ``apb_rst_n`` is sampled high.
+The register domain is out of reset from edge A+2 on. While it is in reset,
+``apb_ready``, ``apb_slverr`` and ``apb_rdata`` are low, so a transfer is
+never completed. A transfer that is waiting when the register domain leaves
+reset completes as usual. A register reset alone clears only the APB slave
+and both halves of the crossing. The queue runs on, and GUARD, ERROR and the
+counters keep their values.
+
+Both resets
+~~~~~~~~~~~
+
+With both resets, each domain follows its own rule above. After both have
+ended, every register reads its reset value.
