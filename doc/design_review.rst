@@ -1,0 +1,168 @@
+Design review
+=============
+
+The plan was reviewed before design work in three independent passes, on
+ordinary operation, on limits, errors and mode changes, and on budgets. A
+second reading of the plan followed. Each row gives the failing case, its
+severity, the fix now in the specification and the test or run that covers
+it. Runs of the testbench are named by their ``+test`` argument.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 30 9 27 27
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-1
+     - Recovery by a 3-bit tag counted from the oldest uncommitted entry
+       removes nothing when checkpoints open with no store between them, and
+       removes correct-path chunks once a tag is reused.
+     - serious
+     - Commit names one checkpoint; ``rcv_squash`` names the restored
+       checkpoint and every younger live one. Tags are reused only after
+       commit or squash.
+     - Murphi message model; runs ``checkpoints`` (empty checkpoints, all
+       eight tags in use and reused, a recovery that removes nothing,
+       recovery and commit at the edge a chunk is taken)
+   * - DR-2
+     - A chunk taken at the edge of a younger load to its line is not yet in
+       the entry flops when the load compares, so the load takes stale L1D
+       bytes.
+     - serious
+     - Stage C also compares the enqueue input register.
+     - Murphi pipeline model; run ``forwarding`` (store and load at one edge
+       and at each of the next four)
+   * - DR-3
+     - With a full queue, an age past the tail read as behind the head makes
+       a load miss all older chunks.
+     - serious
+     - Every distance up to 2N-1 reads as ahead of the head.
+     - run ``full_queue`` (ages up to 2N-1 past the head); the same run at 32
+       and 48 entries by ``make bench-sizes``
+   * - DR-4
+     - A registered ``drn_ready`` repeats or loses lines or halves the rate;
+       reading at the head gives 25%, two buffer lines 67%.
+     - serious
+     - ``drn_ready`` enables the output register directly; a read pointer
+       runs ahead of the head; three buffer lines; a read only with a free
+       line.
+     - FIGURE drain_rate_pct in run ``workload``; run ``drain`` (random and
+       alternating ``drn_ready``, each committed line once and in order)
+   * - DR-5
+     - Continuous searches starve the drain, a full buffer makes the guard
+       replay every search, and a zero limit lets a replayed load hold the
+       slot for ever.
+     - moderate
+     - A search needs the banks only with a winner and no replay; the guard
+       counts only cycles with an unread committed line, a free buffer line
+       and a search in the slot; limit 1 to 255.
+     - run ``guard`` (non-hitting searches at full drain rate, hitting
+       searches with the guard at its limit, ``drn_ready`` low for 300
+       cycles without guard replays, the two-chunk replay that resolves)
+   * - DR-6
+     - A core reset inside the capture window of a status transfer gives a
+       mixed word, and the old acknowledge completes the first request after
+       reset.
+     - moderate
+     - Held crossing data is never reset and changes only while idle; each
+       reset clears both halves of the crossing; each reset lasts at least
+       80 ns.
+     - run ``resets`` (each reset alone and both at minimum length, at each
+       offset of a transfer between clocks, from a random start state, the
+       first access after each reset)
+   * - DR-7
+     - Valid bits behind a clock gate survive a core reset, and the first
+       search after it forwards stale bytes.
+     - minor
+     - Valid, committed and runahead bits, ``fwd_valid`` and ``drn_valid``
+       are ungated; every gate enable includes reset.
+     - run ``resets`` (core reset in mid-traffic, then a search at the first
+       edge out of reset)
+   * - DR-8
+     - ``enq_ready`` registered from state alone drops with one entry free,
+       and the enqueue rate falls below 100%.
+     - minor
+     - The ``enq_ready`` register takes ``enq_valid`` from the port.
+     - FIGURE enq_rate_pct in run ``workload``; run ``checkpoints`` keeps one
+       entry free
+   * - DR-9
+     - A central drain buffer and input register send about 2,300 wires of
+       65 um along the strip.
+     - moderate
+     - Each slice holds the data and mask bits of its column's input, output
+       and drain registers.
+     - floorplan check in CI (registers of each slice in its region);
+       congestion map at global route
+   * - DR-10
+     - The plan's cell table added to 27,000, not the stated 35,000.
+     - minor
+     - Estimate rebuilt from the flops up.
+     - first synthesis count by module, in the run records
+   * - DR-11
+     - The stage budget ignored the scan flop's clock-to-output at SS.
+     - minor
+     - About 1,000 ps a stage and 925 ps into the banks.
+     - placed timing at SS with scan, gates, derate and uncertainty
+   * - DR-12
+     - At 0 ps minimum input delay every core-clock input misses hold at FF
+       by about 7 ps.
+     - minor
+     - The 0 ps minimum stays; about 740 hold cells are budgeted in the port
+       rows.
+     - routed hold at FF; hold cells per edge in the run records
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 30 9 27 27
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - SR-1
+     - A load that needs one column from two chunks of its own checkpoint
+       replays for ever, because the checkpoint can't commit before the load
+       completes.
+     - serious
+     - Rule for the core in the specification: after the second such
+       replay, restore the load's checkpoint and reopen one directly before
+       the load.
+     - Murphi message model; run ``guard`` acts as that core
+   * - SR-2
+     - An L1D that waits for ``drn_valid`` before raising ``drn_ready``
+       deadlocks, since the output register loads only with ``drn_ready``.
+     - serious
+     - The output register loads when ``drn_ready`` is high or it is empty.
+     - Murphi pipeline model; run ``drain`` (ready only after valid)
+   * - SR-3
+     - A load presented as its store is accepted by the L1D finds the line in
+       neither place.
+     - serious
+     - A line accepted at edge j is seen by searches up to edge j+2, and the
+       L1D must return it from edge j+3; its position is written again from
+       edge j+5.
+     - Murphi pipeline model; run ``drain`` (loads at edges j to j+3)
+   * - SR-4
+     - A checkpoint with more chunks than entries can never commit, and the
+       queue hangs.
+     - moderate
+     - Rule for the core: at most 32 chunks a checkpoint, which every
+       accepted size holds.
+     - Murphi message model; run ``checkpoints`` (a 32-chunk checkpoint)
+   * - SR-5
+     - ``cmt_drained`` had no definition, so a fence could pass a store that
+       was committed in the cycle before.
+     - moderate
+     - A level, low for two cycles after every commit and until every
+       committed line is accepted.
+     - run ``checkpoints`` (fence after a commit, after an empty commit)

@@ -1,0 +1,232 @@
+Plan
+====
+
+Kirtle-VSQ is the vector store queue of the vector load-store unit. It holds
+store chunks from the vector address unit, forwards their bytes to younger
+loads, drains committed lines to the L1 data cache and trims itself back to a
+checkpoint on a branch, a fault or a runahead exit. It is one flat level,
+``kvsq``, closed on ASAP7 with M8 and M9 removed, so signals and the power
+grid share M1 to M7, at 800 MHz. What is seen at the ports and registers is
+specified in the interface chapter. This chapter gives the structure, the
+pipeline, the clocks, the floorplan and the budgets behind them.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 22 56
+
+   * - unit
+     - modules
+     - contents
+   * - enqueue and allocation
+     - ``kvsq_enq``
+     - control part of the input register, tail, allocation, ``enq_ready``,
+       alignment check
+   * - search array
+     - ``kvsq_cam``, mask part of ``kvsq_slice``
+     - line address, tag, valid, committed and runahead bits of every entry,
+       the line compare; byte masks by column in each slice
+   * - byte selector
+     - ``kvsq_select`` in each ``kvsq_slice``
+     - per byte, the youngest matching older chunk; per column, the bank
+       read address or a replay
+   * - data banks
+     - ``kvsq_bank`` in each ``kvsq_slice``
+     - one ``fakeregfile_64x64``; word = entry index, bank c = bytes 8c to
+       8c+7
+   * - commit, drain and recovery
+     - ``kvsq_ctl``
+     - head, commit pointer, drain read pointer and scheduling, commit and
+       squash, starvation guard, ``cmt_drained``
+   * - registers
+     - ``kvsq_apb``, ``kvsq_cdc``
+     - APB slave, control and status, error flags, counters, the crossing
+   * - wrappers
+     - ``kvsq_clock_gate``, ``kvsq_sync``
+     - clock gate cell, two-flop synchronizer
+
+``kvsq_slice`` has eight instances, one a column. Each holds all that belongs
+to bytes 8c to 8c+7: the bank, the mask flops, the byte selectors and the
+data and mask bits of the enqueue input register, the forward output
+register and the three-line drain buffer. Only line addresses, positions and
+control live in the central modules.
+
+Pipeline
+--------
+
+A search taken at edge k passes one stage a cycle and is answered in the
+fifth cycle. The load pipe allows six, and the sixth is held in reserve for
+the stage that placed timing shows to be longest.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 10 80
+
+   * - cycle
+     - stage
+     - work
+   * - 0
+     -
+     - request on the ``ld_`` ports
+   * - 1
+     - C
+     - line compare against every entry and the enqueue input register;
+       valid and older masks from head, tail and ``ld_age``
+   * - 2
+     - S
+     - per byte, candidates = hit, older and mask bit; youngest selected in
+       circular order
+   * - 3
+     - A
+     - per column, the eight winners combined; two entries give a replay;
+       bank read address, or a drain read when the search needs no bank
+   * - 4
+     - M
+     - bank read, bytes gated by the hit mask
+   * - 5
+     - O
+     - ``fwd_`` ports driven from their registers
+
+A chunk taken at edge u sits in the enqueue input register in cycle u+1 and
+is written to its entry flops and its eight bank words at edge u+1. Stage C
+compares the input register as well as the entries, so a search taken at
+edge u sees it.
+
+A line accepted by the L1D at edge j stays searchable through searches taken
+at edge j+2. The last of them reads the banks at edge j+5, so the position
+takes a new chunk at edge j+5 at the earliest, whose bank write falls at
+edge j+6.
+
+Memories
+--------
+
+Eight ``fakeregfile_64x64`` macros, 8.36 x 28 um each, with signal pins on
+the west edge in M4 and supply pins on M4. Only the first ``NUM_ENTRIES``
+words are used. The kit ships a typical view only, so timing derates them by
+10%. Their read delay is 218 ps, or 240 ps derated, and setup and hold are
+50 ps, or 55 ps derated. Hold is met mostly by clocking the banks about 60 ps
+earlier than the flops that drive them, which also gives the read stage
+time. The simulation model with the LEF's ports is the project's own
+(``model/fakeregfile_64x64.sv``).
+
+Clocks and resets
+-----------------
+
+``clk`` (1.25 ns) and ``apb_clk`` (10 ns) are unrelated. The core clock is
+ratio-locked to the memory controller outside the block, so nothing inside
+crosses to it. Each reset is synchronized in its own domain behind
+``kvsq_sync`` and then acts synchronously, so every flop is a scan flop and
+shift needs no reset bypass. Register values cross from ``apb_clk`` to
+``clk``, and read data back, through one request and acknowledge handshake
+an access. Its held data is never reset and changes only while the handshake
+is idle. Either reset clears both halves of the crossing, the far half
+through its own synchronized copy of that reset.
+
+Clock gates sit only on data registers (entry line address, tag and mask,
+input and output data, drain buffer, counters), and each gate's enable
+covers every write of its registers, reset included. Valid, committed and
+runahead bits, ``fwd_valid`` and ``drn_valid`` run on the ungated clock.
+``scan_en`` drives each gate's test enable.
+
+Test
+----
+
+Full scan has 16 chains on ``clk``, balanced within 5%, and one on
+``apb_clk``. Flops are swapped for scan flops after the floorplan and
+stitched by location after the first global placement. Shift runs at 10 ns
+on both clocks, with ``scan_en`` held high by case analysis in the shift
+mode and low in the functional mode.
+
+Floorplan
+---------
+
+The block is a strip between the vector register file to the north and the
+L1 data cache to the south, fed from the chip's M7 grid over its whole area.
+The strip is cut into eight column slices, four west and four east of a
+central region. Slice c holds bank c, its masks and its byte selectors. The
+north pins of ``enq_data`` and ``enq_mask`` for bytes 8c to 8c+7 lie above
+it, and the south pins of ``fwd_data``, ``fwd_hit``, ``ld_mask``,
+``drn_data`` and ``drn_mask`` for those bytes below it, so the 512-bit buses
+run north to south inside their slice and never along the strip. The central
+region holds the line-address array and compare, ``kvsq_ctl`` and
+``kvsq_enq``, under the ``enq_addr``, ``ld_line``, ``ld_age`` and
+``drn_line`` pins. Commit, recovery, APB, resets and ``apb_clk`` are on the
+west edge, scan on the east edge, ``clk`` at the centre of the north edge.
+
+The banks form one row at mid-height, one a slice, with their pins facing
+the slice's selector logic. Each has a halo for pin access and hold buffers.
+
+Size
+~~~~
+
+The outline is sized for 48% utilization of the core by cells and macros.
+With the plan's estimate of 5,500 um2 of cells and 1,873 um2 of macros, the
+core is 7,373 / 0.48 = 15,360 um2, and at 4:1 it is 248 x 62 um. The figure
+is set from the first synthesis and fixed at RTL freeze.
+
+The south edge carries 1,296 pins: 578 of the forward port, 612 of the
+drain port and 106 of the search port. On 248 um that is one pin every
+0.19 um, so the pins alternate between two vertical layers.
+
+Power grid and the M6 and M7 split
+----------------------------------
+
+The grid is VDD and VSS follow-pin rails on M1, horizontal straps on M6 and
+vertical straps on M7. The M1 rails reach the M7 straps through via stacks,
+and M6 and M7 are joined at every crossing. The block's supply pins are its
+M7 straps over the whole core. Each bank's M4 supply pins are joined by M5
+straps confined to the bank's footprint and stacked to the M6 straps. No M2
+rail is used, so M2 stays for signals. The straps are in pairs at about
+10 um pitch and take about 15% of the M6 and M7 tracks. The rest carries the
+cross-strip controls and the clock trunk.
+
+Budgets
+-------
+
+Stage logic at SS, 0.63 V, 100 C: the 1,250 ps period less 40 ps of setup
+uncertainty, about 110 ps of clock-to-output and 30 ps of setup of the scan
+flop leaves 1,070 ps, and the 5% derate leaves about 1,000 ps. Paths into the
+banks lose the 60 ps of early bank clock and 55 ps of derated setup instead
+of the flop's, so they have about 925 ps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - interface
+     - outside
+     - inside the block
+   * - enqueue inputs (north)
+     - 500 ps
+     - 750 ps less setup and uncertainty
+   * - search inputs (south)
+     - 560 ps
+     - 690 ps less setup and uncertainty
+   * - commit and recovery inputs (west)
+     - 680 ps
+     - 570 ps less setup and uncertainty
+   * - forward outputs (south)
+     - 625 ps
+     - 625 ps from the clock edge
+   * - drain outputs and ``drn_ready`` (south)
+     - 500 ps
+     - 750 ps
+   * - APB (west)
+     - 4.0 ns
+     - 6.0 ns of 10 ns
+   * - scan
+     - 40% of 10 ns
+     - 6 ns
+
+Every core-clock input at 0 ps minimum input delay needs a hold cell at FF,
+about 740 cells in the port rows. The static drop limit is 3% of the supply
+on each rail, with 2 mW for each bank. SLVT cells are at most 35% of all
+cells.
+
+The plan's size estimate at 40 entries, built from the flops up, is about
+8,800 flops (entry state 1,600, masks 2,560, search pipeline 1,450, drain
+buffer 1,830, enqueue input 640, registers and control 750) and about 23,000
+gates, or 32,000 synthesized cells, and 40,000 to 45,000 after scan, clock
+tree, hold and repair.
