@@ -16,8 +16,6 @@ file delete -force $work
 # gone, and the router stops at the top layer.
 set dropped {M8 M9 V7 V8}
 set top_layer M7
-set bottom_layer M2
-set bottom_clock_layer M4
 
 # a dropped name alone or inside a rule name (M8_M7), never V70 or SM8
 set named "(?:^|\[^A-Za-z0-9\])(?:[join $dropped |])(?!\[0-9\])"
@@ -232,8 +230,6 @@ set stack_values [dict create \
     SET_RC_TCL [file join $out setRC.tcl] \
     RCX_RULES [file join $out $rules_rel] \
     KLAYOUT_TECH_FILE [file join $out $lyt_rel] \
-    MIN_ROUTING_LAYER $bottom_layer \
-    MIN_CLK_ROUTING_LAYER $bottom_clock_layer \
     MAX_ROUTING_LAYER $top_layer]
 set kit_values [dict create \
     STACK_KIT_DIR $kit \
