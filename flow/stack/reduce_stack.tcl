@@ -12,9 +12,9 @@ set work $out.new
 set script flow/stack/reduce_stack.tcl
 file delete -force $work
 
-# V9 and Pad stay as the kit has them. No via reaches them once M9 is
-# gone, and the router stops at the top layer.
-set dropped {M8 M9 V7 V8}
+# V9 joins M9 to the pad layer, so it goes with M9. Pad stays as the kit
+# has it, unreachable once V9 is gone, and the router stops at M7.
+set dropped {M8 M9 V7 V8 V9}
 set top_layer M7
 
 # a dropped name alone or inside a rule name (M8_M7), never V70 or SM8
