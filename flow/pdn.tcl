@@ -1,0 +1,140 @@
+source [file join [file dirname [info script]] load.tcl]
+read_db $PNR_DIR/1_floorplan.odb
+
+set block [ord::get_db_block]
+set tech [[ord::get_db] getTech]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+
+# supplies
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# rail width from the cells' own supply pins
+set tap [[ord::get_db] findMaster $TAP_CELL_NAME]
+set rail_width ""
+foreach mterm [$tap getMTerms] {
+    if {[$mterm getSigType] eq "POWER"} {
+        set box [lindex [[lindex [$mterm getMPins] 0] getGeometry] 0]
+        set rail_width [expr {double([$box yMax] - [$box yMin]) / $dbu}]
+    }
+}
+if {$rail_width eq ""} {
+    error "$TAP_CELL_NAME has no power pin"
+}
+
+# M7 straps with every centre on a routing track
+set m7 [$tech findLayer M7]
+lassign [[$block findTrackGrid $m7] getGridPatternX 0] track_origin track_count track_step
+set m7_pitch [expr {round($PDN_M7_STRAP_PITCH * $dbu)}]
+set m7_width [expr {round($PDN_M7_STRAP_WIDTH * $dbu)}]
+if {$m7_pitch % $track_step} {
+    error "M7 strap pitch $PDN_M7_STRAP_PITCH is not a whole number of tracks"
+}
+set centre [expr {[$core xMin] + $m7_pitch / 2}]
+set centre [expr {$track_origin + round(double($centre - $track_origin) / $track_step) * $track_step}]
+set m7_offset [expr {double($centre - $m7_width / 2 - [$core xMin]) / $dbu}]
+
+# M6 straps as combs of thin lines between the rails
+# A wide M6 strap over the rows would cover the rails and block their via
+# stacks to M7, so each strap is a comb of minimum-width lines, one in the
+# middle of each gap between two rails, clear of the stacks on both sides.
+set row [lindex [$block getRows] 0]
+set row_height [[$row getSite] getHeight]
+set row_y [lindex [$row getOrigin] 1]
+set m6_pitch [expr {round($PDN_M6_STRAP_PITCH * $dbu)}]
+set m6_width [expr {round($PDN_M6_LINE_WIDTH * $dbu)}]
+if {$m6_pitch % $row_height} {
+    error "M6 strap pitch $PDN_M6_STRAP_PITCH is not a whole number of rows"
+}
+set first_gap [expr {$row_y + (($m6_pitch - 2 * $PDN_M6_LINES * $row_height) / 2 / $row_height) * $row_height + $row_height / 2}]
+set m6_spacing [expr {double($PDN_M6_LINES * $row_height - $m6_width) / $dbu}]
+
+# core grid
+define_pdn_grid -name core -voltage_domains CORE -starts_with POWER -pins $PDN_PIN_LAYER
+add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
+for {set line 0} {$line < $PDN_M6_LINES} {incr line} {
+    set centre [expr {$first_gap + $line * $row_height}]
+    add_pdn_stripe -grid core -layer M6 -width $PDN_M6_LINE_WIDTH -spacing $m6_spacing \
+        -pitch $PDN_M6_STRAP_PITCH -offset [expr {double($centre - $m6_width / 2 - [$core yMin]) / $dbu}]
+}
+add_pdn_stripe -grid core -layer M7 -width $PDN_M7_STRAP_WIDTH -spacing $PDN_M7_STRAP_SPACING \
+    -pitch $PDN_M7_STRAP_PITCH -offset $m7_offset
+add_pdn_connect -grid core -layers {M1 M7}
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch $PDN_CUT_PITCH
+
+# bank grid, M5 straps over the M4 supply pins and wide M6 straps up to M7,
+# within the footprint where no rails run
+define_pdn_grid -name bank -macro -cells $MACRO_MASTER -voltage_domains CORE -starts_with POWER -grid_over_boundary
+add_pdn_stripe -grid bank -layer M5 -width $PDN_BANK_M5_WIDTH -pitch $PDN_BANK_M5_PITCH \
+    -offset [expr {$PDN_BANK_M5_PITCH / 4}]
+add_pdn_stripe -grid bank -layer M6 -width $PDN_BANK_M6_WIDTH -pitch $PDN_BANK_M6_PITCH \
+    -offset [expr {$PDN_BANK_M6_PITCH / 4}]
+add_pdn_connect -grid bank -layers {M4 M5}
+add_pdn_connect -grid bank -layers {M5 M6}
+add_pdn_connect -grid bank -layers {M6 M7} -cut_pitch $PDN_CUT_PITCH
+
+pdngen -failed_via_report $REPORTS_DIR/2_pdn_failed_vias.rpt
+
+# share of the signal track length that the straps take
+# A track is lost along a strap where a minimum-width wire on it would break
+# the spacing to the strap, which grows with the strap's width.
+proc track_share {layer_name widths} {
+    set layer [$::tech findLayer $layer_name]
+    set vertical [expr {[$layer getDirection] eq "VERTICAL"}]
+    set grid [$::block findTrackGrid $layer]
+    set tracks [lsort -integer [expr {$vertical ? [$grid getGridX] : [$grid getGridY]}]]
+    set low [expr {$vertical ? [$::core xMin] : [$::core yMin]}]
+    set high [expr {$vertical ? [$::core xMax] : [$::core yMax]}]
+    set length [expr {$vertical ? [$::core dy] : [$::core dx]}]
+    set tracks [lmap track $tracks {expr {$track >= $low && $track <= $high ? $track : [continue]}}]
+    set widths [lmap width $widths {expr {round($width * $::dbu)}}]
+    set shapes 0
+    set lost 0.0
+    foreach name {VDD VSS} {
+        foreach swire [[$::block findNet $name] getSWires] {
+            foreach box [$swire getWires] {
+                if {[$box isVia] || [$box getTechLayer] ne $layer} {
+                    continue
+                }
+                set across [expr {$vertical ? [$box getDX] : [$box getDY]}]
+                if {$across ni $widths} {
+                    continue
+                }
+                incr shapes
+                set clearance [expr {[$layer getSpacing $across] + [$layer getWidth] / 2}]
+                set lo [expr {($vertical ? [$box xMin] : [$box yMin]) - $clearance}]
+                set hi [expr {($vertical ? [$box xMax] : [$box yMax]) + $clearance}]
+                set covered 0
+                foreach track $tracks {
+                    if {$track > $lo && $track < $hi} {
+                        incr covered
+                    }
+                }
+                set lost [expr {$lost + $covered * double($vertical ? [$box getDY] : [$box getDX])}]
+            }
+        }
+    }
+    list $shapes [llength $tracks] [expr {100.0 * $lost / ([llength $tracks] * double($length))}]
+}
+
+write_db $PNR_DIR/2_pdn.odb
+
+set lines {}
+lappend lines "power grid of $DESIGN_NAME"
+lappend lines [format "rails     M1 follow-pin, %.3f um" $rail_width]
+foreach {layer widths pitch} [list M6 [list $PDN_M6_LINE_WIDTH $PDN_BANK_M6_WIDTH] $PDN_M6_STRAP_PITCH M7 $PDN_M7_STRAP_WIDTH $PDN_M7_STRAP_PITCH] {
+    lassign [track_share $layer $widths] shapes total share
+    lappend lines [format "%-9s %4d shapes %s um wide, pairs at %.3f um, %.1f %% of %d tracks taken" \
+        $layer $shapes [join $widths /] $pitch $share $total]
+}
+foreach net {VDD VSS} {
+    set state [expr {[catch {check_power_grid -net $net -floorplanning} message] ? "fails: $message" : "connected"}]
+    lappend lines [format "%-9s %s" $net $state]
+}
+set report [open $REPORTS_DIR/2_pdn.rpt w]
+puts $report [join $lines \n]
+close $report
+puts [join $lines \n]

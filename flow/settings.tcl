@@ -1,0 +1,76 @@
+# design and inputs
+set DESIGN_NAME kvsq
+set PLATFORM_TCL build/platform/platform.tcl
+set SYNTH_NETLIST build/synth/kvsq.v
+set SDC_FILE constraints/kvsq_func.sdc
+set PNR_DIR [expr {[info exists ::env(PNR_DIR)] ? $::env(PNR_DIR) : "build/pnr"}]
+set REPORTS_DIR $PNR_DIR/reports
+set NUM_CORES 8
+
+# libraries
+set LIB_CORNER SS
+set DONT_USE_CELLS {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+
+# floorplan
+set CORE_UTILIZATION 48
+# height over width
+set CORE_ASPECT_RATIO 0.25
+set CORE_MARGIN 1.08
+set SLICE_COUNT 8
+set SLICE_PATTERN {slice\D{0,2}(\d+)}
+set MACRO_MASTER fakeregfile_64x64
+set MACRO_ORIENTATION R0
+set MACRO_HALO_X 2.16
+set MACRO_HALO_Y 1.08
+set TAP_CELL_NAME TAPCELL_ASAP7_75t_L
+set TAP_DISTANCE 25
+
+# pins
+set IO_PLACER_H M4
+set IO_PLACER_V {M3 M5}
+set IO_MIN_TRACKS 2
+set IO_EDGE_MARGIN 1.0
+
+# power grid
+set PDN_PIN_LAYER M7
+set PDN_M6_LINE_WIDTH 0.032
+set PDN_M6_LINES 6
+set PDN_M6_STRAP_PITCH 10.26
+set PDN_M7_STRAP_WIDTH 0.544
+set PDN_M7_STRAP_SPACING 0.16
+set PDN_M7_STRAP_PITCH 10.048
+set PDN_CUT_PITCH {0.078 0.078}
+set PDN_BANK_M5_WIDTH 0.12
+set PDN_BANK_M5_PITCH 2.4
+set PDN_BANK_M6_WIDTH 0.288
+set PDN_BANK_M6_PITCH 4.32
+
+# scan
+set SCAN_FLOP_MAP {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
+set SCAN_CORE_CLOCK clk
+set SCAN_CORE_CHAINS 16
+set SCAN_REGISTER_CLOCK apb_clk
+set SCAN_ENABLE scan_en
+set SCAN_IN scan_in
+set SCAN_OUT scan_out
+set SCAN_BALANCE_PCT 5
+set SCAN_SYNC_PATTERN {sync}
+set SCAN_ASYNC_PORTS {rst_n apb_rst_n}
+set SCAN_OUT_BUFFER BUFx2_ASAP7_75t_L
+
+# routing layers
+set MIN_ROUTING_LAYER M2
+set MIN_CLK_ROUTING_LAYER M4
+set MAX_ROUTING_LAYER M7
+
+# placement
+set PLACE_DENSITY 0.62
+set GPL_TIMING_DRIVEN 1
+
+# repair
+set SLEW_MARGIN 10
+set CAP_MARGIN 10
+set SETUP_SLACK_MARGIN 0.0
+
+# detailed placement
+set DPL_MAX_DISPLACEMENT {40 10}
