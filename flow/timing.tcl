@@ -1,0 +1,9 @@
+read_sdc $SDC_FILE
+source $platform(set_rc_tcl)
+set_dont_use $DONT_USE_CELLS
+
+# the platform's global-route settings read these from the environment
+set ::env(MIN_ROUTING_LAYER) $MIN_ROUTING_LAYER
+set ::env(MIN_CLK_ROUTING_LAYER) $MIN_CLK_ROUTING_LAYER
+set ::env(MAX_ROUTING_LAYER) $MAX_ROUTING_LAYER
+source $platform(fastroute_tcl)
