@@ -1,0 +1,105 @@
+# Placement flow run by laypnr; the picture is drawn by openroad, which
+# reads the placed DEF because it cannot read laypnr's database.
+
+PNR_DIR ?= build/pnr
+PNR_LOGS := $(PNR_DIR)/logs
+PNR_TOOL ?= laypnr
+PNR_IMAGE_TOOL ?= openroad
+PNR_NETLIST ?= build/synth/kvsq.v
+PNR_PLATFORM ?= build/platform/platform.tcl
+PNR_PLATFORM_FILES = $(wildcard $(dir $(PNR_PLATFORM))lef/*.lef $(dir $(PNR_PLATFORM))openRoad/*.tcl \
+	$(dir $(PNR_PLATFORM))setRC.tcl $(dir $(PNR_PLATFORM))fastroute.tcl)
+PNR_COMMON := flow/settings.tcl flow/load.tcl $(PNR_PLATFORM)
+PNR_TIMED := flow/timing.tcl flow/report.tcl constraints/kvsq_func.sdc
+PNR_BAD := build/tests/floorplan_bad
+
+# A stamp holds the sums of a stage's inputs and is rewritten only when they
+# change, so a stage runs again on new content and never on a new date alone.
+define pnr_stamp
+	@mkdir -p $(@D)
+	@md5sum $(filter-out pnr-force,$^) $(PNR_PLATFORM_FILES) > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; fi
+endef
+
+define pnr_run
+	@mkdir -p $(PNR_LOGS)
+	@echo "pnr: $(2)"
+	@PNR_DIR=$(PNR_DIR) $(PNR_TOOL) -exit $(1) > $(PNR_LOGS)/$(2).log 2>&1 \
+		|| { tail -n 40 $(PNR_LOGS)/$(2).log; exit 1; }
+endef
+
+.PHONY: pnr-force pnr pnr-floorplan pnr-pdn pnr-scan-swap pnr-place pnr-scan-stitch \
+	pnr-repair pnr-detail-place pnr-image floorplan-check floorplan-check-bad
+
+$(PNR_DIR)/1_floorplan.md5: flow/floorplan.tcl $(PNR_COMMON) $(PNR_NETLIST) pnr-force
+	$(pnr_stamp)
+$(PNR_DIR)/1_floorplan.odb: $(PNR_DIR)/1_floorplan.md5
+	$(call pnr_run,flow/floorplan.tcl,1_floorplan)
+$(PNR_DIR)/1_floorplan.def: $(PNR_DIR)/1_floorplan.odb
+
+$(PNR_DIR)/2_pdn.md5: flow/pdn.tcl $(PNR_COMMON) $(PNR_DIR)/1_floorplan.odb pnr-force
+	$(pnr_stamp)
+$(PNR_DIR)/2_pdn.odb: $(PNR_DIR)/2_pdn.md5
+	$(call pnr_run,flow/pdn.tcl,2_pdn)
+
+$(PNR_DIR)/3_scan_swap.md5: flow/scan_swap.tcl $(PNR_COMMON) $(PNR_DIR)/2_pdn.odb pnr-force
+	$(pnr_stamp)
+$(PNR_DIR)/3_scan_swap.odb: $(PNR_DIR)/3_scan_swap.md5
+	$(call pnr_run,flow/scan_swap.tcl,3_scan_swap)
+
+$(PNR_DIR)/4_place.md5: flow/place.tcl $(PNR_COMMON) $(PNR_TIMED) $(PNR_DIR)/3_scan_swap.odb pnr-force
+	$(pnr_stamp)
+$(PNR_DIR)/4_place.odb: $(PNR_DIR)/4_place.md5
+	$(call pnr_run,flow/place.tcl,4_place)
+
+$(PNR_DIR)/5_scan_stitch.md5: flow/scan_stitch.tcl $(PNR_COMMON) $(PNR_TIMED) $(PNR_DIR)/4_place.odb pnr-force
+	$(pnr_stamp)
+$(PNR_DIR)/5_scan_stitch.odb: $(PNR_DIR)/5_scan_stitch.md5
+	$(call pnr_run,flow/scan_stitch.tcl,5_scan_stitch)
+
+$(PNR_DIR)/6_repair.md5: flow/repair.tcl $(PNR_COMMON) $(PNR_TIMED) $(PNR_DIR)/5_scan_stitch.odb pnr-force
+	$(pnr_stamp)
+$(PNR_DIR)/6_repair.odb: $(PNR_DIR)/6_repair.md5
+	$(call pnr_run,flow/repair.tcl,6_repair)
+
+$(PNR_DIR)/7_detail_place.md5: flow/detail_place.tcl $(PNR_COMMON) $(PNR_TIMED) $(PNR_DIR)/6_repair.odb pnr-force
+	$(pnr_stamp)
+$(PNR_DIR)/7_detail_place.odb: $(PNR_DIR)/7_detail_place.md5
+	$(call pnr_run,flow/detail_place.tcl,7_detail_place)
+$(PNR_DIR)/7_detail_place.def: $(PNR_DIR)/7_detail_place.odb
+
+$(PNR_DIR)/placed.md5: flow/image.tcl flow/settings.tcl $(PNR_DIR)/7_detail_place.def pnr-force
+	$(pnr_stamp)
+$(PNR_DIR)/placed.png: $(PNR_DIR)/placed.md5
+	@mkdir -p $(PNR_LOGS)
+	@echo "pnr: placed.png"
+	@PNR_DIR=$(PNR_DIR) QT_QPA_PLATFORM=offscreen $(PNR_IMAGE_TOOL) -no_init -exit flow/image.tcl \
+		> $(PNR_LOGS)/placed_image.log 2>&1 || { tail -n 20 $(PNR_LOGS)/placed_image.log; exit 1; }
+	@test -s $@
+
+pnr-floorplan: $(PNR_DIR)/1_floorplan.odb
+pnr-pdn: $(PNR_DIR)/2_pdn.odb
+pnr-scan-swap: $(PNR_DIR)/3_scan_swap.odb
+pnr-place: $(PNR_DIR)/4_place.odb
+pnr-scan-stitch: $(PNR_DIR)/5_scan_stitch.odb
+pnr-repair: $(PNR_DIR)/6_repair.odb
+pnr-detail-place: $(PNR_DIR)/7_detail_place.odb
+pnr-image: $(PNR_DIR)/placed.png
+pnr: pnr-detail-place pnr-image
+
+floorplan-check: $(PNR_DIR)/1_floorplan.def $(PNR_DIR)/7_detail_place.def
+	python3 checks/floorplan_check.py --floorplan-def $(PNR_DIR)/1_floorplan.def \
+		--def $(PNR_DIR)/7_detail_place.def --settings flow/settings.tcl
+
+# each wrong input must make the check fail
+floorplan-check-bad: $(PNR_DIR)/1_floorplan.def $(PNR_DIR)/7_detail_place.def
+	tests/cases/floorplan_bad/make_bad.sh $(PNR_DIR)/7_detail_place.def flow/settings.tcl $(PNR_BAD)
+	@for case in $(PNR_BAD)/*.def; do \
+		if python3 checks/floorplan_check.py --floorplan-def $(PNR_DIR)/1_floorplan.def \
+			--def $$case --settings flow/settings.tcl > $$case.log; then \
+			echo "floorplan check passed $$case"; exit 1; fi; \
+		echo "$$case fails as it must:"; grep FAIL $$case.log; done
+	@if python3 checks/floorplan_check.py --floorplan-def $(PNR_DIR)/1_floorplan.def \
+		--def $(PNR_DIR)/7_detail_place.def --settings $(PNR_BAD)/settings.tcl > $(PNR_BAD)/settings.log; then \
+		echo "floorplan check passed $(PNR_BAD)/settings.tcl"; exit 1; fi
+	@echo "$(PNR_BAD)/settings.tcl fails as it must:"; grep FAIL $(PNR_BAD)/settings.log
