@@ -6,6 +6,9 @@ source [file join [file dirname [info script]] timing.tcl]
 detailed_placement -max_displacement $DPL_MAX_DISPLACEMENT
 optimize_mirroring
 check_placement -verbose -report_file_name $REPORTS_DIR/7_detail_place_faults.rpt
+foreach net {VDD VSS} {
+    check_power_grid -net $net
+}
 
 write_db $PNR_DIR/7_detail_place.odb
 write_def $PNR_DIR/7_detail_place.def

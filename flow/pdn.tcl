@@ -130,11 +130,20 @@ foreach {layer widths pitch} [list M6 [list $PDN_M6_LINE_WIDTH $PDN_BANK_M6_WIDT
     lappend lines [format "%-9s %4d shapes %s um wide, pairs at %.3f um, %.1f %% of %d tracks taken" \
         $layer $shapes [join $widths /] $pitch $share $total]
 }
+set broken {}
 foreach net {VDD VSS} {
-    set state [expr {[catch {check_power_grid -net $net -floorplanning} message] ? "fails: $message" : "connected"}]
-    lappend lines [format "%-9s %s" $net $state]
+    if {[catch {check_power_grid -net $net -floorplanning} message]} {
+        lappend broken $net
+        lappend lines [format "%-9s fails: %s" $net $message]
+    } else {
+        lappend lines [format "%-9s connected" $net]
+    }
 }
 set report [open $REPORTS_DIR/2_pdn.rpt w]
 puts $report [join $lines \n]
 close $report
 puts [join $lines \n]
+if {[llength $broken]} {
+    file delete $PNR_DIR/2_pdn.odb
+    error "supply nets not connected: $broken"
+}

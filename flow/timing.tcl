@@ -1,4 +1,10 @@
-read_sdc $SDC_FILE
+# a constraint that matches nothing stops the flow
+with_output_to_variable sdc_messages {read_sdc $SDC_FILE}
+puts -nonewline $sdc_messages
+set unmatched [lsearch -all -inline -regexp [split $sdc_messages \n] {not found|does nothing}]
+if {[llength $unmatched]} {
+    error "constraints that match nothing: [join $unmatched {, }]"
+}
 source $platform(set_rc_tcl)
 set_dont_use $DONT_USE_CELLS
 
