@@ -343,10 +343,16 @@ def check_macros(report, design, macros, settings):
                 break
         if entry["orient"] != orient:
             orient_faults.append(f"{name} {entry['orient']}")
+    die = design["die"]
+    boxes = [(n, component_box(e, macros)) for n, e in banks.items() if e["x"] is not None]
+    apart = [
+        f"{a} overlaps {b}" for i, (a, box_a) in enumerate(boxes) for b, box_b in boxes[i + 1:] if overlaps(box_a, box_b)
+    ]
+    apart += [f"{n} outside the die" for n, box in boxes if box[0] < die[0] or box[1] < die[1] or box[2] > die[2] or box[3] > die[3]]
+    report.item("banks inside and apart", not apart and len(boxes) == len(banks), "; ".join(apart) or "inside the die, no two overlap")
     report.item("bank halos", not halo_faults, "; ".join(halo_faults[:4]) or f"{len(banks)} banks with halos, no rows or cells inside")
     report.item("bank orientation", orient is not None and not orient_faults, "; ".join(orient_faults) or f"all {rule}")
 
-    die = design["die"]
     centre = (die[0] + die[2]) / 2
     placed = sorted((e["x"], index[n], n, e) for n, e in banks.items() if e["x"] is not None and index[n] is not None)
     order = [i for _, i, _, _ in placed]
