@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] load.tcl]
+source [file join [file dirname [info script]] report.tcl]
 read_db $PNR_DIR/4_place.odb
 source [file join [file dirname [info script]] timing.tcl]
 
@@ -255,7 +256,8 @@ if {$spread > $SCAN_BALANCE_PCT} {
 
 write_db $PNR_DIR/5_scan_stitch.odb
 
-set report [open $REPORTS_DIR/5_scan_stitch.rpt w]
+set report [open $REPORTS_DIR/5_scan_chains.rpt w]
 puts $report [join $lines \n]
 close $report
 puts [join $lines \n]
+stage_report 5_scan_stitch

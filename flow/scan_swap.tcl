@@ -69,6 +69,8 @@ dict for {pair count} $swapped {
 }
 lappend lines [format "  %-46s %6d" total $total]
 lappend lines "  SE on $SCAN_ENABLE, SI on the flop's own QN until stitching"
+with_output_to_variable area {report_design_area}
+lappend lines [string trim $area]
 set report [open $REPORTS_DIR/3_scan_swap.rpt w]
 puts $report [join $lines \n]
 close $report
