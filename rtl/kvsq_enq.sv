@@ -1,0 +1,104 @@
+module kvsq_enq
+  import kvsq_pkg::*;
+#(
+  parameter int NUM_ENTRIES = 40
+) (
+  input  logic                   clk,
+  input  logic                   reset,
+
+  // enqueue port
+  input  logic                   enq_valid,
+  output logic                   enq_ready,
+  input  logic [5:0]             enq_offset,
+
+  // input register and entry writes
+  output logic                   enq_accept,
+  output logic                   write_valid,
+  output logic [5:0]             write_index,
+  output logic [NUM_ENTRIES-1:0] write_enable,
+
+  // tail
+  output position_t              tail,
+  input  logic                   removed,
+  input  position_t              new_tail,
+  input  logic [NUM_ENTRIES-1:0] new_tail_entry,
+  input  position_t              oldest,
+
+  output logic                   error_align,
+  output logic [6:0]             squash_count
+);
+
+  logic [NUM_ENTRIES-1:0] tail_entry;
+  logic                   cut;
+  position_t              cut_end;
+  position_t              next_position;
+  logic [6:0]             cut_count;
+  logic [6:0]             held;
+
+  assign enq_accept = enq_valid & enq_ready;
+
+  // input register control
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      write_valid <= 1'b0;
+      error_align <= 1'b0;
+    end else begin
+      write_valid <= enq_accept;
+      error_align <= enq_accept & (|enq_offset);
+    end
+  end
+
+  // the chunk in the input register takes the tail
+  assign write_index = tail[5:0];
+  assign write_enable = tail_entry & {NUM_ENTRIES{write_valid}};
+
+  assign next_position = write_valid ? advance(tail, NUM_ENTRIES) : tail;
+
+  // the tail entry is also kept one-hot, so entry writes need no decoder
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      tail <= '0;
+      tail_entry <= NUM_ENTRIES'(1);
+      cut <= 1'b0;
+    end else begin
+      if (removed) begin
+        tail <= new_tail;
+        tail_entry <= new_tail_entry;
+      end else if (write_valid) begin
+        tail <= advance(tail, NUM_ENTRIES);
+        tail_entry <= {tail_entry[NUM_ENTRIES-2:0], tail_entry[NUM_ENTRIES-1]};
+      end
+      cut <= removed;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    cut_end <= next_position;
+  end
+
+  // chunks removed, counted once the tail has moved back
+  assign cut_count = cut ? distance(tail, cut_end, NUM_ENTRIES) : 7'd0;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      squash_count <= '0;
+    end else begin
+      squash_count <= cut_count;
+    end
+  end
+
+  // positions held from the oldest searchable chunk to the end of the queue
+  assign held = distance(oldest, next_position, NUM_ENTRIES);
+
+  // a chunk taken at a recovery edge falls on a removed position
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      enq_ready <= 1'b0;
+    end else if (enq_accept & ~removed) begin
+      enq_ready <= held < 7'(NUM_ENTRIES - 1);
+    end else begin
+      enq_ready <= held < 7'(NUM_ENTRIES);
+    end
+  end
+
+endmodule
