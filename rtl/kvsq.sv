@@ -66,7 +66,7 @@ module kvsq
   logic [NUM_ENTRIES-1:0] write_enable;
   position_t              tail;
   logic                   removed;
-  position_t              new_tail;
+  logic                   new_tail_wrap;
   logic [NUM_ENTRIES-1:0] new_tail_entry;
   logic                   error_align;
   logic [6:0]             squash_count;
@@ -77,8 +77,6 @@ module kvsq
   logic                   search_valid;
   logic [NUM_ENTRIES-1:0] hit;
   logic [NUM_ENTRIES-1:0] high;
-  logic [2:0]             commit_tag;
-  logic [7:0]             squash;
   logic                   runahead_exit;
   logic [NUM_ENTRIES-1:0] live;
   logic [NUM_ENTRIES-1:0] tag_match;
@@ -136,7 +134,7 @@ module kvsq
     .write_enable   (write_enable),
     .tail           (tail),
     .removed        (removed),
-    .new_tail       (new_tail),
+    .new_tail_wrap  (new_tail_wrap),
     .new_tail_entry (new_tail_entry),
     .oldest         (oldest),
     .error_align    (error_align),
@@ -164,8 +162,8 @@ module kvsq
     .high          (high),
     .accept        (accept),
     .retire        (retire),
-    .commit_tag    (commit_tag),
-    .squash        (squash),
+    .cmt_ckpt      (cmt_ckpt),
+    .rcv_squash    (rcv_squash),
     .runahead_exit (runahead_exit),
     .live          (live),
     .tag_match        (tag_match),
@@ -188,23 +186,19 @@ module kvsq
     .clk                   (clk),
     .reset                 (reset),
     .cmt_valid             (cmt_valid),
-    .cmt_ckpt              (cmt_ckpt),
     .rcv_valid             (rcv_valid),
-    .rcv_squash            (rcv_squash),
     .rcv_cause             (rcv_cause),
     .cmt_drained           (cmt_drained),
     .live                  (live),
     .tag_match                (tag_match),
     .runahead              (runahead),
     .squashed              (squashed),
-    .commit_tag            (commit_tag),
-    .squash                (squash),
     .runahead_exit         (runahead_exit),
     .commit_set            (commit_set),
     .remove                (remove),
     .tail                  (tail),
     .removed               (removed),
-    .new_tail              (new_tail),
+    .new_tail_wrap         (new_tail_wrap),
     .new_tail_entry        (new_tail_entry),
     .drn_ready             (drn_ready),
     .drn_valid             (drn_valid),

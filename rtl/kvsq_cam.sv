@@ -29,8 +29,8 @@ module kvsq_cam
   input  logic                   retire,
 
   // commit and recovery
-  input  logic [2:0]             commit_tag,
-  input  logic [7:0]             squash,
+  input  logic [2:0]             cmt_ckpt,
+  input  logic [7:0]             rcv_squash,
   input  logic                   runahead_exit,
   output logic [NUM_ENTRIES-1:0] live,
   output logic [NUM_ENTRIES-1:0] tag_match,
@@ -53,6 +53,9 @@ module kvsq_cam
   logic [33:0]            input_line;
   logic [2:0]             input_tag;
   logic                   input_runahead;
+  logic [2:0]             input_tag_next;
+  logic                   input_commit_hit;
+  logic                   input_squash_hit;
   logic [33:0]            line [NUM_ENTRIES];
   logic [2:0]             tag [NUM_ENTRIES];
   logic [NUM_ENTRIES-1:0] valid;
@@ -133,11 +136,31 @@ module kvsq_cam
       end
     end
 
+    // Tags are matched at the port edge, against the tag each entry holds
+    // after that edge, to keep the compare out of the recovery path.
+    logic [2:0] tag_next;
+    logic       commit_hit;
+    logic       squash_hit;
+
+    assign tag_next = write_enable[i] ? input_tag : tag[i];
+
+    always_ff @(posedge clk) begin
+      commit_hit <= tag_next == cmt_ckpt;
+      squash_hit <= rcv_squash[tag_next];
+    end
+
     // the chunk in the input register stands in for its entry
     assign live[i] = (valid[i] & ~committed[i]) | write_enable[i];
     assign runahead[i] = write_enable[i] ? input_runahead : entry_runahead[i];
-    assign tag_match[i] = (write_enable[i] ? input_tag : tag[i]) == commit_tag;
-    assign squashed[i] = squash[write_enable[i] ? input_tag : tag[i]] | (runahead_exit & runahead[i]);
+    assign tag_match[i] = write_enable[i] ? input_commit_hit : commit_hit;
+    assign squashed[i] = (write_enable[i] ? input_squash_hit : squash_hit) | (runahead_exit & runahead[i]);
+  end
+
+  assign input_tag_next = enq_accept ? enq_ckpt : input_tag;
+
+  always_ff @(posedge clk) begin
+    input_commit_hit <= input_tag_next == cmt_ckpt;
+    input_squash_hit <= rcv_squash[input_tag_next];
   end
 
   // search input register

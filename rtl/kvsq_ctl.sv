@@ -8,9 +8,7 @@ module kvsq_ctl
 
   // commit and recovery ports
   input  logic                   cmt_valid,
-  input  logic [2:0]             cmt_ckpt,
   input  logic                   rcv_valid,
-  input  logic [7:0]             rcv_squash,
   input  logic [1:0]             rcv_cause,
   output logic                   cmt_drained,
 
@@ -19,8 +17,6 @@ module kvsq_ctl
   input  logic [NUM_ENTRIES-1:0] tag_match,
   input  logic [NUM_ENTRIES-1:0] runahead,
   input  logic [NUM_ENTRIES-1:0] squashed,
-  output logic [2:0]             commit_tag,
-  output logic [7:0]             squash,
   output logic                   runahead_exit,
   output logic [NUM_ENTRIES-1:0] commit_set,
   output logic [NUM_ENTRIES-1:0] remove,
@@ -28,7 +24,7 @@ module kvsq_ctl
   // tail
   input  position_t              tail,
   output logic                   removed,
-  output position_t              new_tail,
+  output logic                   new_tail_wrap,
   output logic [NUM_ENTRIES-1:0] new_tail_entry,
 
   // line acceptance
@@ -75,16 +71,14 @@ module kvsq_ctl
   logic                   commit_valid;
   logic                   recover;
   logic [1:0]             cause;
-  position_t              commit_point;
+  logic                   commit_wrap;
   logic [NUM_ENTRIES-1:0] commit_above;
+  position_t              commit_point;
   logic [NUM_ENTRIES-1:0] commit_first;
   logic [NUM_ENTRIES-1:0] eligible;
   logic [NUM_ENTRIES-1:0] upper_run;
   logic [NUM_ENTRIES-1:0] lower_run;
   logic [NUM_ENTRIES-1:0] run;
-  logic [NUM_ENTRIES-1:0] stop;
-  logic                   whole;
-  position_t              commit_next;
   logic [NUM_ENTRIES-1:0] rest;
   logic [NUM_ENTRIES-1:0] squashable;
   logic [NUM_ENTRIES-1:0] upper_kill;
@@ -153,6 +147,14 @@ module kvsq_ctl
     end
   endfunction
 
+  // whether the scan removes anything, as a tree
+  function automatic logic removal_any(input logic [NUM_ENTRIES-1:0] blocked,
+                                       input logic [NUM_ENTRIES-1:0] candidate);
+    logic [NUM_ENTRIES-1:0] scan;
+    scan = removal_scan(blocked, candidate);
+    removal_any = scan[NUM_ENTRIES-1];
+  endfunction
+
   // commit and recovery input registers
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -167,8 +169,6 @@ module kvsq_ctl
   end
 
   always_ff @(posedge clk) begin
-    commit_tag <= cmt_ckpt;
-    squash <= rcv_squash;
     cause <= rcv_cause;
   end
 
@@ -176,28 +176,24 @@ module kvsq_ctl
 
   // commit: the run of eligible chunks from the commit pointer
   assign commit_first = commit_above & ~{commit_above[NUM_ENTRIES-2:0], 1'b0};
+  assign commit_point = {commit_wrap, encode(commit_first)};
   assign eligible = {NUM_ENTRIES{commit_valid}} & live & tag_match & ~runahead;
   assign upper_run = ~prefix_or(~(eligible | ~commit_above));
   assign lower_run = ~prefix_or(~eligible);
   assign run = (upper_run & commit_above) | (lower_run & ~commit_above & {NUM_ENTRIES{upper_run[NUM_ENTRIES-1]}});
   assign commit_set = run;
 
-  // the commit pointer moves to the first chunk after the run
-  assign stop = ~run & (commit_first | previous(run));
-  assign whole = &run;
-  assign commit_next[6] = commit_point[6] ^ (whole | (|(stop & ~commit_above)));
-  assign commit_next[5:0] = encode(stop) | ({6{whole}} & commit_point[5:0]);
-
+  // The commit pointer is kept as a wrap bit and the thermometer of the
+  // entries at or above it. A run that fills the upper part wraps.
   always_ff @(posedge clk) begin
     if (reset) begin
-      commit_point <= '0;
+      commit_wrap <= 1'b0;
       commit_above <= '1;
       error_commit_order <= 1'b0;
       error_commit_runahead <= 1'b0;
     end else begin
-      commit_point <= commit_next;
-      // entries at or above the commit pointer, kept as state for the recovery path
-      commit_above <= whole ? commit_above : prefix_or(stop);
+      commit_wrap <= commit_wrap ^ upper_run[NUM_ENTRIES-1];
+      commit_above <= upper_run[NUM_ENTRIES-1] ? commit_above | ~run : commit_above & ~run;
       error_commit_order <= commit_valid & (|(live & tag_match & ~run));
       error_commit_runahead <= commit_valid & (|(live & tag_match & runahead));
     end
@@ -212,10 +208,9 @@ module kvsq_ctl
   assign lower_squashed = prefix_or(squashable);
   assign kill = upper_kill | (~commit_above & ({NUM_ENTRIES{upper_kill[NUM_ENTRIES-1]}} | (upper_blocked ? lower_squashed : lower_kill)));
   assign remove = kill & rest;
-  assign removed = |kill;
+  assign removed = upper_kill[NUM_ENTRIES-1] | (upper_blocked ? |(squashable & ~commit_above) : removal_any(~eligible & ~commit_above, squashable & ~commit_above));
   assign new_tail_entry = kill & (commit_first | ~previous(kill));
-  assign new_tail[6] = commit_point[6] ^ ~upper_kill[NUM_ENTRIES-1];
-  assign new_tail[5:0] = encode(new_tail_entry);
+  assign new_tail_wrap = commit_point[6] ^ ~upper_kill[NUM_ENTRIES-1];
 
   // head and the delays after acceptance
   assign accept = drn_valid & drn_ready;

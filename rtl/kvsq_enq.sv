@@ -20,7 +20,7 @@ module kvsq_enq
   // tail
   output position_t              tail,
   input  logic                   removed,
-  input  position_t              new_tail,
+  input  logic                   new_tail_wrap,
   input  logic [NUM_ENTRIES-1:0] new_tail_entry,
   input  position_t              oldest,
 
@@ -28,12 +28,20 @@ module kvsq_enq
   output logic [6:0]             squash_count
 );
 
+  logic                   tail_wrap;
   logic [NUM_ENTRIES-1:0] tail_entry;
   logic                   cut;
   position_t              cut_end;
   position_t              next_position;
   logic [6:0]             cut_count;
   logic [6:0]             held;
+
+  function automatic logic [5:0] encode(input logic [NUM_ENTRIES-1:0] onehot);
+    encode = '0;
+    for (int i = 0; i < NUM_ENTRIES; i++) begin
+      encode = encode | ({6{onehot[i]}} & 6'(i));
+    end
+  endfunction
 
   assign enq_accept = enq_valid & enq_ready;
 
@@ -48,29 +56,32 @@ module kvsq_enq
     end
   end
 
-  // the chunk in the input register takes the tail
-  assign write_index = tail[5:0];
-  assign write_enable = tail_entry & {NUM_ENTRIES{write_valid}};
-
-  assign next_position = write_valid ? advance(tail, NUM_ENTRIES) : tail;
-
-  // the tail entry is also kept one-hot, so entry writes need no decoder
+  // The tail entry is kept one-hot, so that entry writes need no decoder and
+  // a recovery needs no encoder in front of the tail register.
   always_ff @(posedge clk) begin
     if (reset) begin
-      tail <= '0;
+      tail_wrap <= 1'b0;
       tail_entry <= NUM_ENTRIES'(1);
       cut <= 1'b0;
     end else begin
       if (removed) begin
-        tail <= new_tail;
+        tail_wrap <= new_tail_wrap;
         tail_entry <= new_tail_entry;
       end else if (write_valid) begin
-        tail <= advance(tail, NUM_ENTRIES);
+        tail_wrap <= tail_wrap ^ tail_entry[NUM_ENTRIES-1];
         tail_entry <= {tail_entry[NUM_ENTRIES-2:0], tail_entry[NUM_ENTRIES-1]};
       end
       cut <= removed;
     end
   end
+
+  assign tail = {tail_wrap, encode(tail_entry)};
+
+  // the chunk in the input register takes the tail
+  assign write_index = tail[5:0];
+  assign write_enable = tail_entry & {NUM_ENTRIES{write_valid}};
+
+  assign next_position = write_valid ? advance(tail, NUM_ENTRIES) : tail;
 
   always_ff @(posedge clk) begin
     cut_end <= next_position;
