@@ -26,16 +26,50 @@ if {$rail_width eq ""} {
 }
 
 # M7 straps with every centre on a routing track
+# The M6 lines stop at the bank grids' halos, and a strap across such an end
+# would get a V6 narrower than itself, which the V6 rules refuse. The first
+# centre is therefore the track nearest the middle of the first pitch from
+# which no strap crosses a line end.
 set m7 [$tech findLayer M7]
 lassign [[$block findTrackGrid $m7] getGridPatternX 0] track_origin track_count track_step
 set m7_pitch [expr {round($PDN_M7_STRAP_PITCH * $dbu)}]
 set m7_width [expr {round($PDN_M7_STRAP_WIDTH * $dbu)}]
+set m7_gap [expr {round($PDN_M7_STRAP_SPACING * $dbu)}]
 if {$m7_pitch % $track_step} {
     error "M7 strap pitch $PDN_M7_STRAP_PITCH is not a whole number of tracks"
 }
-set centre [expr {[$core xMin] + $m7_pitch / 2}]
-set centre [expr {$track_origin + round(double($centre - $track_origin) / $track_step) * $track_step}]
-set m7_offset [expr {double($centre - $m7_width / 2 - [$core xMin]) / $dbu}]
+set line_ends {}
+set bank_halo [expr {round($PDN_BANK_HALO * $dbu)}]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $MACRO_MASTER} {
+        set box [$inst getBBox]
+        lappend line_ends [expr {[$box xMin] - $bank_halo}] [expr {[$box xMax] + $bank_halo}]
+    }
+}
+set middle [expr {$track_origin + round(double([$core xMin] + $m7_pitch / 2 - $track_origin) / $track_step) * $track_step}]
+set m7_centre ""
+for {set step 0} {$step < $m7_pitch / $track_step && $m7_centre eq ""} {incr step} {
+    foreach centre [list [expr {$middle + $step * $track_step}] [expr {$middle - $step * $track_step}]] {
+        set clear 1
+        foreach strap [list $centre [expr {$centre + $m7_width + $m7_gap}]] {
+            for {set x $strap} {$x < [$core xMax]} {incr x $m7_pitch} {
+                foreach end $line_ends {
+                    if {abs($x - $end) < $m7_width / 2 + $track_step} {
+                        set clear 0
+                    }
+                }
+            }
+        }
+        if {$clear} {
+            set m7_centre $centre
+            break
+        }
+    }
+}
+if {$m7_centre eq ""} {
+    error "every M7 strap offset crosses the end of an M6 line at a bank"
+}
+set m7_offset [expr {double($m7_centre - [$core xMin]) / $dbu}]
 
 # M6 straps as combs of thin lines between the rails
 # A wide M6 strap over the rows would cover the rails and block their via
@@ -52,22 +86,26 @@ if {$m6_pitch % $row_height} {
 set first_gap [expr {$row_y + (($m6_pitch - 2 * $PDN_M6_LINES * $row_height) / 2 / $row_height) * $row_height + $row_height / 2}]
 set m6_spacing [expr {double($PDN_M6_LINES * $row_height - $m6_width) / $dbu}]
 
-# core grid
+# core grid, with strap offsets to their centres
 define_pdn_grid -name core -voltage_domains CORE -starts_with POWER -pins $PDN_PIN_LAYER
 add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
 for {set line 0} {$line < $PDN_M6_LINES} {incr line} {
     set centre [expr {$first_gap + $line * $row_height}]
     add_pdn_stripe -grid core -layer M6 -width $PDN_M6_LINE_WIDTH -spacing $m6_spacing \
-        -pitch $PDN_M6_STRAP_PITCH -offset [expr {double($centre - $m6_width / 2 - [$core yMin]) / $dbu}]
+        -pitch $PDN_M6_STRAP_PITCH -offset [expr {double($centre - [$core yMin]) / $dbu}]
 }
 add_pdn_stripe -grid core -layer M7 -width $PDN_M7_STRAP_WIDTH -spacing $PDN_M7_STRAP_SPACING \
     -pitch $PDN_M7_STRAP_PITCH -offset $m7_offset
-add_pdn_connect -grid core -layers {M1 M7}
+# Minimum-width pads in the stacks keep each cut as wide as the metal across
+# it, as the via rules of the deck ask; M5 pads as wide as M7 would also
+# pass the widest M5 allowed.
+add_pdn_connect -grid core -layers {M1 M7} -min_width_layers {M2 M3 M4 M5 M6}
 add_pdn_connect -grid core -layers {M6 M7} -cut_pitch $PDN_CUT_PITCH
 
 # bank grid, M5 straps over the M4 supply pins and wide M6 straps up to M7,
 # within the footprint where no rails run
-define_pdn_grid -name bank -macro -cells $MACRO_MASTER -voltage_domains CORE -starts_with POWER -grid_over_boundary
+define_pdn_grid -name bank -macro -cells $MACRO_MASTER -voltage_domains CORE -starts_with POWER -grid_over_boundary \
+    -halo $PDN_BANK_HALO
 add_pdn_stripe -grid bank -layer M5 -width $PDN_BANK_M5_WIDTH -pitch $PDN_BANK_M5_PITCH \
     -offset [expr {$PDN_BANK_M5_PITCH / 4}]
 add_pdn_stripe -grid bank -layer M6 -width $PDN_BANK_M6_WIDTH -pitch $PDN_BANK_M6_PITCH \
@@ -76,7 +114,9 @@ add_pdn_connect -grid bank -layers {M4 M5}
 add_pdn_connect -grid bank -layers {M5 M6}
 add_pdn_connect -grid bank -layers {M6 M7} -cut_pitch $PDN_CUT_PITCH
 
-pdngen -failed_via_report $REPORTS_DIR/2_pdn_failed_vias.rpt
+# Untrimmed, each M6 line runs past its last via, which the V6 enclosure
+# rule needs.
+pdngen -skip_trim -failed_via_report $REPORTS_DIR/2_pdn_failed_vias.rpt
 
 # share of the signal track length that the straps take
 # A track is lost along a strap where a minimum-width wire on it would break
