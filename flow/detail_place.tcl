@@ -12,4 +12,5 @@ foreach net {VDD VSS} {
 
 write_db $PNR_DIR/7_detail_place.odb
 write_def $PNR_DIR/7_detail_place.def
+write_verilog $PNR_DIR/7_detail_place.v
 stage_report 7_detail_place 1 10

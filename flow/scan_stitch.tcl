@@ -255,6 +255,7 @@ if {$spread > $SCAN_BALANCE_PCT} {
 }
 
 write_db $PNR_DIR/5_scan_stitch.odb
+write_verilog $PNR_DIR/5_scan_stitch.v
 
 set report [open $REPORTS_DIR/5_scan_chains.rpt w]
 puts $report [join $lines \n]
