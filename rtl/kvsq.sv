@@ -52,9 +52,11 @@ module kvsq
   output logic         apb_ready,
   output logic         apb_slverr,
 
-  // test
+  // test, chains stitched after synthesis
   input  logic         scan_en,
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [16:0]  scan_in,
+  /* verilator lint_on UNUSEDSIGNAL */
   output logic [16:0]  scan_out
 );
 
@@ -108,7 +110,6 @@ module kvsq
   logic [6:0]             status_committed;
   logic [1:0]             status_buffer;
 
-  // scan chains are stitched after synthesis
   assign scan_out = '0;
 
   // core reset, asserted and released through the synchronizer
