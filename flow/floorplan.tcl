@@ -116,6 +116,17 @@ for {set c 0} {$c < $SLICE_COUNT} {incr c} {
     lappend slice_x0 $x
 }
 
+# one placement region for each slice and one for the central region; the
+# placement fills them
+for {set c 0} {$c < $SLICE_COUNT} {incr c} {
+    set region [odb::dbRegion_create $block slice_$c]
+    $region setRegionType INCLUSIVE
+    odb::dbBox_create $region [lindex $slice_x0 $c] $core_y0 [expr {[lindex $slice_x0 $c] + $slice_width}] $core_y1
+}
+set region [odb::dbRegion_create $block central]
+$region setRegionType INCLUSIVE
+odb::dbBox_create $region $central_x0 $core_y0 $central_x1 $core_y1
+
 # banks
 # Each bank stands at the side of its own slice away from its pins, so that
 # the pins face that slice's selectors and registers and never the central

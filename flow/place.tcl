@@ -10,7 +10,112 @@ if {[string trim $gaps] ne ""} {
     error "the constraints leave ends untimed"
 }
 
-set options [list -density $PLACE_DENSITY]
+# first pass in the regions
+# Each cell joins the region of its slice, or of the central region, by its
+# name, else by the port it serves, else by the most of its neighbours. The
+# regions hold the buses of each slice within its column, and are dropped
+# for a second, timed pass that starts from there.
+set block [ord::get_db_block]
+set region_of [dict create]
+foreach region [$block getRegions] {
+    dict set region_of [$region getName] $region
+}
+
+proc region_at {x} {
+    foreach region [dict values $::region_of] {
+        foreach box [$region getBoundaries] {
+            if {$x >= [$box xMin] && $x < [$box xMax]} {
+                return [$region getName]
+            }
+        }
+    }
+    return central
+}
+
+set label [dict create]
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net isSpecial] || [llength [$net getITerms]] > $REGION_FANOUT} {
+        continue
+    }
+    set box [$bterm getBBox]
+    set name [region_at [expr {([$box xMin] + [$box xMax]) / 2}]]
+    foreach iterm [$net getITerms] {
+        dict set label [[$iterm getInst] getId] $name
+    }
+}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[regexp $SLICE_PATTERN $name -> index] && [dict exists $region_of slice_[scan $index %d]]} {
+        dict set label [$inst getId] slice_[scan $index %d]
+    } elseif {[regexp "^($CENTRAL_MODULES)\\." $name]} {
+        dict set label [$inst getId] central
+    }
+}
+
+proc vote {inst fanout} {
+    set votes [dict create]
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net isSpecial] || [llength [$net getITerms]] > $fanout} {
+            continue
+        }
+        foreach other [$net getITerms] {
+            set id [[$other getInst] getId]
+            if {[dict exists $::label $id]} {
+                dict incr votes [dict get $::label $id]
+            }
+        }
+    }
+    set best ""
+    set most 0
+    dict for {name count} $votes {
+        if {$count > $most} {
+            set best $name
+            set most $count
+        }
+    }
+    return $best
+}
+
+set movable [lmap inst [$block getInsts] {expr {[$inst isFixed] || [[$inst getMaster] isBlock] ? [continue] : $inst}}]
+for {set pass 0} {$pass < 20} {incr pass} {
+    set found {}
+    foreach inst $movable {
+        if {![dict exists $label [$inst getId]]} {
+            set name [vote $inst $REGION_FANOUT]
+            if {$name ne ""} {
+                lappend found [$inst getId] $name
+            }
+        }
+    }
+    if {![llength $found]} {
+        break
+    }
+    foreach {id name} $found {
+        dict set label $id $name
+    }
+}
+foreach inst $movable {
+    if {![dict exists $label [$inst getId]]} {
+        set name [vote $inst 1000000]
+        dict set label [$inst getId] [expr {$name eq "" ? "central" : $name}]
+    }
+    [dict get $region_of [dict get $label [$inst getId]]] addInst $inst
+}
+set members [dict create]
+dict for {id name} $label {
+    dict incr members $name
+}
+puts "region members: $members"
+
+global_placement -density $PLACE_DENSITY
+foreach region [$block getRegions] {
+    odb::dbRegion_destroy $region
+}
+
+# second pass, timed, from the first
+set options [list -incremental -density $PLACE_DENSITY]
 if {$GPL_TIMING_DRIVEN} {
     lappend options -timing_driven
 }

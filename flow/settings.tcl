@@ -18,6 +18,7 @@ set CORE_ASPECT_RATIO 0.25
 set CORE_MARGIN 1.08
 set SLICE_COUNT 8
 set SLICE_PATTERN {slice\D{0,2}(\d+)}
+set CENTRAL_MODULES {u_cam|u_ctl|u_enq}
 set MACRO_MASTER fakeregfile_64x64
 set MACRO_ORIENTATION R0
 set MACRO_HALO_X 2.16
@@ -67,6 +68,7 @@ set MAX_ROUTING_LAYER M7
 
 # placement
 set PLACE_DENSITY 0.62
+set REGION_FANOUT 32
 set GPL_TIMING_DRIVEN 1
 
 # repair
