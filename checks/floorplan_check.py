@@ -13,6 +13,8 @@ ASPECT_RANGE = (3.5, 4.5)
 SLICES = 8
 CORE_CHAINS = 16
 BALANCE_PCT = 5.0
+SLICE_INSIDE_PCT = 85.0
+SLICE_SPILL_UM = 10.0
 SLICE_PATTERN = re.compile(r"slice\D{0,2}(\d+)")
 PIN_EDGE = {"N": "west", "FS": "west", "S": "east", "FN": "east"}
 DEF_ORIENT = {"R0": "N", "R180": "S", "MX": "FS", "MY": "FN"}
@@ -455,6 +457,47 @@ def check_pins(report, design, layers):
     report.item("per-slice pin order", not order_faults, "; ".join(order_faults[:4]) or "64 byte columns in order on north and south, central pins and clk between slices 3 and 4")
 
 
+def check_slice_registers(report, design, macros):
+    columns = {}
+    for name, pin in design["pins"].items():
+        byte = slice_byte(name)
+        if byte is None or pin["box"] is None:
+            continue
+        x = (pin["box"][0] + pin["box"][2]) / 2
+        lo, hi = columns.get(byte // 8, (x, x))
+        columns[byte // 8] = (min(lo, x), max(hi, x))
+    if sorted(columns) != list(range(SLICES)):
+        report.item("slice registers in column", False, f"pins give {len(columns)} of {SLICES} slice columns")
+        return
+    counts = defaultdict(lambda: [0, 0, 0.0])
+    for name, entry in design["components"].items():
+        match = SLICE_PATTERN.search(name)
+        master = macros.get(entry["master"])
+        if not match or master is None or entry["x"] is None or "SI" not in master["pins"]:
+            continue
+        c = int(match.group(1))
+        if c not in columns:
+            continue
+        lo, hi = columns[c]
+        x = entry["x"] + master["size"][0] / 2
+        spill = max(lo - 1.0 - x, x - hi - 1.0, 0.0)
+        count = counts[c]
+        count[0] += 1
+        count[1] += spill == 0.0
+        count[2] = max(count[2], spill)
+    faults = []
+    for c in range(SLICES):
+        total, inside, spill = counts[c]
+        share = 100.0 * inside / total if total else 0.0
+        if share < SLICE_INSIDE_PCT or spill > SLICE_SPILL_UM:
+            faults.append(f"slice {c}: {share:.1f} % inside, {spill:.1f} um out")
+    worst_share = min(100.0 * counts[c][1] / counts[c][0] if counts[c][0] else 0.0 for c in range(SLICES))
+    worst_spill = max(counts[c][2] for c in range(SLICES))
+    report.item("slice registers in column", not faults,
+                "; ".join(faults) or f"at least {worst_share:.1f} % inside each column, none over {worst_spill:.1f} um out "
+                f"(at least {SLICE_INSIDE_PCT:.0f} %, at most {SLICE_SPILL_UM:.0f} um)")
+
+
 class Netlist:
     def __init__(self, design, macros):
         self.components = design["components"]
@@ -693,6 +736,7 @@ def main():
             else:
                 check_macros(report, design, macros, settings)
                 check_pins(report, design, layers)
+                check_slice_registers(report, design, macros)
                 check_chains(report, design, macros, settings)
                 check_layers(report, design)
         except (OSError, KeyError, ValueError, ZeroDivisionError, TypeError) as error:
