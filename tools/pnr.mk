@@ -1,6 +1,3 @@
-# Placement flow run by laypnr; the picture is drawn by openroad, which
-# reads the placed DEF because it cannot read laypnr's database.
-
 PNR_DIR ?= build/pnr
 PNR_LOGS := $(PNR_DIR)/logs
 PNR_TOOL ?= laypnr
@@ -68,6 +65,7 @@ $(PNR_DIR)/7_detail_place.odb: $(PNR_DIR)/7_detail_place.md5
 	$(call pnr_run,flow/detail_place.tcl,7_detail_place)
 $(PNR_DIR)/7_detail_place.def: $(PNR_DIR)/7_detail_place.odb
 
+# openroad draws the picture from the DEF, as it cannot read laypnr's database
 $(PNR_DIR)/placed.md5: flow/image.tcl flow/settings.tcl $(PNR_DIR)/7_detail_place.def pnr-force
 	$(pnr_stamp)
 $(PNR_DIR)/placed.png: $(PNR_DIR)/placed.md5
