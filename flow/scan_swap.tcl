@@ -5,10 +5,14 @@ set db [ord::get_db]
 set block [ord::get_db_block]
 
 set scan_enable [$block findBTerm $SCAN_ENABLE]
-if {$scan_enable eq "NULL" || [$scan_enable getNet] eq "NULL"} {
-    error "no net on port $SCAN_ENABLE"
+if {$scan_enable eq "NULL"} {
+    error "no port $SCAN_ENABLE"
 }
 set enable_net [$scan_enable getNet]
+if {$enable_net eq "NULL"} {
+    set enable_net [odb::dbNet_create $block $SCAN_ENABLE]
+    $scan_enable connect $enable_net
+}
 
 # plain flops by their scan twins
 # The twins have two pins more, so each flop is made anew with its nets and
