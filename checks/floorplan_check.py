@@ -273,9 +273,10 @@ def slice_byte(name):
 
 
 def check_settings(report, settings, text):
-    layers = [settings.get(key) for key in ("MIN_ROUTING_LAYER", "MIN_CLK_ROUTING_LAYER", "MAX_ROUTING_LAYER")]
+    keys = ("MIN_ROUTING_LAYER", "MIN_CLK_ROUTING_LAYER", "MAX_ROUTING_LAYER", "IO_PLACER_H", "IO_PLACER_V", "PDN_PIN_LAYER")
+    layers = [layer for key in keys for layer in (settings.get(key) or "missing").split()]
     ok = all(layer in ALLOWED_LAYERS for layer in layers)
-    report.item("settings routing layers", ok, " ".join(str(layer) for layer in layers))
+    report.item("settings routing layers", ok, " ".join(layers))
     found = sorted({word for word in re.findall(r"\b[MV]\d\b", text) if word in REMOVED_LAYERS})
     report.item("settings removed layers", not found, ", ".join(found) if found else "none named")
 
