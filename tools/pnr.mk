@@ -1,3 +1,6 @@
+# the including Makefile keeps its own default goal
+pnr_default_goal := $(.DEFAULT_GOAL)
+
 PNR_DIR ?= build/pnr
 PNR_LOGS := $(PNR_DIR)/logs
 PNR_TOOL ?= laypnr
@@ -101,3 +104,5 @@ floorplan-check-bad: $(PNR_DIR)/1_floorplan.def $(PNR_DIR)/7_detail_place.def
 		--def $(PNR_DIR)/7_detail_place.def --settings $(PNR_BAD)/settings.tcl > $(PNR_BAD)/settings.log; then \
 		echo "floorplan check passed $(PNR_BAD)/settings.tcl"; exit 1; fi
 	@echo "$(PNR_BAD)/settings.tcl fails as it must:"; grep FAIL $(PNR_BAD)/settings.log
+
+.DEFAULT_GOAL := $(pnr_default_goal)
