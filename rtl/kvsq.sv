@@ -109,6 +109,7 @@ module kvsq
   logic [6:0]             status_occupancy;
   logic [6:0]             status_committed;
   logic [1:0]             status_buffer;
+  logic                   status_drained;
 
   assign scan_out = '0;
 
@@ -232,7 +233,8 @@ module kvsq
     .error_cause           (error_cause),
     .status_occupancy      (status_occupancy),
     .status_committed      (status_committed),
-    .status_buffer         (status_buffer)
+    .status_buffer         (status_buffer),
+    .status_drained        (status_drained)
   );
 
   // column slices, bytes 8c to 8c+7
@@ -302,7 +304,7 @@ module kvsq
     .status_occupancy      (status_occupancy),
     .status_committed      (status_committed),
     .status_buffer         (status_buffer),
-    .status_drained        (cmt_drained),
+    .status_drained        (status_drained),
     .guard_limit           (guard_limit)
   );
 

@@ -100,7 +100,12 @@ module kvsq_cam
 
   // entries
   for (genvar i = 0; i < NUM_ENTRIES; i++) begin : gen_entry
-    logic entry_clock;
+    logic        entry_clock;
+    logic [33:0] stored_line;
+    logic [2:0]  stored_tag;
+    logic [2:0]  tag_next;
+    logic        commit_hit;
+    logic        squash_hit;
 
     kvsq_clock_gate u_line_gate (
       .clk         (clk),
@@ -108,9 +113,6 @@ module kvsq_cam
       .test_enable (scan_en),
       .gated_clk   (entry_clock)
     );
-
-    logic [33:0] stored_line;
-    logic [2:0]  stored_tag;
 
     always_ff @(posedge entry_clock) begin
       stored_line <= input_line;
@@ -138,10 +140,6 @@ module kvsq_cam
 
     // Tags are matched at the port edge, against the tag each entry holds
     // after that edge, to keep the compare out of the recovery path.
-    logic [2:0] tag_next;
-    logic       commit_hit;
-    logic       squash_hit;
-
     assign tag_next = write_enable[i] ? input_tag : tag[i];
 
     always_ff @(posedge clk) begin

@@ -65,7 +65,8 @@ module kvsq_ctl
   output logic                   error_cause,
   output logic [6:0]             status_occupancy,
   output logic [6:0]             status_committed,
-  output logic [1:0]             status_buffer
+  output logic [1:0]             status_buffer,
+  output logic                   status_drained
 );
 
   logic                   commit_valid;
@@ -101,6 +102,9 @@ module kvsq_ctl
   logic                   fill_valid;
   logic                   second_valid;
   logic                   third_valid;
+  position_t              head_last;
+  logic [1:0]             buffer_last;
+  logic                   drained_last;
 
   function automatic logic [5:0] encode(input logic [NUM_ENTRIES-1:0] onehot);
     encode = '0;
@@ -319,10 +323,17 @@ module kvsq_ctl
     end
   end
 
+  // Status shows the queue as it stood two edges before, once the commits
+  // and recoveries taken at that edge have reached the pointers, so that
+  // every field describes the same edge.
   always_ff @(posedge clk) begin
-    status_occupancy <= distance(head, tail, NUM_ENTRIES);
-    status_committed <= distance(head, commit_point, NUM_ENTRIES);
-    status_buffer <= 2'(drn_valid) + 2'(second_valid) + 2'(third_valid);
+    head_last <= head;
+    buffer_last <= 2'(drn_valid) + 2'(second_valid) + 2'(third_valid);
+    drained_last <= cmt_drained;
+    status_occupancy <= distance(head_last, tail, NUM_ENTRIES);
+    status_committed <= distance(head_last, commit_point, NUM_ENTRIES);
+    status_buffer <= buffer_last;
+    status_drained <= drained_last;
   end
 
 endmodule

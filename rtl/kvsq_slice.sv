@@ -79,7 +79,8 @@ module kvsq_slice #(
 
   // byte masks of every entry
   for (genvar i = 0; i < NUM_ENTRIES; i++) begin : gen_entry
-    logic entry_clock;
+    logic       entry_clock;
+    logic [7:0] stored_mask;
 
     kvsq_clock_gate u_mask_gate (
       .clk         (clk),
@@ -87,8 +88,6 @@ module kvsq_slice #(
       .test_enable (scan_en),
       .gated_clk   (entry_clock)
     );
-
-    logic [7:0] stored_mask;
 
     always_ff @(posedge entry_clock) begin
       stored_mask <= input_mask;
@@ -104,7 +103,6 @@ module kvsq_slice #(
   end
 
   // stage s: youngest older candidate of each byte
-
   for (genvar b = 0; b < 8; b++) begin : gen_byte
     logic [NUM_ENTRIES-1:0] candidate;
 
