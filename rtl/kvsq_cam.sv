@@ -57,7 +57,6 @@ module kvsq_cam
   logic                   input_commit_hit;
   logic                   input_squash_hit;
   logic [33:0]            line [NUM_ENTRIES];
-  logic [2:0]             tag [NUM_ENTRIES];
   logic [NUM_ENTRIES-1:0] valid;
   logic [NUM_ENTRIES-1:0] committed;
   logic [NUM_ENTRIES-1:0] entry_runahead;
@@ -66,7 +65,7 @@ module kvsq_cam
   position_t              search_age;
   logic [NUM_ENTRIES-1:0] head_above;
   logic [NUM_ENTRIES-1:0] age_above;
-  logic [NUM_ENTRIES-1:0] ahead;
+  logic [NUM_ENTRIES-1:0] older;
   logic                   input_equal;
   logic [NUM_ENTRIES-1:0] line_equal;
   logic [NUM_ENTRIES-1:0] search_hit;
@@ -120,7 +119,6 @@ module kvsq_cam
     end
 
     assign line[i] = stored_line;
-    assign tag[i] = stored_tag;
 
     always_ff @(posedge clk) begin
       if (reset) begin
@@ -140,7 +138,7 @@ module kvsq_cam
 
     // Tags are matched at the port edge, against the tag each entry holds
     // after that edge, to keep the compare out of the recovery path.
-    assign tag_next = write_enable[i] ? input_tag : tag[i];
+    assign tag_next = write_enable[i] ? input_tag : stored_tag;
 
     always_ff @(posedge clk) begin
       commit_hit <= tag_next == cmt_ckpt;
@@ -181,11 +179,11 @@ module kvsq_cam
 
   always_comb begin
     if ((head[6] == search_age[6]) == (search_age[5:0] < head[5:0])) begin
-      ahead = '1;
+      older = '1;
     end else if (search_age[5:0] < head[5:0]) begin
-      ahead = head_above | ~age_above;
+      older = head_above | ~age_above;
     end else begin
-      ahead = head_above & ~age_above;
+      older = head_above & ~age_above;
     end
   end
 
@@ -198,7 +196,7 @@ module kvsq_cam
     end
   end
 
-  assign search_hit = {NUM_ENTRIES{search_valid}} & ((valid & line_equal & (ahead | accepted)) | (write_enable & {NUM_ENTRIES{input_equal}} & ahead));
+  assign search_hit = {NUM_ENTRIES{search_valid}} & ((valid & line_equal & (older | accepted)) | (write_enable & {NUM_ENTRIES{input_equal}} & older));
 
   always_ff @(posedge clk) begin
     hit <= search_hit;
