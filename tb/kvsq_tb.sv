@@ -882,6 +882,8 @@ module kvsq_tb;
     settle();
   endtask
 
+  `include "tb/kvsq_tb_tests.svh"
+
   initial begin
     period = 1.25;
     apb_period = 10.0;
@@ -956,6 +958,15 @@ module kvsq_tb;
     case (test_name)
       "workload": test_workload();
       "mix": test_mix();
+      "checkpoints": test_checkpoints();
+      "forwarding": test_forwarding();
+      "drain": test_drain();
+      "guard": test_guard();
+      "enqueue": test_enqueue();
+      "registers": test_registers();
+      "reset_core": test_reset_core();
+      "reset_register": test_reset_register();
+      "reset_both": test_reset_both();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
