@@ -78,3 +78,28 @@ set SETUP_SLACK_MARGIN 0.0
 
 # detailed placement
 set DPL_MAX_DISPLACEMENT {40 10}
+
+# timing corners from the clock tree on, each with its process
+set TIMING_CORNERS {slow SS fast FF}
+
+# clock tree, times in ps
+set CTS_TRUNK_CLOCK clk
+set CTS_TRUNK_LEVELS 3
+set CTS_TRUNK_BUFFER BUFx16f_ASAP7_75t_L
+set CTS_BUFFERS {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set CTS_SINK_CLUSTER_SIZE 24
+set CTS_MAX_SKEW 20
+set CTS_WIRE_LAYER M5
+set CTS_NDR_WIDTH *1
+set CTS_NDR_SPACING *2
+set CTS_TRUNK_LAYERS M6-M7
+# banks clocked this much before the registers that drive them
+set CTS_BANK_EARLY 60
+set CTS_BANK_RADIUS 30
+set CTS_BANK_BUFFER BUFx12f_ASAP7_75t_L
+
+# repair after the tree, in ps
+set CTS_SETUP_MARGIN 0
+set HOLD_SLACK_MARGIN 5
+# delay cells, barred from every other repair
+set HOLD_DELAY_CELLS {HB*xp67_ASAP7_75t_*}

@@ -1,0 +1,27 @@
+source [file join [file dirname [info script]] settings.tcl]
+source $PLATFORM_TCL
+set_thread_count $NUM_CORES
+file mkdir $PNR_DIR $REPORTS_DIR
+
+if {$platform(max_routing_layer) ne $MAX_ROUTING_LAYER} {
+    error "platform tops out at $platform(max_routing_layer), settings at $MAX_ROUTING_LAYER"
+}
+
+# every timing corner, one set of libraries for each cell flavour the platform reads
+# The banks have a typical view only, which serves every corner.
+define_corners {*}[dict keys $TIMING_CORNERS]
+dict for {corner process} $TIMING_CORNERS {
+    foreach lef $platform(stack_cell_lefs) {
+        if {![regexp {_28_([A-Z]+)_1x} [file tail $lef] -> flavour]} {
+            error "no cell flavour in $lef"
+        }
+        foreach group {AO INVBUF OA SIMPLE SEQ} {
+            set found [glob -nocomplain $platform(stack_kit_dir)/lib/NLDM/asap7sc7p5t_${group}_${flavour}VT_${process}_nldm_*.lib*]
+            if {[llength $found] != 1} {
+                error "expected one $group library for $flavour at $process, found [llength $found]"
+            }
+            read_liberty -corner $corner [lindex $found 0]
+        }
+    }
+    read_liberty -corner $corner $platform(stack_macro_lib)
+}
