@@ -103,3 +103,11 @@ set CTS_SETUP_MARGIN 0
 set HOLD_SLACK_MARGIN 5
 # delay cells, barred from every other repair
 set HOLD_DELAY_CELLS {HB*xp67_ASAP7_75t_*}
+
+# global route
+set GRT_LAYER_ADJUSTMENTS {M2-M7 0.25}
+set GRT_CONGESTION_ITERATIONS 100
+set GRT_SETUP_MARGIN 0
+
+# detailed route
+set DRT_END_ITERATION 64
