@@ -111,3 +111,10 @@ set GRT_SETUP_MARGIN 0
 
 # detailed route
 set DRT_END_ITERATION 64
+
+# fill
+set FILL_CELLS {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+
+# scripted repair on the routed database, in ps
+set ECO_SETUP_MARGIN 0
+set ECO_HOLD_MARGIN 2

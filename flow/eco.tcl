@@ -1,0 +1,121 @@
+source [file join [file dirname [info script]] corners.tcl]
+source [file join [file dirname [info script]] route_report.tcl]
+source [file join [file dirname [info script]] clock_report.tcl]
+read_db $PNR_DIR/11_fill.odb
+set ::clock_tree_built 1
+source [file join [file dirname [info script]] timing.tcl]
+set_routing_layers -signal $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER -clock $CTS_TRUNK_LAYERS
+foreach {layers adjustment} $GRT_LAYER_ADJUSTMENTS {
+    set_global_routing_layer_adjustment $layers $adjustment
+}
+define_process_corner -ext_model_index 0 $platform(rcx_rules)
+
+set block [ord::get_db_block]
+
+proc extract {name} {
+    extract_parasitics -ext_model_file $::platform(rcx_rules)
+    write_spef $::PNR_DIR/$name.spef
+    read_spef $::PNR_DIR/$name.spef
+}
+
+# every cell as it stands, to find what the repair touched
+proc cell_states {} {
+    set states [dict create]
+    foreach inst [$::block getInsts] {
+        dict set states [$inst getId] [list [$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]
+    }
+    return $states
+}
+
+# the routed layout as extracted
+extract 12_eco_before
+route_report 12_eco_before "" 1
+
+set misses [expr {[violating_ends max] + [violating_ends min]}]
+with_output_to_variable electrical {report_check_types -violators -max_slew -max_capacitance -max_fanout}
+set electrical_misses [llength [lsearch -all -regexp [split $electrical \n] {VIOLATED}]]
+
+set changed {}
+if {$misses || $electrical_misses} {
+    remove_fillers
+    set before [cell_states]
+    set nets_before [dict create]
+    foreach net [$block getNets] {
+        dict set nets_before [$net getId] [llength [$net getITerms]]
+    }
+
+    # repair on the extracted wires, legalized with the other cells held
+    global_route -start_incremental
+    repair_design -slew_margin $SLEW_MARGIN -cap_margin $CAP_MARGIN
+    repair_timing -setup -setup_margin $ECO_SETUP_MARGIN
+    unset_dont_use $HOLD_DELAY_CELLS
+    repair_timing -hold -hold_margin $ECO_HOLD_MARGIN
+    set_dont_use $HOLD_DELAY_CELLS
+    set held {}
+    foreach inst [$block getInsts] {
+        if {[dict exists $before [$inst getId]] && [$inst getPlacementStatus] eq "PLACED"
+                && [dict get $before [$inst getId]] eq [list [$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]} {
+            $inst setPlacementStatus LOCKED
+            lappend held $inst
+        }
+    }
+    detailed_placement -max_displacement $DPL_MAX_DISPLACEMENT
+    foreach inst $held {
+        $inst setPlacementStatus PLACED
+    }
+    check_placement -verbose -report_file_name $REPORTS_DIR/12_eco_faults.rpt
+
+    # nets of new, moved or resized cells, and nets whose pins changed, are routed anew
+    set touched [dict create]
+    foreach inst [$block getInsts] {
+        if {[dict exists $before [$inst getId]]
+                && [dict get $before [$inst getId]] eq [list [$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]} {
+            continue
+        }
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial]} {
+                dict set touched [$net getId] $net
+            }
+        }
+    }
+    foreach net [$block getNets] {
+        if {[$net isSpecial]} {
+            continue
+        }
+        if {![dict exists $nets_before [$net getId]] || [dict get $nets_before [$net getId]] != [llength [$net getITerms]]} {
+            dict set touched [$net getId] $net
+        }
+    }
+    set changed [dict values $touched]
+    foreach net $changed {
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    with_output_to_variable rerouted {global_route -end_incremental}
+    puts $rerouted
+    detailed_route -output_drc $REPORTS_DIR/12_eco_drc.rpt \
+        -bottom_routing_layer $MIN_ROUTING_LAYER -top_routing_layer $MAX_ROUTING_LAYER \
+        -droute_end_iter $DRT_END_ITERATION -verbose 1
+
+    filler_placement $FILL_CELLS
+    add_global_connection -net VDD -pin_pattern {^VDD$} -power
+    add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+    global_connect
+    check_placement -verbose -report_file_name $REPORTS_DIR/12_eco_faults.rpt
+}
+set antennas [check_antennas -report_file $REPORTS_DIR/12_eco_antennas.rpt]
+set markers 0
+if {[file exists $REPORTS_DIR/12_eco_drc.rpt] && [llength $changed]} {
+    set report [open $REPORTS_DIR/12_eco_drc.rpt]
+    set markers [regexp -all -line {^violation type} [read $report]]
+    close $report
+}
+
+write_db $PNR_DIR/12_eco.odb
+
+extract 12_eco
+set notes "ends missed before the round [expr {$misses + $electrical_misses}], nets routed anew [llength $changed]\n"
+append notes "router markers $markers\nantenna violations $antennas\n[clock_latency_summary]"
+route_report 12_eco $notes 1
