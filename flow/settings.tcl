@@ -118,3 +118,6 @@ set FILL_CELLS {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FIL
 # scripted repair on the routed database, in ps
 set ECO_SETUP_MARGIN 0
 set ECO_HOLD_MARGIN 2
+
+# GDS; the banks have no layout of their own
+set GDS_ALLOW_EMPTY {fake.*}
