@@ -12,6 +12,10 @@ PNR_PLATFORM_FILES = $(wildcard $(dir $(PNR_PLATFORM))lef/*.lef $(dir $(PNR_PLAT
 PNR_COMMON := flow/settings.tcl flow/load.tcl $(PNR_PLATFORM)
 PNR_TIMED := flow/timing.tcl flow/report.tcl constraints/kvsq_func.sdc
 PNR_BAD := build/tests/floorplan_bad
+PNR_CORNERS := flow/corners.tcl flow/timing.tcl constraints/kvsq_func.sdc
+PNR_ROUTED := $(PNR_CORNERS) flow/route_report.tcl flow/clock_report.tcl
+PNR_GDS_TOOL ?= klayout
+GDS_BAD := build/tests/gds_layers_bad
 
 # A stamp holds the sums of a stage's inputs and is rewritten only when they
 # change, so a stage runs again on new content and never on a new date alone.
@@ -29,7 +33,9 @@ define pnr_run
 endef
 
 .PHONY: pnr-force pnr pnr-floorplan pnr-pdn pnr-scan-swap pnr-place pnr-scan-stitch \
-	pnr-repair pnr-detail-place pnr-image floorplan-check floorplan-check-bad
+	pnr-repair pnr-detail-place pnr-image floorplan-check floorplan-check-bad \
+	pnr-cts pnr-global-route pnr-detail-route pnr-route pnr-fill pnr-eco pnr-final pnr-gds \
+	pnr-routed-image gds-check gds-check-bad
 
 $(PNR_DIR)/1_floorplan.md5: flow/floorplan.tcl $(PNR_COMMON) $(PNR_NETLIST) pnr-force
 	$(pnr_stamp)
@@ -78,6 +84,57 @@ $(PNR_DIR)/placed.png: $(PNR_DIR)/placed.md5
 		> $(PNR_LOGS)/placed_image.log 2>&1 || { tail -n 20 $(PNR_LOGS)/placed_image.log; exit 1; }
 	@test -s $@
 
+$(PNR_DIR)/8_cts.md5: flow/cts.tcl flow/report.tcl $(PNR_COMMON) $(PNR_ROUTED) $(PNR_DIR)/7_detail_place.odb pnr-force
+	$(pnr_stamp)
+$(PNR_DIR)/8_cts.odb: $(PNR_DIR)/8_cts.md5
+	$(call pnr_run,flow/cts.tcl,8_cts)
+
+$(PNR_DIR)/9_global_route.md5: flow/global_route.tcl $(PNR_COMMON) $(PNR_ROUTED) $(PNR_DIR)/8_cts.odb pnr-force
+	$(pnr_stamp)
+$(PNR_DIR)/9_global_route.odb: $(PNR_DIR)/9_global_route.md5
+	$(call pnr_run,flow/global_route.tcl,9_global_route)
+
+$(PNR_DIR)/10_detail_route.md5: flow/detail_route.tcl $(PNR_COMMON) $(PNR_ROUTED) $(PNR_DIR)/9_global_route.odb pnr-force
+	$(pnr_stamp)
+$(PNR_DIR)/10_detail_route.odb: $(PNR_DIR)/10_detail_route.md5
+	$(call pnr_run,flow/detail_route.tcl,10_detail_route)
+
+$(PNR_DIR)/11_fill.md5: flow/fill.tcl $(PNR_COMMON) $(PNR_DIR)/10_detail_route.odb pnr-force
+	$(pnr_stamp)
+$(PNR_DIR)/11_fill.odb: $(PNR_DIR)/11_fill.md5
+	$(call pnr_run,flow/fill.tcl,11_fill)
+
+$(PNR_DIR)/12_eco.md5: flow/eco.tcl $(PNR_COMMON) $(PNR_ROUTED) $(PNR_DIR)/11_fill.odb pnr-force
+	$(pnr_stamp)
+$(PNR_DIR)/12_eco.odb: $(PNR_DIR)/12_eco.md5
+	$(call pnr_run,flow/eco.tcl,12_eco)
+
+$(PNR_DIR)/final.md5: flow/final.tcl $(PNR_COMMON) constraints/kvsq_func.sdc $(PNR_DIR)/12_eco.odb pnr-force
+	$(pnr_stamp)
+$(PNR_DIR)/final.odb: $(PNR_DIR)/final.md5
+	$(call pnr_run,flow/final.tcl,final)
+$(PNR_DIR)/final.def $(PNR_DIR)/final.v $(PNR_DIR)/final.sdc: $(PNR_DIR)/final.odb
+
+# KLayout streams the DEF with the cells' own GDS
+$(PNR_DIR)/gds.md5: flow/gds.py flow/settings.tcl $(PNR_PLATFORM) $(PNR_DIR)/final.def pnr-force
+	$(pnr_stamp)
+$(PNR_DIR)/final.gds: $(PNR_DIR)/gds.md5
+	@mkdir -p $(PNR_LOGS)
+	@echo "pnr: final.gds"
+	@$(PNR_GDS_TOOL) -zz -rd def_file=$(PNR_DIR)/final.def -rd gds_file=$@ -rd platform=$(PNR_PLATFORM) \
+		-rd settings=flow/settings.tcl -r flow/gds.py > $(PNR_LOGS)/gds.log 2>&1 \
+		|| { rm -f $@; tail -n 20 $(PNR_LOGS)/gds.log; exit 1; }
+	@test -s $@
+
+$(PNR_DIR)/routed.md5: flow/routed_image.tcl flow/settings.tcl $(PNR_DIR)/final.def pnr-force
+	$(pnr_stamp)
+$(PNR_DIR)/routed.png: $(PNR_DIR)/routed.md5
+	@mkdir -p $(PNR_LOGS)
+	@echo "pnr: routed.png"
+	@PNR_DIR=$(PNR_DIR) QT_QPA_PLATFORM=offscreen $(PNR_IMAGE_TOOL) -no_init -exit flow/routed_image.tcl \
+		> $(PNR_LOGS)/routed_image.log 2>&1 || { tail -n 20 $(PNR_LOGS)/routed_image.log; exit 1; }
+	@test -s $@
+
 pnr-floorplan: $(PNR_DIR)/1_floorplan.odb
 pnr-pdn: $(PNR_DIR)/2_pdn.odb
 pnr-scan-swap: $(PNR_DIR)/3_scan_swap.odb
@@ -87,6 +144,27 @@ pnr-repair: $(PNR_DIR)/6_repair.odb
 pnr-detail-place: $(PNR_DIR)/7_detail_place.odb
 pnr-image: $(PNR_DIR)/placed.png
 pnr: pnr-detail-place pnr-image
+pnr-cts: $(PNR_DIR)/8_cts.odb
+pnr-global-route: $(PNR_DIR)/9_global_route.odb
+pnr-detail-route: $(PNR_DIR)/10_detail_route.odb
+pnr-route: pnr-detail-route
+pnr-fill: $(PNR_DIR)/11_fill.odb
+pnr-eco: $(PNR_DIR)/12_eco.odb
+pnr-final: $(PNR_DIR)/final.odb
+pnr-gds: $(PNR_DIR)/final.gds
+pnr-routed-image: $(PNR_DIR)/routed.png
+
+gds-check: $(PNR_DIR)/final.gds
+	python3 checks/gds_layers.py $(PNR_DIR)/final.gds
+
+# an M8 shape and a cut-off file must each make the check fail
+gds-check-bad: $(PNR_DIR)/final.gds
+	python3 tests/cases/gds_layers_bad/make_bad.py $(PNR_DIR)/final.gds $(GDS_BAD)/m8.gds
+	head -c 4096 $(PNR_DIR)/final.gds > $(GDS_BAD)/cut.gds
+	@for case in $(GDS_BAD)/m8.gds $(GDS_BAD)/cut.gds; do \
+		if python3 checks/gds_layers.py $$case > $$case.log; then \
+			echo "layer check passed $$case"; exit 1; fi; \
+		echo "$$case fails as it must:"; grep FAIL $$case.log; done
 
 floorplan-check: $(PNR_DIR)/1_floorplan.def $(PNR_DIR)/7_detail_place.def
 	python3 checks/floorplan_check.py --floorplan-def $(PNR_DIR)/1_floorplan.def \
