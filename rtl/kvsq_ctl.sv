@@ -71,7 +71,6 @@ module kvsq_ctl
 
   logic                   commit_valid;
   logic                   recover;
-  logic [1:0]             cause;
   logic                   commit_wrap;
   logic [NUM_ENTRIES-1:0] commit_above;
   position_t              commit_point;
@@ -173,10 +172,8 @@ module kvsq_ctl
   end
 
   always_ff @(posedge clk) begin
-    cause <= rcv_cause;
+    runahead_exit <= rcv_cause == 2'd2;
   end
-
-  assign runahead_exit = cause == 2'd2;
 
   // commit: the run of eligible chunks from the commit pointer
   assign commit_first = commit_above & ~{commit_above[NUM_ENTRIES-2:0], 1'b0};
