@@ -33,8 +33,17 @@ $(PLATFORM_OUT)/platform.mk: flow/stack/reduce_stack.tcl
 
 synth: $(SYNTH_OUT)/$(DESIGN_TOP).v
 
+# The stamp holds the sums of the inputs and is rewritten only when they
+# change, so synthesis runs again on new content and never on a date alone.
+$(SYNTH_OUT).md5: $(RTL_FILES) $(SYNTH_SDC) tools/synth.tcl design.json $(PLATFORM_OUT)/platform.mk synth-force
+	@mkdir -p $(@D)
+	@md5sum $(filter-out synth-force,$^) > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; fi
+
+.PHONY: synth-force
+
 # the netlist goes on a failed run, so that make tries again
-$(SYNTH_OUT)/$(DESIGN_TOP).v: $(RTL_FILES) $(SYNTH_SDC) tools/synth.tcl $(PLATFORM_OUT)/platform.mk
+$(SYNTH_OUT)/$(DESIGN_TOP).v: $(SYNTH_OUT).md5
 	rm -rf $(SYNTH_OUT)
 	mkdir -p $(SYNTH_OUT)
 	TMPDIR=/tmp gatesyn --run-record $(SYNTH_OUT)/run.json tools/synth.tcl \
