@@ -28,7 +28,7 @@ endef
 define pnr_run
 	@mkdir -p $(PNR_LOGS)
 	@echo "pnr: $(2)"
-	@PNR_DIR=$(PNR_DIR) $(PNR_TOOL) -exit $(1) > $(PNR_LOGS)/$(2).log 2>&1 \
+	@PNR_DIR=$(PNR_DIR) PNR_NETLIST=$(PNR_NETLIST) $(PNR_TOOL) -exit $(1) > $(PNR_LOGS)/$(2).log 2>&1 \
 		|| { tail -n 40 $(PNR_LOGS)/$(2).log; exit 1; }
 endef
 
