@@ -179,14 +179,20 @@ if {$macro_y eq ""} {
     error "no row puts the bank pins on the M4 tracks"
 }
 
+# Every bank keeps one phase against the M7 strap pitch, so that one strap
+# offset clears the ends of the M6 lines at all banks whatever the core
+# width. A bank moves west or east by less than a pitch for it.
+set m7_pitch [dbu $PDN_M7_STRAP_PITCH]
 set macro_report {}
 foreach entry $macros {
     lassign $entry c inst
     if {$MACRO_ORIENTATION in {R0 MX}} {
         set x1 [expr {[lindex $slice_x0 $c] + $slice_width - $halo_x - $macro_width}]
+        set x1 [expr {$core_x0 + (($x1 - $core_x0) / $m7_pitch) * $m7_pitch}]
         set x [expr {$core_x0 + ($x1 - $core_x0) / $site_width * $site_width}]
     } else {
         set x1 [expr {[lindex $slice_x0 $c] + $halo_x}]
+        set x1 [expr {$core_x0 + (($x1 - $core_x0 + $m7_pitch - 1) / $m7_pitch) * $m7_pitch}]
         set x [expr {$core_x0 + ($x1 - $core_x0 + $site_width - 1) / $site_width * $site_width}]
     }
     if {$x - $halo_x < [lindex $slice_x0 $c] || $x + $macro_width + $halo_x > [lindex $slice_x0 $c] + $slice_width} {
