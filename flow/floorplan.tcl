@@ -179,22 +179,61 @@ if {$macro_y eq ""} {
     error "no row puts the bank pins on the M4 tracks"
 }
 
-# Every bank keeps one phase against the M7 strap pitch, so that one strap
-# offset clears the ends of the M6 lines at all banks whatever the core
-# width. A bank moves west or east by less than a pitch for it.
+# M7 strap centres as the grid stage puts them, with the first pair in the
+# middle of the first pitch
+set m7_grid [$block findTrackGrid [$tech findLayer M7]]
+lassign [$m7_grid getGridPatternX 0] m7_origin m7_count m7_step
 set m7_pitch [dbu $PDN_M7_STRAP_PITCH]
+set m7_width [dbu $PDN_M7_STRAP_WIDTH]
+set m7_gap [dbu $PDN_M7_STRAP_SPACING]
+set m7_first [expr {$m7_origin + round(double($core_x0 + $m7_pitch / 2 - $m7_origin) / $m7_step) * $m7_step}]
+set line_halo [dbu $PDN_BANK_HALO]
+set strap_margin [expr {$m7_width / 2 + $m7_step}]
+
+# A bank edge under an M7 strap would end an M6 line beneath it, and the V6
+# there would be narrower than the strap, which the via rules refuse. Each
+# bank therefore moves by whole sites, west first, until both its edges
+# are clear of every strap.
+proc bank_clear {x} {
+    global m7_first m7_pitch m7_width m7_gap line_halo macro_width strap_margin
+    foreach edge [list [expr {$x - $line_halo}] [expr {$x + $macro_width + $line_halo}]] {
+        foreach first [list $m7_first [expr {$m7_first + $m7_width + $m7_gap}]] {
+            set phase [expr {($edge - $first) % $m7_pitch}]
+            if {$phase < $strap_margin || $m7_pitch - $phase < $strap_margin} {
+                return 0
+            }
+        }
+    }
+    return 1
+}
+
 set macro_report {}
 foreach entry $macros {
     lassign $entry c inst
     if {$MACRO_ORIENTATION in {R0 MX}} {
         set x1 [expr {[lindex $slice_x0 $c] + $slice_width - $halo_x - $macro_width}]
-        set x1 [expr {$core_x0 + (($x1 - $core_x0) / $m7_pitch) * $m7_pitch}]
         set x [expr {$core_x0 + ($x1 - $core_x0) / $site_width * $site_width}]
+        set shifts {-1 1}
     } else {
         set x1 [expr {[lindex $slice_x0 $c] + $halo_x}]
-        set x1 [expr {$core_x0 + (($x1 - $core_x0 + $m7_pitch - 1) / $m7_pitch) * $m7_pitch}]
         set x [expr {$core_x0 + ($x1 - $core_x0 + $site_width - 1) / $site_width * $site_width}]
+        set shifts {1 -1}
     }
+    set placed ""
+    for {set k 0} {$k * $site_width < $m7_pitch && $placed eq ""} {incr k} {
+        foreach shift $shifts {
+            set candidate [expr {$x + $shift * $k * $site_width}]
+            set inside [expr {$candidate - $halo_x >= [lindex $slice_x0 $c] && $candidate + $macro_width + $halo_x <= [lindex $slice_x0 $c] + $slice_width}]
+            if {$inside && [bank_clear $candidate]} {
+                set placed $candidate
+                break
+            }
+        }
+    }
+    if {$placed eq ""} {
+        error "slice $c has no bank place clear of the M7 straps"
+    }
+    set x $placed
     if {$x - $halo_x < [lindex $slice_x0 $c] || $x + $macro_width + $halo_x > [lindex $slice_x0 $c] + $slice_width} {
         error "slice $c is [um $slice_width] um wide, too narrow for its bank and halo"
     }
