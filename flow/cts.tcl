@@ -14,6 +14,65 @@ proc plain_name {object} {
     string map {\\ {}} [$object getName]
 }
 
+# a buffer at each port
+# A port that meets logic, or shares its net with logic inside, gets a
+# buffer of its own at the pin, so that sign-off finds a cell between every
+# switching port and the logic. A single buffer, inverter or register at a
+# port already serves. Clock ports are left to the tree.
+set clock_ports {}
+foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+        lappend clock_ports [get_name $source]
+    }
+}
+
+proc lib_cell {iterm} {
+    lindex [get_lib_cells [[[$iterm getInst] getMaster] getName]] 0
+}
+
+proc is_register {inst} {
+    set clock [$inst findITerm CLK]
+    expr {$clock ne "NULL" && [get_property [get_pins [plain_name $inst]/CLK] is_register_clock]}
+}
+
+set port_master [$db findMaster $PORT_BUFFER]
+set port_buffers 0
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net isSpecial] || [$bterm getName] in $clock_ports} {
+        continue
+    }
+    set iterms [$net getITerms]
+    if {![llength $iterms]} {
+        continue
+    }
+    set served 0
+    if {[llength $iterms] == 1 && [llength [$net getBTerms]] == 1} {
+        set cell [lib_cell [lindex $iterms 0]]
+        set served [expr {[get_property $cell is_buffer] || [get_property $cell is_inverter] || [is_register [[lindex $iterms 0] getInst]]}]
+    }
+    if {$served} {
+        continue
+    }
+    set buffer [odb::dbInst_create $block $port_master port_buffer_$port_buffers]
+    set port_net [odb::dbNet_create $block port_buffer_${port_buffers}_net]
+    $bterm disconnect
+    $bterm connect $port_net
+    if {[$bterm getIoType] eq "INPUT"} {
+        [$buffer findITerm A] connect $port_net
+        [$buffer findITerm Y] connect $net
+    } else {
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm Y] connect $port_net
+    }
+    set box [$bterm getBBox]
+    set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core_box xMin]), [$core_box xMax] - [$port_master getWidth])}]
+    set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core_box yMin]), [$core_box yMax] - [$port_master getHeight])}]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    incr port_buffers
+}
+
 # banks off the clock until the tree stands
 # The tree builder would put the banks on a macro tree of their own. They
 # are hung on the register tree afterwards, at the level that clocks them
@@ -208,13 +267,130 @@ proc bank_drivers {bank} {
     dict values $drivers
 }
 
+# the tree net near a point whose nearest load arrives closest to a time,
+# as {net arrival}, over nets that can take one more load
+proc nearest_tree_net {x y target delay skip} {
+    set best {}
+    set best_gap inf
+    foreach entry $::tree {
+        lassign $entry driver net output
+        if {[$net isDoNotTouch] || $net in $skip} {
+            continue
+        }
+        set nearest ""
+        set nearest_distance inf
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal]} {
+                set box [[$iterm getInst] getBBox]
+                set distance [expr {abs([$box xMin] - $x) + abs([$box yMin] - $y)}]
+                if {$distance < $nearest_distance} {
+                    set nearest $iterm
+                    set nearest_distance $distance
+                }
+            }
+        }
+        if {$nearest_distance > $::bank_radius} {
+            continue
+        }
+        set arrival [get_property [get_pins [plain_name [$nearest getInst]]/[[$nearest getMTerm] getName]] arrival_max_rise]
+        set gap [expr {abs($arrival + $delay - $target)}]
+        if {$gap < $best_gap} {
+            set best [list $net $arrival]
+            set best_gap $gap
+        }
+    }
+    return $best
+}
+
+# register clock pins below a net, through buffers and clock gates
+proc clock_pins_below {net} {
+    set found {}
+    set queue [list $net]
+    while {[llength $queue]} {
+        set net [lindex $queue 0]
+        set queue [lrange $queue 1 end]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            set output ""
+            foreach other [$inst getITerms] {
+                if {[$other isOutputSignal] && [$other getNet] ne "NULL"} {
+                    set output [$other getNet]
+                }
+            }
+            if {[$inst findITerm GCLK] ne "NULL" || ([$inst findITerm A] ne "NULL" && $output ne "" && [llength [$inst getITerms]] <= 4)} {
+                lappend queue $output
+            } elseif {[is_register $inst]} {
+                lappend found [get_pins [plain_name $inst]/CLK]
+            }
+        }
+    }
+    return $found
+}
+
+proc mean_arrival {pins} {
+    set sum 0.0
+    foreach pin $pins {
+        set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+    }
+    expr {[llength $pins] ? $sum / [llength $pins] : 0.0}
+}
+
+# taps balanced
+# The trunk above the taps is fixed, so the tree builder cannot hold back a
+# tap whose subtree is shallower than the others. Such a tap gets buffers of
+# its own in front of its subtree until the mean latency of its registers
+# comes within CTS_TAP_TOLERANCE of the latest tap's.
+set delay_master [$db findMaster $CTS_TAP_DELAY_BUFFER]
+set tap_lines {}
+set tap_buffers 0
+for {set round 0} {$round < $CTS_TAP_DELAY_ROUNDS} {incr round} {
+    set means {}
+    foreach tap $taps {
+        lappend means [mean_arrival [clock_pins_below $tap]]
+    }
+    set latest [tcl::mathfunc::max {*}$means]
+    set added 0
+    foreach tap $taps mean $means {
+        if {$latest - $mean <= $CTS_TAP_TOLERANCE} {
+            continue
+        }
+        set driver [lindex [lmap iterm [$tap getITerms] {expr {[$iterm isOutputSignal] ? [$iterm getInst] : [continue]}}] 0]
+        set buffer [odb::dbInst_create $block $delay_master clock_tap_delay_$tap_buffers]
+        set delayed [odb::dbNet_create $block clock_tap_delay_${tap_buffers}_clk]
+        $delayed setSigType CLOCK
+        foreach iterm [$tap getITerms] {
+            if {[$iterm isInputSignal]} {
+                $iterm disconnect
+                $iterm connect $delayed
+            }
+        }
+        [$buffer findITerm A] connect $tap
+        [$buffer findITerm Y] connect $delayed
+        lassign [$driver getLocation] x y
+        $buffer setLocation $x [expr {$y + $row_height}]
+        $buffer setPlacementStatus PLACED
+        incr tap_buffers
+        incr added
+        lappend tap_lines [format "  round %d  %-24s mean %6.1f, latest tap %6.1f" $round [plain_name $tap] $mean $latest]
+    }
+    if {!$added} {
+        break
+    }
+    detailed_placement -max_displacement $DPL_MAX_DISPLACEMENT
+    estimate_parasitics -placement
+}
+
+set tree [ungated_tree $clock_net]
+set bank_radius [expr {round($CTS_BANK_RADIUS * [$block getDbUnitsPerMicron])}]
+
 # banks onto the tree, early
 # A bank's two clock pins load a leaf net far more than a register does, so
 # each bank gets a buffer of its own beside its pins. The buffer goes onto
 # the tree net near it whose arrival, with the buffer's own delay, comes
 # closest to CTS_BANK_EARLY before the registers that drive the bank.
-set tree [ungated_tree $clock_net]
-set radius [expr {round($CTS_BANK_RADIUS * [$block getDbUnitsPerMicron])}]
 set bank_master [$db findMaster $CTS_BANK_BUFFER]
 set bank_lines {}
 set index 0
@@ -251,46 +427,18 @@ foreach bank $banks {
     set delay 0.0
     set chosen ""
     for {set pass 0} {$pass < 4} {incr pass} {
-        set best ""
-        set best_gap inf
-        foreach entry $tree {
-            lassign $entry driver net output
-            if {[$net isDoNotTouch] || $net eq $chosen} {
-                continue
-            }
-            set nearest ""
-            set nearest_distance inf
-            foreach iterm [$net getITerms] {
-                if {[$iterm isInputSignal]} {
-                    set box [[$iterm getInst] getBBox]
-                    set distance [expr {abs([$box xMin] - $pin_x) + abs([$box yMin] - $pin_y)}]
-                    if {$distance < $nearest_distance} {
-                        set nearest $iterm
-                        set nearest_distance $distance
-                    }
-                }
-            }
-            if {$nearest_distance > $radius} {
-                continue
-            }
-            set arrival [get_property [get_pins [plain_name [$nearest getInst]]/[[$nearest getMTerm] getName]] arrival_max_rise]
-            set gap [expr {abs($arrival + $delay - $target)}]
-            if {$gap < $best_gap} {
-                set best $net
-                set best_gap $gap
-            }
-        }
-        if {$chosen ne "" && ($best eq "" || $best_gap >= abs($bank_arrival - $target))} {
+        set choice [nearest_tree_net $pin_x $pin_y $target $delay [list $chosen]]
+        if {$chosen ne "" && (![llength $choice] || abs([lindex $choice 1] + $delay - $target) >= abs($bank_arrival - $target))} {
             break
         }
-        if {$best eq ""} {
+        if {![llength $choice]} {
             error "no clock tree net within $CTS_BANK_RADIUS um of [plain_name $bank]"
         }
         if {$chosen ne ""} {
             $input disconnect
         }
-        $input connect $best
-        set chosen $best
+        set chosen [lindex $choice 0]
+        $input connect $chosen
         set bank_arrival [get_property $bank_pin arrival_max_rise]
         set delay [expr {$bank_arrival - [get_property [get_pins [plain_name $buffer]/A] arrival_max_rise]}]
     }
@@ -319,10 +467,12 @@ write_def $PNR_DIR/8_cts.def
 
 set report [open $REPORTS_DIR/8_cts_clocks.rpt w]
 puts $report "clock tree of $DESIGN_NAME"
-puts $report [format "cells %d before the tree, %+d tree and bank buffers, %+d setup repair, %+d hold repair" \
-    $cells_before [expr {$cells_tree - $cells_before + [llength $banks]}] [expr {$cells_setup - $cells_tree - [llength $banks]}] \
-    [expr {$cells_hold - $cells_setup}]]
+puts $report [format "cells %d before the stage, %+d port buffers, %+d tree, tap and bank buffers, %+d setup repair, %+d hold repair" \
+    $cells_before $port_buffers [expr {$cells_tree - $cells_before - $port_buffers + $tap_buffers + [llength $banks]}] \
+    [expr {$cells_setup - $cells_tree - $tap_buffers - [llength $banks]}] [expr {$cells_hold - $cells_setup}]]
 puts $report "trunk: [llength $trunk_cells] x $CTS_TRUNK_BUFFER, [llength $taps] taps at y [expr {double($trunk_y) / [$block getDbUnitsPerMicron]}] um"
+puts $report "tap delay buffers $tap_buffers"
+puts $report [join $tap_lines \n]
 puts $report "banks"
 puts $report [join $bank_lines \n]
 puts $report "latency before repair"

@@ -15,7 +15,13 @@ proc route_report {stage {notes ""} {paths 0}} {
     with_output_to_variable hold_tns {report_tns -min -digits 1}
     append text $area "setup $wns" $tns "  ends violating setup [violating_ends max]\n" \
         "hold $hold" $hold_tns "  ends violating hold [violating_ends min]\n"
-    append text "cells [llength [[ord::get_db_block] getInsts]]\n"
+    set cells 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getType] ne "CORE_SPACER"} {
+            incr cells
+        }
+    }
+    append text "cells $cells without fillers\n"
     if {$notes ne ""} {
         append text [string trim $notes] \n
     }

@@ -82,6 +82,9 @@ set DPL_MAX_DISPLACEMENT {40 10}
 # timing corners from the clock tree on, each with its process
 set TIMING_CORNERS {slow SS fast FF}
 
+# buffers that the clock tree stage puts at unbuffered ports
+set PORT_BUFFER BUFx2_ASAP7_75t_L
+
 # clock tree, times in ps
 set CTS_TRUNK_CLOCK clk
 set CTS_TRUNK_LEVELS 3
@@ -89,6 +92,9 @@ set CTS_TRUNK_BUFFER BUFx16f_ASAP7_75t_L
 set CTS_BUFFERS {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 set CTS_SINK_CLUSTER_SIZE 24
 set CTS_MAX_SKEW 20
+set CTS_TAP_TOLERANCE 15
+set CTS_TAP_DELAY_BUFFER BUFx12f_ASAP7_75t_L
+set CTS_TAP_DELAY_ROUNDS 2
 set CTS_WIRE_LAYER M5
 set CTS_NDR_WIDTH *1
 set CTS_NDR_SPACING *2
