@@ -142,7 +142,72 @@
     enqueue(line[10], '1, 3, 1);
     enqueue(line[10], '1, 4, 0);
     recover(8'b0000_0000, 2);
-    scenario(model.uncommitted_count() == 0, "cause 2 removes runahead chunks and every chunk behind them");
+    search(line[10], '1, youngest_age(), answer);
+    scenario(model.uncommitted_count() == 0 && answer.winners.size() == 0,
+             "cause 2 removes runahead chunks and every chunk behind them");
+    drain_all();
+
+    // recoveries from every position, behind committed and uncommitted chunks
+    l1d_mode = L1D_RANDOM;
+    l1d_ready_rate = 300;
+    for (int round = 0; round < 4 * model.entries; round++) begin
+      int kept;
+      int removed;
+      bit runahead_exit;
+      kept = random.below(4);
+      removed = random.between(1, 5);
+      runahead_exit = round % 3 == 2;
+      for (int i = 0; i < kept; i++)
+        enqueue(line[0] ^ 34'(round + 1), random.store_mask(), 0);
+      if (round % 2)
+        commit(0);
+      for (int i = 0; i < removed; i++)
+        enqueue(line[1], random.store_mask(), 1, runahead_exit);
+      search(line[1], '1, youngest_age(), answer);
+      recover(runahead_exit ? 8'b0000_0000 : 8'b0000_0010, runahead_exit ? 2'd2 : 2'(round % 2));
+      search(line[1], '1, youngest_age(), answer);
+      scenario(answer.winners.size() == 0, "the recovery removed every chunk of checkpoint 1");
+      commit(0);
+    end
+    l1d_mode = L1D_READY;
+    drain_all();
+
+    // commit and recovery at one edge, with the boundary between them at every position
+    l1d_mode = L1D_RANDOM;
+    l1d_ready_rate = 250;
+    for (int round = 0; round < 4 * model.entries; round++) begin
+      int older;
+      int committing;
+      int middle;
+      int removed;
+      bit [33:0] committing_line;
+      older = random.below(3);
+      committing = random.below(4);
+      middle = round % 3 == 0 ? random.between(1, 3) : 0;
+      removed = random.between(1, 4);
+      committing_line = line[0] ^ 34'(round + 1000);
+      for (int i = 0; i < older; i++)
+        enqueue(line[2], random.store_mask(), 2);
+      commit(2);
+      for (int i = 0; i < committing; i++)
+        enqueue(committing_line, random.store_mask(), 0);
+      for (int i = 0; i < middle; i++)
+        enqueue(line[3], random.store_mask(), 3);
+      for (int i = 0; i < removed; i++)
+        enqueue(line[1], random.store_mask(), 1);
+      if (round % 4 == 1)
+        offer(line[1], random.store_mask(), 1);
+      present_commit(0);
+      present_recovery(round % 2 ? 8'b0000_1010 : 8'b0000_0010, 0);
+      tick();
+      search(line[1], '1, youngest_age(), answer);
+      scenario(answer.winners.size() == 0, "the recovery removed every chunk of checkpoint 1");
+      search(committing_line, '1, youngest_age(), answer);
+      scenario(model.uncommitted_count() == (round % 2 ? 0 : middle), "the chunks committed at the recovery edge stay");
+      if (middle > 0 && round % 2 == 0)
+        commit(3);
+    end
+    l1d_mode = L1D_READY;
     drain_all();
 
     // error flags
