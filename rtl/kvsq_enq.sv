@@ -30,8 +30,6 @@ module kvsq_enq
 
   logic                   tail_wrap;
   logic [NUM_ENTRIES-1:0] tail_entry;
-  logic                   cut;
-  position_t              cut_end;
   position_t              next_position;
   logic [6:0]             cut_count;
   logic [6:0]             held;
@@ -62,7 +60,6 @@ module kvsq_enq
     if (reset) begin
       tail_wrap <= 1'b0;
       tail_entry <= NUM_ENTRIES'(1);
-      cut <= 1'b0;
     end else begin
       if (removed) begin
         tail_wrap <= new_tail_wrap;
@@ -71,7 +68,6 @@ module kvsq_enq
         tail_wrap <= tail_wrap ^ tail_entry[NUM_ENTRIES-1];
         tail_entry <= {tail_entry[NUM_ENTRIES-2:0], tail_entry[NUM_ENTRIES-1]};
       end
-      cut <= removed;
     end
   end
 
@@ -83,12 +79,19 @@ module kvsq_enq
 
   assign next_position = write_valid ? advance(tail, NUM_ENTRIES) : tail;
 
-  always_ff @(posedge clk) begin
-    cut_end <= next_position;
+  // Chunks removed, from the oldest removed entry to the end of the queue.
+  // Counting in the recovery cycle keeps SQUASH_COUNT within two edges of
+  // the recovery, which a register read in the first cycles may see.
+  always_comb begin
+    cut_count = '0;
+    for (int i = 0; i < NUM_ENTRIES; i++) begin
+      if (next_position[5:0] > 6'(i)) begin
+        cut_count = cut_count | ({7{new_tail_entry[i]}} & 7'(next_position[5:0] - 6'(i)));
+      end else begin
+        cut_count = cut_count | ({7{new_tail_entry[i]}} & 7'(7'(next_position[5:0]) + 7'(NUM_ENTRIES) - 7'(i)));
+      end
+    end
   end
-
-  // chunks removed, counted once the tail has moved back
-  assign cut_count = cut ? distance(tail, cut_end, NUM_ENTRIES) : 7'd0;
 
   always_ff @(posedge clk) begin
     if (reset) begin
