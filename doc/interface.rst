@@ -20,7 +20,7 @@ the cycle before edge k is taken at edge k.
 Every output comes straight from a register. Every input reaches its first
 register through a few gates only.
 
-``NUM_ENTRIES`` (N below) is the number of entries, 40 in this build. It is a
+``NUM_ENTRIES`` (N below) is the number of entries, 48 in this build. It is a
 parameter of the top level and may lie from 32 to 48.
 
 Queue positions

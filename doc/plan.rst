@@ -230,3 +230,17 @@ The plan's size estimate at 40 entries, built from the flops up, is about
 buffer 1,830, enqueue input 640, registers and control 750) and about 23,000
 gates, or 32,000 synthesized cells, and 40,000 to 45,000 after scan, clock
 tree, hold and repair.
+
+Entry count
+~~~~~~~~~~~
+
+The first synthesis at 40 entries gave 35,147 cells (8,516 registers, 413
+clock gates and 8 macros), and a trial at 48 entries gave 39,938 cells (9,468
+registers). The entry count is the one nearest the planned 47,000
+synthesized cells within the accepted range, so ``NUM_ENTRIES`` is 48. The
+planned size is corrected to about 40,000 synthesized cells at 48 entries.
+The shortfall has two causes. Each slice's byte selectors take about 1,550
+cells, where the plan's 16,000 gates of byte selection would give 2,000, and
+the plan counted 1,450 flops of search pipeline where the combined winners
+need about 400. The queue's function fixes both, so no cell is added to reach
+the planned count. The counts are in the run record of the first synthesis.

@@ -1,5 +1,5 @@
 module kvsq_apb #(
-  parameter int NUM_ENTRIES = 40
+  parameter int NUM_ENTRIES = 48
 ) (
   input  logic        apb_clk,
   input  logic        apb_rst_n,

@@ -1,7 +1,7 @@
 module kvsq_ctl
   import kvsq_pkg::*;
 #(
-  parameter int NUM_ENTRIES = 40
+  parameter int NUM_ENTRIES = 48
 ) (
   input  logic                   clk,
   input  logic                   reset,

@@ -1,5 +1,5 @@
 module kvsq_select #(
-  parameter int NUM_ENTRIES = 40
+  parameter int NUM_ENTRIES = 48
 ) (
   input  logic [NUM_ENTRIES-1:0] candidate,
   input  logic [NUM_ENTRIES-1:0] high,

@@ -1,5 +1,5 @@
 module kvsq_slice #(
-  parameter int NUM_ENTRIES = 40
+  parameter int NUM_ENTRIES = 48
 ) (
   input  logic                   clk,
   input  logic                   reset,

@@ -4,7 +4,7 @@ module kvsq_tb;
   import kvsq_model_pkg::*;
   import kvsq_tb_pkg::*;
 
-  parameter int NUM_ENTRIES = 40;
+  parameter int NUM_ENTRIES = 48;
 
   // clocks and resets
   logic clk;
