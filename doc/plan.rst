@@ -239,8 +239,9 @@ clock gates and 8 macros), and a trial at 48 entries gave 39,938 cells (9,468
 registers). The entry count is the one nearest the planned 47,000
 synthesized cells within the accepted range, so ``NUM_ENTRIES`` is 48. The
 planned size is corrected to about 40,000 synthesized cells at 48 entries.
-The shortfall has two causes. Each slice's byte selectors take about 1,550
-cells, where the plan's 16,000 gates of byte selection would give 2,000, and
-the plan counted 1,450 flops of search pipeline where the combined winners
-need about 400. The queue's function fixes both, so no cell is added to reach
-the planned count. The counts are in the run record of the first synthesis.
+The shortfall lies in the byte selection, which the plan put at 16,000
+gates and which synthesizes to about 1,550 cells a slice (12,400 in all at
+40 entries), because each selector is a rotated priority scan over one
+shared older mask rather than a full comparison of ages. The queue's
+function fixes that logic, so no cell is added to reach the planned count.
+The counts are in the run record of the first synthesis.
