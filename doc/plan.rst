@@ -240,8 +240,9 @@ registers). The entry count is the one nearest the planned 47,000
 synthesized cells within the accepted range, so ``NUM_ENTRIES`` is 48. The
 planned size is corrected to about 40,000 synthesized cells at 48 entries.
 The shortfall lies in the byte selection, which the plan put at 16,000
-gates and which synthesizes to about 1,550 cells a slice (12,400 in all at
-40 entries), because each selector is a rotated priority scan over one
-shared older mask rather than a full comparison of ages. The queue's
-function fixes that logic, so no cell is added to reach the planned count.
+gates. Each selector is a rotated priority scan over one older mask shared by
+the whole queue, not a comparison of ages, and a whole slice with its eight
+selectors, masks, bank port and column registers synthesizes to about 3,000
+cells at 40 entries. The queue's function fixes that logic, so no cell is
+added to reach the planned count.
 The counts are in the run record of the first synthesis.
