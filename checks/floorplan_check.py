@@ -15,6 +15,8 @@ CORE_CHAINS = 16
 BALANCE_PCT = 5.0
 SLICE_INSIDE_PCT = 85.0
 SLICE_SPILL_UM = 10.0
+# the input, forward and drain registers whose buses must stay in their column
+SLICE_BUS_REGISTERS = re.compile(r"\.(input_data|input_mask|fwd_data|fwd_hit|drn_data|drn_mask|second_data|second_mask|third_data|third_mask)\[")
 SLICE_PATTERN = re.compile(r"slice\D{0,2}(\d+)")
 PIN_EDGE = {"N": "west", "FS": "west", "S": "east", "FN": "east"}
 DEF_ORIENT = {"R0": "N", "R180": "S", "MX": "FS", "MY": "FN"}
@@ -470,7 +472,7 @@ def check_slice_registers(report, design, macros):
     if sorted(columns) != list(range(SLICES)):
         report.item("slice registers in column", False, f"pins give {len(columns)} of {SLICES} slice columns")
         return
-    counts = defaultdict(lambda: [0, 0, 0.0])
+    counts = defaultdict(lambda: [0, 0, 0.0, 0, 0.0])
     for name, entry in design["components"].items():
         match = SLICE_PATTERN.search(name)
         master = macros.get(entry["master"])
@@ -486,17 +488,23 @@ def check_slice_registers(report, design, macros):
         count[0] += 1
         count[1] += spill == 0.0
         count[2] = max(count[2], spill)
+        if SLICE_BUS_REGISTERS.search(name):
+            count[3] += 1
+            count[4] = max(count[4], spill)
     faults = []
+    width = min(hi - lo for lo, hi in columns.values()) + 2.0
     for c in range(SLICES):
-        total, inside, spill = counts[c]
+        total, inside, spill, bus, bus_spill = counts[c]
         share = 100.0 * inside / total if total else 0.0
-        if share < SLICE_INSIDE_PCT or spill > SLICE_SPILL_UM:
-            faults.append(f"slice {c}: {share:.1f} % inside, {spill:.1f} um out")
+        if share < SLICE_INSIDE_PCT or spill > width or not bus or bus_spill > SLICE_SPILL_UM:
+            faults.append(f"slice {c}: {share:.1f} % inside, {spill:.1f} um out, {bus} bus registers up to {bus_spill:.1f} um out")
     worst_share = min(100.0 * counts[c][1] / counts[c][0] if counts[c][0] else 0.0 for c in range(SLICES))
     worst_spill = max(counts[c][2] for c in range(SLICES))
+    worst_bus = max(counts[c][4] for c in range(SLICES))
     report.item("slice registers in column", not faults,
-                "; ".join(faults) or f"at least {worst_share:.1f} % inside each column, none over {worst_spill:.1f} um out "
-                f"(at least {SLICE_INSIDE_PCT:.0f} %, at most {SLICE_SPILL_UM:.0f} um)")
+                "; ".join(faults) or f"at least {worst_share:.1f} % inside each column, none over {worst_spill:.1f} um out, "
+                f"bus registers none over {worst_bus:.1f} um out (at least {SLICE_INSIDE_PCT:.0f} %, within one column, "
+                f"bus registers at most {SLICE_SPILL_UM:.0f} um)")
 
 
 class Netlist:
