@@ -18,7 +18,8 @@ proc plain_name {object} {
 # A port that meets logic, or shares its net with logic inside, gets a
 # buffer of its own at the pin, so that sign-off finds a cell between every
 # switching port and the logic. A single buffer, inverter or register at a
-# port already serves. Clock ports are left to the tree.
+# port already serves. Clock ports are left to the tree. The repairs would
+# take such buffers out again, so they are held.
 set clock_ports {}
 foreach clock [all_clocks] {
     foreach source [get_property $clock sources] {
@@ -70,6 +71,7 @@ foreach bterm [$block getBTerms] {
     set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core_box yMin]), [$core_box yMax] - [$port_master getHeight])}]
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
+    set_dont_touch [get_cells [plain_name $buffer]]
     incr port_buffers
 }
 
@@ -159,10 +161,21 @@ for {set level 1} {$level <= $CTS_TRUNK_LEVELS} {incr level} {
 set taps $level_nets
 
 # each sink to the tap of its segment
+# A clock gate counts where its registers are, since the placer may leave
+# it a slice away from them.
 set segment [expr {double([$core_box dx]) / [llength $taps]}]
 foreach iterm $sinks {
-    set box [[$iterm getInst] getBBox]
-    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set inst [$iterm getInst]
+    set places [list $inst]
+    set gated [$inst findITerm GCLK]
+    if {$gated ne "NULL" && [$gated getNet] ne "NULL"} {
+        set places [lmap load [[$gated getNet] getITerms] {expr {[$load isInputSignal] ? [$load getInst] : [continue]}}]
+    }
+    set x 0.0
+    foreach place $places {
+        set box [$place getBBox]
+        set x [expr {$x + ([$box xMin] + [$box xMax]) / 2.0 / [llength $places]}]
+    }
     set index [expr {min([llength $taps] - 1, max(0, int(($x - [$core_box xMin]) / $segment)))}]
     $iterm disconnect
     $iterm connect [lindex $taps $index]
