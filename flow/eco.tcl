@@ -31,12 +31,28 @@ proc cell_states {} {
 extract 12_eco_before
 route_report 12_eco_before "" 1
 
-set misses [expr {[violating_ends max] + [violating_ends min]}]
+# data pins that miss hold, with their slack
+proc hold_misses {} {
+    set found {}
+    foreach pin [all_registers -data_pins] {
+        set slack [get_property $pin slack_min]
+        if {$slack ne "" && $slack < $::ECO_HOLD_MARGIN} {
+            lappend found [list $pin $slack]
+        }
+    }
+    return $found
+}
+
+set setup_misses [violating_ends max]
+set hold_pins [hold_misses]
+set misses_hold [llength $hold_pins]
 with_output_to_variable electrical {report_check_types -violators -max_slew -max_capacitance -max_fanout}
 set electrical_misses [llength [lsearch -all -regexp [split $electrical \n] {VIOLATED}]]
+set misses [expr {$setup_misses + [llength $hold_pins] + $electrical_misses}]
 
 set changed {}
-if {$misses || $electrical_misses} {
+set delay_cells 0
+if {$misses} {
     remove_fillers
     set before [cell_states]
     set nets_before [dict create]
@@ -46,11 +62,35 @@ if {$misses || $electrical_misses} {
 
     # repair on the extracted wires, legalized with the other cells held
     global_route -start_incremental
-    repair_design -slew_margin $SLEW_MARGIN -cap_margin $CAP_MARGIN
-    repair_timing -setup -setup_margin $ECO_SETUP_MARGIN
-    unset_dont_use $HOLD_DELAY_CELLS
-    repair_timing -hold -hold_margin $ECO_HOLD_MARGIN
-    set_dont_use $HOLD_DELAY_CELLS
+    if {$electrical_misses} {
+        repair_design -slew_margin $SLEW_MARGIN -cap_margin $CAP_MARGIN
+    }
+    if {$setup_misses} {
+        repair_timing -setup -setup_margin $ECO_SETUP_MARGIN
+    }
+
+    # A few hold misses each get delay cells in front of their own pin,
+    # which leaves the ends that meet hold as they are; many go to the
+    # repair as a whole.
+    if {[llength $hold_pins] > $ECO_HOLD_PIN_LIMIT} {
+        unset_dont_use $HOLD_DELAY_CELLS
+        repair_timing -hold -hold_margin $ECO_HOLD_MARGIN
+        set_dont_use $HOLD_DELAY_CELLS
+    } else {
+        for {set round 0} {$round < $ECO_HOLD_ROUNDS && [llength $hold_pins]} {incr round} {
+            foreach entry $hold_pins {
+                lassign $entry pin slack
+                foreach {reach cell} $ECO_HOLD_CELLS {
+                    if {$ECO_HOLD_MARGIN - $slack <= $reach} {
+                        break
+                    }
+                }
+                insert_buffer -buffer_cell $cell -load_pins $pin -buffer_name eco_hold -net_name eco_hold_net
+                incr delay_cells
+            }
+            set hold_pins [hold_misses]
+        }
+    }
     set held {}
     foreach inst [$block getInsts] {
         if {[dict exists $before [$inst getId]] && [$inst getPlacementStatus] eq "PLACED"
@@ -116,6 +156,7 @@ if {[file exists $REPORTS_DIR/12_eco_drc.rpt] && [llength $changed]} {
 write_db $PNR_DIR/12_eco.odb
 
 extract 12_eco
-set notes "ends missed before the round [expr {$misses + $electrical_misses}], nets routed anew [llength $changed]\n"
+set notes "misses before the round: setup $setup_misses, hold $misses_hold, limits $electrical_misses\n"
+append notes "hold delay cells $delay_cells, nets routed anew [llength $changed]\n"
 append notes "router markers $markers\nantenna violations $antennas\n[clock_latency_summary]"
 route_report 12_eco $notes 1

@@ -123,7 +123,11 @@ set FILL_CELLS {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FIL
 
 # scripted repair on the routed database, in ps
 set ECO_SETUP_MARGIN 0
-set ECO_HOLD_MARGIN 2
+set ECO_HOLD_MARGIN 0
+set ECO_HOLD_PIN_LIMIT 100
+set ECO_HOLD_ROUNDS 4
+# delay cell by the hold slack that it must make up, in ps at the fast corner
+set ECO_HOLD_CELLS {8 HB1xp67_ASAP7_75t_L 1e9 HB4xp67_ASAP7_75t_L}
 
 # GDS; the banks have no layout of their own
 set GDS_ALLOW_EMPTY {fake.*}
