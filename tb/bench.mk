@@ -4,6 +4,7 @@ BENCH_DIR ?= build/tb
 BENCH_PERIOD_NS ?= 1.25
 BENCH_THREADS ?= 4
 BENCH_SEEDS ?= 1 2 3
+BENCH_SIZES ?= 32 40
 
 BENCH_RTL ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null || ls rtl/*.sv)
 BENCH_SOURCES = model/kvsq_model.sv tb/kvsq_tb_pkg.sv tb/kvsq_tb.sv
@@ -68,10 +69,10 @@ bench-random: $(BENCH_DIR)/verilator_random/kvsq_tb
 	done; \
 	exit $$status
 
-# the full-queue and enqueue runs at the smallest and largest entry counts
+# the full-queue, enqueue and mix runs at other entry counts than the default
 bench-sizes: $(BENCH_CELLS)
 	status=0; \
-	for entries in 32 48; do \
+	for entries in $(BENCH_SIZES); do \
 	  $(VERILATOR_BENCH) -GNUM_ENTRIES=$$entries -DKVSQ_TB_SET_ENTRIES --Mdir $(BENCH_DIR)/verilator_$$entries \
 	    -o kvsq_tb $(BENCH_FILES) > $(BENCH_DIR)/verilator_$$entries.log 2>&1 || status=1; \
 	  for run in "+test=forwarding +seed=4" "+test=enqueue +seed=7" "+test=mix +seed=2"; do \

@@ -32,6 +32,7 @@
   task automatic test_checkpoints();
     bit [33:0] line[12];
     kvsq_answer answer;
+    bit [31:0] data;
     start_run(30000);
     for (int i = 0; i < 12; i++)
       line[i] = 34'(random.next());
@@ -147,30 +148,52 @@
              "cause 2 removes runahead chunks and every chunk behind them");
     drain_all();
 
-    // recoveries from every position, behind committed and uncommitted chunks
+    // recoveries from every position, at the edge of the last chunk, the next edge or later
     l1d_mode = L1D_RANDOM;
     l1d_ready_rate = 300;
     for (int round = 0; round < 4 * model.entries; round++) begin
       int kept;
       int removed;
+      int behind;
+      int timing;
       bit runahead_exit;
+      bit [7:0] squash;
+      bit [1:0] cause;
       kept = random.below(4);
-      removed = random.between(1, 5);
+      removed = random.between(1, 4);
+      behind = round % 5 < 2 ? random.between(1, 3) : 0;
+      timing = round % 4;
       runahead_exit = round % 3 == 2;
+      squash = runahead_exit ? 8'b0000_0000 : 8'b0000_0010;
+      cause = runahead_exit ? 2'd2 : 2'(round % 2);
       for (int i = 0; i < kept; i++)
         enqueue(line[0] ^ 34'(round + 1), random.store_mask(), 0);
       if (round % 2)
         commit(0);
-      for (int i = 0; i < removed; i++)
-        enqueue(line[1], random.store_mask(), 1, runahead_exit);
-      search(line[1], '1, youngest_age(), answer);
-      recover(runahead_exit ? 8'b0000_0000 : 8'b0000_0010, runahead_exit ? 2'd2 : 2'(round % 2));
+      for (int i = 0; i < removed + behind - (timing == 0); i++)
+        enqueue(i < removed ? line[1] : line[4], random.store_mask(), i < removed ? 1 : 4, i < removed && runahead_exit);
+      if (timing == 0) begin
+        if (behind > 0)
+          offer(line[4], random.store_mask(), 4);
+        else
+          offer(line[1], random.store_mask(), 1, runahead_exit);
+        scenario(enq_ready === 1'b1, "a free entry for the chunk taken at the recovery edge");
+      end
+      if (timing >= 2) begin
+        search(line[1], '1, youngest_age(), answer);
+        scenario(answer.winners.size() > 0, "checkpoint 1 visible before the recovery");
+      end
+      present_recovery(squash, cause);
+      tick();
       search(line[1], '1, youngest_age(), answer);
       scenario(answer.winners.size() == 0, "the recovery removed every chunk of checkpoint 1");
+      search(line[4], '1, youngest_age(), answer);
+      scenario(answer.winners.size() == 0, "the chunks behind the oldest removed one went as well");
       commit(0);
     end
     l1d_mode = L1D_READY;
     drain_all();
+    register_read(REG_SQUASH_COUNT, data);
 
     // commit and recovery at one edge, with the boundary between them at every position
     l1d_mode = L1D_RANDOM;
@@ -209,6 +232,7 @@
     end
     l1d_mode = L1D_READY;
     drain_all();
+    register_read(REG_SQUASH_COUNT, data);
 
     // error flags
     expect_register(REG_ERROR, 32'h0);
