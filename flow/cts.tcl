@@ -15,11 +15,11 @@ proc plain_name {object} {
 }
 
 # a buffer at each port
-# A port that meets logic, or shares its net with logic inside, gets a
-# buffer of its own at the pin, so that sign-off finds a cell between every
-# switching port and the logic. A single buffer, inverter or register at a
-# port already serves. Clock ports are left to the tree. The repairs would
-# take such buffers out again, so they are held.
+# A port that meets logic or a register, or shares its net with logic
+# inside, gets a buffer of its own at the pin, so that sign-off finds one at
+# every port that switches. A single buffer or inverter at a port already
+# serves. Clock ports are left to the tree. The repairs would take such
+# buffers out again, so they are held.
 set clock_ports {}
 foreach clock [all_clocks] {
     foreach source [get_property $clock sources] {
@@ -50,7 +50,7 @@ foreach bterm [$block getBTerms] {
     set served 0
     if {[llength $iterms] == 1 && [llength [$net getBTerms]] == 1} {
         set cell [lib_cell [lindex $iterms 0]]
-        set served [expr {[get_property $cell is_buffer] || [get_property $cell is_inverter] || [is_register [[lindex $iterms 0] getInst]]}]
+        set served [expr {[get_property $cell is_buffer] || [get_property $cell is_inverter]}]
     }
     if {$served} {
         continue
