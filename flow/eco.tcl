@@ -1,6 +1,7 @@
 source [file join [file dirname [info script]] corners.tcl]
 source [file join [file dirname [info script]] route_report.tcl]
 source [file join [file dirname [info script]] clock_report.tcl]
+source [file join [file dirname [info script]] hold.tcl]
 read_db $PNR_DIR/11_fill.odb
 set ::clock_tree_built 1
 source [file join [file dirname [info script]] timing.tcl]
@@ -19,10 +20,14 @@ proc extract {name} {
 }
 
 # every cell as it stands, to find what the repair touched
+proc cell_state {inst} {
+    list [$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]
+}
+
 proc cell_states {} {
     set states [dict create]
     foreach inst [$::block getInsts] {
-        dict set states [$inst getId] [list [$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]
+        dict set states [$inst getId] [cell_state $inst]
     }
     return $states
 }
@@ -31,24 +36,11 @@ proc cell_states {} {
 extract 12_eco_before
 route_report 12_eco_before "" 1
 
-# data pins that miss hold, with their slack
-proc hold_misses {} {
-    set found {}
-    foreach pin [all_registers -data_pins] {
-        set slack [get_property $pin slack_min]
-        if {$slack ne "" && $slack < $::ECO_HOLD_MARGIN} {
-            lappend found [list $pin $slack]
-        }
-    }
-    return $found
-}
-
 set setup_misses [violating_ends max]
-set hold_pins [hold_misses]
-set misses_hold [llength $hold_pins]
+set misses_hold [llength [hold_misses $ECO_HOLD_MARGIN]]
 with_output_to_variable electrical {report_check_types -violators -max_slew -max_capacitance -max_fanout}
 set electrical_misses [llength [lsearch -all -regexp [split $electrical \n] {VIOLATED}]]
-set misses [expr {$setup_misses + [llength $hold_pins] + $electrical_misses}]
+set misses [expr {$setup_misses + $misses_hold + $electrical_misses}]
 
 set changed {}
 set delay_cells 0
@@ -69,32 +61,11 @@ if {$misses} {
         repair_timing -setup -setup_margin $ECO_SETUP_MARGIN
     }
 
-    # A few hold misses each get delay cells in front of their own pin,
-    # which leaves the ends that meet hold as they are; many go to the
-    # repair as a whole.
-    if {[llength $hold_pins] > $ECO_HOLD_PIN_LIMIT} {
-        unset_dont_use $HOLD_DELAY_CELLS
-        repair_timing -hold -hold_margin $ECO_HOLD_MARGIN
-        set_dont_use $HOLD_DELAY_CELLS
-    } else {
-        for {set round 0} {$round < $ECO_HOLD_ROUNDS && [llength $hold_pins]} {incr round} {
-            foreach entry $hold_pins {
-                lassign $entry pin slack
-                foreach {reach cell} $ECO_HOLD_CELLS {
-                    if {$ECO_HOLD_MARGIN - $slack <= $reach} {
-                        break
-                    }
-                }
-                insert_buffer -buffer_cell $cell -load_pins $pin -buffer_name eco_hold -net_name eco_hold_net
-                incr delay_cells
-            }
-            set hold_pins [hold_misses]
-        }
-    }
+    set delay_cells [mend_hold $ECO_HOLD_MARGIN $ECO_HOLD_PIN_LIMIT $HOLD_DELAY_ROUNDS $HOLD_DELAY_TABLE]
     set held {}
     foreach inst [$block getInsts] {
         if {[dict exists $before [$inst getId]] && [$inst getPlacementStatus] eq "PLACED"
-                && [dict get $before [$inst getId]] eq [list [$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]} {
+                && [dict get $before [$inst getId]] eq [cell_state $inst]} {
             $inst setPlacementStatus LOCKED
             lappend held $inst
         }
@@ -108,8 +79,7 @@ if {$misses} {
     # nets of new, moved or resized cells, and nets whose pins changed, are routed anew
     set touched [dict create]
     foreach inst [$block getInsts] {
-        if {[dict exists $before [$inst getId]]
-                && [dict get $before [$inst getId]] eq [list [$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]} {
+        if {[dict exists $before [$inst getId]] && [dict get $before [$inst getId]] eq [cell_state $inst]} {
             continue
         }
         foreach iterm [$inst getITerms] {
@@ -157,6 +127,6 @@ write_db $PNR_DIR/12_eco.odb
 
 extract 12_eco
 set notes "misses before the round: setup $setup_misses, hold $misses_hold, limits $electrical_misses\n"
-append notes "hold delay cells $delay_cells, nets routed anew [llength $changed]\n"
+append notes "hold delay cells [expr {$delay_cells < 0 ? "by the whole repair" : $delay_cells}], nets routed anew [llength $changed]\n"
 append notes "router markers $markers\nantenna violations $antennas\n[clock_latency_summary]"
 route_report 12_eco $notes 1

@@ -1,6 +1,7 @@
 source [file join [file dirname [info script]] corners.tcl]
 source [file join [file dirname [info script]] route_report.tcl]
 source [file join [file dirname [info script]] clock_report.tcl]
+source [file join [file dirname [info script]] hold.tcl]
 read_db $PNR_DIR/8_cts.odb
 set ::clock_tree_built 1
 source [file join [file dirname [info script]] timing.tcl]
@@ -24,9 +25,7 @@ route_report 9_global_route_first [congestion_lines $routed]
 global_route -start_incremental
 repair_design -slew_margin $SLEW_MARGIN -cap_margin $CAP_MARGIN
 repair_timing -setup -setup_margin $GRT_SETUP_MARGIN
-unset_dont_use $HOLD_DELAY_CELLS
-repair_timing -hold -hold_margin $HOLD_SLACK_MARGIN
-set_dont_use $HOLD_DELAY_CELLS
+set delay_cells [mend_hold $GRT_HOLD_MARGIN $GRT_HOLD_PIN_LIMIT $HOLD_DELAY_ROUNDS $HOLD_DELAY_TABLE]
 detailed_placement -max_displacement $DPL_MAX_DISPLACEMENT
 check_placement -verbose -report_file_name $REPORTS_DIR/9_global_route_faults.rpt
 with_output_to_variable rerouted {
@@ -41,4 +40,6 @@ set antennas [check_antennas -report_file $REPORTS_DIR/9_global_route_antennas.r
 
 write_db $PNR_DIR/9_global_route.odb
 
-route_report 9_global_route "[congestion_lines $rerouted]\nantenna violations $antennas\n[clock_latency_summary]" 1
+set notes "[congestion_lines $rerouted]\nhold delay cells [expr {$delay_cells < 0 ? "by the whole repair" : $delay_cells}]\n"
+append notes "antenna violations $antennas\n[clock_latency_summary]"
+route_report 9_global_route $notes 1

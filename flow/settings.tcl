@@ -109,11 +109,16 @@ set CTS_SETUP_MARGIN 0
 set HOLD_SLACK_MARGIN 5
 # delay cells, barred from every other repair
 set HOLD_DELAY_CELLS {HB*xp67_ASAP7_75t_*}
+# delay cell at a pin by the hold slack that it must make up, at the fast corner
+set HOLD_DELAY_TABLE {8 HB1xp67_ASAP7_75t_L 1e9 HB4xp67_ASAP7_75t_L}
+set HOLD_DELAY_ROUNDS 4
 
 # global route
 set GRT_LAYER_ADJUSTMENTS {M2-M7 0.25}
 set GRT_CONGESTION_ITERATIONS 100
 set GRT_SETUP_MARGIN 0
+set GRT_HOLD_MARGIN 5
+set GRT_HOLD_PIN_LIMIT 300
 
 # detailed route
 set DRT_END_ITERATION 64
@@ -122,12 +127,12 @@ set DRT_END_ITERATION 64
 set FILL_CELLS {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 
 # scripted repair on the routed database, in ps
+# Sign-off times each corner alone, and there the port budgets count from
+# another reference register, which read input hold up to 5 ps worse than
+# the two corners of the flow together.
 set ECO_SETUP_MARGIN 0
-set ECO_HOLD_MARGIN 0
+set ECO_HOLD_MARGIN 6
 set ECO_HOLD_PIN_LIMIT 100
-set ECO_HOLD_ROUNDS 4
-# delay cell by the hold slack that it must make up, in ps at the fast corner
-set ECO_HOLD_CELLS {8 HB1xp67_ASAP7_75t_L 1e9 HB4xp67_ASAP7_75t_L}
 
 # GDS; the banks have no layout of their own
 set GDS_ALLOW_EMPTY {fake.*}
