@@ -13,7 +13,7 @@ PNR_COMMON := flow/settings.tcl flow/load.tcl $(PNR_PLATFORM)
 PNR_TIMED := flow/timing.tcl flow/report.tcl constraints/kvsq_func.sdc
 PNR_BAD := build/tests/floorplan_bad
 PNR_CORNERS := flow/corners.tcl flow/timing.tcl constraints/kvsq_func.sdc
-PNR_ROUTED := $(PNR_CORNERS) flow/route_report.tcl flow/clock_report.tcl
+PNR_ROUTED := $(PNR_CORNERS) flow/route_report.tcl flow/clock_report.tcl flow/hold.tcl
 PNR_GDS_TOOL ?= klayout
 GDS_BAD := build/tests/gds_layers_bad
 
