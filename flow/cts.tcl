@@ -55,16 +55,21 @@ foreach bterm [$block getBTerms] {
     if {$served} {
         continue
     }
+    # The port keeps the net of its own name and the cells move to a new
+    # net behind the buffer. A net named like a port but not on it is read
+    # as that port by netlist writers, which then see it driven twice.
     set buffer [odb::dbInst_create $block $port_master port_buffer_$port_buffers]
-    set port_net [odb::dbNet_create $block port_buffer_${port_buffers}_net]
-    $bterm disconnect
-    $bterm connect $port_net
+    set inner_net [odb::dbNet_create $block port_buffer_${port_buffers}_net]
+    foreach iterm $iterms {
+        $iterm disconnect
+        $iterm connect $inner_net
+    }
     if {[$bterm getIoType] eq "INPUT"} {
-        [$buffer findITerm A] connect $port_net
-        [$buffer findITerm Y] connect $net
-    } else {
         [$buffer findITerm A] connect $net
-        [$buffer findITerm Y] connect $port_net
+        [$buffer findITerm Y] connect $inner_net
+    } else {
+        [$buffer findITerm A] connect $inner_net
+        [$buffer findITerm Y] connect $net
     }
     set box [$bterm getBBox]
     set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core_box xMin]), [$core_box xMax] - [$port_master getWidth])}]
