@@ -1,7 +1,7 @@
 # design and inputs
 set DESIGN_NAME kvsq
 set PLATFORM_TCL build/platform/platform.tcl
-set SYNTH_NETLIST build/synth/kvsq.v
+set SYNTH_NETLIST [expr {[info exists ::env(PNR_NETLIST)] ? $::env(PNR_NETLIST) : "build/synth/kvsq.v"}]
 set SDC_FILE constraints/kvsq_func.sdc
 set PNR_DIR [expr {[info exists ::env(PNR_DIR)] ? $::env(PNR_DIR) : "build/pnr"}]
 set REPORTS_DIR $PNR_DIR/reports

@@ -1,10 +1,13 @@
 include = "signoff/kvsq.limits.toml"
 design = "design.json"
 
+[vars]
+layout = "build/pnr"
+
 [files]
 synth = "build/synth/kvsq.v"
-def = "build/pnr/final.def"
-gds = "build/pnr/final.gds"
+def = "$layout/final.def"
+gds = "$layout/final.gds"
 
 [platform]
 lef = ["build/platform/lef/asap7_tech_1x_201209.lef", "$FLOW_HOME/platforms/asap7/lef/asap7sc7p5t_28_L_1x_220121a.lef", "$FLOW_HOME/platforms/asap7/lef/asap7sc7p5t_28_SL_1x_220121a.lef"]
