@@ -9,7 +9,8 @@ PNR_NETLIST ?= build/synth/kvsq.v
 PNR_PLATFORM ?= build/platform/platform.tcl
 PNR_PLATFORM_FILES = $(wildcard $(dir $(PNR_PLATFORM))lef/*.lef $(dir $(PNR_PLATFORM))openRoad/*.tcl \
 	$(dir $(PNR_PLATFORM))setRC.tcl $(dir $(PNR_PLATFORM))fastroute.tcl)
-PNR_COMMON := flow/settings.tcl flow/load.tcl $(PNR_PLATFORM)
+PNR_HOOKS ?= tools/pnr_hooks.tcl
+PNR_COMMON := flow/settings.tcl flow/load.tcl $(PNR_PLATFORM) $(PNR_HOOKS)
 PNR_TIMED := flow/timing.tcl flow/report.tcl constraints/kvsq_func.sdc
 PNR_BAD := build/tests/floorplan_bad
 PNR_CORNERS := flow/corners.tcl flow/timing.tcl constraints/kvsq_func.sdc
@@ -28,7 +29,7 @@ endef
 define pnr_run
 	@mkdir -p $(PNR_LOGS)
 	@echo "pnr: $(2)"
-	@PNR_DIR=$(PNR_DIR) PNR_NETLIST=$(PNR_NETLIST) $(PNR_TOOL) -exit $(1) > $(PNR_LOGS)/$(2).log 2>&1 \
+	@PNR_DIR=$(PNR_DIR) PNR_NETLIST=$(PNR_NETLIST) PNR_HOOKS=$(PNR_HOOKS) $(PNR_TOOL) -exit $(1) > $(PNR_LOGS)/$(2).log 2>&1 \
 		|| { tail -n 40 $(PNR_LOGS)/$(2).log; exit 1; }
 endef
 
