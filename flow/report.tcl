@@ -8,7 +8,7 @@ proc stage_report {stage {routability 0} {paths 0}} {
     append text "$stage\n" $area "setup $wns" $tns "hold $hold"
     if {$routability} {
         with_output_to_variable route {
-            set clean [check_routability -report_file $::REPORTS_DIR/${stage}_congestion.rpt]
+            set clean [congestion_estimate $::REPORTS_DIR/${stage}_congestion.rpt]
         }
         set overflow [lsearch -all -inline -regexp [split $route \n] {GRT-|[Oo]verflow}]
         append text "routability [expr {$clean ? "clean" : "overflow"}]\n" [join $overflow \n] \n
