@@ -5,16 +5,18 @@ SHELL := /bin/bash
 include tools/synth.mk
 include tools/pnr.mk
 include tools/equiv.mk
+include tb/bench.mk
+include tools/sim.mk
 
 SIGNOFF_CONFIG := signoff/kvsq.toml
 SIGNOFF_CORES ?= 8
 
-.PHONY: all ci ci-function ci-flow ci-equiv ci-early ci-floorplan model bench-sizes signoff
+.PHONY: all ci ci-function ci-flow ci-equiv ci-early ci-floorplan ci-sim model signoff signoff-own
 
 all: signoff
 
 # checks of every landing
-ci: ci-function ci-flow ci-equiv ci-early ci-floorplan
+ci: ci-function ci-flow ci-equiv ci-early ci-floorplan ci-sim
 
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j $(SIGNOFF_CORES) --out build/signoff/ci-function
@@ -30,12 +32,24 @@ ci-early: ci-flow
 ci-floorplan: ci-flow
 	$(MAKE) floorplan-check floorplan-check-bad
 
+ci-sim: xcheck xcheck-bad
+
 # protocol models, outside CI
 model:
 	$(MAKE) -C model/murphi
 
-# the whole sign-off from a clean checkout
-signoff: pnr
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES)
+# the whole sign-off from a clean checkout, then the project's own checks;
+# both run, and either one failing fails the target
+signoff: pnr-final pnr-gds pnr-routed-image
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) || status=1; \
+	$(MAKE) signoff-own || status=1; \
+	exit $$status
+
+signoff-own: pnr-final pnr-gds
+	$(MAKE) scan-shift scan-shift-bad xcheck xcheck-bad gds-check gds-check-bad floorplan-check floorplan-check-bad
+	python3 checks/targets.py --netlist $(PNR_DIR)/final.v
+	tests/cases/targets_bad/make_bad.sh $(PNR_DIR)/final.v build/tests/targets_bad/final.v
+	! python3 checks/targets.py --netlist build/tests/targets_bad/final.v
 
 $(PLATFORM_OUT)/platform.tcl: $(PLATFORM_OUT)/platform.mk

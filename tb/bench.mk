@@ -4,7 +4,7 @@ BENCH_DIR ?= build/tb
 BENCH_PERIOD_NS ?= 1.25
 BENCH_THREADS ?= 4
 BENCH_SEEDS ?= 1 2 3
-BENCH_SIZES ?= 32 40
+BENCH_SIZES ?= 32 48
 
 BENCH_RTL ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null || ls rtl/*.sv)
 BENCH_SOURCES = model/kvsq_model.sv tb/kvsq_tb_pkg.sv tb/kvsq_tb.sv
