@@ -176,11 +176,41 @@ Power grid and the M6 and M7 split
 The grid is VDD and VSS follow-pin rails on M1, horizontal straps on M6 and
 vertical straps on M7. The M1 rails reach the M7 straps through via stacks,
 and M6 and M7 are joined at every crossing. The block's supply pins are its
-M7 straps over the whole core. Each bank's M4 supply pins are joined by M5
-straps confined to the bank's footprint and stacked to the M6 straps. No M2
-rail is used, so M2 stays for signals. The straps are in pairs at about
-10 um pitch and take about 15% of the M6 and M7 tracks. The rest carries the
-cross-strip controls and the clock trunk.
+M7 straps over the whole core, where the chip's M7 grid feeds them. Each
+bank's M4 supply pins are joined by M5 straps confined to the bank's
+footprint and stacked to M6. No M2 rail is used, so M2 stays for signals.
+
+The M7 straps are VDD and VSS pairs of 0.288 um at a 6.4 um pitch. That
+width is the one at which the kit's wide V6 via exists, and the deck asks
+for it, so the pitch is closer than the plan's 10 um to keep the share. A
+wide M6 strap over the rows would cover the rails and block their stacks to
+M7, so each M6 strap is a comb of six minimum-width lines between the rails,
+at a 10.26 um pitch. A bank's edge never lies under an M7 strap, because the
+M6 line that ends there would need a V6 narrower than the strap; the
+floorplan moves each bank by whole sites until its edges are clear.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - direction
+     - grid
+     - share of tracks taken by the grid
+     - what the rest carries
+   * - M6
+     - horizontal
+     - combs of six lines a strap, 10.26 um pitch
+     - 16.1%
+     - control and index wires along the strip, clock trunk
+   * - M7
+     - vertical
+     - 0.288 um pairs, 6.4 um pitch, the block's supply pins
+     - 13.8%
+     - long north-south wires, clock trunk
+
+The track shares are counted from the grid stage's straps over the core's
+tracks (run 6 in the run records). The static drop with 2 mW a bank is in the
+sign-off record.
 
 Budgets
 -------

@@ -1,0 +1,94 @@
+Runs
+====
+
+One row for each run that decided something. Slack is in ps at SS, 0.63 V,
+100 C with 5% derate and 40 ps setup uncertainty; hold is at FF with 8 ps.
+Before the clock tree, clocks are ideal and hold is not repaired. Area is the
+cell area the placer reports, taps and macros included. The commit is the
+one whose RTL and scripts made the run; runs 1 to 3 ran on working copies
+that the named commit and the few after it took in.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 14 10 12 9 7 9 11 8 14
+
+   * - run
+     - what
+     - commit
+     - stage reached
+     - WNS
+     - TNS
+     - hold
+     - overflow
+     - DRC
+     - area um2
+   * - 1
+     - first synthesis, 40 entries
+     - 78b7a6b
+     - synthesis
+     - +5 (estimate)
+     - 0
+     - n/a
+     - n/a
+     - n/a
+     - 6,824 (cells)
+   * - 2
+     - placement, 40 entries
+     - 48c7c98
+     - detailed placement
+     - +117.9
+     - 0
+     - -8.1
+     - none estimated
+     - n/a
+     - 7,769
+   * - 3
+     - routing, 40 entries
+     - a5fce72
+     - detailed route and ECO
+     - +60.6
+     - 0
+     - +5.3
+     - 0
+     - 0 markers
+     - 8,226
+   * - 4
+     - synthesis, 48 entries
+     - 7e6ac49
+     - synthesis
+     - +1 (estimate)
+     - 0
+     - n/a
+     - n/a
+     - n/a
+     - 7,611 (cells)
+   * - 5
+     - grid stage on the 48-entry floorplan
+     - b0b3742
+     - power grid (stopped)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - 6
+     - placement, 48 entries
+     - 7f63659
+     - detailed placement
+     - +96.9
+     - 0
+     - -8.2
+     - none estimated
+     - n/a
+     - 8,655
+   * - 7
+     - routing, 48 entries
+     - 4f16e5c
+     - detailed route and ECO
+     - +117.6
+     - 0
+     - +2.1
+     - 21 after the first pass, 0 after rerouting
+     - 0 markers
+     - 9,164
