@@ -7,7 +7,7 @@ THREADS ?= 4
 TIME_LIMIT ?= 300
 BUILD ?= $(abspath ../../build/model)
 
-MODELS := kvsq_messages
+MODELS := kvsq_messages kvsq_pipeline
 VARIANTS := $(sort $(basename $(notdir $(wildcard variants/*.sed))))
 
 RUMUR_FLAGS := --threads $(THREADS) --deadlock-detection off --colour off
