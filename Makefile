@@ -19,7 +19,7 @@ all: signoff
 ci: ci-function ci-flow ci-equiv ci-early ci-floorplan ci-sim
 
 ci-function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j $(SIGNOFF_CORES) --out build/signoff/ci-function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out build/signoff/ci-function
 
 ci-flow: pnr
 
