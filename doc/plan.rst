@@ -170,6 +170,15 @@ The south edge carries 1,296 pins: 578 of the forward port, 612 of the
 drain port and 106 of the search port. On 248 um that is one pin every
 0.19 um, so the pins alternate between two vertical layers.
 
+RTL freeze and outline
+~~~~~~~~~~~~~~~~~~~~~~
+
+The RTL is frozen at 48 entries. The outline that 48% utilization of the
+frozen synthesis gives is fixed with it: a die of 254.394 x 65.340 um and a
+core of 252.234 x 63.180 um (234 rows of 4,671 sites), an aspect ratio of
+3.99. Later changes to the RTL or the scripts of the frozen design are made
+as ECOs on its database.
+
 Power grid and the M6 and M7 split
 ----------------------------------
 

@@ -82,6 +82,12 @@ set core_x1 [expr {$core_x0 + $core_width}]
 set core_y1 [expr {$core_y0 + $core_height}]
 set die_width [expr {$core_x1 + $margin}]
 set die_height [expr {$core_y1 + $margin}]
+
+# the outline is fixed from RTL freeze on
+lassign $FROZEN_DIE frozen_width frozen_height
+if {[dbu $frozen_width] != $die_width || [dbu $frozen_height] != $die_height} {
+    error "the die of [um $die_width] x [um $die_height] um differs from the frozen $frozen_width x $frozen_height um"
+}
 set utilization [expr {100.0 * ($cell_area + $macro_area) / ([um $core_width] * [um $core_height])}]
 
 initialize_floorplan -site [$site getName] \

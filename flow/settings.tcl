@@ -13,6 +13,8 @@ set DONT_USE_CELLS {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 
 # floorplan
 set CORE_UTILIZATION 48
+# die at RTL freeze, width and height in um
+set FROZEN_DIE {254.394 65.340}
 # height over width
 set CORE_ASPECT_RATIO 0.25
 set CORE_MARGIN 1.08
