@@ -1,6 +1,3 @@
-# Murphi models of the queue protocol, checked with rumur outside CI.
-# make checks both models and then shows every broken variant failing.
-
 RUMUR ?= rumur
 CC ?= cc
 THREADS ?= 4
@@ -43,10 +40,11 @@ $(MODELS:%=$(BUILD)/%.pass): $(BUILD)/%.pass: $(BUILD)/%.verifier
 	fi
 
 # broken variants: a sed script applied to a copy of the model it names
-$(VARIANTS:%=$(BUILD)/variants/%.m): $(BUILD)/variants/%.m: variants/%.sed
+.SECONDEXPANSION:
+$(VARIANTS:%=$(BUILD)/variants/%.m): $(BUILD)/variants/%.m: variants/%.sed kvsq_$$(firstword $$(subst -, ,$$*)).m
 	@mkdir -p $(@D)
-	sed -f $< kvsq_$(firstword $(subst -, ,$*)).m > $@
-	@if cmp -s kvsq_$(firstword $(subst -, ,$*)).m $@; then \
+	sed -f $< $(word 2,$^) > $@
+	@if cmp -s $(word 2,$^) $@; then \
 	  echo "$*: the variant does not change the model"; exit 1; \
 	fi
 
