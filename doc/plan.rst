@@ -210,16 +210,17 @@ floorplan moves each bank by whole sites until its edges are clear.
      - horizontal
      - combs of six lines a strap, 10.26 um pitch
      - 16.1%
-     - control and index wires along the strip, clock trunk
+     - 53,449 um of signal wire, the most along the strip
    * - M7
      - vertical
      - 0.288 um pairs, 6.4 um pitch, the block's supply pins
      - 13.8%
-     - long north-south wires, clock trunk
+     - 25,028 um of signal wire
 
 The track shares are counted from the grid stage's straps over the core's
-tracks (run 6 in the run records). The static drop with 2 mW a bank is in the
-sign-off record.
+tracks, and the signal wire lengths are the sign-off's on the routed layout
+(run 8 in the run records). The clock trunk runs on M6 and M7. The static drop
+with 2 mW a bank is 1.49% (10.4 mV) at the typical corner, within the 3% limit.
 
 Budgets
 -------

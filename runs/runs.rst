@@ -92,3 +92,23 @@ that the named commit and the few after it took in.
      - 21 after the first pass, 0 after rerouting
      - 0 markers
      - 9,164
+   * - 8
+     - first whole sign-off
+     - 4f16e5c
+     - sign-off
+     - +128.7
+     - 0
+     - -0.2
+     - 0
+     - 26 V1.S.3
+     - 7,245 (cells)
+   * - 9
+     - whole sign-off, ports on their own nets
+     - 53af29a
+     - sign-off
+     - +127.9
+     - 0
+     - +0.9
+     - 0
+     - 26 V1.S.3
+     - 7,245 (cells)
