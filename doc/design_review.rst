@@ -43,8 +43,9 @@ First review
        a load miss all older chunks.
      - serious
      - Every distance up to 2N-1 reads as ahead of the head.
-     - run ``full_queue`` (ages up to 2N-1 past the head); the same run at 32
-       and 48 entries by ``make bench-sizes``
+     - run ``forwarding`` (a full queue with ages up to 2N-1 past the head,
+       at two head positions); the same run at 32 and 48 entries by ``make
+       bench-sizes``
    * - DR-4
      - A registered ``drn_ready`` repeats or loses lines or halves the rate;
        reading at the head gives 25%, two buffer lines 67%.
@@ -73,24 +74,25 @@ First review
      - Held crossing data is never reset and changes only while idle; each
        reset clears both halves of the crossing; each reset lasts at least
        80 ns.
-     - run ``resets`` (each reset alone and both at minimum length, at each
-       offset of a transfer between clocks, from a random start state, the
-       first access after each reset)
+     - runs ``reset_core``, ``reset_register`` and ``reset_both`` (each reset
+       alone and both at minimum length, at each offset of a transfer between
+       clocks, the first access after each reset); every run from a random
+       start state in the simulator and in gate simulation
    * - DR-7
      - Valid bits behind a clock gate survive a core reset, and the first
        search after it forwards stale bytes.
      - minor
      - Valid, committed and runahead bits, ``fwd_valid`` and ``drn_valid``
        are ungated; every gate enable includes reset.
-     - run ``resets`` (core reset in mid-traffic, then a search at the first
-       edge out of reset)
+     - run ``reset_core`` (core reset in mid-traffic, then a search at the
+       first edge out of reset)
    * - DR-8
      - ``enq_ready`` registered from state alone drops with one entry free,
        and the enqueue rate falls below 100%.
      - minor
      - The ``enq_ready`` register takes ``enq_valid`` from the port.
-     - FIGURE enq_rate_pct in run ``workload``; run ``checkpoints`` keeps one
-       entry free
+     - FIGURE enq_rate_pct in run ``workload``; run ``enqueue`` keeps one entry
+       free
    * - DR-9
      - A central drain buffer and input register send about 2,300 wires of
        65 um along the strip.
@@ -151,18 +153,19 @@ Second review
      - A line accepted at edge j is seen by searches up to edge j+2, and the
        L1D must return it from edge j+3; its position is written again from
        edge j+5.
-     - Murphi pipeline model; run ``drain`` (loads at edges j to j+3)
+     - Murphi pipeline model; run ``forwarding`` (loads at edges j to j+3)
    * - SR-4
      - A checkpoint with more chunks than entries can never commit, and the
        queue hangs.
      - moderate
      - Rule for the core: at most 32 chunks a checkpoint, which every
        accepted size holds.
-     - Murphi message model; run ``checkpoints`` (a 32-chunk checkpoint)
+     - Murphi message model; run ``drain`` (a 32-chunk checkpoint)
    * - SR-5
      - ``cmt_drained`` had no definition, so a fence could pass a store that
        was committed in the cycle before.
      - moderate
      - A level, low for two cycles after every commit and until every
        committed line is accepted.
-     - run ``checkpoints`` (fence after a commit, after an empty commit)
+     - run ``drain`` (low after a commit until its lines are accepted, high
+       again after an empty commit)
