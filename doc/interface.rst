@@ -332,8 +332,9 @@ with cause 2 (runahead exit), every uncommitted runahead chunk. A chunk taken
 at edge r is judged by the same rule. The tail moves back to the position of
 the oldest removed chunk, so every chunk behind it goes as well. A chunk
 taken at edge r+1 or later takes the new tail. Committed chunks are never
-removed. A recovery that removes nothing changes nothing. Cause 3 acts as
-cause 0 and sets error flag CAUSE.
+removed. A recovery that removes nothing changes nothing in the queue.
+Cause 3 acts as cause 0 and sets error flag CAUSE, whether or not it removes
+anything.
 
 The core sets ``rcv_squash`` for the restored checkpoint and every live
 checkpoint younger than it, and offers no wrong-path chunk after edge r.
@@ -347,7 +348,9 @@ and ``drn_ready`` are high. Uncommitted and runahead chunks are never
 offered. An empty output register loads the next line whatever
 ``drn_ready`` is, so an L1D may wait for ``drn_valid`` before it raises
 ``drn_ready``. While ``drn_ready`` stays high, no search is presented and
-committed lines wait, one line is accepted at every edge.
+committed lines wait, one line is accepted at every edge. A line committed
+at edge c is accepted at edge c+4 at the earliest, so the rate holds for
+lines committed four edges or more before.
 
 The drain reads the banks in cycles in which no search needs them, into a
 buffer of three lines whose head is the output register. A search that needs
@@ -438,7 +441,11 @@ access cycle. The others live in the core domain and are reached through a
 request and acknowledge crossing, so an access to them takes wait states, at
 most 16 ``apb_clk`` cycles while both domains run. An access to an unmapped
 address completes in the first access cycle with ``apb_slverr``; a read
-returns zero and a write is dropped. Fields not listed read zero and ignore writes.
+returns zero and a write is dropped. Fields not listed read zero and ignore
+writes. A write to a read-only register completes without ``apb_slverr`` and
+changes nothing. GUARD takes bits 7:0 of the write data, and a write whose
+bits 7:0 are zero is refused. Every field of one STATUS read describes the
+same core edge, and the 16-cycle bound counts the setup cycle.
 
 .. list-table::
    :header-rows: 1
@@ -546,7 +553,8 @@ can be taken from edge R+2, and ``enq_ready`` is first high in the cycle after
 edge R+2, so the first chunk can be taken at edge R+3.
 
 A core reset clears the queue and the core-domain registers: GUARD to 64,
-ERROR and the counters to zero. The register domain is not reset. An access
+ERROR and the counters to zero. The head, the tail and every other position
+of the queue start at {0, 0}. The register domain is not reset. An access
 to a core-domain register that the register domain starts while it sees the
 core in reset completes in its first access cycle with ``apb_slverr`` and
 read data zero. An access in progress when the core reset reaches it
