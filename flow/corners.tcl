@@ -1,5 +1,11 @@
 source [file join [file dirname [info script]] settings.tcl]
 source $PLATFORM_TCL
+
+# the router's own commands, by the make include
+if {![info exists ::env(PNR_HOOKS)]} {
+    error "PNR_HOOKS names no file of the router's own commands"
+}
+source $::env(PNR_HOOKS)
 set_thread_count $NUM_CORES
 file mkdir $PNR_DIR $REPORTS_DIR
 
