@@ -288,7 +288,9 @@ it.
 
 For each byte b with ``ld_mask[b]`` set, the candidates are the older chunks
 that the search sees with the same line address and ``enq_mask[b]`` set. The
-winner of byte b is the youngest candidate. Column c holds bytes 8c to 8c+7.
+winner of byte b is the youngest candidate in queue order. Lines already
+accepted by the L1D are older than every chunk still in the queue, and among
+themselves they are ordered by acceptance. Column c holds bytes 8c to 8c+7.
 
 * If the winners within some column are two or more different chunks, the
   answer is a replay: ``fwd_replay`` is high and ``fwd_hit`` and
@@ -391,7 +393,10 @@ opened directly before the load, so that the older chunks commit and drain
 first.
 
 Ages presented on ``ld_age`` lie at most 2N-1 positions ahead of the head.
-Chunks that the core has not yet offered are its own concern.
+Chunks that the block has not yet taken, offered or not, are the core's own
+concern: a search never sees a chunk that waits on ``enq_valid`` with
+``enq_ready`` low, so the core holds a younger load or merges those bytes
+itself.
 
 Where requests meet
 -------------------
