@@ -124,6 +124,9 @@ an access. Its held data is never reset and changes only while the handshake
 is idle. Either reset clears both halves of the crossing, the far half
 through its own synchronized copy of that reset.
 
+The block is one flat level, so the sign-off's timing of the whole layout
+is its flat timing, and no separate timing across a hierarchy is run.
+
 Clock gates sit only on data registers (entry line address, tag and mask,
 input and output data, drain buffer, counters), and each gate's enable
 covers every write of its registers, reset included. Valid, committed and
