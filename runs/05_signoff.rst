@@ -77,3 +77,20 @@ with five survivors, four of the draw over all modules (26 of 30 caught, the
 bar exactly) and one of the control draw. They lie in the removal scan of
 ``kvsq_ctl`` and the squash terms of ``kvsq_cam``. Bench sweeps aimed at
 those cases show nothing at the ports, and they have no better test yet.
+
+Run 10 repeated the whole build and sign-off with ``make signoff`` in a clean
+checkout of commit a37d02e, in 18 minutes on this machine. The layout was the
+same as run 9's, DEF for DEF, and the figures were the same. With the V1.S.3
+row in the pending list the verdict was:
+
+.. code-block:: text
+
+   SIGNOFF OPEN kvsq (not signed off): 28 passed; open: drc; not applicable: frozen, antenna, rebuilt, levels, faults
+   scan-shift: pass
+   scan-shift-bad: both broken netlists fail as they must
+   xcheck: pass
+   PASS  14733590 shapes in kvsq, none on the 19 layer/datatype pairs of M8 M9 Pad V7 V8 V9
+   PASS  SLVT share                   1.8 % of 50093 cells (LVT 49193, SLVT 900, RVT 0; at most 35 %)
+
+Every chain shifted out after exactly its length: 587 or 588 flops on each
+of the 16 chains on ``clk`` and 55 on the ``apb_clk`` chain.

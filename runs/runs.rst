@@ -112,3 +112,13 @@ that the named commit and the few after it took in.
      - 0
      - 26 V1.S.3
      - 7,245 (cells)
+   * - 10
+     - ``make signoff`` from a clean checkout
+     - a37d02e
+     - sign-off and own checks
+     - +127.9
+     - 0
+     - +0.9
+     - 0
+     - 26 V1.S.3 (open)
+     - 7,245 (cells)

@@ -22,22 +22,23 @@ their versions, are listed in `tools/README.rst`.
 The block is **not signed off**. Every open item stands in `signoff/pending`
 with its figure. The RTL is frozen at 48 entries, with a die of 254.394 x
 65.340 um and a core of 252.234 x 63.180 um. The figures below come from
-commit `53af29a` (layout and sign-off, run 9 of `runs/runs.rst`) and each
-names the run that made it.
+commit `a37d02e`, where `make signoff` from a clean checkout gave SIGNOFF
+OPEN with drc open (run 10 of `runs/runs.rst`), and each names the run that
+made it.
 
 | target | requirement | measured | run |
 | --- | --- | --- | --- |
-| core clock, setup at SS 0.63 V 100 C | 1.25 ns, 40 ps uncertainty, 5% OCV | +127.9 ps | sign-off, run 9 |
-| hold at FF | 8 ps uncertainty | +0.9 ps | sign-off, run 9 |
+| core clock, setup at SS 0.63 V 100 C | 1.25 ns, 40 ps uncertainty, 5% OCV | +127.9 ps | sign-off, run 10 |
+| hold at FF | 8 ps uncertainty | +0.9 ps | sign-off, run 10 |
 | forwarding latency | at most 6 cycles | 5 cycles | bench `workload` |
 | enqueue, search and drain rates | 100% each | 100%, 100%, 100% | bench `workload` |
-| outline | about 4:1, 48% at the floorplan | 3.99:1, 48.0% at the floorplan, 57.7% final | floorplan, sign-off, run 9 |
-| layers | signals and grid on M1 to M7, no shape above M7 | no wire above M7; no shape on M8, M9, V7, V8, V9 or Pad in the GDS | sign-off routing, GDS layer check, run 9 |
-| router markers | none | router 0; kit deck 26 V1.S.3 markers in 37 of 182 windows (open) | sign-off drc, run 9 |
-| static IR drop | 3% per rail, 2 mW per bank | 1.49% (10.4 mV) | sign-off ir, run 9 |
-| SLVT share | at most 35% of cells | 1.8% of 50,093 cells | SLVT check of the final netlist, run 9 |
+| outline | about 4:1, 48% at the floorplan | 3.99:1, 48.0% at the floorplan, 57.7% final | floorplan, sign-off, run 10 |
+| layers | signals and grid on M1 to M7, no shape above M7 | no wire above M7; no shape on M8, M9, V7, V8, V9 or Pad in the GDS | sign-off routing, GDS layer check, run 10 |
+| router markers | none | router 0; kit deck 26 V1.S.3 markers in 37 of 182 windows (open) | sign-off drc, run 10 |
+| static IR drop | 3% per rail, 2 mW per bank | 1.49% (10.4 mV) | sign-off ir, run 10 |
+| SLVT share | at most 35% of cells | 1.8% of 50,093 cells | SLVT check of the final netlist, run 10 |
 | entry count | 32 to 48, nearest 47,000 synthesized cells | 48 (40,191 cells) | synthesis |
-| sign-off | SIGNOFF PASS | SIGNOFF FAIL: 27 checks pass, drc fails (listed as open) | sign-off, run 9 |
+| sign-off | SIGNOFF PASS | SIGNOFF OPEN: 28 checks pass, drc open | sign-off, run 10 |
 
 ## Building
 
@@ -68,6 +69,6 @@ platform under `$FLOW_HOME/platforms/asap7`. Results go to `build/`.
 - The bank macro has a typical view only, so paths through it, its power and
   the IR drop are estimates.
 
-What was run: the whole sign-off on the routed layout of run 9, the project's
+What was run: the whole sign-off on the routed layout of run 10, the project's
 own scan shift, four-state, GDS layer, floorplan and SLVT checks, the bench
 at 32 and 48 entries, and the Murphi models. See `runs/` for each record.
