@@ -30,6 +30,7 @@ made it.
 | --- | --- | --- | --- |
 | core clock, setup at SS 0.63 V 100 C | 1.25 ns, 40 ps uncertainty, 5% OCV | +127.9 ps | sign-off, run 10 |
 | hold at FF | 8 ps uncertainty | +0.9 ps | sign-off, run 10 |
+| setup after placement | within 5% of the period (-62 ps) | +96.9 ps, ideal clocks | placement, run 6 |
 | forwarding latency | at most 6 cycles | 5 cycles | bench `workload` |
 | enqueue, search and drain rates | 100% each | 100%, 100%, 100% | bench `workload` |
 | outline | about 4:1, 48% at the floorplan | 3.99:1, 48.0% at the floorplan, 57.7% final | floorplan, sign-off, run 10 |
