@@ -28,6 +28,90 @@
     wait_cycles(6);
   endtask
 
+  // answers of a directed series with the model's expectation for each
+  bit series_on;
+  logic series_replay[$];
+  logic [63:0] series_hit[$];
+  logic [511:0] series_data[$];
+  longint series_edge[$];
+  kvsq_answer series_model[$];
+
+  always @(negedge clk)
+    if (series_on && fwd_valid === 1'b1) begin
+      series_replay.push_back(fwd_replay);
+      series_hit.push_back(fwd_hit);
+      series_data.push_back(fwd_data);
+      series_edge.push_back(model.clock_edge - 4);
+    end
+
+  function void series_start();
+    series_replay.delete();
+    series_hit.delete();
+    series_data.delete();
+    series_edge.delete();
+    series_model.delete();
+    series_on = 1;
+  endfunction
+
+  task automatic series_search(bit [33:0] line, bit [6:0] age);
+    kvsq_answer answer;
+    search(line, 64'h1, age, answer);
+    series_model.push_back(answer);
+  endtask
+
+  task automatic series_finish();
+    int waited;
+    waited = 0;
+    while (series_hit.size() < series_model.size() && waited < 20) begin
+      tick();
+      waited++;
+    end
+    series_on = 0;
+  endtask
+
+  // byte 0 of a series answer against a fixed value, for the model and the core alike
+  function void expect_byte(int index, bit hit, bit [7:0] value, string text);
+    bit [63:0] hit_mask;
+    bit [511:0] data;
+    hit_mask = hit ? 64'h1 : '0;
+    data = hit ? 512'(value) : '0;
+    if (index >= series_model.size() || series_model[index] == null) begin
+      fail($sformatf("%s: search %0d of the series not taken", text, index));
+      return;
+    end
+    scenario(!series_model[index].replay && series_model[index].hit == hit_mask && series_model[index].data == data,
+             $sformatf("%s: model answer at edge %0d", text, series_model[index].search_edge));
+    if (index >= series_hit.size()) begin
+      fail($sformatf("%s: no answer to the search at edge %0d", text, series_model[index].search_edge));
+      return;
+    end
+    if (series_replay[index] !== 1'b0 || series_hit[index] !== hit_mask || series_data[index] !== data)
+      fail($sformatf("%s: search at edge %0d expected hit %h byte 0 %h, seen replay %b hit %h byte 0 %h", text,
+                     series_edge[index], hit_mask, data[7:0], series_replay[index], series_hit[index],
+                     series_data[index][7:0]));
+  endfunction
+
+  function void offer_value(bit [33:0] line, bit [63:0] mask, bit [2:0] tag, bit [7:0] value);
+    offer(line, mask, tag);
+    enq_data = {64{value}};
+  endfunction
+
+  task automatic enqueue_value(bit [33:0] line, bit [63:0] mask, bit [2:0] tag, bit [7:0] value);
+    bit taken;
+    int waited;
+    waited = 0;
+    do begin
+      offer_value(line, mask, tag, value);
+      taken = enq_ready === 1'b1;
+      tick();
+      waited++;
+      if (waited > 2000) begin
+        fail("enqueue: chunk not taken within 2000 cycles");
+        return;
+      end
+    end while (!taken);
+  endtask
+
   // checkpoints, commit and recovery
   task automatic test_checkpoints();
     bit [33:0] line[12];
@@ -288,6 +372,11 @@
     kvsq_answer answers[8];
     bit [6:0] store_position;
     bit [6:0] head;
+    bit [33:0] shared_line;
+    kvsq_chunk first_store;
+    kvsq_chunk second_store;
+    bit taken;
+    int waited;
     start_run(40000);
     for (int i = 0; i < 6; i++)
       line[i] = 34'(random.next());
@@ -423,6 +512,80 @@
     search(line[5], '1, youngest_age(), answer);
     scenario(answer.replay, "full load replays");
     commit(2);
+    drain_all();
+
+    // accepted lines stay older than every chunk in the queue
+    shared_line = 34'(random.next());
+    l1d_mode = L1D_SCRIPT;
+    drn_ready = 0;
+    enqueue_value(shared_line, 64'h1, 0, 8'h11);
+    first_store = model.chunks[$];
+    enqueue_value(shared_line, 64'h1, 0, 8'h22);
+    second_store = model.chunks[$];
+    store_position = model.tail;
+    commit(0);
+    while (drn_valid !== 1'b1)
+      tick();
+    wait_cycles(4);
+    scenario(drn_line == shared_line && model.oldest_waiting() == first_store, "first store offered to the L1D");
+    series_start();
+    for (int k = 0; k < 4; k++) begin
+      drn_ready = k == 0;
+      series_search(shared_line, store_position);
+    end
+    drn_ready = 0;
+    scenario(first_store.accepted_edge == series_model[0].search_edge, "first store accepted at the first search");
+    wait_cycles(2);
+    while (drn_valid !== 1'b1)
+      tick();
+    for (int k = 0; k < 4; k++) begin
+      drn_ready = k == 0;
+      series_search(shared_line, store_position);
+    end
+    drn_ready = 0;
+    scenario(second_store.accepted_edge == series_model[4].search_edge, "second store accepted at the fifth search");
+    series_finish();
+    for (int k = 0; k < 8; k++)
+      expect_byte(k, k != 7, 8'h22, $sformatf("accepted line order, search %0d", k));
+    l1d_mode = L1D_READY;
+    drain_all();
+
+    // a chunk that waits on enq_ready is not seen
+    for (int i = 0; i < model.entries; i++)
+      enqueue_value(shared_line, 64'h1, 3'(1 + i / 32), 8'(i + 1));
+    scenario(model.queued_count() == model.entries && model.uncommitted_count() == model.entries,
+             "queue full of uncommitted chunks");
+    series_start();
+    for (int k = 0; k < 3; k++) begin
+      offer_value(shared_line, 64'h1, 3, 8'h5A);
+      scenario(enq_ready === 1'b0, "offered chunk held back");
+      series_search(shared_line, model.next_position(model.tail));
+    end
+
+    // the search at the edge that takes the chunk sees it
+    taken = 0;
+    waited = 0;
+    while (!taken && waited < 100) begin
+      offer_value(shared_line, 64'h1, 3, 8'h5A);
+      if (waited == 0)
+        present_commit(1);
+      taken = enq_ready === 1'b1;
+      if (taken)
+        present(shared_line, 64'h1, model.next_position(model.tail));
+      tick();
+      if (taken)
+        series_model.push_back(model.last_answer);
+      waited++;
+    end
+    scenario(taken, "offered chunk taken after the drain");
+    series_search(shared_line, youngest_age());
+    series_finish();
+    for (int k = 0; k < 3; k++)
+      expect_byte(k, 1, 8'(model.entries), $sformatf("chunk held back, search %0d", k));
+    for (int k = 3; k < 5; k++)
+      expect_byte(k, 1, 8'h5A, $sformatf("chunk taken, search %0d", k));
+    commit(2);
+    commit(3);
     drain_all();
 
     // random forwarding traffic on two lines
