@@ -169,3 +169,35 @@ Second review
        committed line is accepted.
      - run ``drain`` (low after a commit until its lines are accepted, high
        again after an empty commit)
+
+Model checking
+--------------
+
+The Murphi models of the messages and of the search pipeline found two
+faults in the specification's rules. Both are fixed in the interface
+chapter, and each counterexample is a bench case.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 30 9 27 27
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - MC-1
+     - With the queue full, a chunk offered with ``enq_ready`` low is not seen
+       by a younger load presented in that cycle, which takes an older byte.
+     - moderate
+     - Chunks not yet taken, offered or not, are the core's concern.
+     - Murphi message model; run ``forwarding`` (a load beside an offered
+       chunk that waits)
+   * - MC-2
+     - A line accepted in the last three edges sits behind the head and, read
+       by distance from the head, ranks as the youngest candidate.
+     - serious
+     - Youngest in queue order; accepted lines are older than every chunk
+       still in the queue.
+     - Murphi message and pipeline models; run ``forwarding`` (two stores
+       to one byte, the older accepted)
