@@ -101,6 +101,11 @@ name = ["*"]
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 10
 
+# outline fixed at RTL freeze, a die of 254.394 x 65.340 um
+[[goal]]
+figure = "die_area_um2"
+max = 16623
+
 # testbench figures
 [[goal]]
 figure = "bench_fwd_latency_cycles"
