@@ -89,6 +89,7 @@ set m6_spacing [expr {double($PDN_M6_LINES * $row_height - $m6_width) / $dbu}]
 # core grid, with strap offsets to their centres
 define_pdn_grid -name core -voltage_domains CORE -starts_with POWER -pins $PDN_PIN_LAYER
 add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
+add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
 for {set line 0} {$line < $PDN_M6_LINES} {incr line} {
     set centre [expr {$first_gap + $line * $row_height}]
     add_pdn_stripe -grid core -layer M6 -width $PDN_M6_LINE_WIDTH -spacing $m6_spacing \
@@ -99,7 +100,8 @@ add_pdn_stripe -grid core -layer M7 -width $PDN_M7_STRAP_WIDTH -spacing $PDN_M7_
 # Minimum-width pads in the stacks keep each cut as wide as the metal across
 # it, as the via rules of the deck ask; M5 pads as wide as M7 would also
 # pass the widest M5 allowed.
-add_pdn_connect -grid core -layers {M1 M7} -min_width_layers {M2 M3 M4 M5 M6}
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M7} -min_width_layers {M3 M4 M5 M6}
 add_pdn_connect -grid core -layers {M6 M7} -cut_pitch $PDN_CUT_PITCH
 
 # bank grid, M5 straps over the M4 supply pins and wide M6 straps up to M7,
