@@ -110,7 +110,12 @@ $(PNR_DIR)/12_eco.md5: flow/eco.tcl $(PNR_COMMON) $(PNR_ROUTED) $(PNR_DIR)/11_fi
 $(PNR_DIR)/12_eco.odb: $(PNR_DIR)/12_eco.md5
 	$(call pnr_run,flow/eco.tcl,12_eco)
 
-$(PNR_DIR)/final.md5: flow/final.tcl $(PNR_COMMON) constraints/kvsq_func.sdc $(PNR_DIR)/12_eco.odb pnr-force
+$(PNR_DIR)/13_eco_hold.md5: flow/eco_hold.tcl flow/eco.tcl $(PNR_COMMON) $(PNR_ROUTED) $(PNR_DIR)/12_eco.odb pnr-force
+	$(pnr_stamp)
+$(PNR_DIR)/13_eco_hold.odb: $(PNR_DIR)/13_eco_hold.md5
+	$(call pnr_run,flow/eco_hold.tcl,13_eco_hold)
+
+$(PNR_DIR)/final.md5: flow/final.tcl $(PNR_COMMON) constraints/kvsq_func.sdc $(PNR_DIR)/13_eco_hold.odb pnr-force
 	$(pnr_stamp)
 $(PNR_DIR)/final.odb: $(PNR_DIR)/final.md5
 	$(call pnr_run,flow/final.tcl,final)
@@ -150,7 +155,7 @@ pnr-global-route: $(PNR_DIR)/9_global_route.odb
 pnr-detail-route: $(PNR_DIR)/10_detail_route.odb
 pnr-route: pnr-detail-route
 pnr-fill: $(PNR_DIR)/11_fill.odb
-pnr-eco: $(PNR_DIR)/12_eco.odb
+pnr-eco: $(PNR_DIR)/13_eco_hold.odb
 pnr-final: $(PNR_DIR)/final.odb
 pnr-gds: $(PNR_DIR)/final.gds
 pnr-routed-image: $(PNR_DIR)/routed.png
