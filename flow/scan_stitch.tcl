@@ -31,7 +31,8 @@ foreach inst $scan_flops {
     set box [$inst getBBox]
     set x [expr {([$box xMin] + [$box xMax]) / 2}]
     set y [expr {([$box yMin] + [$box yMax]) / 2}]
-    lappend domain($clock_of($name)) [list $inst $x $y]
+    set clock_net [[$inst findITerm CLK] getNet]
+    lappend domain($clock_of($name)) [list $inst $x $y [expr {$clock_net eq "NULL" ? "" : [$clock_net getName]}]]
 }
 if {[llength $unclocked]} {
     error "[llength $unclocked] scan flops on neither clock, such as [lindex $unclocked 0]"
@@ -109,13 +110,22 @@ foreach inst $scan_flops {
 }
 
 # nearest-neighbour order from the flop nearest a start point
+# A link between flops of two clock gates crosses the non-common parts of
+# their trees, and at the fast corner with the derates nearly every such
+# link needed a delay cell for hold. The walk therefore stays with the
+# current flop's clock net while a flop on it lies within a detour of the
+# nearest flop of any other.
 proc stitch_order {flops start_x start_y} {
+    set detour [expr {round($::SCAN_DOMAIN_DETOUR * [$::block getDbUnitsPerMicron])}]
     set order {}
     set x $start_x
     set y $start_y
+    set clock_net ""
     while {[llength $flops]} {
         set best -1
         set best_distance inf
+        set same -1
+        set same_distance inf
         set index 0
         foreach flop $flops {
             set distance [expr {abs([lindex $flop 1] - $x) + abs([lindex $flop 2] - $y)}]
@@ -123,12 +133,19 @@ proc stitch_order {flops start_x start_y} {
                 set best $index
                 set best_distance $distance
             }
+            if {[lindex $flop 3] eq $clock_net && $distance < $same_distance} {
+                set same $index
+                set same_distance $distance
+            }
             incr index
+        }
+        if {$same >= 0 && $same_distance <= $best_distance + $detour} {
+            set best $same
         }
         set flop [lindex $flops $best]
         set flops [lreplace $flops $best $best]
         lappend order $flop
-        lassign $flop inst x y
+        lassign $flop inst x y clock_net
     }
     return $order
 }
@@ -200,7 +217,8 @@ proc free_output {name} {
 
 set buffer_master [$db findMaster $SCAN_OUT_BUFFER]
 set chain_file [open $PNR_DIR/scan_chains.txt w]
-set lines [list "scan chains of $DESIGN_NAME (chain, clock, flops, estimated wire, first, last)"]
+set lines [list "scan chains of $DESIGN_NAME (chain, clock, flops, estimated wire, links between clock nets, first, last)"]
+set all_crossings 0
 set index 0
 set lengths {}
 foreach chain $chains {
@@ -210,8 +228,14 @@ foreach chain $chains {
     set previous $in_net
     set wire 0
     set last_x ""
+    set crossings 0
+    set last_net ""
     foreach flop $order {
-        lassign $flop inst x y
+        lassign $flop inst x y clock_net
+        if {$last_x ne "" && $clock_net ne $last_net} {
+            incr crossings
+        }
+        set last_net $clock_net
         set si [$inst findITerm SI]
         $si disconnect
         $si connect $previous
@@ -232,8 +256,9 @@ foreach chain $chains {
     foreach flop $order {
         puts $chain_file "  [[lindex $flop 0] getName]"
     }
-    lappend lines [format "  %2d  %-8s %6d  %8.1f um  %s  %s" $index $clock [llength $order] \
-        [expr {double($wire) / [$block getDbUnitsPerMicron]}] [[lindex $order 0 0] getName] [$last getName]]
+    lappend lines [format "  %2d  %-8s %6d  %8.1f um  %4d  %s  %s" $index $clock [llength $order] \
+        [expr {double($wire) / [$block getDbUnitsPerMicron]}] $crossings [[lindex $order 0 0] getName] [$last getName]]
+    incr all_crossings $crossings
     if {$clock eq $SCAN_CORE_CLOCK} {
         lappend lengths [llength $order]
     }
@@ -246,6 +271,7 @@ set longest [tcl::mathfunc::max {*}$lengths]
 set shortest [tcl::mathfunc::min {*}$lengths]
 set spread [expr {100.0 * ($longest - $shortest) / $shortest}]
 lappend lines [format "  %s chains %d to %d flops, %.2f %% apart" $SCAN_CORE_CLOCK $shortest $longest $spread]
+lappend lines "  links between flops on two clock nets: $all_crossings"
 lappend lines "  synchronizer first stages, kept off the chain ends:"
 dict for {name reason} $first_stage {
     lappend lines "    $name ($reason)"

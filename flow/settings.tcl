@@ -62,6 +62,8 @@ set SCAN_BALANCE_PCT 5
 set SCAN_SYNC_PATTERN {sync}
 set SCAN_ASYNC_PORTS {rst_n apb_rst_n}
 set SCAN_OUT_BUFFER BUFx2_ASAP7_75t_L
+# longest detour, in um, that a chain takes to stay on one clock net
+set SCAN_DOMAIN_DETOUR 15
 
 # routing layers
 set MIN_ROUTING_LAYER M2
