@@ -52,7 +52,7 @@ proc clock_latency_summary {} {
     foreach clock [get_clocks *] {
         set name [get_name $clock]
         lassign [clock_sinks $name] registers banks
-        foreach corner [dict keys $::TIMING_CORNERS] {
+        foreach corner $::STAGE_CORNERS {
             set register_mean ""
             foreach kind {registers banks} pins [list $registers $banks] {
                 set values {}

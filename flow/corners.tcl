@@ -13,10 +13,17 @@ if {$platform(max_routing_layer) ne $MAX_ROUTING_LAYER} {
     error "platform tops out at $platform(max_routing_layer), settings at $MAX_ROUTING_LAYER"
 }
 
-# every timing corner, one set of libraries for each cell flavour the platform reads
+# the stage's timing corners, one set of libraries for each cell flavour the platform reads
+# A stage that judges one corner loads it alone, as the sign-off does: with
+# both loaded, the fast corner's port budgets count from another reference
+# register and its input hold reads several ps better.
 # The banks have a typical view only, which serves every corner.
-define_corners {*}[dict keys $TIMING_CORNERS]
-dict for {corner process} $TIMING_CORNERS {
+if {![info exists STAGE_CORNERS]} {
+    set STAGE_CORNERS [dict keys $TIMING_CORNERS]
+}
+define_corners {*}$STAGE_CORNERS
+foreach corner $STAGE_CORNERS {
+    set process [dict get $TIMING_CORNERS $corner]
     foreach lef $platform(stack_cell_lefs) {
         if {![regexp {_28_([A-Z]+)_1x} [file tail $lef] -> flavour]} {
             error "no cell flavour in $lef"

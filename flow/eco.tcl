@@ -1,8 +1,15 @@
+# one corner a round, as the sign-off times them: setup and the electrical
+# limits at the slow corner, then hold at the fast one
+if {![info exists ECO_CORNER]} {
+    set ECO_CORNER slow
+}
+set STAGE_CORNERS [list $ECO_CORNER]
 source [file join [file dirname [info script]] corners.tcl]
 source [file join [file dirname [info script]] route_report.tcl]
 source [file join [file dirname [info script]] clock_report.tcl]
 source [file join [file dirname [info script]] hold.tcl]
-read_db $PNR_DIR/11_fill.odb
+set stage [dict get {slow 12_eco fast 13_eco_hold} $ECO_CORNER]
+read_db $PNR_DIR/[dict get {slow 11_fill fast 12_eco} $ECO_CORNER].odb
 set ::clock_tree_built 1
 source [file join [file dirname [info script]] timing.tcl]
 set_routing_layers -signal $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER -clock $CTS_TRUNK_LAYERS
@@ -33,13 +40,19 @@ proc cell_states {} {
 }
 
 # the routed layout as extracted
-extract 12_eco_before
-route_report 12_eco_before "" 1
+extract ${stage}_before
+route_report ${stage}_before "" 1
 
-set setup_misses [violating_ends max]
-set misses_hold [llength [hold_misses $ECO_HOLD_MARGIN]]
-with_output_to_variable electrical {report_check_types -violators -max_slew -max_capacitance -max_fanout}
-set electrical_misses [llength [lsearch -all -regexp [split $electrical \n] {VIOLATED}]]
+set setup_misses 0
+set misses_hold 0
+set electrical_misses 0
+if {$ECO_CORNER eq "slow"} {
+    set setup_misses [ends_under max $ECO_SETUP_MARGIN]
+    with_output_to_variable electrical {report_check_types -violators -max_slew -max_capacitance -max_fanout}
+    set electrical_misses [llength [lsearch -all -regexp [split $electrical \n] {VIOLATED}]]
+} else {
+    set misses_hold [llength [hold_misses $ECO_HOLD_MARGIN]]
+}
 set misses [expr {$setup_misses + $misses_hold + $electrical_misses}]
 
 set changed {}
@@ -61,7 +74,9 @@ if {$misses} {
         repair_timing -setup -setup_margin $ECO_SETUP_MARGIN
     }
 
-    set delay_cells [mend_hold $ECO_HOLD_MARGIN $ECO_HOLD_PIN_LIMIT $HOLD_DELAY_ROUNDS $HOLD_DELAY_TABLE]
+    if {$misses_hold} {
+        set delay_cells [mend_hold $ECO_HOLD_MARGIN $ECO_HOLD_PIN_LIMIT $HOLD_DELAY_ROUNDS $HOLD_DELAY_TABLE]
+    }
     set held {}
     foreach inst [$block getInsts] {
         if {[dict exists $before [$inst getId]] && [$inst getPlacementStatus] eq "PLACED"
@@ -74,7 +89,7 @@ if {$misses} {
     foreach inst $held {
         $inst setPlacementStatus PLACED
     }
-    check_placement -verbose -report_file_name $REPORTS_DIR/12_eco_faults.rpt
+    check_placement -verbose -report_file_name $REPORTS_DIR/${stage}_faults.rpt
 
     # nets of new, moved or resized cells, and nets whose pins changed, are routed anew
     set touched [dict create]
@@ -105,7 +120,7 @@ if {$misses} {
     }
     with_output_to_variable rerouted {global_route -end_incremental}
     puts $rerouted
-    detailed_route -output_drc $REPORTS_DIR/12_eco_drc.rpt \
+    detailed_route -output_drc $REPORTS_DIR/${stage}_drc.rpt \
         -bottom_routing_layer $MIN_ROUTING_LAYER -top_routing_layer $MAX_ROUTING_LAYER \
         -droute_end_iter $DRT_END_ITERATION -verbose 1
 
@@ -113,20 +128,20 @@ if {$misses} {
     add_global_connection -net VDD -pin_pattern {^VDD$} -power
     add_global_connection -net VSS -pin_pattern {^VSS$} -ground
     global_connect
-    check_placement -verbose -report_file_name $REPORTS_DIR/12_eco_faults.rpt
+    check_placement -verbose -report_file_name $REPORTS_DIR/${stage}_faults.rpt
 }
-set antennas [check_antennas -report_file $REPORTS_DIR/12_eco_antennas.rpt]
+set antennas [check_antennas -report_file $REPORTS_DIR/${stage}_antennas.rpt]
 set markers 0
-if {[file exists $REPORTS_DIR/12_eco_drc.rpt] && [llength $changed]} {
-    set report [open $REPORTS_DIR/12_eco_drc.rpt]
+if {[file exists $REPORTS_DIR/${stage}_drc.rpt] && [llength $changed]} {
+    set report [open $REPORTS_DIR/${stage}_drc.rpt]
     set markers [regexp -all -line {^violation type} [read $report]]
     close $report
 }
 
-write_db $PNR_DIR/12_eco.odb
+write_db $PNR_DIR/$stage.odb
 
-extract 12_eco
-set notes "misses before the round: setup $setup_misses, hold $misses_hold, limits $electrical_misses\n"
+extract $stage
+set notes "ends under the margins before the round: setup $setup_misses, hold $misses_hold; limit misses $electrical_misses\n"
 append notes "hold delay cells [expr {$delay_cells < 0 ? "by the whole repair" : $delay_cells}], nets routed anew [llength $changed]\n"
 append notes "router markers $markers\nantenna violations $antennas\n[clock_latency_summary]"
-route_report 12_eco $notes 1
+route_report $stage $notes 1

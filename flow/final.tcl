@@ -1,5 +1,5 @@
 source [file join [file dirname [info script]] load.tcl]
-read_db $PNR_DIR/12_eco.odb
+read_db $PNR_DIR/13_eco_hold.odb
 
 write_db $PNR_DIR/final.odb
 write_def $PNR_DIR/final.def

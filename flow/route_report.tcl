@@ -6,6 +6,14 @@ proc violating_ends {side} {
     llength [lsearch -all [split $text \n] {*VIOLATED*}]
 }
 
+# ends whose slack lies under a margin, in ps
+proc ends_under {side margin} {
+    with_output_to_variable text {
+        report_checks -path_delay $side -slack_max $margin -group_path_count 100000 -endpoint_path_count 1 -format end
+    }
+    llength [lsearch -all -regexp [split $text \n] {\((MET|VIOLATED)\)}]
+}
+
 proc route_report {stage {notes ""} {paths 0}} {
     set text "$stage\n"
     with_output_to_variable area {report_design_area}

@@ -130,11 +130,10 @@ set DRT_END_ITERATION 64
 # fill
 set FILL_CELLS {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 
-# scripted repair on the routed database, in ps
-# Sign-off times each corner alone, and there the port budgets count from
-# another reference register, which read input hold up to 5 ps worse than
-# the two corners of the flow together.
-set ECO_SETUP_MARGIN 0
+# scripted repair on the routed database, in ps, one corner a session
+# Setup reads about 15 ps better at sign-off than here, so the margin keeps
+# the routed block at the slack it closed with before the hold work.
+set ECO_SETUP_MARGIN 115
 set ECO_HOLD_MARGIN 6
 set ECO_HOLD_PIN_LIMIT 100
 

@@ -1,0 +1,2 @@
+set ECO_CORNER fast
+source [file join [file dirname [info script]] eco.tcl]
