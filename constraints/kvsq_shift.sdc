@@ -18,9 +18,8 @@ set_timing_derate -late 1.05 -net_delay
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_64x64]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_64x64]
 
-# Scan shifts in this mode, so scan_en is held high here and the
-# functional paths are timed in the functional mode alone.
-set_case_analysis 1 [get_ports scan_en]
+# scan_en switches in this mode, so its tree to the scan flops and the
+# clock gates' test enables is timed here under its port budget.
 
 # drivers and loads, in fF
 set_driving_cell -lib_cell BUFx8_ASAP7_75t_L -pin Y [get_ports {clk apb_clk}]

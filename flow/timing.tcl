@@ -13,3 +13,9 @@ set ::env(MIN_ROUTING_LAYER) $MIN_ROUTING_LAYER
 set ::env(MIN_CLK_ROUTING_LAYER) $MIN_CLK_ROUTING_LAYER
 set ::env(MAX_ROUTING_LAYER) $MAX_ROUTING_LAYER
 source $platform(fastroute_tcl)
+
+# The functional mode of the sign-off holds the scan enable low, and the
+# shift mode times it. The flow lets it switch in every stage, so that repair
+# builds its tree to every SE pin and clock-gate test enable, and the shift
+# paths get hold repair.
+unset_case_analysis [get_ports $SCAN_ENABLE]
