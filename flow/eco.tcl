@@ -1,5 +1,5 @@
-# one corner a round, as the sign-off times them: setup and the electrical
-# limits at the slow corner, then hold at the fast one
+# one corner a round, as the sign-off times them: setup, the electrical
+# limits and hold at the slow corner, then hold at the fast one
 if {![info exists ECO_CORNER]} {
     set ECO_CORNER slow
 }
@@ -50,9 +50,8 @@ if {$ECO_CORNER eq "slow"} {
     set setup_misses [ends_under max $ECO_SETUP_MARGIN]
     with_output_to_variable electrical {report_check_types -violators -max_slew -max_capacitance -max_fanout}
     set electrical_misses [llength [lsearch -all -regexp [split $electrical \n] {VIOLATED}]]
-} else {
-    set misses_hold [llength [hold_misses $ECO_HOLD_MARGIN]]
 }
+set misses_hold [llength [hold_misses $ECO_HOLD_MARGIN]]
 set misses [expr {$setup_misses + $misses_hold + $electrical_misses}]
 
 set changed {}
