@@ -84,6 +84,9 @@ set_output_delay {*}$core -max 4000 $core_scan_out
 set_output_delay {*}$core -min 0 $core_scan_out
 set_input_delay {*}$register -max 4000 [get_ports scan_in[16]]
 set_input_delay {*}$register -min 0 [get_ports scan_in[16]]
+# scan_en also drives the apb_clk chain and its clock gate
+set_input_delay {*}$register -max 4000 -add_delay [get_ports scan_en]
+set_input_delay {*}$register -min 0 -add_delay [get_ports scan_en]
 set_output_delay {*}$register -max 4000 [get_ports scan_out[16]]
 set_output_delay {*}$register -min 0 [get_ports scan_out[16]]
 
@@ -105,3 +108,8 @@ set_max_delay 1250 -ignore_clock_latency -from [get_clocks apb_clk] -to [get_clo
 # held data is stable while the far side samples it, so hold does not apply
 set_false_path -hold -from [get_clocks clk] -to [get_clocks apb_clk]
 set_false_path -hold -from [get_clocks apb_clk] -to [get_clocks clk]
+
+# scan_en is timed against each clock by its own input delay, so its copy
+# against the other clock is no crossing and the bound above does not apply
+set_false_path -from [get_clocks clk] -through [get_nets scan_en] -to [get_clocks apb_clk]
+set_false_path -from [get_clocks apb_clk] -through [get_nets scan_en] -to [get_clocks clk]
