@@ -190,3 +190,9 @@ floorplan-check-bad: $(PNR_DIR)/1_floorplan.def $(PNR_DIR)/7_detail_place.def
 	@echo "$(PNR_BAD)/settings.tcl fails as it must:"; grep FAIL $(PNR_BAD)/settings.log
 
 .DEFAULT_GOAL := $(pnr_default_goal)
+
+# hold delay cells by what they feed, a diagnostic for the run records
+.PHONY: pnr-hold-cells
+pnr-hold-cells: $(PNR_DIR)/final.odb
+	$(call pnr_run,flow/hold_cells.tcl,hold_cells)
+	@cat $(PNR_DIR)/reports/hold_cells.rpt
