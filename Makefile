@@ -11,7 +11,7 @@ include tools/sim.mk
 SIGNOFF_CONFIG := signoff/kvsq.toml
 SIGNOFF_CORES ?= 8
 
-.PHONY: all ci ci-function ci-flow ci-equiv ci-early ci-floorplan ci-sim model signoff signoff-own
+.PHONY: all ci ci-function ci-flow ci-equiv ci-early ci-floorplan ci-sim model signoff signoff-own v1-pattern
 
 all: signoff
 
@@ -33,6 +33,11 @@ ci-floorplan: ci-flow
 	$(MAKE) floorplan-check floorplan-check-bad
 
 ci-sim: xcheck xcheck-bad
+
+# V1 spacing pattern over the whole GDS, a diagnostic for the run records
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
+v1-pattern: $(PNR_DIR)/final.gds
+	$(KLAYOUT_PYTHON) checks/v1_pattern.py $(PNR_DIR)/final.gds
 
 # protocol models, outside CI
 model:
