@@ -179,8 +179,12 @@ RTL freeze and outline
 The RTL is frozen at 48 entries. The outline that 48% utilization of the
 frozen synthesis gives is fixed with it: a die of 254.394 x 65.340 um and a
 core of 252.234 x 63.180 um (234 rows of 4,671 sites), an aspect ratio of
-3.99. Later changes to the RTL or the scripts of the frozen design are made
-as ECOs on its database.
+3.99. Freeze holds the RTL and the outline; the flow's scripts keep changing
+during closure, and each change is shown in a run record. A change to the
+RTL after freeze needs a reason from a report, a review finding or a failing
+test, named in its commit message and in the review table or the run
+record. The last violations of a routed layout are fixed by the scripted
+ECO stage on its database.
 
 Power grid and the M6 and M7 split
 ----------------------------------
