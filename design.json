@@ -61,7 +61,8 @@
       "+test=registers +seed=8",
       "+test=reset_core +seed=9",
       "+test=reset_register +seed=10 +apb_period_ns=9.97",
-      "+test=reset_both +seed=11 +apb_period_ns=10.03"
+      "+test=reset_both +seed=11 +apb_period_ns=10.03",
+      "+test=recovery +seed=12"
     ]
   },
   "spec": "doc/interface.rst",

@@ -959,6 +959,7 @@ module kvsq_tb;
       "workload": test_workload();
       "mix": test_mix();
       "checkpoints": test_checkpoints();
+      "recovery": test_recovery();
       "forwarding": test_forwarding();
       "drain": test_drain();
       "guard": test_guard();

@@ -365,6 +365,183 @@
     settle();
   endtask
 
+  // an age that sees every chunk in the queue
+  function bit [6:0] every_age();
+    return model.advance(model.head_position(), 2 * model.entries - 1);
+  endfunction
+
+  function void scenario_every_entry(bit covered[64], string text);
+    for (int e = 0; e < model.entries; e++)
+      if (!covered[e]) begin
+        fail($sformatf("scenario: %s never at entry %0d", text, e));
+        return;
+      end
+  endfunction
+
+  // recoveries from every entry: the input register, runahead chunks and a wrapped commit run
+  task automatic test_recovery();
+    bit [33:0] restored_line;
+    bit [33:0] kept_line;
+    bit [33:0] runahead_line;
+    bit [33:0] committed_line;
+    bit [33:0] blocking_line;
+    bit [33:0] squashed_line;
+    bit [33:0] filler_line;
+    bit covered[64];
+    bit [2:0] open_tags[$];
+    bit [2:0] tag;
+    kvsq_answer answer;
+    start_run(40000);
+    restored_line = 34'(random.next());
+    kept_line = 34'(random.next());
+    runahead_line = 34'(random.next());
+    committed_line = 34'(random.next());
+    blocking_line = 34'(random.next());
+    squashed_line = 34'(random.next());
+    filler_line = 34'(random.next());
+
+    // the restored checkpoint's first chunk is taken at the recovery edge
+    l1d_mode = L1D_RANDOM;
+    l1d_ready_rate = 500;
+    covered = '{default: 0};
+    tag = 0;
+    for (int round = 0; round < 2 * model.entries; round++) begin
+      bit [5:0] entry;
+      entry = model.tail[5:0];
+      offer(restored_line, random.store_mask(), tag);
+      present_recovery(8'b1 << tag, 2'(round % 2));
+      if (open_tags.size() > 2 && round % 2)
+        present_commit(open_tags.pop_front());
+      scenario(enq_ready === 1'b1, "a free entry for the chunk taken at the recovery edge");
+      tick();
+      scenario(model.tail[5:0] == entry, "the tail moves back to the chunk taken at the recovery edge");
+      search(restored_line, '1, every_age(), answer);
+      scenario(answer.winners.size() == 0, "the chunk taken at the recovery edge is removed");
+      covered[entry] = 1;
+
+      // the reopened checkpoint takes the moved-back tail
+      enqueue(kept_line, random.store_mask(), tag);
+      scenario(model.chunks[$].position[5:0] == entry, "the next chunk takes the removed position");
+      open_tags.push_back(tag);
+      if (open_tags.size() > 3)
+        commit(open_tags.pop_front());
+      tag = tag + 3'd1;
+    end
+    scenario_every_entry(covered, "the chunk taken at the recovery edge");
+    while (open_tags.size() > 0)
+      commit(open_tags.pop_front());
+    drain_all();
+
+    // a runahead exit whose first runahead chunk carries the tag of the checkpoint it started in
+    covered = '{default: 0};
+    for (int round = 0; round < 2 * model.entries; round++) begin
+      bit [5:0] entry;
+      bit from_input;
+      bit second;
+      bit [7:0] squash;
+      tag = 3'(round);
+      from_input = (round / model.entries) % 2 == 1;
+      second = !from_input && round % 3 != 0;
+      squash = '0;
+      enqueue(kept_line, random.store_mask(), tag);
+      entry = model.tail[5:0];
+      if (from_input) begin
+        offer(runahead_line, random.store_mask(), tag, 1);
+        scenario(enq_ready === 1'b1, "a free entry for the runahead chunk taken at the exit edge");
+      end else begin
+        enqueue(runahead_line, random.store_mask(), tag, 1);
+        if (second) begin
+          // a checkpoint opened during runahead, squashed by its tag
+          enqueue(runahead_line, random.store_mask(), tag + 3'd1, 1);
+          squash[tag + 3'd1] = 1;
+        end
+        if (round % 2)
+          wait_cycles(2);
+      end
+      present_recovery(squash, 2);
+      tick();
+      scenario(model.tail[5:0] == entry, "the tail moves back to the first runahead chunk");
+      search(runahead_line, '1, every_age(), answer);
+      scenario(answer.winners.size() == 0, "the runahead exit removes the first runahead chunk");
+      covered[entry] = 1;
+      commit(tag);
+    end
+    scenario_every_entry(covered, "the first runahead chunk");
+    drain_all();
+
+    // commit and recovery at one edge, the commit run wrapping past the last entry.
+    // The run holds at most 32 chunks, the limit of a checkpoint, so the removal starts at entries 0 to 31.
+    for (int round = 0; round < 64; round++) begin
+      int lower;
+      int upper;
+      int blocking;
+      int squashed;
+      int fill;
+      bit at_edge;
+      bit squash_blocking;
+      bit [5:0] commit_entry;
+      bit [5:0] first_removed;
+      bit [7:0] squash;
+      lower = round % 32;
+      upper = 1 + random.below(32 - lower);
+      blocking = round % 3 == 1 ? random.between(1, 3) : 0;
+      squashed = random.between(1, 3);
+      at_edge = round % 4 >= 2;
+      squash_blocking = blocking > 0 && round % 6 == 4;
+      commit_entry = 6'(model.entries - upper);
+
+      // fillers bring the tail to the commit entry
+      l1d_mode = L1D_STALL;
+      fill = (int'(commit_entry) - int'(model.tail[5:0]) + model.entries) % model.entries;
+      for (int i = 0; i < fill; i++)
+        enqueue(filler_line, '1, 3);
+      if (fill > 0)
+        commit(3);
+      drain_all();
+      scenario(model.tail[5:0] == commit_entry && model.queued_count() == 0, "the queue is empty at the commit entry");
+
+      for (int i = 0; i < upper + lower; i++)
+        enqueue(committed_line, random.store_mask(), 0);
+      scenario(model.tail[5:0] == 6'(lower), "the commit run wraps past the last entry");
+      first_removed = model.tail[5:0];
+      for (int i = 0; i < blocking; i++)
+        enqueue(blocking_line, random.store_mask(), 1);
+      if (!squash_blocking)
+        first_removed = model.tail[5:0];
+      for (int i = 0; i < squashed - at_edge; i++)
+        enqueue(squashed_line, random.store_mask(), 2);
+      if (at_edge)
+        offer(squashed_line, random.store_mask(), 2);
+      squash = 8'b0000_0100;
+      if (squash_blocking)
+        squash[1] = 1;
+      present_commit(0);
+      present_recovery(squash, 2'(round % 2));
+      tick();
+      scenario(model.tail[5:0] == first_removed && model.uncommitted_count() == (squash_blocking ? 0 : blocking),
+               "the commit run stays and the recovery removes from the first squashed chunk");
+      search(squashed_line, '1, every_age(), answer);
+      scenario(answer.winners.size() == 0, "every squashed chunk behind the wrapped commit run is removed");
+      if (blocking > 0) begin
+        search(blocking_line, '1, every_age(), answer);
+        scenario((answer.winners.size() == 0) == squash_blocking, "the chunks between run and recovery stay unless squashed");
+      end
+      search(committed_line, '1, every_age(), answer);
+      scenario(answer.winners.size() > 0, "the wrapped commit run is kept");
+
+      // the reopened checkpoint takes the moved-back tail
+      enqueue(kept_line, '1, 2);
+      scenario(model.chunks[$].position[5:0] == first_removed, "the next chunk takes the removed position");
+      search(kept_line, '1, every_age(), answer);
+      scenario(answer.winners.size() == 1, "the chunk at the moved-back tail forwards");
+      if (blocking > 0 && !squash_blocking)
+        commit(1);
+      commit(2);
+      drain_all();
+    end
+    settle();
+  endtask
+
   // forwarding and ordering
   task automatic test_forwarding();
     bit [33:0] line[6];
