@@ -65,8 +65,10 @@ platform under `$FLOW_HOME/platforms/asap7`. Results go to `build/`.
   the next step.
 - Hold at FF closes by 0.9 ps at sign-off, with about 2,950 hold cells, most
   of them for the 0 ps minimum input delay on about 1,300 inputs.
-- Five mutant survivors in the removal scan and the squash terms have no
-  better test yet; the all-module draw is caught at exactly its bar.
+- Two mutants of the lower removal scan survive, so 29 of 30 and 19 of 20
+  are caught. Each changes `removed` only when at least 42 uncommitted chunks
+  carry the tag committed at the recovery edge, which the limit of 32 chunks
+  a checkpoint rules out.
 - The bank macro has a typical view only, so paths through it, its power and
   the IR drop are estimates.
 
