@@ -189,12 +189,20 @@ ECO stage on its database.
 Power grid and the M6 and M7 split
 ----------------------------------
 
-The grid is VDD and VSS follow-pin rails on M1, horizontal straps on M6 and
-vertical straps on M7. The M1 rails reach the M7 straps through via stacks,
+The grid is VDD and VSS follow-pin rails on M1 and M2, horizontal straps on
+M6 and vertical straps on M7. The M2 rails lie over the M1 rails, joined by
+V1 cuts along their whole length as in the kit's own grid, so every rail cut
+has M2 beyond it on both sides. The M2 rails sit between the M2 tracks and
+take none of them. The rails reach the M7 straps through via stacks from M2,
 and M6 and M7 are joined at every crossing. The block's supply pins are its
 M7 straps over the whole core, where the chip's M7 grid feeds them. Each
 bank's M4 supply pins are joined by M5 straps confined to the bank's
-footprint and stacked to M6. No M2 rail is used, so M2 stays for signals.
+footprint and stacked to M6.
+
+Without the M2 rails, each stack began with a short M2 pad that ended 2 nm
+past its outer V1 cuts. A V1 of a cell or of a signal wire diagonally beside
+such a cut then broke the deck's corner-to-corner rule for cuts without an
+M2 end-cap (V1.S.3, 30 nm), which the technology LEF does not state.
 
 The M7 straps are VDD and VSS pairs of 0.288 um at a 6.4 um pitch. That
 width is the one at which the kit's wide V6 via exists, and the deck asks
