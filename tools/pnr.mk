@@ -184,4 +184,96 @@ floorplan-check-bad: $(PNR_DIR)/1_floorplan.def $(PNR_DIR)/7_detail_place.def
 		echo "floorplan check passed $(PNR_BAD)/settings.tcl"; exit 1; fi
 	@echo "$(PNR_BAD)/settings.tcl fails as it must:"; grep FAIL $(PNR_BAD)/settings.log
 
+# hand-off views of the final layout, each corner in a router session of its own
+VIEWS_DIR ?= build/views
+VIEWS_WORK := $(VIEWS_DIR)/work
+VIEWS_LOGS := $(VIEWS_DIR)/logs
+VIEWS_THREADS ?= 4
+VIEWS_CORNERS := slow typical fast
+VIEWS_MODES := func shift
+VIEWS_MODEL_MODE := func
+VIEWS_BAD := build/tests/views_bad
+VIEWS_LAYOUT := $(PNR_DIR)/final.odb $(PNR_DIR)/final.v $(PNR_DIR)/final.gds
+VIEWS_SOURCES := flow/view_load.tcl flow/view_extract.tcl flow/view_arrival.tcl flow/view_model.tcl \
+	flow/view_abstract.tcl flow/handoff_sdc.py flow/abstract_obs.py flow/settings.tcl $(PNR_HOOKS) \
+	$(foreach mode,$(VIEWS_MODES),constraints/$(DESIGN_TOP)_$(mode).sdc)
+VIEWS_FILES := $(VIEWS_DIR)/$(DESIGN_TOP).gds $(VIEWS_DIR)/$(DESIGN_TOP).lef \
+	$(VIEWS_DIR)/$(DESIGN_TOP).v $(VIEWS_DIR)/$(DESIGN_TOP)_pg.v \
+	$(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/$(DESIGN_TOP)_$(corner).lib $(VIEWS_DIR)/$(DESIGN_TOP)_$(corner).spef) \
+	$(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/$(DESIGN_TOP)_$(mode)_$(corner).sdc))
+VIEWS_CHECK = python3 checks/views_check.py --platform $(PNR_PLATFORM) --corners $(VIEWS_CORNERS) --modes $(VIEWS_MODES)
+
+.PHONY: views views-check views-check-bad views-force
+
+# The views only read the final layout and never run its stages, whose
+# scripts may be newer than the layout. A missing layout file stops them.
+$(VIEWS_WORK)/inputs.md5: $(VIEWS_SOURCES) views-force
+	@mkdir -p $(@D)
+	@for file in $(VIEWS_LAYOUT); do \
+		test -s $$file || { echo "views: $$file is missing, make pnr-final pnr-gds first"; exit 1; }; done
+	@md5sum $(filter-out views-force,$^) $(VIEWS_LAYOUT) $(PNR_PLATFORM) $(PNR_PLATFORM_FILES) > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; fi
+
+define views_run
+	@mkdir -p $(VIEWS_LOGS)
+	@echo "views: $(2)"
+	@$(3) PNR_DIR=$(PNR_DIR) PNR_HOOKS=$(PNR_HOOKS) VIEWS_THREADS=$(VIEWS_THREADS) $(PNR_TOOL) -exit $(1) \
+		> $(VIEWS_LOGS)/$(2).log 2>&1 || { rm -f $@; tail -n 40 $(VIEWS_LOGS)/$(2).log; exit 1; }
+	@test -s $@
+endef
+
+# Each corner's parasitics, and its timing model from the functional
+# constraints without driving cells.
+define views_corner
+$(VIEWS_DIR)/$(DESIGN_TOP)_$(1).spef: $(VIEWS_WORK)/inputs.md5
+	$$(call views_run,flow/view_extract.tcl,extract_$(1),VIEWS_CORNER=$(1) VIEWS_OUT=$$@)
+
+$(VIEWS_WORK)/model_$(1).sdc: $(VIEWS_WORK)/arrival_$(VIEWS_MODEL_MODE)_$(1).json
+	python3 flow/handoff_sdc.py --no-driving-cell constraints/$(DESIGN_TOP)_$(VIEWS_MODEL_MODE).sdc $$< -o $$@
+
+$(VIEWS_DIR)/$(DESIGN_TOP)_$(1).lib: $(VIEWS_DIR)/$(DESIGN_TOP)_$(1).spef $(VIEWS_WORK)/model_$(1).sdc
+	$$(call views_run,flow/view_model.tcl,model_$(1),VIEWS_CORNER=$(1) VIEWS_SPEF=$$< VIEWS_SDC=$$(word 2,$$^) VIEWS_OUT=$$@)
+endef
+
+# the clock arrivals of each mode and corner, and its constraints with them as numbers
+define views_mode_corner
+$(VIEWS_WORK)/arrival_$(1)_$(2).json: $(VIEWS_DIR)/$(DESIGN_TOP)_$(2).spef
+	$$(call views_run,flow/view_arrival.tcl,arrival_$(1)_$(2),VIEWS_CORNER=$(2) VIEWS_SPEF=$$< VIEWS_SDC=constraints/$(DESIGN_TOP)_$(1).sdc VIEWS_OUT=$$@)
+
+$(VIEWS_DIR)/$(DESIGN_TOP)_$(1)_$(2).sdc: $(VIEWS_WORK)/arrival_$(1)_$(2).json
+	python3 flow/handoff_sdc.py constraints/$(DESIGN_TOP)_$(1).sdc $$< -o $$@
+endef
+
+$(foreach corner,$(VIEWS_CORNERS),$(eval $(call views_corner,$(corner))))
+$(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS),$(eval $(call views_mode_corner,$(mode),$(corner)))))
+
+$(VIEWS_WORK)/abstract.lef $(VIEWS_DIR)/$(DESIGN_TOP)_pg.v &: $(VIEWS_WORK)/inputs.md5
+	$(call views_run,flow/view_abstract.tcl,abstract,VIEWS_LEF=$(VIEWS_WORK)/abstract.lef VIEWS_NETLIST=$(VIEWS_DIR)/$(DESIGN_TOP)_pg.v)
+
+# the router blocks the pins too, so they are cut out of its obstructions
+$(VIEWS_DIR)/$(DESIGN_TOP).lef: $(VIEWS_WORK)/abstract.lef
+	python3 flow/abstract_obs.py $< --platform $(PNR_PLATFORM) --settings flow/settings.tcl -o $@
+
+$(VIEWS_DIR)/$(DESIGN_TOP).gds: $(VIEWS_WORK)/inputs.md5
+	cp $(PNR_DIR)/final.gds $@
+
+$(VIEWS_DIR)/$(DESIGN_TOP).v: $(VIEWS_WORK)/inputs.md5
+	cp $(PNR_DIR)/final.v $@
+
+views: views-check
+
+views-check: $(VIEWS_FILES)
+	$(VIEWS_CHECK) --views $(VIEWS_DIR)
+
+# each wrong copy of the views must fail the check on the item it breaks
+views-check-bad: $(VIEWS_FILES)
+	python3 tests/cases/views_bad/make_bad.py $(VIEWS_DIR) $(VIEWS_BAD)
+	@for view in $(VIEWS_BAD)/*/; do \
+		view=$${view%/}; expected=$$(cat $$view/expected); \
+		if $(VIEWS_CHECK) --views $$view > $$view.log 2>&1; then \
+			echo "views check passed $$view"; exit 1; fi; \
+		grep -q "^FAIL  $$expected" $$view.log || { \
+			echo "$$view fails, but not on $$expected:"; grep FAIL $$view.log; exit 1; }; \
+		echo "$$view fails as it must:"; grep "^FAIL  $$expected" $$view.log; done
+
 .DEFAULT_GOAL := $(pnr_default_goal)
