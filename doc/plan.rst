@@ -293,3 +293,73 @@ selectors, masks, bank port and column registers synthesizes to about 3,000
 cells at 40 entries. The queue's function fixes that logic, so no cell is
 added to reach the planned count.
 The counts are in the run record of the first synthesis.
+
+Views for integration
+---------------------
+
+The chip receives the routed block as the views below, which are written from
+the final database and checked against each other and the RTL. Each file
+name starts with ``kvsq``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 30 54
+
+   * - view
+     - files
+     - contents
+   * - layout
+     - ``kvsq.gds``
+     - the signed-off stream
+   * - abstract
+     - ``kvsq.lef``
+     - outline, every signal pin on its edge and layer, VDD and VSS as the
+       M7 straps, M1 to M7 blocked everywhere outside the pins
+   * - timing
+     - ``kvsq_CORNER.lib``
+     - one model a corner, from the functional constraints
+   * - netlist
+     - ``kvsq.v``, ``kvsq_pg.v``
+     - the final netlist without fill cells, and the same with its supply
+       connections
+   * - parasitics
+     - ``kvsq_CORNER.spef``
+     - the extraction for each corner
+   * - constraints
+     - ``kvsq_MODE_CORNER.sdc``
+     - each mode at each corner, read alone
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 40
+
+   * - corner
+     - process
+     - supply
+     - temperature
+   * - slow
+     - SS
+     - 0.63 V
+     - 100 C
+   * - typical
+     - TT
+     - 0.70 V
+     - 25 C
+   * - fast
+     - FF
+     - 0.77 V
+     - 0 C
+
+ASAP7 has one set of extraction rules, so the three parasitics files hold
+the same extraction. Each model is written in a session with only its
+corner's libraries and parasitics loaded, because with several corners
+loaded the fast model takes the slow clock-to-output. The models are written
+without driving cells, which would add the clock driver's delay to every
+arc. Their clock-to-output arcs carry no on-chip variation derate.
+
+The port budgets count from the clock's arrival at the register nearest the
+mean arrival, and that arrival moves with the corner. The hand-off
+constraints give it as numbers, so each corner has a file of its own. Inputs
+time exactly as with the committed constraints. A number earns no
+common-path credit against that register, so outputs read a few
+picoseconds tighter.

@@ -50,10 +50,11 @@ platform under `$FLOW_HOME/platforms/asap7`. Results go to `build/`.
 | command | what it does |
 | --- | --- |
 | `make ci` | the test command: function checks and mutants, the flow through placement, equivalence of the placed netlist with the RTL, the early sign-off and the floorplan check |
-| `make` | everything from RTL to GDS, then the whole sign-off |
+| `make` | everything from RTL to GDS, then the whole sign-off, the project's own checks and the views |
 | `make stack` | the reduced stack under `build/platform` |
 | `make synth`, `make pnr` | synthesis; placement |
 | `make pnr-final pnr-gds gds-check` | clock tree, routing, ECO, final views, GDS and its layer check |
+| `make views` | the views for chip integration in `build/views`, from the final layout, and their check |
 | `make model` | the Murphi models of the queue protocol and the search pipeline (needs the `rumur` package) |
 | `make bench-sizes` | the full-queue bench case at 32 and 48 entries |
 
