@@ -676,57 +676,151 @@ def port_bits(ports):
 
 
 def glob_match(pattern, names):
+    if not re.search(r"[*?]", pattern):
+        return pattern in names
     expression = re.compile("".join(".*" if char == "*" else "." if char == "?" else re.escape(char) for char in pattern))
     return any(expression.fullmatch(name) for name in names)
 
 
-# the names given to each get_ports or get_clocks of a command
-def object_patterns(command, kind):
-    patterns = []
-    for match in re.finditer(rf"\b{kind}\s+", command):
-        at = match.end()
-        if command[at:at + 1] == "{":
-            end = command.index("}", at)
-            patterns += command[at + 1:end].split()
+# Tcl words, with braces, brackets and quotes kept whole
+def tcl_words(text):
+    result = []
+    current = ""
+    depth = 0
+    quoted = False
+    for char in text:
+        if char.isspace() and depth == 0 and not quoted:
+            if current:
+                result.append(current)
+                current = ""
             continue
+        if char == '"' and depth == 0:
+            quoted = not quoted
+        elif char in "{[" and not quoted:
+            depth += 1
+        elif char in "}]" and not quoted:
+            depth -= 1
+        current += char
+    if current:
+        result.append(current)
+    return result
+
+
+QUERY_VALUED = {"-of_objects", "-filter", "-regexp_filter"}
+
+
+# The names given to each [get_ports ...], [get_clocks ...] and so on of a
+# command. A variable counts with the literal it was set to; a query by
+# -of_objects or a nested command names nothing itself.
+def object_patterns(command, kind, variables):
+    patterns = []
+    for match in re.finditer(rf"\[{kind}\b", command):
         depth = 0
-        end = at
-        while end < len(command) and not command[end].isspace():
-            if command[end] == "[":
-                depth += 1
-            elif command[end] == "]":
-                if depth == 0:
-                    break
-                depth -= 1
+        end = match.start()
+        while end < len(command):
+            depth += {"[": 1, "]": -1}.get(command[end], 0)
+            if depth == 0:
+                break
             end += 1
-        patterns.append(command[at:end])
+        skip = False
+        for word in tcl_words(command[match.end():end]):
+            if skip:
+                skip = False
+            elif word in QUERY_VALUED:
+                skip = True
+            elif word.startswith("-") or word.startswith("["):
+                continue
+            elif word.startswith("$"):
+                patterns += variables.get(word[1:].strip("{}"), [])
+            elif word.startswith("{"):
+                patterns += word[1:-1].split()
+            else:
+                patterns.append(word.strip('"'))
     return patterns
 
 
-def check_sdc(report, name, path, corner, ports):
+# instance names with their pins, and net names, of the plain netlist
+def netlist_names(path, top):
+    ports, instances = read_netlist(path, top)
+    pins = {name.lstrip("\\"): set(re.findall(r"\.(\w+)\s*\(", connections)) for name, (_, connections) in instances.items()}
+    text = read_text(path)
+    nets = set(ports)
+    for names in re.findall(r"^\s*wire\s+(?:\[\d+:\d+\]\s*)?([^;]+);", text, re.M):
+        nets.update(name.strip().lstrip("\\") for name in names.split(","))
+    return pins, nets
+
+
+def pin_matches(pattern, pins):
+    instance, _, pin = pattern.rpartition("/")
+    if not instance:
+        return False
+    if not re.search(r"[*?]", instance):
+        return glob_match(pin, pins.get(instance, ()))
+    expression = re.compile("".join(".*" if char == "*" else "." if char == "?" else re.escape(char) for char in instance))
+    return any(glob_match(pin, found) for name, found in pins.items() if expression.fullmatch(name))
+
+
+DELAY_FLAGS = {"-rise", "-fall", "-max", "-min", "-add_delay"}
+
+
+# a port delay: one clock by name, a plain number, and at most a literal register pin
+def delay_faults(command, clocks, pins):
+    words = command.split()
+    faults = []
+    clock = re.search(r"-clock\s+(\S+)", command)
+    if not clock or clock.group(1) not in clocks:
+        faults.append("no known clock")
+    reference = re.search(r"-reference_pin\s+\[get_pins\s+\{([^{}]+)\}\]", command)
+    if "-reference_pin" in words and not reference:
+        faults.append("a reference pin that is not [get_pins {NAME}]")
+    if reference:
+        name = reference.group(1).strip()
+        if re.search(r"[*?\s]", name):
+            faults.append(f"reference pin {name} is a pattern")
+        elif not pin_matches(name, pins):
+            faults.append(f"reference pin {name} is not in the netlist")
+    bare = re.sub(r"\[[^\[\]]*\]", " ", re.sub(r"\[get_pins\s+\{[^{}]*\}\]", " ", command)).split()
+    numbers = []
+    skip = False
+    for word in bare[1:]:
+        if skip:
+            skip = False
+        elif word in ("-clock", "-reference_pin"):
+            skip = True
+        elif word not in DELAY_FLAGS and re.fullmatch(r"-?\d+(\.\d+)?", word):
+            numbers.append(word)
+    if len(numbers) != 1:
+        faults.append(f"{len(numbers)} plain numbers as the delay")
+    return faults
+
+
+def check_sdc(report, name, path, mode, ports, netlist, platform):
     text = read_text(path)
     lines = text.splitlines()
     faults = []
-    if not lines or "generated" not in lines[0] or corner not in lines[0]:
-        faults.append("the first line does not say that it is generated, and for which corner")
+    if not lines or "generated" not in lines[0] or f"{mode} mode" not in lines[0]:
+        faults.append("the first line does not say that it is generated, and for which mode")
     bits = port_bits(ports)
+    pins, nets = netlist
+    cells = set()
+    for lef in platform.get("stack_cell_lefs", []) + platform.get("stack_macro_lef", []):
+        cells.update(read_lef([lef])[1])
     clocks = set()
     commented = False
-    previous_blank = True
-    delays = 0
+    variables = {}
+    delays = referenced = 0
     for number, command in sdc_commands(text):
         if not command:
             commented = False
-            previous_blank = True
             continue
         if command.startswith("#"):
-            if previous_blank:
-                commented = True
-            previous_blank = False
+            commented = True
             continue
-        previous_blank = False
         word = command.split()[0]
-        if word == "source" or re.search(r"at_mean_arrival|mean_clock_arrival|\{\*\}|-reference_pin", command):
+        assigned = re.fullmatch(r"set\s+(\w+)\s+([^\s\[\]{}$\"]+)", command)
+        if assigned:
+            variables[assigned.group(1)] = [assigned.group(2)]
+        if word == "source" or re.search(r"at_mean_arrival|mean_clock_arrival|clock_tree_built|\{\*\}", command):
             faults.append(f"line {number}: {command[:60]}")
         if word == "create_clock":
             match = re.search(r"-name\s+(\S+)", command)
@@ -736,16 +830,27 @@ def check_sdc(report, name, path, corner, ports):
             faults.append(f"line {number}: {word} without a reason above it")
         if word in ("set_input_delay", "set_output_delay"):
             delays += 1
-            if not re.search(r"-clock\s+\S+", command) or not any(re.fullmatch(r"-?\d+(\.\d+)?", part) for part in command.split()):
-                faults.append(f"line {number}: {word} without a clock and a plain number")
-        for kind, names in (("get_ports", bits), ("get_clocks", clocks)):
-            for pattern in object_patterns(command, kind):
-                if not glob_match(pattern, names):
-                    faults.append(f"line {number}: no {kind[4:-1]} matches {pattern}")
+            referenced += "-reference_pin" in command
+            faults += [f"line {number}: {word} with {fault}" for fault in delay_faults(command, clocks, pins)]
+        elif "-reference_pin" in command:
+            faults.append(f"line {number}: -reference_pin in {word}")
+        for kind, match in (("get_ports", lambda pattern: glob_match(pattern, bits)),
+                            ("get_clocks", lambda pattern: glob_match(pattern, clocks)),
+                            ("get_nets", lambda pattern: glob_match(pattern, nets)),
+                            ("get_pins", lambda pattern: pin_matches(pattern, pins)),
+                            ("get_cells", lambda pattern: glob_match(pattern, pins)),
+                            ("get_lib_cells", lambda pattern: glob_match(pattern.rpartition("/")[2], cells))):
+            for pattern in object_patterns(command, kind, variables):
+                if not match(pattern):
+                    faults.append(f"line {number}: no {kind[4:].replace('_', ' ').rstrip('s')} matches {pattern}")
+        for cell in re.findall(r"-lib_cell\s+(\S+)", command):
+            if not glob_match(cell.rpartition("/")[2], cells):
+                faults.append(f"line {number}: no lib cell matches {cell}")
     if not delays:
         faults.append("no port delay")
     report.item(name, not faults, "; ".join(faults[:3]) + (f" and {len(faults) - 3} more" if len(faults) > 3 else "")
-                or f"standalone, {delays} port delays as numbers, clocks {', '.join(sorted(clocks))}, every exception with its reason")
+                or f"standalone, {delays} port delays, {referenced} against a register pin, clocks {', '.join(sorted(clocks))},"
+                   f" every name matched, every exception with its reason")
 
 
 def main():
@@ -774,8 +879,8 @@ def main():
     for corner in args.corners:
         files[f"lib_{corner}"] = f"{top}_{corner}.lib"
         files[f"spef_{corner}"] = f"{top}_{corner}.spef"
-        for mode in args.modes:
-            files[f"sdc_{mode}_{corner}"] = f"{top}_{mode}_{corner}.sdc"
+    for mode in args.modes:
+        files[f"sdc_{mode}"] = f"{top}_{mode}.sdc"
     paths = {key: os.path.join(args.views, name) for key, name in files.items()}
     missing = [name for key, name in files.items() if not os.path.isfile(paths[key])]
     report.item("files", not missing, f"missing {', '.join(missing)}" if missing else f"{len(files)} views in {args.views}")
@@ -836,10 +941,13 @@ def main():
         report.item("spef nets", len(set(net_counts.values())) == 1 and len(net_counts) == len(args.corners),
                     ", ".join(f"{corner} {count}" for corner, count in net_counts.items()))
 
+    names = attempt("sdc names", netlist_names, paths["netlist"], top)
     for mode in args.modes:
-        for corner in args.corners:
-            name = f"sdc {mode} {corner}"
-            attempt(name, check_sdc, report, name, paths[f"sdc_{mode}_{corner}"], corner, ports)
+        name = f"sdc {mode}"
+        if names is None or platform is None:
+            report.item(name, False, "no netlist or platform to match the names against")
+            continue
+        attempt(name, check_sdc, report, name, paths[f"sdc_{mode}"], mode, ports, names, platform)
 
     failed = f"{report.failed} item{'' if report.failed == 1 else 's'} failed"
     print(f"{'FAIL' if report.failed else 'PASS'}  {'views':28s} {failed}")

@@ -326,8 +326,8 @@ name starts with ``kvsq``.
      - ``kvsq_CORNER.spef``
      - the extraction for each corner
    * - constraints
-     - ``kvsq_MODE_CORNER.sdc``
-     - each mode at each corner, read alone
+     - ``kvsq_MODE.sdc``
+     - each mode, read alone at every corner
 
 .. list-table::
    :header-rows: 1
@@ -357,9 +357,16 @@ loaded the fast model takes the slow clock-to-output. The models are written
 without driving cells, which would add the clock driver's delay to every
 arc. Their clock-to-output arcs carry no on-chip variation derate.
 
-The port budgets count from the clock's arrival at the register nearest the
-mean arrival, and that arrival moves with the corner. The hand-off
-constraints give it as numbers, so each corner has a file of its own. Inputs
-time exactly as with the committed constraints. A number earns no
-common-path credit against that register, so outputs read a few
-picoseconds tighter.
+The port budgets count from the mean clock arrival at the registers. The
+hand-off constraints give each budget as a number against the clock with a
+register's clock pin as ``-reference_pin``, so a timer reads that register's
+arrival at its own corner. The register is the one that the committed
+constraints choose with all three corners loaded, the one nearest the mean
+at every corner. With every corner in one session the committed and the
+hand-off constraints give the same worst slacks and port slacks, which
+``make views`` compares. Sign-off reads one corner a session, where the
+choice can fall on another register at each corner. Its arrival differs
+from the hand-off register's by a fraction of a picosecond, but it shares
+another part of the clock tree with the port registers. Port slacks then
+move by the common-path credit, up to about 20 ps, while the worst slacks
+move by about 1 ps.

@@ -8,30 +8,40 @@ if {![info exists ::env(PNR_HOOKS)]} {
 source $::env(PNR_HOOKS)
 set_thread_count $::env(VIEWS_THREADS)
 
-# One corner a session: with several loaded, a block's timing view takes
-# the slow corner's clock-to-output at the fast corner too.
+# One corner a session, except for the clock arrivals: with several loaded,
+# a block's timing view takes the slow corner's clock-to-output at the fast
+# corner too.
 set VIEW_PROCESS {slow SS typical TT fast FF}
-set VIEW_CORNER $::env(VIEWS_CORNER)
-if {![dict exists $VIEW_PROCESS $VIEW_CORNER]} {
-    error "no process for the view corner $VIEW_CORNER"
+set VIEW_CORNERS $::env(VIEWS_CORNER)
+foreach corner $VIEW_CORNERS {
+    if {![dict exists $VIEW_PROCESS $corner]} {
+        error "no process for the view corner $corner"
+    }
 }
-set process [dict get $VIEW_PROCESS $VIEW_CORNER]
+set several [expr {[llength $VIEW_CORNERS] > 1}]
+if {$several} {
+    define_corners {*}$VIEW_CORNERS
+}
 
-# libraries of the corner, one set for each cell flavour the platform reads
-foreach lef $platform(stack_cell_lefs) {
-    if {![regexp {_28_([A-Z]+)_1x} [file tail $lef] -> flavour]} {
-        error "no cell flavour in $lef"
-    }
-    foreach group {AO INVBUF OA SIMPLE SEQ} {
-        set found [glob -nocomplain $platform(stack_kit_dir)/lib/NLDM/asap7sc7p5t_${group}_${flavour}VT_${process}_nldm_*.lib*]
-        if {[llength $found] != 1} {
-            error "expected one $group library for $flavour at $process, found [llength $found]"
+# libraries of each corner, one set for each cell flavour the platform reads
+foreach corner $VIEW_CORNERS {
+    set corner_option [expr {$several ? [list -corner $corner] : {}}]
+    set process [dict get $VIEW_PROCESS $corner]
+    foreach lef $platform(stack_cell_lefs) {
+        if {![regexp {_28_([A-Z]+)_1x} [file tail $lef] -> flavour]} {
+            error "no cell flavour in $lef"
         }
-        read_liberty [lindex $found 0]
+        foreach group {AO INVBUF OA SIMPLE SEQ} {
+            set found [glob -nocomplain $platform(stack_kit_dir)/lib/NLDM/asap7sc7p5t_${group}_${flavour}VT_${process}_nldm_*.lib*]
+            if {[llength $found] != 1} {
+                error "expected one $group library for $flavour at $process, found [llength $found]"
+            }
+            read_liberty {*}$corner_option [lindex $found 0]
+        }
     }
+    # The banks have a typical view only, which serves every corner.
+    read_liberty {*}$corner_option $platform(stack_macro_lib)
 }
-# The banks have a typical view only, which serves every corner.
-read_liberty $platform(stack_macro_lib)
 
 read_db $PNR_DIR/final.odb
 

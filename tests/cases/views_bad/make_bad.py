@@ -61,9 +61,19 @@ case("netlist_bus", "netlist ports",
 case("liberty_cut", "liberty slow", {f"{top}_slow.lib": slow[: len(slow) // 2]})
 
 # the hand-off constraints sourcing the installed port-budget helper again
-sdc = read(f"{top}_func_slow.sdc")
-case("sdc_source", "sdc func slow",
-     {f"{top}_func_slow.sdc": substitute(r"^(# drivers and loads)", "source /opt/signoff/sdc.tcl\n\\1", sdc, "drivers comment")})
+sdc = read(f"{top}_func.sdc")
+case("sdc_source", "sdc func",
+     {f"{top}_func.sdc": substitute(r"^(# drivers and loads)", "source /opt/signoff/sdc.tcl\n\\1", sdc, "drivers comment")})
+
+# the enqueue budgets against a register that the layout does not have
+case("sdc_pin", "sdc func",
+     {f"{top}_func.sdc": substitute(r"^(set_input_delay -clock clk -reference_pin \[get_pins \{)[^}]*(\}\] -max 500 \$enqueue_in)$",
+                                    r"\g<1>gen_slice[0].u_slice.no_such_register$_DFF_P_/CLK\2", sdc, "enqueue budget")})
+
+# a crossing bound without its reason
+shift = read(f"{top}_shift.sdc")
+case("sdc_reason", "sdc shift",
+     {f"{top}_shift.sdc": substitute(r"^# clk and apb_clk are unrelated.*?(?=^set_max_delay)", "", shift, "crossing reason")})
 
 # one corner's parasitics missing
 case("spef_missing", "files", {f"{top}_fast.spef": None})
