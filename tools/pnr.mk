@@ -186,6 +186,7 @@ floorplan-check-bad: $(PNR_DIR)/1_floorplan.def $(PNR_DIR)/7_detail_place.def
 
 # hand-off views of the final layout, each corner in a router session of its own
 VIEWS_DIR ?= build/views
+VIEWS_CONSTRAINTS ?= constraints
 VIEWS_WORK := $(VIEWS_DIR)/work
 VIEWS_LOGS := $(VIEWS_DIR)/logs
 VIEWS_THREADS ?= 4
@@ -193,17 +194,25 @@ VIEWS_CORNERS := slow typical fast
 VIEWS_MODES := func shift
 VIEWS_MODEL_MODE := func
 VIEWS_BAD := build/tests/views_bad
+SDC_COMPARE_BAD := build/tests/sdc_compare_bad
 VIEWS_LAYOUT := $(PNR_DIR)/final.odb $(PNR_DIR)/final.v $(PNR_DIR)/final.gds
 VIEWS_SOURCES := flow/view_load.tcl flow/view_extract.tcl flow/view_arrival.tcl flow/view_model.tcl \
-	flow/view_abstract.tcl flow/handoff_sdc.py flow/abstract_obs.py flow/settings.tcl $(PNR_HOOKS) \
-	$(foreach mode,$(VIEWS_MODES),constraints/$(DESIGN_TOP)_$(mode).sdc)
+	flow/view_abstract.tcl flow/view_slack.tcl flow/handoff_sdc.py flow/abstract_obs.py flow/settings.tcl $(PNR_HOOKS) \
+	$(foreach mode,$(VIEWS_MODES),$(VIEWS_CONSTRAINTS)/$(DESIGN_TOP)_$(mode).sdc)
+VIEWS_SPEFS := $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/$(DESIGN_TOP)_$(corner).spef)
 VIEWS_FILES := $(VIEWS_DIR)/$(DESIGN_TOP).gds $(VIEWS_DIR)/$(DESIGN_TOP).lef \
-	$(VIEWS_DIR)/$(DESIGN_TOP).v $(VIEWS_DIR)/$(DESIGN_TOP)_pg.v \
-	$(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/$(DESIGN_TOP)_$(corner).lib $(VIEWS_DIR)/$(DESIGN_TOP)_$(corner).spef) \
-	$(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/$(DESIGN_TOP)_$(mode)_$(corner).sdc))
+	$(VIEWS_DIR)/$(DESIGN_TOP).v $(VIEWS_DIR)/$(DESIGN_TOP)_pg.v $(VIEWS_SPEFS) \
+	$(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/$(DESIGN_TOP)_$(corner).lib) \
+	$(foreach mode,$(VIEWS_MODES),$(VIEWS_DIR)/$(DESIGN_TOP)_$(mode).sdc)
 VIEWS_CHECK = python3 checks/views_check.py --platform $(PNR_PLATFORM) --corners $(VIEWS_CORNERS) --modes $(VIEWS_MODES)
+VIEWS_SLACKS := $(foreach mode,$(VIEWS_MODES),$(VIEWS_WORK)/slack_committed_$(mode).json \
+	$(foreach corner,$(VIEWS_CORNERS),$(VIEWS_WORK)/slack_handoff_$(mode)_$(corner).json $(VIEWS_WORK)/slack_single_$(mode)_$(corner).json))
+# the hand-off slacks of mode $(1) from folder $(2) against the committed ones
+SDC_COMPARE = python3 checks/sdc_compare.py --mode $(1) --committed $(VIEWS_WORK)/slack_committed_$(1).json \
+	--handoff $(foreach corner,$(VIEWS_CORNERS),$(corner)=$(2)/slack_handoff_$(1)_$(corner).json) \
+	--single $(foreach corner,$(VIEWS_CORNERS),$(corner)=$(VIEWS_WORK)/slack_single_$(1)_$(corner).json)
 
-.PHONY: views views-check views-check-bad views-force
+.PHONY: views views-check views-check-bad views-force views-sdc-compare
 
 # The views only read the final layout and never run its stages, whose
 # scripts may be newer than the layout. A missing layout file stops them.
@@ -222,30 +231,47 @@ define views_run
 	@test -s $@
 endef
 
-# Each corner's parasitics, and its timing model from the functional
+# Each corner's parasitics and timing model, the model from the functional
 # constraints without driving cells.
 define views_corner
 $(VIEWS_DIR)/$(DESIGN_TOP)_$(1).spef: $(VIEWS_WORK)/inputs.md5
 	$$(call views_run,flow/view_extract.tcl,extract_$(1),VIEWS_CORNER=$(1) VIEWS_OUT=$$@)
 
-$(VIEWS_WORK)/model_$(1).sdc: $(VIEWS_WORK)/arrival_$(VIEWS_MODEL_MODE)_$(1).json
-	python3 flow/handoff_sdc.py --no-driving-cell constraints/$(DESIGN_TOP)_$(VIEWS_MODEL_MODE).sdc $$< -o $$@
-
-$(VIEWS_DIR)/$(DESIGN_TOP)_$(1).lib: $(VIEWS_DIR)/$(DESIGN_TOP)_$(1).spef $(VIEWS_WORK)/model_$(1).sdc
+$(VIEWS_DIR)/$(DESIGN_TOP)_$(1).lib: $(VIEWS_DIR)/$(DESIGN_TOP)_$(1).spef $(VIEWS_WORK)/model.sdc
 	$$(call views_run,flow/view_model.tcl,model_$(1),VIEWS_CORNER=$(1) VIEWS_SPEF=$$< VIEWS_SDC=$$(word 2,$$^) VIEWS_OUT=$$@)
 endef
 
-# the clock arrivals of each mode and corner, and its constraints with them as numbers
-define views_mode_corner
-$(VIEWS_WORK)/arrival_$(1)_$(2).json: $(VIEWS_DIR)/$(DESIGN_TOP)_$(2).spef
-	$$(call views_run,flow/view_arrival.tcl,arrival_$(1)_$(2),VIEWS_CORNER=$(2) VIEWS_SPEF=$$< VIEWS_SDC=constraints/$(DESIGN_TOP)_$(1).sdc VIEWS_OUT=$$@)
+# The register that each mode's budgets count from, chosen with every corner
+# loaded, and the mode's hand-off constraints against it.
+define views_mode
+$(VIEWS_WORK)/arrival_$(1).json: $(VIEWS_SPEFS)
+	$$(call views_run,flow/view_arrival.tcl,arrival_$(1),VIEWS_CORNER="$(VIEWS_CORNERS)" VIEWS_SPEF="$$^" VIEWS_SDC=$(VIEWS_CONSTRAINTS)/$(DESIGN_TOP)_$(1).sdc VIEWS_OUT=$$@)
 
-$(VIEWS_DIR)/$(DESIGN_TOP)_$(1)_$(2).sdc: $(VIEWS_WORK)/arrival_$(1)_$(2).json
-	python3 flow/handoff_sdc.py constraints/$(DESIGN_TOP)_$(1).sdc $$< -o $$@
+$(VIEWS_DIR)/$(DESIGN_TOP)_$(1).sdc: $(VIEWS_WORK)/arrival_$(1).json
+	python3 flow/handoff_sdc.py $(VIEWS_CONSTRAINTS)/$(DESIGN_TOP)_$(1).sdc $$< -o $$@
+
+$(VIEWS_WORK)/slack_committed_$(1).json: $(VIEWS_SPEFS)
+	$$(call views_run,flow/view_slack.tcl,slack_committed_$(1),VIEWS_CORNER="$(VIEWS_CORNERS)" VIEWS_SPEF="$$^" VIEWS_SDC=$(VIEWS_CONSTRAINTS)/$(DESIGN_TOP)_$(1).sdc VIEWS_OUT=$$@)
+endef
+
+# each mode's slacks at each corner, from the hand-off and from the committed constraints
+define views_mode_corner
+$(VIEWS_WORK)/slack_handoff_$(1)_$(2).json: $(VIEWS_DIR)/$(DESIGN_TOP)_$(2).spef $(VIEWS_DIR)/$(DESIGN_TOP)_$(1).sdc
+	$$(call views_run,flow/view_slack.tcl,slack_handoff_$(1)_$(2),VIEWS_CORNER=$(2) VIEWS_SPEF=$$< VIEWS_SDC=$$(word 2,$$^) VIEWS_OUT=$$@)
+
+$(VIEWS_WORK)/slack_single_$(1)_$(2).json: $(VIEWS_DIR)/$(DESIGN_TOP)_$(2).spef
+	$$(call views_run,flow/view_slack.tcl,slack_single_$(1)_$(2),VIEWS_CORNER=$(2) VIEWS_SPEF=$$< VIEWS_SDC=$(VIEWS_CONSTRAINTS)/$(DESIGN_TOP)_$(1).sdc VIEWS_OUT=$$@)
+
+$(SDC_COMPARE_BAD)/slack_handoff_$(1)_$(2).json: $(VIEWS_DIR)/$(DESIGN_TOP)_$(2).spef $(SDC_COMPARE_BAD)/$(DESIGN_TOP)_$(1).sdc
+	$$(call views_run,flow/view_slack.tcl,bad_slack_handoff_$(1)_$(2),VIEWS_CORNER=$(2) VIEWS_SPEF=$$< VIEWS_SDC=$$(word 2,$$^) VIEWS_OUT=$$@)
 endef
 
 $(foreach corner,$(VIEWS_CORNERS),$(eval $(call views_corner,$(corner))))
+$(foreach mode,$(VIEWS_MODES),$(eval $(call views_mode,$(mode))))
 $(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS),$(eval $(call views_mode_corner,$(mode),$(corner)))))
+
+$(VIEWS_WORK)/model.sdc: $(VIEWS_WORK)/arrival_$(VIEWS_MODEL_MODE).json
+	python3 flow/handoff_sdc.py --no-driving-cell $(VIEWS_CONSTRAINTS)/$(DESIGN_TOP)_$(VIEWS_MODEL_MODE).sdc $< -o $@
 
 $(VIEWS_WORK)/abstract.lef $(VIEWS_DIR)/$(DESIGN_TOP)_pg.v &: $(VIEWS_WORK)/inputs.md5
 	$(call views_run,flow/view_abstract.tcl,abstract,VIEWS_LEF=$(VIEWS_WORK)/abstract.lef VIEWS_NETLIST=$(VIEWS_DIR)/$(DESIGN_TOP)_pg.v)
@@ -260,13 +286,18 @@ $(VIEWS_DIR)/$(DESIGN_TOP).gds: $(VIEWS_WORK)/inputs.md5
 $(VIEWS_DIR)/$(DESIGN_TOP).v: $(VIEWS_WORK)/inputs.md5
 	cp $(PNR_DIR)/final.v $@
 
-views: views-check
+views: views-check views-sdc-compare
 
 views-check: $(VIEWS_FILES)
 	$(VIEWS_CHECK) --views $(VIEWS_DIR)
 
-# each wrong copy of the views must fail the check on the item it breaks
-views-check-bad: $(VIEWS_FILES)
+# each mode's hand-off constraints give the committed ones' slacks
+views-sdc-compare: $(VIEWS_SLACKS)
+	@status=0; $(foreach mode,$(VIEWS_MODES),$(call SDC_COMPARE,$(mode),$(VIEWS_WORK)) || status=1;) exit $$status
+
+# Each wrong copy of the views must fail the check on the item it breaks,
+# and hand-off constraints with one budget changed must fail the comparison.
+views-check-bad: $(VIEWS_FILES) $(VIEWS_SLACKS)
 	python3 tests/cases/views_bad/make_bad.py $(VIEWS_DIR) $(VIEWS_BAD)
 	@for view in $(VIEWS_BAD)/*/; do \
 		view=$${view%/}; expected=$$(cat $$view/expected); \
@@ -275,5 +306,12 @@ views-check-bad: $(VIEWS_FILES)
 		grep -q "^FAIL  $$expected" $$view.log || { \
 			echo "$$view fails, but not on $$expected:"; grep FAIL $$view.log; exit 1; }; \
 		echo "$$view fails as it must:"; grep "^FAIL  $$expected" $$view.log; done
+	python3 tests/cases/sdc_compare_bad/make_bad.py $(VIEWS_DIR)/$(DESIGN_TOP)_func.sdc $(SDC_COMPARE_BAD)/$(DESIGN_TOP)_func.sdc
+	@$(MAKE) --no-print-directory $(foreach corner,$(VIEWS_CORNERS),$(SDC_COMPARE_BAD)/slack_handoff_func_$(corner).json)
+	@if $(call SDC_COMPARE,func,$(SDC_COMPARE_BAD)) > $(SDC_COMPARE_BAD)/compare.log 2>&1; then \
+		echo "sdc comparison passed $(SDC_COMPARE_BAD)"; exit 1; fi
+	@grep -q "^FAIL  sdc compare func" $(SDC_COMPARE_BAD)/compare.log || { \
+		echo "$(SDC_COMPARE_BAD) fails, but not on sdc compare func:"; cat $(SDC_COMPARE_BAD)/compare.log; exit 1; }
+	@echo "$(SDC_COMPARE_BAD) fails as it must:"; grep "^FAIL" $(SDC_COMPARE_BAD)/compare.log
 
 .DEFAULT_GOAL := $(pnr_default_goal)
