@@ -1,0 +1,563 @@
+Integration
+===========
+
+Kirtle-VSQ reaches the chip as the hard block ``kvsq``, one flat level of
+standard cells and eight ``fakeregfile_64x64`` banks on ASAP7 with M8 and M9
+removed. It is a strip between the vector register file to the north and the
+L1 data cache to the south, and it uses every layer from M1 to M7 over its
+whole outline. Its supply pins are its own M7 straps, which the chip's M7
+grid meets. This chapter gives what the chip needs to place, feed, time and
+test the block. The figures are those of the final layout and its sign-off,
+run 12 in the run records.
+
+Outline
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - item
+     - value
+   * - outline (LEF ``SIZE``)
+     - 254.394 x 65.340 um, origin at the lower left corner
+   * - core
+     - 252.234 x 63.180 um, 1.08 um inside the outline on every side
+   * - rows
+     - 234 rows of 4,671 ``asap7sc7p5t`` sites, the first at y = 1.08 um
+   * - class
+     - ``CLASS BLOCK``, with no ``SYMMETRY``
+   * - orientation
+     - R0 only, north edge towards the vector register file
+
+The abstract states no symmetry, so the block is placed unflipped. A flip
+would also turn the pins away from the neighbours that they face.
+
+Pins
+----
+
+Every signal pin lies on the outline, on a vertical layer at the north and
+south edges and on M4 at the west and east edges. Positions are the pin
+centres, in um along the edge from the lower left corner. A pin shape is
+0.018 x 0.038 um on M3, 0.024 x 0.084 um on M5 and 0.084 x 0.024 um on M4.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 40 8 12 16
+
+   * - interface
+     - ports
+     - edge
+     - layers
+     - positions
+   * - enqueue data
+     - ``enq_data``, ``enq_mask`` (576 pins)
+     - north
+     - M3, M5
+     - 2.205 to 252.156, over the eight slices
+   * - enqueue control
+     - ``enq_addr``, ``enq_ckpt``, ``enq_runahead``, ``enq_valid``,
+       ``enq_ready`` (46 pins)
+     - north
+     - M3, M5
+     - 100.485 to 153.873
+   * - core clock
+     - ``clk``
+     - north
+     - M5
+     - 127.164
+   * - search mask
+     - ``ld_mask`` (64 pins)
+     - south
+     - M3, M5
+     - 3.468 to 250.893, over the slices
+   * - search control
+     - ``ld_line``, ``ld_age``, ``ld_valid`` (42 pins)
+     - south
+     - M3, M5
+     - 126.153 to 154.092
+   * - forward data
+     - ``fwd_data``, ``fwd_hit`` (576 pins)
+     - south
+     - M3, M5
+     - 2.133 to 250.716, over the slices
+   * - forward control
+     - ``fwd_valid``, ``fwd_replay``
+     - south
+     - M3, M5
+     - 124.785 to 125.484
+   * - drain data
+     - ``drn_data``, ``drn_mask`` (576 pins)
+     - south
+     - M3, M5
+     - 3.609 to 252.252, over the slices
+   * - drain control
+     - ``drn_line``, ``drn_valid``, ``drn_ready`` (36 pins)
+     - south
+     - M3, M5
+     - 100.269 to 124.092
+   * - commit and recovery
+     - ``cmt_valid``, ``cmt_ckpt``, ``cmt_drained``, ``rcv_valid``,
+       ``rcv_squash``, ``rcv_cause`` (16 pins)
+     - west
+     - M4
+     - 36.252 to 62.364
+   * - core reset
+     - ``rst_n``
+     - west
+     - M4
+     - 34.524
+   * - register port
+     - ``apb_sel``, ``apb_enable``, ``apb_write``, ``apb_addr``,
+       ``apb_wdata``, ``apb_rdata``, ``apb_ready``, ``apb_slverr`` (81 pins)
+     - west
+     - M4
+     - 2.220 to 31.452
+   * - register clock
+     - ``apb_clk``
+     - west
+     - M4
+     - 27.180
+   * - register reset
+     - ``apb_rst_n``
+     - west
+     - M4
+     - 14.700
+   * - scan in
+     - ``scan_en``, ``scan_in`` (18 pins)
+     - east
+     - M4
+     - 49.884 to 62.844
+   * - scan out
+     - ``scan_out`` (17 pins)
+     - east
+     - M4
+     - 2.508 to 16.956
+
+The byte lanes of each 512-bit bus lie within the slice that holds their
+bank, so the vector register file and the L1 data cache see the bytes of
+column c above and below slice c. Within a slice the north pins are 0.312 um
+apart and the south pins 0.148 um apart, alternating between M3 and M5, so
+the wires of the south neighbour arrive on both layers.
+
+Keep-out
+~~~~~~~~
+
+The abstract blocks M1 to M7 over the whole outline outside the pins, and
+the stack has no layer above M7. The chip therefore places no cell and draws
+no wire over the block, and reaches each pin from outside the outline on the
+pin's own layer. The only chip metal inside the outline is the M7 supply
+wiring that meets the straps below.
+
+Supply
+------
+
+The block has one supply pair, ``VDD`` and ``VSS``, and its supply pins are
+its M7 straps. The chip's M7 grid continues each strap at the same x, with
+the same width, from the north or the south edge. x is measured from the
+block's origin.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 10 10 12 18 18 22
+
+   * - net
+     - straps
+     - width
+     - pitch
+     - first centre x
+     - last centre x
+     - extent in y
+   * - VDD
+     - 39
+     - 0.288 um
+     - 6.4 um
+     - 4.304 um
+     - 247.504 um
+     - 1.071 to 64.269 um
+   * - VSS
+     - 39
+     - 0.288 um
+     - 6.4 um
+     - 4.752 um
+     - 247.952 um
+     - 1.064 to 64.276 um
+
+Each VSS strap lies 0.16 um east of its VDD strap. Every strap centre is on
+the block's M7 track grid, which starts at x = 0.016 um with a 0.064 um
+step, so a placement that puts these tracks on the chip's own M7 tracks keeps
+both grids aligned. The straps end about 1.07 um inside the north and south
+edges, and that margin holds no other M7 shape in the strap columns. The
+abstract blocks M7 there as elsewhere, so the chip draws its straps across
+the margin as supply wiring.
+
+Layer split
+~~~~~~~~~~~
+
+M6 and M7 carry the block's grid and its signals together (the plan,
+Power grid and the M6 and M7 split). In run 12 the split is as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 14 36 16 24
+
+   * - layer
+     - direction
+     - grid
+     - share of tracks taken by the grid
+     - signal wire
+   * - M6
+     - horizontal
+     - combs of six minimum-width lines a strap, 10.26 um pitch
+     - 15.0% of 987 tracks
+     - 51,745 um
+   * - M7
+     - vertical
+     - 0.288 um pairs at 6.4 um, the supply pins
+     - 13.9% of 3,941 tracks
+     - 22,703 um
+
+Static drop
+~~~~~~~~~~~
+
+The supply drop is limited to 3% of the supply on each rail, counted from
+the chip's supply to every cell, and the drops of the chip's grid and of the
+block add. The block's own drop is computed at the typical corner (0.70 V)
+with every M7 strap held at the supply along its whole length, at the
+workload's power with each bank at its Liberty power plus 2 mW. The chip's
+share is what remains of the limit, and it must cover the drop along the
+straps from the edges where the chip's grid meets them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 28 28 28
+
+   * - rail
+     - block's drop
+     - left for the chip's grid
+     - limit
+   * - VDD
+     - 5.47 mV (0.78%)
+     - 15.53 mV (2.22%)
+     - 21 mV (3%)
+   * - VSS
+     - 7.06 mV (1.01%)
+     - 13.94 mV (1.99%)
+     - 21 mV (3%)
+
+The worst points of both rails lie at the clock trunk near x = 50.7 um,
+y = 32.7 um.
+
+Clocks and timing
+-----------------
+
+``clk`` (1.25 ns) enters at the north edge and drives a trunk of 15
+``BUFx16f_ASAP7_75t_L`` buffers that feeds eight taps along the middle of
+the strip. ``apb_clk`` (10 ns) enters at the west edge. The constraints take
+a ``BUFx8_ASAP7_75t_L`` as the driver of each clock pin, a
+``BUFx2_ASAP7_75t_L`` for every other input and 10 fF on every output.
+
+The insertion delay below is the mean clock arrival at the registers, and
+the spread is the latest arrival less the earliest. The banks are clocked
+earlier than the registers on purpose (the plan, Memories), and are left out
+of both figures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 21 21 21 21
+
+   * - corner
+     - ``clk`` insertion
+     - ``clk`` spread
+     - ``apb_clk`` insertion
+     - ``apb_clk`` spread
+   * - slow
+     - 240.9 ps
+     - 45.3 ps
+     - 128.9 ps
+     - 1.8 ps
+   * - typical
+     - 180.5 ps
+     - 30.8 ps
+     - 97.1 ps
+     - 2.4 ps
+   * - fast
+     - 146.8 ps
+     - 24.4 ps
+     - 79.0 ps
+     - 2.5 ps
+
+Port budgets
+~~~~~~~~~~~~
+
+Every budget counts from the mean clock arrival at the registers, not from
+the clock pin. An input delay of 500 ps means that the input settles 500 ps
+after the clock edge reaches the registers on average, and an output delay
+of 500 ps leaves 500 ps outside the block before the next such edge. The
+hand-off constraints give each budget as a number against its clock, with
+one register's clock pin as ``-reference_pin``. That register lies within
+0.1 ps of the mean at every corner, and a timer reads its arrival at its own
+corner. The budgets are the same at every corner.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - ports
+     - clock
+     - input delay, max
+     - output delay, max
+   * - enqueue (north)
+     - ``clk``
+     - 500 ps
+     - 500 ps
+   * - search inputs (south)
+     - ``clk``
+     - 560 ps
+     -
+   * - forward outputs (south)
+     - ``clk``
+     -
+     - 625 ps
+   * - drain (south)
+     - ``clk``
+     - 500 ps
+     - 500 ps
+   * - commit and recovery (west)
+     - ``clk``
+     - 680 ps
+     - 680 ps
+   * - register port (west)
+     - ``apb_clk``
+     - 4.0 ns
+     - 4.0 ns
+   * - scan, chains 0 to 15 and ``scan_en``
+     - ``clk``
+     - 500 ps
+     - 500 ps
+   * - scan, chain 16
+     - ``apb_clk``
+     - 4.0 ns
+     - 4.0 ns
+   * - every port in the shift mode
+     - as above
+     - 4.0 ns
+     - 4.0 ns
+
+Hold was closed with a minimum delay of 0 ps on every input and every
+output, from the same mean arrival. The chip must therefore hold each input
+until the clock edge has reached the block's registers, and may take an
+output as changing from that moment on. 1,210 of the block's hold delay
+cells lie on paths from its input ports.
+
+Crossing and exceptions
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``clk`` and ``apb_clk`` are unrelated. Every value that crosses between them
+is held by a request and acknowledge handshake, and the raw resets go only
+to two-flop synchronizers. The constraints therefore bound these paths
+instead of timing them against the other clock, and the chip must keep
+these bounds when it times the block flat.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - paths
+     - exception
+   * - ``clk`` to ``apb_clk`` and ``apb_clk`` to ``clk``
+     - ``set_max_delay 1250 -ignore_clock_latency``, and
+       ``set_false_path -hold``
+   * - from ``rst_n`` and ``apb_rst_n``
+     - ``set_max_delay 1250 -ignore_clock_latency``, and
+       ``set_false_path -hold``
+   * - from ``scan_en`` in the functional mode
+     - ``set_case_analysis 0``, scan is idle
+
+In the shift mode ``scan_en`` is timed against both clocks under its
+budget, and its paths from one clock into the scan enables of the other
+clock's registers and gates are false paths.
+
+Slack
+~~~~~
+
+The worst slacks of run 12, in ps, with the committed constraints read one
+corner a session.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 20 20
+
+   * - mode
+     - corner
+     - setup
+     - hold
+     - output hold
+   * - functional
+     - slow
+     - 131.0
+     - 16.0
+     - 90.1
+   * - functional
+     - typical
+     - 255.8
+     - 10.9
+     - 62.6
+   * - functional
+     - fast
+     - 314.9
+     - 5.9
+     - 42.5
+   * - shift
+     - slow
+     - 771.1
+     - 16.0
+     - 90.1
+   * - shift
+     - typical
+     - 912.2
+     - 10.9
+     - 62.6
+   * - shift
+     - fast
+     - 990.5
+     - 5.9
+     - 42.5
+
+Resets
+------
+
+``rst_n`` resets the core domain and ``apb_rst_n`` the register domain. Each
+is asynchronous at its pin and passes a two-flop synchronizer in its own
+domain. Each must be held low for at least 80 ns with both clocks running,
+which is 8 ``apb_clk`` cycles and 64 ``clk`` cycles. A core reset alone
+clears the queue and the core-domain registers while the register domain
+runs on, and an access to a core-domain register then ends with
+``apb_slverr``. A register reset alone clears only the APB slave and the
+crossing, and the queue runs on. The interface specification, Resets, gives
+the cycle-exact behaviour of each case.
+
+Test
+----
+
+Every flop is a scan flop on one of 17 chains. Chain n runs from
+``scan_in[n]`` to ``scan_out[n]``. The 9,459 flops shift with ``scan_en``
+high, and the first stage of each synchronizer is kept off the chain ends.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 20 55
+
+   * - chains
+     - clock
+     - flops
+   * - 0, 4, 8, 12
+     - ``clk``
+     - 587 each
+   * - 1 to 3, 5 to 7, 9 to 11, 13 to 15
+     - ``clk``
+     - 588 each
+   * - 16
+     - ``apb_clk``
+     - 55
+
+Shift runs at 10 ns on both clocks (100 MHz), and every scan port has 40% of
+that period, 4.0 ns, as its budget against its chain's clock. ``scan_en``
+has the same 4.0 ns against each clock. The chip drives ``scan_en`` low in
+functional operation, where the constraints hold it at 0.
+
+The 485 clock gates are ``ICGx1_ASAP7_75t_L`` cells, and ``scan_en`` drives
+the test enable (``SE``) of every one of them without inversion. With
+``scan_en`` high every gate passes its clock, so the chains shift through
+the gated registers.
+
+Power
+-----
+
+The power below is that of the testbench's sustained workload
+(``+test=workload``) on the final netlist with its parasitics, at the
+typical corner, with ``clk`` at 1.25 ns and ``apb_clk`` at 10 ns. The run
+lasts 25.6 us and uses 1,660 nJ. Glitches are not counted.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - group
+     - power
+     - share
+   * - banks (estimate)
+     - 51.67 mW
+     - 79.7%
+   * - registers
+     - 5.68 mW
+     - 8.8%
+   * - logic
+     - 3.96 mW
+     - 6.1%
+   * - clock tree and gates
+     - 3.52 mW
+     - 5.4%
+   * - total
+     - 64.83 mW
+     -
+
+Leakage is 1.11 mW of the total. Of the 9,459 registers, 8,138 (86.0%) are
+clocked through a clock gate. The other 1,321 run on the ungated clock, 1,279
+on ``clk`` and 42 on ``apb_clk``, and the plan, Clocks and resets, says
+which registers those are.
+
+Views
+-----
+
+``make views`` writes the views below to ``build/views`` from the final
+layout and the committed constraints, and checks them against each other and
+the RTL. It also times each mode with the hand-off constraints one corner a
+session, and compares the slacks with those of the committed constraints
+read with every corner loaded. Each file name starts with ``kvsq``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 30 54
+
+   * - view
+     - files
+     - contents
+   * - layout
+     - ``kvsq.gds``
+     - the signed-off stream
+   * - abstract
+     - ``kvsq.lef``
+     - outline, pins and supply straps as above, M1 to M7 blocked outside
+       the pins
+   * - timing
+     - ``kvsq_slow.lib``, ``kvsq_typical.lib``, ``kvsq_fast.lib``
+     - one model a corner, from the functional constraints without driving
+       cells
+   * - netlist
+     - ``kvsq.v``, ``kvsq_pg.v``
+     - the final netlist without fill cells, and the same with ``VDD`` and
+       ``VSS`` connections
+   * - parasitics
+     - ``kvsq_slow.spef``, ``kvsq_typical.spef``, ``kvsq_fast.spef``
+     - the extraction for each corner
+   * - constraints
+     - ``kvsq_func.sdc``, ``kvsq_shift.sdc``
+     - each mode, read alone at every corner
+
+The corners are SS at 0.63 V and 100 C, TT at 0.70 V and 25 C, and FF at
+0.77 V and 0 C. ASAP7 has one set of extraction rules, so the three
+parasitics files hold the same extraction.
+
+Estimates
+~~~~~~~~~
+
+The kit gives the banks a typical view only, which every corner uses. The
+following figures rest on it and are estimates.
+
+* Every path into or out of a bank, at each corner, is timed with the
+  typical view and a 10% derate on the bank's own delays.
+* The banks' 51.67 mW is their Liberty power at the workload plus 2 mW
+  each, and with it the total power.
+* The static drop uses that power, so both rails' drop and the chip's share
+  of the 3% follow from it.

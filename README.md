@@ -10,12 +10,12 @@ removed, so signals and the power grid share M1 to M7, at 800 MHz.
 
 ![routed layout](runs/routed.png)
 
-The specification is in `doc/` (plan, interface, review table), the RTL in
-`rtl/`, the reference model and the macro model in `model/`, the testbench in
-`tb/`, the constraints by mode in `constraints/`, the layout stages in
-`flow/`, the project's own checks in `checks/`, the sign-off configuration in
-`signoff/` and the run records in `runs/`. The tools that run each step, and
-their versions, are listed in `tools/README.rst`.
+The specification is in `doc/` (plan, interface, review table, integration),
+the RTL in `rtl/`, the reference model and the macro model in `model/`, the
+testbench in `tb/`, the constraints by mode in `constraints/`, the layout
+stages in `flow/`, the project's own checks in `checks/`, the sign-off
+configuration in `signoff/` and the run records in `runs/`. The tools that run
+each step, and their versions, are listed in `tools/README.rst`.
 
 ## Status
 
