@@ -189,6 +189,136 @@ floorplan-check-bad: $(PNR_DIR)/1_floorplan.def $(PNR_DIR)/7_detail_place.def
 		echo "floorplan check passed $(PNR_BAD)/settings.tcl"; exit 1; fi
 	@echo "$(PNR_BAD)/settings.tcl fails as it must:"; grep FAIL $(PNR_BAD)/settings.log
 
+# hand-off views of the final layout, each corner in a router session of its own
+VIEWS_DIR ?= build/views
+VIEWS_CONSTRAINTS ?= constraints
+VIEWS_WORK := $(VIEWS_DIR)/work
+VIEWS_LOGS := $(VIEWS_DIR)/logs
+VIEWS_THREADS ?= 4
+VIEWS_CORNERS := slow typical fast
+VIEWS_MODES := func shift
+VIEWS_MODEL_MODE := func
+VIEWS_BAD := build/tests/views_bad
+SDC_COMPARE_BAD := build/tests/sdc_compare_bad
+VIEWS_LAYOUT := $(PNR_DIR)/final.odb $(PNR_DIR)/final.v $(PNR_DIR)/final.gds
+VIEWS_SOURCES := flow/view_load.tcl flow/view_extract.tcl flow/view_arrival.tcl flow/view_model.tcl \
+	flow/view_abstract.tcl flow/view_slack.tcl flow/handoff_sdc.py flow/abstract_obs.py flow/settings.tcl $(PNR_HOOKS) \
+	$(foreach mode,$(VIEWS_MODES),$(VIEWS_CONSTRAINTS)/$(DESIGN_TOP)_$(mode).sdc)
+VIEWS_SPEFS := $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/$(DESIGN_TOP)_$(corner).spef)
+VIEWS_FILES := $(VIEWS_DIR)/$(DESIGN_TOP).gds $(VIEWS_DIR)/$(DESIGN_TOP).lef \
+	$(VIEWS_DIR)/$(DESIGN_TOP).v $(VIEWS_DIR)/$(DESIGN_TOP)_pg.v $(VIEWS_SPEFS) \
+	$(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/$(DESIGN_TOP)_$(corner).lib) \
+	$(foreach mode,$(VIEWS_MODES),$(VIEWS_DIR)/$(DESIGN_TOP)_$(mode).sdc)
+VIEWS_CHECK = python3 checks/views_check.py --platform $(PNR_PLATFORM) --corners $(VIEWS_CORNERS) --modes $(VIEWS_MODES)
+VIEWS_SLACKS := $(foreach mode,$(VIEWS_MODES),$(VIEWS_WORK)/slack_committed_$(mode).json \
+	$(foreach corner,$(VIEWS_CORNERS),$(VIEWS_WORK)/slack_handoff_$(mode)_$(corner).json $(VIEWS_WORK)/slack_single_$(mode)_$(corner).json))
+# the hand-off slacks of mode $(1) from folder $(2) against the committed ones
+SDC_COMPARE = python3 checks/sdc_compare.py --mode $(1) --committed $(VIEWS_WORK)/slack_committed_$(1).json \
+	--handoff $(foreach corner,$(VIEWS_CORNERS),$(corner)=$(2)/slack_handoff_$(1)_$(corner).json) \
+	--single $(foreach corner,$(VIEWS_CORNERS),$(corner)=$(VIEWS_WORK)/slack_single_$(1)_$(corner).json)
+
+.PHONY: views views-check views-check-bad views-force views-sdc-compare
+
+# The views only read the final layout and never run its stages, whose
+# scripts may be newer than the layout. A missing layout file stops them.
+$(VIEWS_WORK)/inputs.md5: $(VIEWS_SOURCES) views-force
+	@mkdir -p $(@D)
+	@for file in $(VIEWS_LAYOUT); do \
+		test -s $$file || { echo "views: $$file is missing, make pnr-final pnr-gds first"; exit 1; }; done
+	@md5sum $(filter-out views-force,$^) $(VIEWS_LAYOUT) $(PNR_PLATFORM) $(PNR_PLATFORM_FILES) > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; fi
+
+define views_run
+	@mkdir -p $(VIEWS_LOGS)
+	@echo "views: $(2)"
+	@$(3) PNR_DIR=$(PNR_DIR) PNR_HOOKS=$(PNR_HOOKS) VIEWS_THREADS=$(VIEWS_THREADS) $(PNR_TOOL) -exit $(1) \
+		> $(VIEWS_LOGS)/$(2).log 2>&1 || { rm -f $@; tail -n 40 $(VIEWS_LOGS)/$(2).log; exit 1; }
+	@test -s $@
+endef
+
+# Each corner's parasitics and timing model, the model from the functional
+# constraints without driving cells.
+define views_corner
+$(VIEWS_DIR)/$(DESIGN_TOP)_$(1).spef: $(VIEWS_WORK)/inputs.md5
+	$$(call views_run,flow/view_extract.tcl,extract_$(1),VIEWS_CORNER=$(1) VIEWS_OUT=$$@)
+
+$(VIEWS_DIR)/$(DESIGN_TOP)_$(1).lib: $(VIEWS_DIR)/$(DESIGN_TOP)_$(1).spef $(VIEWS_WORK)/model.sdc
+	$$(call views_run,flow/view_model.tcl,model_$(1),VIEWS_CORNER=$(1) VIEWS_SPEF=$$< VIEWS_SDC=$$(word 2,$$^) VIEWS_OUT=$$@)
+endef
+
+# The register that each mode's budgets count from, chosen with every corner
+# loaded, and the mode's hand-off constraints against it.
+define views_mode
+$(VIEWS_WORK)/arrival_$(1).json: $(VIEWS_SPEFS)
+	$$(call views_run,flow/view_arrival.tcl,arrival_$(1),VIEWS_CORNER="$(VIEWS_CORNERS)" VIEWS_SPEF="$$^" VIEWS_SDC=$(VIEWS_CONSTRAINTS)/$(DESIGN_TOP)_$(1).sdc VIEWS_OUT=$$@)
+
+$(VIEWS_DIR)/$(DESIGN_TOP)_$(1).sdc: $(VIEWS_WORK)/arrival_$(1).json
+	python3 flow/handoff_sdc.py $(VIEWS_CONSTRAINTS)/$(DESIGN_TOP)_$(1).sdc $$< -o $$@
+
+$(VIEWS_WORK)/slack_committed_$(1).json: $(VIEWS_SPEFS)
+	$$(call views_run,flow/view_slack.tcl,slack_committed_$(1),VIEWS_CORNER="$(VIEWS_CORNERS)" VIEWS_SPEF="$$^" VIEWS_SDC=$(VIEWS_CONSTRAINTS)/$(DESIGN_TOP)_$(1).sdc VIEWS_OUT=$$@)
+endef
+
+# each mode's slacks at each corner, from the hand-off and from the committed constraints
+define views_mode_corner
+$(VIEWS_WORK)/slack_handoff_$(1)_$(2).json: $(VIEWS_DIR)/$(DESIGN_TOP)_$(2).spef $(VIEWS_DIR)/$(DESIGN_TOP)_$(1).sdc
+	$$(call views_run,flow/view_slack.tcl,slack_handoff_$(1)_$(2),VIEWS_CORNER=$(2) VIEWS_SPEF=$$< VIEWS_SDC=$$(word 2,$$^) VIEWS_OUT=$$@)
+
+$(VIEWS_WORK)/slack_single_$(1)_$(2).json: $(VIEWS_DIR)/$(DESIGN_TOP)_$(2).spef
+	$$(call views_run,flow/view_slack.tcl,slack_single_$(1)_$(2),VIEWS_CORNER=$(2) VIEWS_SPEF=$$< VIEWS_SDC=$(VIEWS_CONSTRAINTS)/$(DESIGN_TOP)_$(1).sdc VIEWS_OUT=$$@)
+
+$(SDC_COMPARE_BAD)/slack_handoff_$(1)_$(2).json: $(VIEWS_DIR)/$(DESIGN_TOP)_$(2).spef $(SDC_COMPARE_BAD)/$(DESIGN_TOP)_$(1).sdc
+	$$(call views_run,flow/view_slack.tcl,bad_slack_handoff_$(1)_$(2),VIEWS_CORNER=$(2) VIEWS_SPEF=$$< VIEWS_SDC=$$(word 2,$$^) VIEWS_OUT=$$@)
+endef
+
+$(foreach corner,$(VIEWS_CORNERS),$(eval $(call views_corner,$(corner))))
+$(foreach mode,$(VIEWS_MODES),$(eval $(call views_mode,$(mode))))
+$(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS),$(eval $(call views_mode_corner,$(mode),$(corner)))))
+
+$(VIEWS_WORK)/model.sdc: $(VIEWS_WORK)/arrival_$(VIEWS_MODEL_MODE).json
+	python3 flow/handoff_sdc.py --no-driving-cell $(VIEWS_CONSTRAINTS)/$(DESIGN_TOP)_$(VIEWS_MODEL_MODE).sdc $< -o $@
+
+$(VIEWS_WORK)/abstract.lef $(VIEWS_DIR)/$(DESIGN_TOP)_pg.v &: $(VIEWS_WORK)/inputs.md5
+	$(call views_run,flow/view_abstract.tcl,abstract,VIEWS_LEF=$(VIEWS_WORK)/abstract.lef VIEWS_NETLIST=$(VIEWS_DIR)/$(DESIGN_TOP)_pg.v)
+
+# the router blocks the pins too, so they are cut out of its obstructions
+$(VIEWS_DIR)/$(DESIGN_TOP).lef: $(VIEWS_WORK)/abstract.lef
+	python3 flow/abstract_obs.py $< --platform $(PNR_PLATFORM) --settings flow/settings.tcl -o $@
+
+$(VIEWS_DIR)/$(DESIGN_TOP).gds: $(VIEWS_WORK)/inputs.md5
+	cp $(PNR_DIR)/final.gds $@
+
+$(VIEWS_DIR)/$(DESIGN_TOP).v: $(VIEWS_WORK)/inputs.md5
+	cp $(PNR_DIR)/final.v $@
+
+views: views-check views-sdc-compare
+
+views-check: $(VIEWS_FILES)
+	$(VIEWS_CHECK) --views $(VIEWS_DIR)
+
+# each mode's hand-off constraints give the committed ones' slacks
+views-sdc-compare: $(VIEWS_SLACKS)
+	@status=0; $(foreach mode,$(VIEWS_MODES),$(call SDC_COMPARE,$(mode),$(VIEWS_WORK)) || status=1;) exit $$status
+
+# Each wrong copy of the views must fail the check on the item it breaks,
+# and hand-off constraints with one budget changed must fail the comparison.
+views-check-bad: $(VIEWS_FILES) $(VIEWS_SLACKS)
+	python3 tests/cases/views_bad/make_bad.py $(VIEWS_DIR) $(VIEWS_BAD)
+	@for view in $(VIEWS_BAD)/*/; do \
+		view=$${view%/}; expected=$$(cat $$view/expected); \
+		if $(VIEWS_CHECK) --views $$view > $$view.log 2>&1; then \
+			echo "views check passed $$view"; exit 1; fi; \
+		grep -q "^FAIL  $$expected" $$view.log || { \
+			echo "$$view fails, but not on $$expected:"; grep FAIL $$view.log; exit 1; }; \
+		echo "$$view fails as it must:"; grep "^FAIL  $$expected" $$view.log; done
+	python3 tests/cases/sdc_compare_bad/make_bad.py $(VIEWS_DIR)/$(DESIGN_TOP)_func.sdc $(SDC_COMPARE_BAD)/$(DESIGN_TOP)_func.sdc
+	@$(MAKE) --no-print-directory $(foreach corner,$(VIEWS_CORNERS),$(SDC_COMPARE_BAD)/slack_handoff_func_$(corner).json)
+	@if $(call SDC_COMPARE,func,$(SDC_COMPARE_BAD)) > $(SDC_COMPARE_BAD)/compare.log 2>&1; then \
+		echo "sdc comparison passed $(SDC_COMPARE_BAD)"; exit 1; fi
+	@grep -q "^FAIL  sdc compare func" $(SDC_COMPARE_BAD)/compare.log || { \
+		echo "$(SDC_COMPARE_BAD) fails, but not on sdc compare func:"; cat $(SDC_COMPARE_BAD)/compare.log; exit 1; }
+	@echo "$(SDC_COMPARE_BAD) fails as it must:"; grep "^FAIL" $(SDC_COMPARE_BAD)/compare.log
+
 .DEFAULT_GOAL := $(pnr_default_goal)
 
 # hold delay cells by what they feed, a diagnostic for the run records
