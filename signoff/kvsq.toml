@@ -37,12 +37,6 @@ modes = ["func"]
 reason = "each raw reset goes only to two-flop synchronizers, one in each domain"
 
 [[crossing]]
-scheme = "reset"
-from = ["rst_n", "apb_rst_n"]
-modes = ["shift"]
-reason = "scan_en switches in the shift mode, so its reset paths are searched too; each raw reset still goes only to two-flop synchronizers, one in each domain"
-
-[[crossing]]
 scheme = "synchroniser"
 from = ["u_apb.u_cdc.request_toggle", "u_apb.u_cdc.acknowledge_toggle"]
 reason = "toggles of the request and acknowledge handshake between apb_clk and clk"
