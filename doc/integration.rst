@@ -373,10 +373,14 @@ these bounds when it times the block flat.
        ``set_false_path -hold``
    * - from ``scan_en`` in the functional mode
      - ``set_case_analysis 0``, scan is idle
+   * - into the scan enables of the ``apb_clk`` domain in the shift mode
+     - ``set_case_analysis 1`` on those 56 pins
 
-In the shift mode ``scan_en`` is timed against both clocks under its
-budget, and its paths from one clock into the scan enables of the other
-clock's registers and gates are false paths.
+In the shift mode ``scan_en`` is timed against ``clk`` under its budget.
+Its paths into the 56 scan enables of the ``apb_clk`` chain and of that
+domain's clock gate would be crossings from ``clk`` longer than the 1,250 ps
+bound, so the shift mode holds those pins high, and the layout flow times
+that branch at the core period instead.
 
 Slack
 ~~~~~
@@ -463,7 +467,7 @@ high, and the first stage of each synchronizer is kept off the chain ends.
 
 Shift runs at 10 ns on both clocks (100 MHz), and every scan port has 40% of
 that period, 4.0 ns, as its budget against its chain's clock. ``scan_en``
-has the same 4.0 ns against each clock. The chip drives ``scan_en`` low in
+has the same 4.0 ns against ``clk``. The chip drives ``scan_en`` low in
 functional operation, where the constraints hold it at 0.
 
 The 485 clock gates are ``ICGx1_ASAP7_75t_L`` cells, and ``scan_en`` drives
