@@ -6,7 +6,9 @@ One row for each run that decided something. Slack is in ps at SS, 0.63 V,
 Before the clock tree, clocks are ideal and hold is not repaired. Area is the
 cell area the placer reports, taps and macros included. The commit is the
 one whose RTL and scripts made the run; runs 1 to 3 ran on working copies
-that the named commit and the few after it took in.
+that the named commit and the few after it took in, and runs 11 and 12 on
+working copies of the named commit with the sign-off configuration and the
+shift constraints still changing.
 
 .. list-table::
    :header-rows: 1
@@ -122,3 +124,33 @@ that the named commit and the few after it took in.
      - 0
      - 26 V1.S.3 (open)
      - 7,245 (cells)
+   * - 11
+     - M2 follow-pin rails
+     - f09d621
+     - sign-off
+     - +124.3
+     - 0
+     - +0.1
+     - 0
+     - no V1.S.3 marker
+     - 7,240 (cells)
+   * - 12
+     - hold one corner a session, chains along clock nets, ``scan_en`` timed
+     - c108633
+     - sign-off
+     - +131.0
+     - 0
+     - +5.9
+     - 0
+     - pass
+     - 7,090 (cells)
+   * - 13
+     - whole sign-off with ``--record``, ``scan_en`` against ``clk``
+     - 162f96a
+     - sign-off
+     - +131.0
+     - 0
+     - +5.9
+     - 0
+     - pass
+     - 7,090 (cells)
