@@ -167,7 +167,7 @@ The flow times that branch at the core period.
 .. list-table::
    :header-rows: 1
 
-   * - scan_en paths, shift mode, run 12 layout
+   * - scan_en paths, shift mode, run 12 layout, router one corner a session
      - slack
    * - setup at SS, to the SE pins on clk
      - +5,444 ps
