@@ -224,18 +224,19 @@ floorplan moves each bank by whole sites until its edges are clear.
    * - M6
      - horizontal
      - combs of six lines a strap, 10.26 um pitch
-     - 16.1%
-     - 53,449 um of signal wire, the most along the strip
+     - 15.0%
+     - 51,745 um of signal wire, the most along the strip
    * - M7
      - vertical
      - 0.288 um pairs, 6.4 um pitch, the block's supply pins
-     - 13.8%
-     - 25,028 um of signal wire
+     - 13.9%
+     - 22,703 um of signal wire
 
 The track shares are counted from the grid stage's straps over the core's
 tracks, and the signal wire lengths are the sign-off's on the routed layout
-(run 8 in the run records). The clock trunk runs on M6 and M7. The static drop
-with 2 mW a bank is 1.49% (10.4 mV) at the typical corner, within the 3% limit.
+(run 13 in the run records). The clock trunk runs on M6 and M7. The static
+drop with 2 mW a bank is 1.01% (7.06 mV) at the typical corner, within the
+3% limit.
 
 Budgets
 -------
@@ -276,7 +277,10 @@ of the flop's, so they have about 925 ps.
      - 6 ns
 
 Every core-clock input at 0 ps minimum input delay needs a hold cell at FF,
-about 740 cells in the port rows. The static drop limit is 3% of the supply
+which the plan put at about 740 cells in the port rows. The routed layout
+of run 13 has 2,175 hold delay cells: 1,210 on paths from input ports (880
+of them on ``enq_data``), 413 at bank inputs for the bank's 50 ps hold, 350
+at scan inputs and 202 elsewhere. The static drop limit is 3% of the supply
 on each rail, with 2 mW for each bank. SLVT cells are at most 35% of all
 cells.
 
