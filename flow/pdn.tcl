@@ -166,7 +166,7 @@ write_db $PNR_DIR/2_pdn.odb
 
 set lines {}
 lappend lines "power grid of $DESIGN_NAME"
-lappend lines [format "rails     M1 follow-pin, %.3f um" $rail_width]
+lappend lines [format "rails     M1 and M2 follow-pin, %.3f um" $rail_width]
 foreach {layer widths pitch} [list M6 [list $PDN_M6_LINE_WIDTH $PDN_BANK_M6_WIDTH] $PDN_M6_STRAP_PITCH M7 $PDN_M7_STRAP_WIDTH $PDN_M7_STRAP_PITCH] {
     lassign [track_share $layer $widths] shapes total share
     lappend lines [format "%-9s %4d shapes %s um wide, pairs at %.3f um, %.1f %% of %d tracks taken" \
