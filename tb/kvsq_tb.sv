@@ -313,6 +313,42 @@ module kvsq_tb;
                      apb_ready, apb_slverr, apb_rdata));
   end
 
+  // apb_ready of each apb_clk cycle, taken in mid-cycle, against the bus phase that the edge ending the cycle
+  // samples
+  bit apb_watch;
+  bit apb_held;
+  logic apb_ready_mid;
+  bit apb_completed_last;
+  int apb_completions;
+  int apb_setups;
+  int apb_back_to_back;
+  int apb_sel_drops;
+
+  always @(negedge apb_clk)
+    apb_ready_mid = apb_ready;
+
+  always @(posedge apb_clk) begin
+    bit access;
+    bit setup;
+    access = apb_sel === 1'b1 && apb_enable === 1'b1;
+    setup = apb_sel === 1'b1 && apb_enable === 1'b0;
+    if (apb_watch) begin
+      if (apb_ready_mid !== 1'b0 && !access)
+        fail($sformatf("apb_ready %b with no access phase (apb_sel %b apb_enable %b): a transfer that the master never made completed",
+                       apb_ready_mid, apb_sel, apb_enable));
+      if (setup) begin
+        apb_setups++;
+        if (apb_completed_last)
+          apb_back_to_back++;
+      end
+      if (apb_held && apb_sel !== 1'b1)
+        apb_sel_drops++;
+    end
+    apb_completed_last = access && apb_ready_mid === 1'b1;
+    if (apb_watch && apb_completed_last)
+      apb_completions++;
+  end
+
   // watchdog
   always @(posedge clk) begin
     if (watchdog_cycles > 0 && cycle_number > watchdog_cycles) begin
@@ -560,6 +596,21 @@ module kvsq_tb;
 
   // starts the setup phase at the current falling edge of apb_clk
   task automatic apb_transfer_now(ref apb_record r);
+    apb_phases(r);
+    apb_idle();
+  endtask
+
+  function void apb_idle();
+    apb_sel = 0;
+    apb_enable = 0;
+    apb_write = random.chance(500);
+    apb_addr = 12'(random.next());
+    apb_wdata = 32'(random.next());
+  endfunction
+
+  // setup and access phases from the current falling edge of apb_clk to the falling edge after the
+  // completing edge, where apb_sel is still high and the next setup phase may follow at once
+  task automatic apb_phases(ref apb_record r);
     apb_sel = 1;
     apb_enable = 0;
     apb_write = r.write;
@@ -598,11 +649,6 @@ module kvsq_tb;
     if (r.waited_reset)
       r.started = register_out_stamp;
     @(negedge apb_clk);
-    apb_sel = 0;
-    apb_enable = 0;
-    apb_write = random.chance(500);
-    apb_addr = 12'(random.next());
-    apb_wdata = 32'(random.next());
     apb_accesses++;
   endtask
 
@@ -719,6 +765,52 @@ module kvsq_tb;
         @(negedge clk);
       core.misalign_enabled = 1;
     end
+  endtask
+
+  // transfers with apb_sel held high from the first setup phase to the last completion, each judged as it
+  // completes so that the next one is judged against its effect
+  task automatic apb_burst(ref apb_record burst[$]);
+    int completions;
+    int setups;
+    int back_to_back;
+    int drops;
+    bit timed_out;
+    @(negedge apb_clk);
+    completions = apb_completions;
+    setups = apb_setups;
+    back_to_back = apb_back_to_back;
+    drops = apb_sel_drops;
+    timed_out = 0;
+    apb_watch = 1;
+    apb_held = 1;
+    for (int i = 0; i < burst.size() && !timed_out; i++) begin
+      apb_record r;
+      r = burst[i];
+      if (r.write && {r.address[11:2], 2'b00} == REG_GUARD) begin
+        model.guard_pending = r.wdata[7:0];
+        model.guard_write_open = 1;
+      end
+      apb_phases(r);
+      apb_judge(r);
+      model.guard_write_open = 0;
+      burst[i] = r;
+      timed_out = r.timed_out;
+    end
+    apb_held = 0;
+    apb_idle();
+    if (timed_out)
+      fail($sformatf("back-to-back burst of %0d transfers given up at a transfer with no apb_ready", burst.size()));
+
+    // idle cycles in which a transfer started behind the last one would complete
+    repeat (8)
+      @(negedge apb_clk);
+    apb_watch = 0;
+    if (!timed_out)
+      scenario(apb_completions - completions == burst.size() && apb_setups - setups == burst.size() &&
+               apb_back_to_back - back_to_back == burst.size() - 1 && apb_sel_drops == drops,
+               $sformatf("%0d transfers back to back: the bus showed %0d setup phases, %0d of them straight after a completion, %0d completions and %0d cycles with apb_sel low",
+                         burst.size(), apb_setups - setups, apb_back_to_back - back_to_back,
+                         apb_completions - completions, apb_sel_drops - drops));
   endtask
 
   task automatic expect_register(bit [11:0] address, bit [31:0] value);
@@ -922,6 +1014,13 @@ module kvsq_tb;
     apb_background_on = 0;
     apb_background_idle = 1;
     apb_accesses = 0;
+    apb_watch = 0;
+    apb_held = 0;
+    apb_completed_last = 0;
+    apb_completions = 0;
+    apb_setups = 0;
+    apb_back_to_back = 0;
+    apb_sel_drops = 0;
     l1d_mode = L1D_STALL;
     l1d_ready_rate = 1000;
     l1d_toggle = 0;

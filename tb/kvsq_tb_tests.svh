@@ -969,7 +969,7 @@
     bit [11:0] unmapped[9] = '{12'h014, 12'h018, 12'h01C, 12'h03C, 12'h040, 12'h0FC, 12'h108, 12'h800, 12'hFFC};
     bit [11:0] read_only[9] = '{REG_ID, REG_CONFIG, REG_STATUS, REG_ENQ_COUNT, REG_SEARCH_COUNT, REG_HIT_COUNT,
                                 REG_REPLAY_COUNT, REG_DRAIN_COUNT, REG_SQUASH_COUNT};
-    start_run(40000);
+    start_run(60000);
     line = 34'(random.next());
 
     // reset values, with the ignored address bits
@@ -1114,6 +1114,260 @@
     expect_register(REG_ERROR, 0);
     expect_register(REG_ENQ_COUNT, 0);
     expect_register(REG_STATUS, 32'h0100_0000);
+
+    registers_back_to_back();
+  endtask
+
+  // transfer plans for back-to-back bursts
+  apb_record plan[$];
+
+  function void plan_read(bit [11:0] address);
+    apb_record r;
+    r.write = 0;
+    r.address = address;
+    r.wdata = 0;
+    plan.push_back(r);
+  endfunction
+
+  function void plan_write(bit [11:0] address, bit [31:0] data);
+    apb_record r;
+    r.write = 1;
+    r.address = address;
+    r.wdata = data;
+    plan.push_back(r);
+  endfunction
+
+  function void expect_step(int index, bit slverr, bit [31:0] data = 0);
+    apb_record r;
+    if (index >= plan.size()) begin
+      fail($sformatf("back-to-back transfer %0d not made", index));
+      return;
+    end
+    r = plan[index];
+    if (r.slverr !== slverr || (!r.write && r.rdata !== data))
+      fail($sformatf("back-to-back transfer %0d, %s %h: expected slverr %0d%s, seen slverr %b%s", index,
+                     r.write ? $sformatf("write %h to", r.wdata) : "read of", r.address, slverr,
+                     r.write ? "" : $sformatf(" data %h", data), r.slverr, r.write ? "" : $sformatf(" data %h", r.rdata)));
+  endfunction
+
+  // under traffic the flags are only read and the limit stays at 2 or more
+  function void plan_random(bit traffic);
+    int length;
+    plan.delete();
+    length = random.between(2, 8);
+    for (int i = 0; i < length; i++) begin
+      bit [11:0] address;
+      bit [11:0] word;
+      address = random_register() | 12'(random.below(4));
+      word = {address[11:2], 2'b00};
+      case (random.below(8))
+        0: plan_write(REG_GUARD | 12'(random.below(4)), random.chance(300) ? 32'(random.next()) & 32'hFFFF_FF00 :
+                      {24'(random.next()), 8'(random.between(traffic ? 2 : 1, 255))});
+        1: if (traffic)
+             plan_read(REG_ERROR);
+           else
+             plan_write(REG_ERROR | 12'(random.below(4)), 32'(random.next()));
+        2: if (traffic && (word == REG_GUARD || word == REG_ERROR))
+             plan_read(address);
+           else
+             plan_write(address, 32'(random.next()));
+        default: plan_read(address);
+      endcase
+    end
+  endfunction
+
+  // back-to-back transfers with apb_sel held high from one to the next
+  task automatic registers_back_to_back();
+    bit [33:0] line;
+    bit [31:0] guard;
+    bit bursts_done;
+    line = 34'(random.next());
+
+    // counters running, flags ALIGN and CAUSE set
+    l1d_mode = L1D_RANDOM;
+    run_traffic(1500);
+    settle();
+    wait_cycles(10);
+    register_write(REG_ERROR, 32'hF);
+    enqueue(line, '1, 0, 0, 6'h04);
+    commit(0);
+    recover(8'd0, 3);
+    drain_all();
+    scenario(model.now.error == 4'h9 && model.now.enq_count > 0 && model.now.search_count > 0 &&
+             model.now.drain_count > 0, "flags ALIGN and CAUSE set and counters running before the bursts");
+
+    // reads, register domain and core domain in every order
+    guard = 32'(model.now.guard);
+    plan.delete();
+    plan_read(REG_ID);
+    plan_read(REG_CONFIG);
+    plan_read(REG_GUARD);
+    plan_read(REG_ERROR);
+    plan_read(REG_ID);
+    plan_read(REG_STATUS);
+    plan_read(REG_ENQ_COUNT);
+    plan_read(REG_SEARCH_COUNT);
+    plan_read(REG_CONFIG);
+    plan_read(REG_DRAIN_COUNT);
+    plan_read(REG_SQUASH_COUNT);
+    plan_read(REG_ID);
+    apb_burst(plan);
+    expect_step(0, 0, ID_VALUE);
+    expect_step(1, 0, 32'(NUM_ENTRIES));
+    expect_step(2, 0, guard);
+    expect_step(3, 0, 32'h9);
+    expect_step(4, 0, ID_VALUE);
+    expect_step(5, 0, 32'h0100_0000);
+    expect_step(6, 0, model.now.enq_count);
+    expect_step(7, 0, model.now.search_count);
+    expect_step(8, 0, 32'(NUM_ENTRIES));
+    expect_step(9, 0, model.now.drain_count);
+    expect_step(10, 0, model.now.squash_count);
+    expect_step(11, 0, ID_VALUE);
+
+    // writes and reads mixed, each GUARD write read back at once
+    plan.delete();
+    plan_write(REG_GUARD, 32'h37);
+    plan_read(REG_GUARD);
+    plan_write(REG_GUARD, 32'h5A);
+    plan_write(REG_GUARD, 32'hA5);
+    plan_read(REG_GUARD);
+    plan_read(REG_ID);
+    plan_write(REG_ERROR, 32'h1);
+    plan_read(REG_ERROR);
+    plan_write(REG_CONFIG, 32'hFFFF_FFFF);
+    plan_read(REG_CONFIG);
+    plan_write(REG_ID, 32'h0);
+    plan_write(REG_GUARD, 32'h3C);
+    plan_read(REG_ID);
+    plan_read(REG_GUARD);
+    plan_write(REG_STATUS, 32'hFFFF_FFFF);
+    plan_write(REG_ERROR, 32'h8);
+    plan_write(REG_ID, 32'hFFFF_FFFF);
+    plan_read(REG_ERROR);
+    apb_burst(plan);
+    expect_step(0, 0);
+    expect_step(1, 0, 32'h37);
+    expect_step(3, 0);
+    expect_step(4, 0, 32'hA5);
+    expect_step(5, 0, ID_VALUE);
+    expect_step(7, 0, 32'h8);
+    expect_step(9, 0, 32'(NUM_ENTRIES));
+    expect_step(12, 0, ID_VALUE);
+    expect_step(13, 0, 32'h3C);
+    expect_step(17, 0, 32'h0);
+
+    // refused GUARD writes, each followed at once by another transfer
+    enqueue(line, '1, 0, 0, 6'h30);
+    commit(0);
+    recover(8'd0, 3);
+    drain_all();
+    plan.delete();
+    plan_write(REG_GUARD, 32'h0);
+    plan_read(REG_GUARD);
+    plan_write(REG_GUARD, 32'h100);
+    plan_write(REG_GUARD, 32'h21);
+    plan_read(REG_GUARD);
+    plan_write(REG_GUARD, 32'h0);
+    plan_read(REG_ID);
+    plan_write(REG_GUARD, 32'hFF00);
+    plan_write(REG_GUARD, 32'h0);
+    plan_read(REG_CONFIG);
+    plan_write(REG_GUARD, 32'h0);
+    plan_write(REG_ERROR, 32'h1);
+    plan_read(REG_ERROR);
+    plan_write(REG_GUARD, 32'h0);
+    plan_read(REG_ENQ_COUNT);
+    plan_write(REG_GUARD, 32'h0);
+    plan_read(12'h014);
+    plan_read(REG_GUARD);
+    apb_burst(plan);
+    expect_step(0, 1);
+    expect_step(1, 0, 32'h3C);
+    expect_step(2, 1);
+    expect_step(3, 0);
+    expect_step(4, 0, 32'h21);
+    expect_step(5, 1);
+    expect_step(6, 0, ID_VALUE);
+    expect_step(7, 1);
+    expect_step(8, 1);
+    expect_step(9, 0, 32'(NUM_ENTRIES));
+    expect_step(10, 1);
+    expect_step(11, 0);
+    expect_step(12, 0, 32'h8);
+    expect_step(13, 1);
+    expect_step(14, 0, model.now.enq_count);
+    expect_step(15, 1);
+    expect_step(16, 1, 32'h0);
+    expect_step(17, 0, 32'h21);
+
+    // counters read straight after another transfer, and twice in a row
+    plan.delete();
+    plan_read(REG_ID);
+    plan_read(REG_ENQ_COUNT);
+    plan_write(REG_GUARD, 32'h40);
+    plan_read(REG_DRAIN_COUNT);
+    plan_read(REG_STATUS);
+    plan_read(REG_SQUASH_COUNT);
+    plan_write(REG_ERROR, 32'h8);
+    plan_read(REG_SEARCH_COUNT);
+    plan_read(REG_HIT_COUNT);
+    plan_read(REG_HIT_COUNT);
+    plan_write(REG_GUARD, 32'h0);
+    plan_read(REG_REPLAY_COUNT);
+    plan_read(12'h03C);
+    plan_read(REG_GUARD_COUNT);
+    plan_write(REG_CONFIG, 32'h0);
+    plan_read(REG_ENQ_COUNT);
+    apb_burst(plan);
+    expect_step(1, 0, model.now.enq_count);
+    expect_step(3, 0, model.now.drain_count);
+    expect_step(4, 0, 32'h0100_0000);
+    expect_step(5, 0, model.now.squash_count);
+    expect_step(7, 0, model.now.search_count);
+    expect_step(8, 0, model.now.hit_count);
+    expect_step(9, 0, model.now.hit_count);
+    expect_step(10, 1);
+    expect_step(11, 0, model.now.replay_count);
+    expect_step(12, 1, 32'h0);
+    expect_step(15, 0, model.now.enq_count);
+    scenario(model.now.guard == 8'h40 && model.now.error == 4'h0 && model.now.hit_count > 0,
+             "the directed bursts left GUARD at 64 and no flag set, with hits counted");
+
+    // random bursts in a quiet queue, with new flags between them
+    for (int round = 0; round < 24; round++) begin
+      if (random.chance(400)) begin
+        enqueue(line, '1, 0, 0, 6'(random.between(1, 63)));
+        commit(0);
+      end
+      if (random.chance(300))
+        recover(8'd0, 3);
+      wait_cycles(8);
+      plan_random(0);
+      apb_burst(plan);
+    end
+
+    // random bursts under traffic
+    bursts_done = 0;
+    fork
+      begin
+        for (int round = 0; round < 16; round++) begin
+          plan_random(1);
+          apb_burst(plan);
+        end
+        bursts_done = 1;
+      end
+      begin
+        while (!bursts_done)
+          traffic_cycle();
+        idle_inputs();
+      end
+    join
+    settle();
+
+    // a single transfer after the bursts
+    expect_register(REG_ID, ID_VALUE);
+    expect_register(REG_GUARD, 32'(model.now.guard));
   endtask
 
   // core reset alone, swept across a register transfer
