@@ -16,7 +16,7 @@ ASAP7_STDCELL_VERILOG ?= $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 
 VERILATOR_BENCH = verilator --binary --timing -Wno-fatal -j $(BENCH_THREADS) --timescale 1ns/1ps --top kvsq_tb
 
-.PHONY: bench-lint bench-build bench bench-random bench-sizes
+.PHONY: bench-lint bench-build bench bench-random bench-sizes bench-apb-bad
 
 # the kit ships verilog for its RVT cells only; the LVT clock gate has the same function
 $(BENCH_CELLS):
@@ -80,5 +80,32 @@ bench-sizes: $(BENCH_CELLS)
 	    printf '%-3s %-30s %s\n' "$$entries" "$$run" "$$verdict"; \
 	    [ "$$verdict" = "BENCH PASS" ] || status=1; \
 	  done; \
+	done; \
+	exit $$status
+
+# the registers run against wrong register slaves must fail in its back-to-back bursts: one starts a
+# register-domain transfer again while apb_sel stays high, one ignores a setup phase that follows an access
+# phase at once; transfers with an idle cycle between them show neither
+BENCH_BAD_DIR = build/tests/apb_back_to_back
+BENCH_BAD_FAULTS = restart idle
+
+bench-apb-bad: $(BENCH_CELLS)
+	status=0; \
+	for fault in $(BENCH_BAD_FAULTS); do \
+	  dir=$(BENCH_BAD_DIR)/$$fault; \
+	  python3 tests/cases/apb_back_to_back/make_bad.py $$fault rtl/kvsq_apb.sv $$dir/kvsq_apb.sv || exit 1; \
+	  $(VERILATOR_BENCH) --Mdir $$dir/verilator -o kvsq_tb $(subst rtl/kvsq_apb.sv,$$dir/kvsq_apb.sv,$(BENCH_FILES)) \
+	    > $$dir/build.log 2>&1 || { tail -20 $$dir/build.log; exit 1; }; \
+	  timeout 300 $$dir/verilator/kvsq_tb +test=registers +seed=8 +period_ns=$(BENCH_PERIOD_NS) > $$dir/registers.log 2>&1; \
+	  verdict=$$(grep -v '^- ' $$dir/registers.log | tail -1); \
+	  case "$$verdict" in \
+	    "BENCH FAIL"*) \
+	      if grep -q '^BENCH ERROR.*\(back-to-back\|no access phase\)' $$dir/registers.log; then \
+	        echo "$$fault: $$verdict"; grep -m 3 '^BENCH ERROR' $$dir/registers.log; \
+	      else \
+	        echo "$$fault: failed, but not in a back-to-back burst"; grep -m 3 '^BENCH ERROR' $$dir/registers.log; status=1; \
+	      fi ;; \
+	    *) echo "$$fault: expected BENCH FAIL, last line: $$verdict"; status=1 ;; \
+	  esac; \
 	done; \
 	exit $$status

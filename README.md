@@ -56,6 +56,7 @@ platform under `$FLOW_HOME/platforms/asap7`. Results go to `build/`.
 | `make pnr-final pnr-gds gds-check` | clock tree, routing, ECO, final views, GDS and its layer check |
 | `make model` | the Murphi models of the queue protocol and the search pipeline (needs the `rumur` package) |
 | `make bench-sizes` | the full-queue bench case at 32 and 48 entries |
+| `make bench-apb-bad` | the registers bench run against two wrong register slaves, which its back-to-back transfers must catch |
 
 ## Open
 
