@@ -441,7 +441,9 @@ Registers
 ---------
 
 The registers are 32 bits wide, on an APB3 slave. ``apb_addr[1:0]`` is
-ignored. ID and CONFIG live in the register domain and complete in the first
+ignored. ``apb_ready`` is high only in the access cycle that completes a
+transfer, also when the next setup phase follows at once with ``apb_sel``
+held high. ID and CONFIG live in the register domain and complete in the first
 access cycle. The others live in the core domain and are reached through a
 request and acknowledge crossing, so an access to them takes wait states, at
 most 16 ``apb_clk`` cycles while both domains run. An access to an unmapped
