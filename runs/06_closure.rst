@@ -5,8 +5,9 @@ Run 10 left the routed layout at SIGNOFF OPEN, with 26 markers of the deck's
 rule V1.S.3 in the 37 windows it read and hold at FF closing by 0.9 ps.
 Runs 11 to 13 took out the V1 pattern at its cause, made the flow judge hold
 as the sign-off does, cut the hold cells of the scan chains, timed
-``scan_en`` in the shift mode and caught three of the five surviving
-mutants. The RTL and the outline did not change.
+``scan_en`` in the shift mode, caught three of the five surviving mutants
+and added back-to-back register transfers to the bench. The RTL and the
+outline did not change.
 
 V1 corner spacing
 -----------------
@@ -196,6 +197,30 @@ the ``removed`` term against each mutant, outside the repository, found
 them equal with at most 32 eligible entries; its smallest counterexamples
 need 43 and 42 eligible entries. The miter covers ``removed`` alone and was
 written by hand from the RTL.
+
+Register port back to back
+--------------------------
+
+The register slave starts each transfer from ``apb_sel`` and never reads
+``apb_enable``, and APB3 lets a setup phase follow an access phase at once
+with ``apb_sel`` held high. The ``registers`` run now ends with bursts of
+such transfers: reads of every register-domain and core-domain register in
+every order, GUARD and ERROR writes each read back at once, refused GUARD
+writes followed at once by other transfers, counter reads straight after
+another transfer and twice in a row, and 40 random bursts of 2 to 8
+transfers, 16 of them under queue traffic. A bus monitor fails on
+``apb_ready`` outside an access phase and counts one setup phase and one
+completion for each transfer. None of the cases failed, so the RTL stayed
+as it was. The interface specification now states that ``apb_ready`` is
+high only in the access cycle that completes a transfer.
+
+``make bench-apb-bad`` runs the ``registers`` run against two wrong slaves:
+one that starts a register-domain transfer again in its ready cycle while
+``apb_sel`` stays high (20 errors, the first in the new section), and one
+that ignores a setup phase straight after an access phase (22 errors, caught
+only by the new section). Bursts under traffic are judged against the range
+of values a counter held during the access, not an exact value, and no
+burst runs during a reset.
 
 Sign-off
 --------
