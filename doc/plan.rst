@@ -138,9 +138,15 @@ Test
 
 Full scan has 16 chains on ``clk``, balanced within 5%, and one on
 ``apb_clk``. Flops are swapped for scan flops after the floorplan and
-stitched by location after the first global placement. Shift runs at 10 ns
-on both clocks, with ``scan_en`` held high by case analysis in the shift
-mode and low in the functional mode.
+stitched by location after the first global placement. A chain stays on the
+clock net of its current flop while a flop on that net lies within 15 um of
+the nearest other flop, because a link between two gated trees needs a hold
+cell at FF. Shift runs at 10 ns on both clocks. The functional mode holds
+``scan_en`` low. The shift mode times it against ``clk`` under its budget
+and holds the 56 scan enables of the ``apb_clk`` domain high, since a path
+from ``clk`` into them would be a crossing longer than the 1,250 ps bound.
+The layout flow lets ``scan_en`` switch in every stage, so that its tree is
+built and timed at the core period.
 
 Floorplan
 ---------
@@ -234,9 +240,9 @@ floorplan moves each bank by whole sites until its edges are clear.
 
 The track shares are counted from the grid stage's straps over the core's
 tracks, and the signal wire lengths are the sign-off's on the routed layout
-(run 13 in the run records). The clock trunk runs on M6 and M7. The static
-drop with 2 mW a bank is 1.01% (7.06 mV) at the typical corner, within the
-3% limit.
+(run 14 in the run records, the release run). The clock trunk runs on M6
+and M7. The static drop with 2 mW a bank is 1.01% (7.06 mV) at the typical
+corner, within the 3% limit.
 
 Budgets
 -------
@@ -278,11 +284,14 @@ of the flop's, so they have about 925 ps.
 
 Every core-clock input at 0 ps minimum input delay needs a hold cell at FF,
 which the plan put at about 740 cells in the port rows. The routed layout
-of run 13 has 2,175 hold delay cells: 1,210 on paths from input ports (880
+of run 14 has 2,175 hold delay cells: 1,210 on paths from input ports (880
 of them on ``enq_data``), 413 at bank inputs for the bank's 50 ps hold, 350
-at scan inputs and 202 elsewhere. The static drop limit is 3% of the supply
-on each rail, with 2 mW for each bank. SLVT cells are at most 35% of all
-cells.
+at scan inputs and 202 elsewhere. The routed repair runs one corner a
+session, as the sign-off times them: setup, the electrical limits and hold
+with the slow corner loaded, then hold with the fast corner loaded.
+
+The static drop limit is 3% of the supply on each rail, with 2 mW for each
+bank. SLVT cells are at most 35% of all cells.
 
 The plan's size estimate at 40 entries, built from the flops up, is about
 8,800 flops (entry state 1,600, masks 2,560, search pipeline 1,450, drain

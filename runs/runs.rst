@@ -154,3 +154,13 @@ shift constraints still changing.
      - 0
      - pass
      - 7,090 (cells)
+   * - 14
+     - release 1.0, ``make signoff`` from a clean checkout
+     - 3d3c4b4
+     - sign-off, own checks and views
+     - +131.0
+     - 0
+     - +5.9
+     - 0
+     - pass
+     - 7,090 (cells)
