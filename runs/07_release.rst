@@ -63,3 +63,18 @@ The two diagnostics ran on run 14's build after it: ``make pnr-hold-cells``
 counted 2,175 hold delay cells (1,210 input port, 413 bank input, 350 scan
 input, 202 other), and ``make v1-pattern`` found no power-grid V1 cut
 without an M2 end-cap and no pattern pair over the whole GDS.
+
+Run 15, the release bars on run 14's build, took 19 minutes and gave the
+same figures:
+
+.. code-block:: text
+
+   signoff run signoff/kvsq.toml --release
+   PASS  lock         2 of 2 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  record       19 of 19 items passed
+   SIGNOFF PASS kvsq: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   figures: ... setup_slack_ns=0.13096 hold_slack_ns=0.005915 ... power_mw=64.831 ...
+
+``make ci`` in a clean clone of the commit that records this release
+passed in 8 minutes.

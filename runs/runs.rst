@@ -164,3 +164,13 @@ shift constraints still changing.
      - 0
      - pass
      - 7,090 (cells)
+   * - 15
+     - release bars (``--release``) on run 14's build
+     - 3d3c4b4
+     - sign-off
+     - +131.0
+     - 0
+     - +5.9
+     - 0
+     - pass
+     - 7,090 (cells)

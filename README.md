@@ -21,8 +21,9 @@ each step, and their versions, are listed in `tools/README.rst`.
 
 This is release 1.0, commit `3d3c4b4`. `make signoff` in a clean checkout
 of that commit gave SIGNOFF PASS for `kvsq`, 29 checks with the lock
-compared, and every own check passed (run 14 of `runs/runs.rst`);
-`signoff run signoff/kvsq.toml --release` on that build is run 15.
+compared, and every own check passed (run 14 of `runs/runs.rst`).
+`signoff run signoff/kvsq.toml --release` on that build gave SIGNOFF PASS
+with the release bars, 29 checks (run 15).
 `signoff/pending` is empty. The RTL is frozen at 48 entries, with a die of
 254.394 x 65.340 um and a core of 252.234 x 63.180 um. The figures below
 come from run 14 unless the row names another.
