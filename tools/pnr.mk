@@ -326,3 +326,58 @@ views-check-bad: $(VIEWS_FILES) $(VIEWS_SLACKS)
 pnr-hold-cells: $(PNR_DIR)/final.odb
 	$(call pnr_run,flow/hold_cells.tcl,hold_cells)
 	@cat $(PNR_DIR)/reports/hold_cells.rpt
+
+# top-level trial of the views: the abstract placed, routed to every signal
+# pin and timed with each corner's model, a diagnostic with its own check
+TRIAL_DIR ?= $(VIEWS_DIR)/top
+TRIAL_HOOKS ?= tools/trial_hooks.tcl
+TRIAL_CORNERS := slow typical fast
+TRIAL_BAD := build/tests/trial_top_bad
+TRIAL_NETLIST := $(TRIAL_DIR)/kvsq_trial.v
+TRIAL_SOURCES := flow/trial_settings.tcl flow/settings.tcl $(PNR_HOOKS) $(TRIAL_HOOKS)
+TRIAL_TIMING := $(foreach corner,$(TRIAL_CORNERS),$(TRIAL_DIR)/timing_$(corner).json)
+TRIAL_CHECK = python3 checks/trial_top_check.py --netlist $(VIEWS_DIR)/$(DESIGN_TOP).v \
+	--timing $(foreach corner,$(TRIAL_CORNERS),$(corner)=$(TRIAL_DIR)/timing_$(corner).json)
+TRIAL_ENV = TRIAL_HOOKS=$(TRIAL_HOOKS) TRIAL_NETLIST=$(TRIAL_NETLIST)
+
+.PHONY: views-top views-top-bad
+
+$(TRIAL_NETLIST): flow/trial_netlist.py flow/trial_settings.tcl $(VIEWS_DIR)/$(DESIGN_TOP).v
+	@mkdir -p $(@D)
+	python3 flow/trial_netlist.py $(VIEWS_DIR)/$(DESIGN_TOP).v --block $(DESIGN_TOP) --settings flow/trial_settings.tcl -o $@
+
+$(TRIAL_DIR)/route.json: flow/trial_top.tcl $(TRIAL_SOURCES) $(VIEWS_DIR)/$(DESIGN_TOP).lef $(TRIAL_NETLIST)
+	$(call views_run,flow/trial_top.tcl,trial_route,$(TRIAL_ENV) TRIAL_OUT=$(TRIAL_DIR) TRIAL_LEF=$(VIEWS_DIR)/$(DESIGN_TOP).lef)
+
+define trial_corner
+$(TRIAL_DIR)/timing_$(1).json: flow/trial_timing.tcl $(TRIAL_SOURCES) constraints/trial_top.sdc $(VIEWS_DIR)/$(DESIGN_TOP)_$(1).lib $(TRIAL_DIR)/route.json
+	$$(call views_run,flow/trial_timing.tcl,trial_timing_$(1),$(TRIAL_ENV) TRIAL_CORNER=$(1) TRIAL_LIB=$(VIEWS_DIR)/$(DESIGN_TOP)_$(1).lib \
+		TRIAL_LEF=$(VIEWS_DIR)/$(DESIGN_TOP).lef TRIAL_SPEF=$(TRIAL_DIR)/trial_top.spef TRIAL_OUT=$$@)
+endef
+$(foreach corner,$(TRIAL_CORNERS),$(eval $(call trial_corner,$(corner))))
+
+views-top: $(VIEWS_FILES) $(TRIAL_DIR)/route.json $(TRIAL_TIMING)
+	$(TRIAL_CHECK) --route $(TRIAL_DIR)/route.json
+
+# Each wrong copy of the abstract is routed as the good one is, and each
+# wrong model timed at its corner, with the good reports for the rest; the
+# check must fail on the item that the copy breaks.
+views-top-bad: $(VIEWS_FILES) $(TRIAL_DIR)/route.json $(TRIAL_TIMING)
+	python3 tests/cases/trial_top_bad/make_bad.py $(VIEWS_DIR)/$(DESIGN_TOP).lef $(VIEWS_DIR)/$(DESIGN_TOP)_slow.lib $(TRIAL_BAD)
+	@for case in $(TRIAL_BAD)/*/; do \
+		case=$${case%/}; expected=$$(cat $$case/expected); route=$(TRIAL_DIR)/route.json; timing=; \
+		if [ -f $$case/$(DESIGN_TOP).lef ]; then \
+			echo "views: trial_route $$case"; route=$$case/route.json; \
+			$(TRIAL_ENV) TRIAL_OUT=$$case TRIAL_LEF=$$case/$(DESIGN_TOP).lef PNR_DIR=$(PNR_DIR) PNR_HOOKS=$(PNR_HOOKS) \
+				VIEWS_THREADS=$(VIEWS_THREADS) $(PNR_TOOL) -exit flow/trial_top.tcl > $$case/route.log 2>&1; \
+		else \
+			echo "views: trial_timing_slow $$case"; timing="--timing slow=$$case/timing_slow.json"; \
+			$(TRIAL_ENV) TRIAL_CORNER=slow TRIAL_LIB=$$case/$(DESIGN_TOP)_slow.lib TRIAL_LEF=$(VIEWS_DIR)/$(DESIGN_TOP).lef \
+				TRIAL_SPEF=$(TRIAL_DIR)/trial_top.spef TRIAL_OUT=$$case/timing_slow.json PNR_DIR=$(PNR_DIR) PNR_HOOKS=$(PNR_HOOKS) \
+				VIEWS_THREADS=$(VIEWS_THREADS) $(PNR_TOOL) -exit flow/trial_timing.tcl > $$case/timing.log 2>&1; \
+		fi; \
+		if $(TRIAL_CHECK) --route $$route $$timing > $$case.log 2>&1; then \
+			echo "trial check passed $$case"; exit 1; fi; \
+		grep -q "^FAIL  $$expected" $$case.log || { \
+			echo "$$case fails, but not on $$expected:"; grep FAIL $$case.log; exit 1; }; \
+		echo "$$case fails as it must:"; grep "^FAIL  $$expected" $$case.log; done
