@@ -18,6 +18,10 @@ COMPARE_LOAD_FF = 10.0
 EXCEPTIONS = {"set_false_path", "set_multicycle_path", "set_max_delay", "set_min_delay", "set_case_analysis",
               "set_disable_timing", "set_clock_groups", "create_generated_clock"}
 STRAP_SHARE = 0.9
+# the chip's straps enter the block on the top layer through each strap's
+# column, which the abstract may leave open up to this far beside the strap, in um
+TOP_LAYER = "M7"
+STRAP_CLEARANCE = 0.1
 
 
 class Unreadable(Exception):
@@ -264,17 +268,55 @@ def check_lef(report, macro, ports, layers, gds_box):
     obs_faults = []
     if set(macro["obs"]) != ALLOWED_LAYERS:
         obs_faults.append(f"obstructions on {sorted(macro['obs'])}, want {sorted(ALLOWED_LAYERS)}")
-    die_area = region([die], scale).area()
     for layer in sorted(ALLOWED_LAYERS & set(macro["obs"])):
         blocked = region(macro["obs"][layer], scale)
         pins = region([box for pin in macro["pins"].values() for on, box in pin["shapes"] if on == layer], scale)
         outside = blocked - region([die], scale)
-        if (blocked & pins).area() or outside.area() or blocked.area() + pins.area() != die_area:
+        opening = region([die], scale) - blocked - pins
+        stray = opening - strap_columns(macro, scale) if layer == TOP_LAYER else opening
+        if (blocked & pins).area() or outside.area() or stray.area():
             obs_faults.append(f"{layer}: {blocked.area() / scale**2:.3f} um2 blocked, {pins.area() / scale**2:.3f} um2 of pins,"
-                              f" {(blocked & pins).area() / scale**2:.3f} um2 over pins, die {die_area / scale**2:.3f} um2")
+                              f" {(blocked & pins).area() / scale**2:.3f} um2 over pins, {outside.area() / scale**2:.3f} um2"
+                              f" outside the die, {stray.area() / scale**2:.3f} um2 open off the strap columns")
+    open_columns = top_layer_opening(macro, scale).count() if not obs_faults else 0
     report.item("lef obstructions", not obs_faults,
-                "; ".join(obs_faults[:3]) or f"{', '.join(sorted(ALLOWED_LAYERS))} blocked over the die outside the pins")
+                "; ".join(obs_faults[:3]) or f"{', '.join(sorted(ALLOWED_LAYERS))} blocked over the die outside the pins,"
+                f" {open_columns} strap columns open on {TOP_LAYER}")
     return set(macro["pins"])
+
+
+# columns of the supply straps on the top layer, from edge to edge and as
+# wide as the clearance allows
+def strap_columns(macro, scale):
+    height = macro["size"][1]
+    boxes = [(box[0] - STRAP_CLEARANCE, 0.0, box[2] + STRAP_CLEARANCE, height)
+             for pin in macro["pins"].values() if pin["use"] in ("POWER", "GROUND")
+             for layer, box in pin["shapes"] if layer == TOP_LAYER]
+    return region(boxes, scale)
+
+
+# what the abstract leaves open on the top layer, outside the pins
+def top_layer_opening(macro, scale):
+    die = (0.0, 0.0, *macro["size"])
+    pins = [box for pin in macro["pins"].values() for layer, box in pin["shapes"] if layer == TOP_LAYER]
+    return region([die], scale) - region(macro["obs"][TOP_LAYER], scale) - region(pins, scale)
+
+
+# no metal of the layout in what the abstract leaves open on the top layer
+def check_open_columns(report, macro, layout, lyt):
+    import klayout.db as db
+    found = re.search(rf"'{TOP_LAYER} : (\d+)/(\d+)'", read_text(lyt))
+    if not found:
+        raise Unreadable(f"{lyt} maps no {TOP_LAYER}")
+    scale = round(1 / layout.dbu)
+    opening = top_layer_opening(macro, scale)
+    index = layout.find_layer(int(found.group(1)), int(found.group(2)))
+    metal = db.Region() if index is None else db.Region(layout.top_cells()[0].begin_shapes_rec(index))
+    inside = metal & opening
+    report.item("gds strap columns", inside.is_empty(),
+                f"{TOP_LAYER} metal of the GDS in the open strap columns: {inside.count()} shapes, {inside.area() / scale**2:.4f} um2"
+                if not inside.is_empty() else
+                f"no {TOP_LAYER} metal of the GDS in the {opening.area() / scale**2:.3f} um2 that the abstract leaves open")
 
 
 # GDS
@@ -299,7 +341,7 @@ def read_gds(path, top):
     for index in layout.layer_indexes():
         for shape in tops[0].shapes(index).each(db.Shapes.STexts):
             labels.add(shape.text_string)
-    return (box.left, box.bottom, box.right, box.top), labels
+    return (box.left, box.bottom, box.right, box.top), labels, layout
 
 
 # Liberty
@@ -905,6 +947,7 @@ def main():
             report.item("gds labels", gds[1] == pins,
                         f"{len(pins - gds[1])} pins without a label, {len(gds[1] - pins)} labels without a pin"
                         if gds[1] != pins else f"a label for each of the {len(pins)} LEF pins")
+            attempt("gds strap columns", check_open_columns, report, macro, gds[2], platform["klayout_tech_file"][0])
 
     views = {}
     for corner in args.corners:

@@ -143,11 +143,11 @@ the wires of the south neighbour arrive on both layers.
 Keep-out
 ~~~~~~~~
 
-The abstract blocks M1 to M7 over the whole outline outside the pins, and
-the stack has no layer above M7. The chip therefore places no cell and draws
-no wire over the block, and reaches each pin from outside the outline on the
-pin's own layer. The only chip metal inside the outline is the M7 supply
-wiring that meets the straps below.
+The abstract blocks M1 to M7 over the whole outline outside the pins and
+the M7 strap columns below, and the stack has no layer above M7. The chip
+therefore places no cell and draws no wire over the block, and reaches each
+pin from outside the outline on the pin's own layer. The only chip metal
+inside the outline is the M7 supply wiring that meets the straps.
 
 Supply
 ------
@@ -188,8 +188,12 @@ the block's M7 track grid, which starts at x = 0.016 um with a 0.064 um
 step, so a placement that puts these tracks on the chip's own M7 tracks keeps
 both grids aligned. The straps end about 1.07 um inside the north and south
 edges, and that margin holds no other M7 shape in the strap columns. The
-abstract blocks M7 there as elsewhere, so the chip draws its straps across
-the margin as supply wiring.
+abstract leaves each strap's column open on M7 from the south edge to the
+north edge, 0.072 um wider than the strap on each side, which is the spacing
+that a 0.288 um wire asks. The chip draws its straps across the margin in
+these columns as supply wiring, and a router then finds no obstruction in
+their way. The views check holds the open columns free of any other M7
+shape of the layout.
 
 Layer split
 ~~~~~~~~~~~
@@ -533,7 +537,7 @@ read with every corner loaded. Each file name starts with ``kvsq``.
    * - abstract
      - ``kvsq.lef``
      - outline, pins and supply straps as above, M1 to M7 blocked outside
-       the pins
+       the pins and the strap columns
    * - timing
      - ``kvsq_slow.lib``, ``kvsq_typical.lib``, ``kvsq_fast.lib``
      - one model a corner, from the functional constraints without driving

@@ -7,6 +7,8 @@ import re
 import shutil
 import sys
 
+import klayout.db as db
+
 views, out = (os.path.abspath(path) for path in sys.argv[1:3])
 top = "kvsq"
 
@@ -77,3 +79,17 @@ case("sdc_reason", "sdc shift",
 
 # one corner's parasitics missing
 case("spef_missing", "files", {f"{top}_fast.spef": None})
+
+# M7 left open beside the strap columns, where the block has its own wires
+case("lef_open", "lef obstructions",
+     {f"{top}.lef": substitute(r"^(    LAYER M7 ;\n)     RECT  [^\n]*\n", r"\1", lef, "first M7 obstruction")})
+
+# an M7 shape of the layout in an open strap column, over the south margin
+# (M7 is 70/0 in the kit's layer map)
+case("gds_column", "gds strap columns", {f"{top}.gds": None})
+layout = db.Layout()
+layout.read(os.path.join(views, f"{top}.gds"))
+strap = re.search(r"^  PIN VDD\n.*?RECT\s+(\S+) (\S+) (\S+) (\S+) ;", lef, re.M | re.S)
+x0, y0, x1, _ = (float(value) for value in strap.groups())
+layout.top_cells()[0].shapes(layout.layer(70, 0)).insert(db.DBox(x0, y0 / 4, x1, y0 / 2))
+layout.write(os.path.join(out, "gds_column", f"{top}.gds"))
