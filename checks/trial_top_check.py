@@ -79,7 +79,7 @@ def check_route(report, route, bits):
     report.item("router markers", route["markers"] == 0, f"{route['markers']} on signal wires after detailed route")
     report.item("global route overflow", route["overflow"] == 0, f"{route['overflow']} gcell edges short of free tracks")
     report.item("placement", route["placement_faults"] == 0, f"{route['placement_faults']} faults in the legal placement")
-    report.note("supply straps",
+    report.item("supply straps", route["straps_met"] == route["strap_pins"] > 0 and route["supply_markers"] == 0,
                 f"{route['straps_met']} of {route['strap_pins']} block straps met by the parent's M7 grid, "
                 f"{route['supply_markers']} router markers on the supply wiring alone")
     report.note("run time", f"{route['wall']:.1f} s in the router, die {route['die'][0]} x {route['die'][1]} um")

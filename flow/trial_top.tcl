@@ -199,10 +199,10 @@ add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers [list M2 $PDN_PIN_LAYER] -min_width_layers {M3 M4 M5 M6}
 pdngen -skip_trim
 
-# The grid stops short of the block, whose abstract blocks M7 over the
-# margin between its outline and its straps. Each parent strap therefore
-# continues across the block on its column, as supply wiring, and the
-# router's markers on these alone are counted apart from the signal ones.
+# The grid stops short of the block. Each parent strap therefore continues
+# across it on its column, over the margin between the outline and the
+# block's strap, as supply wiring. The router's markers on that wiring alone
+# are counted apart from the signal ones.
 proc strap_bridge {net layer x0 y0 x1 y1} {
     set below ""
     set above ""

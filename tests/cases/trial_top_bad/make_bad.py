@@ -29,6 +29,16 @@ def pin_shape(name):
     return match.group(1), [float(value) for value in match.group(2).split()]
 
 
+# end of the Liberty group that starts at start
+def group_end(text, start):
+    depth = 0
+    for at in range(text.index("{", start), len(text)):
+        depth += {"{": 1, "}": -1}.get(text[at], 0)
+        if depth == 0:
+            return at + 1
+    sys.exit("make_bad.py: a Liberty group is never closed")
+
+
 shutil.rmtree(out, ignore_errors=True)
 os.makedirs(out)
 
@@ -44,6 +54,18 @@ if count != 1 or text.count(f"{y1 + setback:g} ;") == lef.count(f"{y1 + setback:
     sys.exit(f"make_bad.py: PIN {name} or the OBS not found")
 case("set_back_pin", "router markers", text)
 
+# the margin below one supply strap blocked on M7 again, as the abstract
+# had it before the strap columns were left open
+strap = re.search(r"^  PIN VDD\n.*?LAYER (\S+) ;\s*RECT\s+([^;]+);", lef, re.M | re.S)
+if not strap:
+    sys.exit("make_bad.py: PIN VDD not found")
+x0, y0, x1, y1 = (float(value) for value in strap.group(2).split())
+margin = f"    LAYER {strap.group(1)} ;\n     RECT  {x0:g} 0 {x1:g} {y0:g} ;\n"
+text, count = re.subn(r"^  OBS\n", lambda match: match.group(0) + margin, lef, count=1, flags=re.M)
+if count != 1:
+    sys.exit("make_bad.py: no OBS in the abstract")
+case("strap_margin", "supply straps", text)
+
 # one signal pin left out of the abstract
 text, count = re.subn(r"^  PIN enq_data\[0\]\n.*?^  END enq_data\[0\]\n", "", lef, count=1, flags=re.M | re.S)
 if count != 1:
@@ -51,15 +73,6 @@ if count != 1:
 case("missing_pin", "route report", text)
 
 # the setup and hold arcs of one read input taken out of the model
-def group_end(text, start):
-    depth = 0
-    for at in range(text.index("{", start), len(text)):
-        depth += {"{": 1, "}": -1}.get(text[at], 0)
-        if depth == 0:
-            return at + 1
-    sys.exit("make_bad.py: a Liberty group is never closed")
-
-
 start = liberty.find('pin("enq_valid") {')
 if start < 0:
     sys.exit('make_bad.py: pin("enq_valid") not found')
