@@ -557,6 +557,50 @@ The corners are SS at 0.63 V and 100 C, TT at 0.70 V and 25 C, and FF at
 0.77 V and 0 C. ASAP7 has one set of extraction rules, so the three
 parasitics files hold the same extraction.
 
+Trial in a parent
+~~~~~~~~~~~~~~~~~
+
+``make views-top`` places the abstract at R0 in a small parent, with one
+``BUFx2_ASAP7_75t_L`` in the parent rows for each signal pin and a parent
+port on the die edge that the pin faces. The block's origin lies 20.736 um
+and 17.28 um from the die's corner, so every pin and strap is on a parent
+track. The parent's M7 grid continues each strap across the block, the
+parent is routed on M2 to M7, and it is then timed with each corner's model,
+one corner a session.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - item
+     - result
+   * - signal pins joined by routed wire
+     - 2,054 of 2,054
+   * - router markers after detailed route
+     - 0
+   * - global-route overflow
+     - 0
+   * - block straps met by the parent's grid
+     - 78 of 78, no marker
+   * - block pins on a timed path
+     - 2,026 of 2,054
+
+The other 28 pins have no arc in any model. 27 are inputs that no cell of
+the block reads: ``apb_addr[1:0]``, ``apb_enable`` and ``apb_wdata[31:8]``.
+The last is ``scan_en``, because the models are written from the functional
+constraints, which hold it at 0. The shift mode therefore cannot be timed at
+the chip with these models.
+
+The models carry the block's clock insertion, and the trial counts the port
+budgets from the parent's clock ports rather than from the mean register
+arrival that Port budgets names. Its clock pins are also driven by a
+``BUFx2_ASAP7_75t_L`` each. At the block's ``clk`` inputs its setup slack is
+therefore about 270 ps (SS) to 160 ps (FF) above the block's own port slack,
+and its hold slack and the setup slack at the outputs lie about as far
+below. These offsets are the insertion, the parent's clock buffer and the
+parent's port buffers, and the figures of the models are consistent with
+the block's own timing.
+
 Estimates
 ~~~~~~~~~
 

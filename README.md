@@ -57,6 +57,7 @@ platform under `$FLOW_HOME/platforms/asap7`. Results go to `build/`.
 | `make synth`, `make pnr` | synthesis; placement |
 | `make pnr-final pnr-gds gds-check` | clock tree, routing, ECO, final views, GDS and its layer check |
 | `make views` | the views for chip integration in `build/views`, from the final layout, and their check |
+| `make views-top views-top-bad` | the views placed, routed and timed in a small parent, the trial's check, and its wrong inputs |
 | `make model` | the Murphi models of the queue protocol and the search pipeline (needs the `rumur` package) |
 | `make bench-sizes` | the full-queue bench case at 32 and 48 entries |
 | `make bench-apb-bad` | the registers bench run against two wrong register slaves, which its back-to-back transfers must catch |
@@ -79,6 +80,9 @@ unchecked.
   413 for the banks' 50 ps hold.
 - The bank macro has a typical view only, so paths through it, its power and
   the IR drop are estimates.
+- The timing models come from the functional constraints, which hold
+  `scan_en` at 0, so it has no arc in them and the chip cannot time the
+  shift mode with them (the top-level trial, `runs/08_top_trial.rst`).
 
 What was run for this release: `make signoff` from a clean checkout, which
 is the whole sign-off, the project's own scan shift, four-state, GDS layer,
