@@ -50,7 +50,7 @@ def netlist_ports(path, module):
     bits = {}
     for direction, msb, lsb, name in re.findall(
             r"^\s*(input|output|inout)\s+(?:\[(\d+):(\d+)\]\s+)?(\w+)\s*;", body, re.M):
-        if msb is None or msb == "":
+        if not msb:
             bits[name] = direction
         else:
             low, high = sorted((int(msb), int(lsb)))

@@ -1,7 +1,6 @@
-# Parent of the top-level trial of the views: one buffer at each block pin,
-# the ports named as the block's. The port delays are the block's budgets
-# counted from the parent's clock ports, so the block's own clock insertion,
-# which its timing model carries, is not in them.
+# The port delays are the block's budgets counted from the parent's clock
+# ports, so they leave out the block's clock insertion, which its timing
+# model carries.
 
 # clocks, in ps
 create_clock -name clk -period 1250 [get_ports clk]

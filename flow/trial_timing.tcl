@@ -75,9 +75,6 @@ foreach pin [get_pins -of_objects $inst] {
         [slack_value $pin slack_max] [slack_value $pin slack_min] [sta::pin_sim_logic_value $pin]]
 }
 
-with_output_to_variable unconstrained {check_setup -verbose -unconstrained_endpoints}
-puts $unconstrained
-
 set out [open $::env(TRIAL_OUT) w]
 puts $out [format {{"corner": "%s", "lib": "%s", "setup": %.2f, "hold": %.2f, "seconds": %.1f, "pins": {%s}}} \
     $corner $::env(TRIAL_LIB) [worst_slack -max] [worst_slack -min] \

@@ -33,7 +33,6 @@ link_design $TRIAL_TOP
 
 set db [ord::get_db]
 set block [ord::get_db_block]
-set tech [$db getTech]
 set dbu [$block getDbUnitsPerMicron]
 
 proc um {value} {

@@ -82,7 +82,7 @@ unchecked.
   the IR drop are estimates.
 - The timing models come from the functional constraints, which hold
   `scan_en` at 0, so it has no arc in them and the chip cannot time the
-  shift mode with them (the top-level trial, `runs/08_top_trial.rst`).
+  shift mode with them, as the run record of the top-level trial shows.
 
 What was run for this release: `make signoff` from a clean checkout, which
 is the whole sign-off, the project's own scan shift, four-state, GDS layer,
