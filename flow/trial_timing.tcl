@@ -50,6 +50,7 @@ if {[llength $unmatched]} {
 
 # the block's arcs by the pin that they end on, or start from for a check
 set inst [get_cells $TRIAL_INSTANCE]
+set roles {}
 foreach edge [get_timing_edges -of_objects $inst] {
     if {![regexp {^(\S+) -> (\S+) (.+)$} [get_full_name $edge] -> from to role]} {
         error "timing edge not understood: [get_full_name $edge]"
