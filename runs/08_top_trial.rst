@@ -263,7 +263,7 @@ In a worktree with a copy of the release build: ``make views`` (the views
 found up to date, then rebuilt once by the abstract's fix), ``make
 views-check-bad`` after the fix (ten wrong copies and the comparison's, each
 failing as it must), ``make views-top`` and ``make views-top-bad``, which
-took 6 s and 10 s. ``make -n ci`` gave the same commands with and without
+took 6 s and 12 s. ``make -n ci`` gave the same commands with and without
 the new targets. ``make ci``, the sign-off and the layout flow were not run,
 and the layout was not touched. The parent's grid was not analysed for
 drop, no DRC deck ran on the parent, and nothing checked that its wires keep
