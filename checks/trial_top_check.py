@@ -94,13 +94,14 @@ def check_timing(report, timing, corner, bits, unread):
     held = []
     for name, pin in sorted(pins.items()):
         constant = pin["value"] in ("0", "1")
+        # a pin held constant here must still have arcs, so that the chip
+        # can time it in the mode that sets it free
         if not pin["arcs"]:
             if name in unread:
                 continue
+            no_arc.append(name)
             if constant:
                 held.append(name)
-                continue
-            no_arc.append(name)
         elif pin["setup"] is None and pin["hold"] is None and not constant:
             untimed.append(name)
         elif constant:

@@ -72,15 +72,22 @@ if count != 1:
     sys.exit("make_bad.py: PIN enq_data[0] not found")
 case("missing_pin", "route report", text)
 
-# the setup and hold arcs of one read input taken out of the model
-start = liberty.find('pin("enq_valid") {')
-if start < 0:
-    sys.exit('make_bad.py: pin("enq_valid") not found')
-pin = liberty[start:group_end(liberty, start)]
-stripped = pin
-while "timing() {" in stripped:
-    at = stripped.index("timing() {")
-    stripped = stripped[:at] + stripped[group_end(stripped, at):]
-if stripped == pin:
-    sys.exit("make_bad.py: enq_valid has no timing groups")
-case("liberty_arc", "timing slow", liberty.replace(pin, stripped, 1), liberty_path)
+# the setup and hold arcs of a read input taken out of the model: enq_valid,
+# which the parent times, and scan_en, which it holds at 0 as a model
+# written with scan_en held would leave it
+def without_arcs(name):
+    start = liberty.find(f'pin("{name}") {{')
+    if start < 0:
+        sys.exit(f'make_bad.py: pin("{name}") not found')
+    pin = liberty[start:group_end(liberty, start)]
+    stripped = pin
+    while "timing() {" in stripped:
+        at = stripped.index("timing() {")
+        stripped = stripped[:at] + stripped[group_end(stripped, at):]
+    if stripped == pin:
+        sys.exit(f"make_bad.py: {name} has no timing groups")
+    return liberty.replace(pin, stripped, 1)
+
+
+case("liberty_arc", "timing slow", without_arcs("enq_valid"), liberty_path)
+case("held_pin_arc", "timing slow", without_arcs("scan_en"), liberty_path)
