@@ -276,7 +276,7 @@ $(foreach mode,$(VIEWS_MODES),$(eval $(call views_mode,$(mode))))
 $(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS),$(eval $(call views_mode_corner,$(mode),$(corner)))))
 
 $(VIEWS_WORK)/model.sdc: $(VIEWS_WORK)/arrival_$(VIEWS_MODEL_MODE).json
-	python3 flow/handoff_sdc.py --no-driving-cell $(VIEWS_CONSTRAINTS)/$(DESIGN_TOP)_$(VIEWS_MODEL_MODE).sdc $< -o $@
+	python3 flow/handoff_sdc.py --timing-model $(VIEWS_CONSTRAINTS)/$(DESIGN_TOP)_$(VIEWS_MODEL_MODE).sdc $< -o $@
 
 $(VIEWS_WORK)/abstract.lef $(VIEWS_DIR)/$(DESIGN_TOP)_pg.v &: $(VIEWS_WORK)/inputs.md5
 	$(call views_run,flow/view_abstract.tcl,abstract,VIEWS_LEF=$(VIEWS_WORK)/abstract.lef VIEWS_NETLIST=$(VIEWS_DIR)/$(DESIGN_TOP)_pg.v)
