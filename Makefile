@@ -53,7 +53,7 @@ signoff: pnr-final pnr-gds pnr-routed-image
 
 signoff-own: pnr-final pnr-gds
 	$(MAKE) scan-shift scan-shift-bad xcheck xcheck-bad gds-check gds-check-bad floorplan-check floorplan-check-bad \
-		views views-check-bad
+		views views-check-bad views-top views-top-bad
 	python3 checks/targets.py --netlist $(PNR_DIR)/final.v
 	tests/cases/targets_bad/make_bad.sh $(PNR_DIR)/final.v build/tests/targets_bad/final.v
 	! python3 checks/targets.py --netlist build/tests/targets_bad/final.v

@@ -541,7 +541,7 @@ read with every corner loaded. Each file name starts with ``kvsq``.
    * - timing
      - ``kvsq_slow.lib``, ``kvsq_typical.lib``, ``kvsq_fast.lib``
      - one model a corner, from the functional constraints without driving
-       cells
+       cells and with ``scan_en`` free, so that it has its arcs
    * - netlist
      - ``kvsq.v``, ``kvsq_pg.v``
      - the final netlist without fill cells, and the same with ``VDD`` and
@@ -584,12 +584,14 @@ one corner a session.
      - 78 of 78, no marker
    * - block pins on a timed path
      - 2,026 of 2,054
+   * - block pins with arcs in each model
+     - 2,027 of 2,054
 
-The other 28 pins have no arc in any model. 27 are inputs that no cell of
-the block reads: ``apb_addr[1:0]``, ``apb_enable`` and ``apb_wdata[31:8]``.
-The last is ``scan_en``, because the models are written from the functional
-constraints, which hold it at 0. The shift mode therefore cannot be timed at
-the chip with these models.
+The 27 pins without arcs are inputs that no cell of the block reads
+(``apb_addr[1:0]``, ``apb_enable`` and ``apb_wdata[31:8]``). ``scan_en`` has
+setup and hold arcs against ``clk`` and ``apb_clk`` in every model, and the
+parent's functional constraints hold it at 0, as the chip's do outside the
+shift mode.
 
 The models carry the block's clock insertion, and the trial counts the port
 budgets from the parent's clock ports rather than from the mean register

@@ -376,7 +376,8 @@ the same extraction. Each model is written in a session with only its
 corner's libraries and parasitics loaded, because with several corners
 loaded the fast model takes the slow clock-to-output. The models are written
 without driving cells, which would add the clock driver's delay to every
-arc. Their clock-to-output arcs carry no on-chip variation derate.
+arc, and with ``scan_en`` free, because a port held by case analysis gets
+no arc. Their clock-to-output arcs carry no on-chip variation derate.
 
 The port budgets count from the mean clock arrival at the registers. The
 hand-off constraints give each budget as a number against the clock with a

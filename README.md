@@ -52,7 +52,7 @@ platform under `$FLOW_HOME/platforms/asap7`. Results go to `build/`.
 | command | what it does |
 | --- | --- |
 | `make ci` | the test command: function checks and mutants, the flow through placement, equivalence of the placed netlist with the RTL, the early sign-off and the floorplan check |
-| `make` | everything from RTL to GDS, then the whole sign-off, the project's own checks and the views |
+| `make` | everything from RTL to GDS, then the whole sign-off, the project's own checks, the views and their trial in a parent |
 | `make stack` | the reduced stack under `build/platform` |
 | `make synth`, `make pnr` | synthesis; placement |
 | `make pnr-final pnr-gds gds-check` | clock tree, routing, ECO, final views, GDS and its layer check |
@@ -80,9 +80,6 @@ unchecked.
   413 for the banks' 50 ps hold.
 - The bank macro has a typical view only, so paths through it, its power and
   the IR drop are estimates.
-- The timing models come from the functional constraints, which hold
-  `scan_en` at 0, so it has no arc in them and the chip cannot time the
-  shift mode with them, as the run record of the top-level trial shows.
 
 What was run for this release: `make signoff` from a clean checkout, which
 is the whole sign-off, the project's own scan shift, four-state, GDS layer,
