@@ -8,7 +8,7 @@ L1 data cache to the south, and it uses every layer from M1 to M7 over its
 whole outline. Its supply pins are its own M7 straps, which the chip's M7
 grid meets. This chapter gives what the chip needs to place, feed, time and
 test the block. The figures are those of the final layout and its sign-off,
-run 14 in the run records, the release run.
+run 19 in the run records, the run of release 1.1.
 
 Outline
 -------
@@ -199,7 +199,7 @@ Layer split
 ~~~~~~~~~~~
 
 M6 and M7 carry the block's grid and its signals together (the plan,
-Power grid and the M6 and M7 split). In run 14 the split is as follows.
+Power grid and the M6 and M7 split). In run 19 the split is as follows.
 
 .. list-table::
    :header-rows: 1
@@ -389,7 +389,7 @@ that branch at the core period instead.
 Slack
 ~~~~~
 
-The worst slacks of run 14, in ps, with the committed constraints read one
+The worst slacks of run 19, in ps, with the committed constraints read one
 corner a session.
 
 .. list-table::

@@ -240,9 +240,9 @@ floorplan moves each bank by whole sites until its edges are clear.
 
 The track shares are counted from the grid stage's straps over the core's
 tracks, and the signal wire lengths are the sign-off's on the routed layout
-(run 14 in the run records, the release run). The clock trunk runs on M6
-and M7. The static drop with 2 mW a bank is 1.01% (7.06 mV) at the typical
-corner, within the 3% limit.
+(run 19 in the run records, the run of release 1.1). The clock trunk runs
+on M6 and M7. The static drop with 2 mW a bank is 1.01% (7.06 mV) at the
+typical corner, within the 3% limit.
 
 Budgets
 -------
@@ -284,7 +284,7 @@ of the flop's, so they have about 925 ps.
 
 Every core-clock input at 0 ps minimum input delay needs a hold cell at FF,
 which the plan put at about 740 cells in the port rows. The routed layout
-of run 14 has 2,175 hold delay cells: 1,210 on paths from input ports (880
+of run 19 has 2,175 hold delay cells: 1,210 on paths from input ports (880
 of them on ``enq_data``), 413 at bank inputs for the bank's 50 ps hold, 350
 at scan inputs and 202 elsewhere. The routed repair runs one corner a
 session, as the sign-off times them: setup, the electrical limits and hold

@@ -8,7 +8,8 @@ cell area the placer reports, taps and macros included. The commit is the
 one whose RTL and scripts made the run; runs 1 to 3 ran on working copies
 that the named commit and the few after it took in, and runs 11 and 12 on
 working copies of the named commit with the sign-off configuration and the
-shift constraints still changing.
+shift constraints still changing. Run 18 ran on the working copies that led
+to the named commit, with the views of run 14's build.
 
 .. list-table::
    :header-rows: 1
@@ -167,6 +168,56 @@ shift constraints still changing.
    * - 15
      - release bars (``--release``) on run 14's build
      - 3d3c4b4
+     - sign-off
+     - +131.0
+     - 0
+     - +5.9
+     - 0
+     - pass
+     - 7,090 (cells)
+   * - 16
+     - protocol models and their 19 broken variants (``make model``)
+     - 0207523
+     - model checking
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - 17
+     - full-queue bench at 32 and 48 entries (``make bench-sizes``)
+     - 0207523
+     - simulation
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - 18
+     - the views of release 1.0 in a parent (``make views-top``)
+     - 55592a6
+     - parent routed and timed
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - 312 supply markers, 0 after the fix
+     - n/a
+   * - 19
+     - release 1.1, ``make signoff`` from a clean checkout
+     - bcac177
+     - sign-off, own checks, views and their trial
+     - +131.0
+     - 0
+     - +5.9
+     - 0
+     - pass
+     - 7,090 (cells)
+   * - 20
+     - release bars (``--release``) on run 19's build
+     - bcac177
      - sign-off
      - +131.0
      - 0

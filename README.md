@@ -19,29 +19,32 @@ each step, and their versions, are listed in `tools/README.rst`.
 
 ## Status
 
-This is release 1.0, commit `3d3c4b4`. `make signoff` in a clean checkout
+This is release 1.1, commit `bcac177`. `make signoff` in a clean checkout
 of that commit gave SIGNOFF PASS for `kvsq`, 29 checks with the lock
-compared, and every own check passed (run 14 of `runs/runs.rst`).
+compared, and every own check passed, the views' trial in a parent
+included (run 19 of `runs/runs.rst`).
 `signoff run signoff/kvsq.toml --release` on that build gave SIGNOFF PASS
-with the release bars, 29 checks (run 15).
+with the release bars, 29 checks (run 20).
 `signoff/pending` is empty. The RTL is frozen at 48 entries, with a die of
-254.394 x 65.340 um and a core of 252.234 x 63.180 um. The figures below
-come from run 14 unless the row names another.
+254.394 x 65.340 um and a core of 252.234 x 63.180 um. The layout is that of
+release 1.0 byte for byte; release 1.1 corrects the abstract's M7 strap
+columns and gives `scan_en` its arcs in the timing models. The figures below
+come from run 19 unless the row names another.
 
 | target | requirement | measured | run |
 | --- | --- | --- | --- |
-| core clock, setup at SS 0.63 V 100 C | 1.25 ns, 40 ps uncertainty, 5% OCV | +131.0 ps | sign-off, run 14 |
-| hold at FF | 8 ps uncertainty | +5.9 ps | sign-off, run 14 |
-| setup after placement | within 5% of the period (-62 ps) | +100.8 ps, ideal clocks | placement, run 14 |
-| forwarding latency | at most 6 cycles | 5 cycles | bench `workload`, run 14 |
-| enqueue, search and drain rates | 100% each | 100%, 100%, 100% | bench `workload`, run 14 |
-| outline | about 4:1, 48% at the floorplan | 3.99:1, 48.0% at the floorplan, 56.7% final | floorplan check and ECO report, run 14 |
-| layers | signals and grid on M1 to M7, no shape above M7 | no wire above M7; no shape on M8, M9, V7, V8, V9 or Pad in the GDS | sign-off routing, GDS layer check, run 14 |
-| DRC | no class of error beyond a stock block's | router 0 markers; kit deck passes in its 37 of 182 windows | sign-off drc, run 14 |
-| static IR drop | 3% per rail, 2 mW per bank | 1.01% (7.06 mV) | sign-off ir, run 14 |
-| SLVT share | at most 35% of cells | 2.5% of 49,381 cells | SLVT check of the final netlist, run 14 |
+| core clock, setup at SS 0.63 V 100 C | 1.25 ns, 40 ps uncertainty, 5% OCV | +131.0 ps | sign-off, run 19 |
+| hold at FF | 8 ps uncertainty | +5.9 ps | sign-off, run 19 |
+| setup after placement | within 5% of the period (-62 ps) | +100.8 ps, ideal clocks | placement, run 19 |
+| forwarding latency | at most 6 cycles | 5 cycles | bench `workload`, run 19 |
+| enqueue, search and drain rates | 100% each | 100%, 100%, 100% | bench `workload`, run 19 |
+| outline | about 4:1, 48% at the floorplan | 3.99:1, 48.0% at the floorplan, 56.7% final | floorplan check and ECO report, run 19 |
+| layers | signals and grid on M1 to M7, no shape above M7 | no wire above M7; no shape on M8, M9, V7, V8, V9 or Pad in the GDS | sign-off routing, GDS layer check, run 19 |
+| DRC | no class of error beyond a stock block's | router 0 markers; kit deck passes in its 37 of 182 windows | sign-off drc, run 19 |
+| static IR drop | 3% per rail, 2 mW per bank | 1.01% (7.06 mV) | sign-off ir, run 19 |
+| SLVT share | at most 35% of cells | 2.5% of 49,381 cells | SLVT check of the final netlist, run 19 |
 | entry count | 32 to 48, nearest 47,000 synthesized cells | 48 (40,191 cells) | synthesis |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | sign-off, run 14 |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | sign-off, run 19 |
 
 ## Building
 
@@ -67,7 +70,7 @@ platform under `$FLOW_HOME/platforms/asap7`. Results go to `build/`.
 Nothing is open in the sign-off. These are what stays estimated, held or
 unchecked.
 
-- The deck reads 37 of the die's 182 windows. Over the whole GDS of run 14,
+- The deck reads 37 of the die's 182 windows. Over the whole GDS of run 19,
   the project's count of the V1 pattern that broke V1.S.3 before is 0.
 - Two mutants of the lower removal scan survive, so 29 of 30 and 19 of 20
   are caught. Each changes `removed` only when at least 42 uncommitted chunks
@@ -80,11 +83,19 @@ unchecked.
   413 for the banks' 50 ps hold.
 - The bank macro has a typical view only, so paths through it, its power and
   the IR drop are estimates.
+- The hand-off constraints count each mode's port budgets from one
+  register's clock pin, chosen with every corner loaded. Read one corner a
+  session, a port's slack differs from the committed constraints' by up to
+  18.4 ps.
+- The views' trial in a parent checks routing to every pin, the supply
+  straps and the models' arcs. Its slacks count from the parent's clock
+  ports and are no bar, and no DRC deck or drop analysis ran on the parent.
 
 What was run for this release: `make signoff` from a clean checkout, which
 is the whole sign-off, the project's own scan shift, four-state, GDS layer,
-floorplan and SLVT checks and the views with their checks, each with its
-wrong inputs (run 14), and the release bars on that build (run 15). The
-Murphi models and the bench at 32 and 48 entries were last run before the
-closure; the RTL has not changed since. See `runs/` for each record, and
+floorplan and SLVT checks, the views with their checks and their trial in a
+parent, each with its wrong inputs (run 19), and the release bars on that
+build (run 20). The Murphi models with their broken variants (run 16) and
+the bench at 32 and 48 entries (run 17) ran on the RTL of this release.
+See `runs/` for each record, and
 `doc/integration.rst` for the chip team.
