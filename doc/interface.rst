@@ -296,16 +296,50 @@ themselves they are ordered by acceptance. Column c holds bytes 8c to 8c+7.
   answer is a replay: ``fwd_replay`` is high and ``fwd_hit`` and
   ``fwd_data`` are zero.
 * If the starvation guard fires for this search, the answer is a replay too.
+* If FWD_OFF is set for this search and at least one byte has a winner, the
+  answer is a replay too (see Forwarding disable below).
 * Otherwise ``fwd_hit[b]`` is set for every byte with a winner,
   ``fwd_data`` holds the winner's byte there, and every other byte is zero.
 
-A search needs the banks if at least one byte has a winner and the search is
-not replayed for two winners in a column.
+A search needs the banks if at least one byte has a winner, FWD_OFF is clear
+for it and the search is not replayed for two winners in a column.
 
 If a recovery taken at edge k or k+1 removes a chunk that the search
 selects, its answer is not specified, because the position can be written
 again before the search reads the banks. Such a load is younger than the
 restored checkpoint, so the core squashes it too.
+
+Forwarding disable
+~~~~~~~~~~~~~~~~~~
+
+From release 1.2 on, bit FWD_OFF of register CONTROL turns store-to-load
+forwarding off for bring-up of the core. Release 1.1 has no CONTROL
+register.
+
+Each search takes the value of FWD_OFF once, in the cycle after edge k+2 for
+a search taken at edge k (stage A of the search pipeline), and its bank slot,
+its answer and the counters all follow that one value. While it is set, a
+search that would forward, with at least one byte that has a winner and no
+column with two, is answered with a replay: ``fwd_replay`` is high and
+``fwd_hit`` and ``fwd_data`` are zero. It counts in REPLAY_COUNT and not in
+HIT_COUNT. It does not need the banks, so the drain may read in its slot,
+and the starvation guard neither counts its cycle nor fires on it. Searches
+with no winner, replays for two winners in a column and guard replays
+answer as they do with FWD_OFF clear. Every answer still comes in the fifth
+cycle after its search.
+
+A write of CONTROL is taken at the ``apb_clk`` edge W that ends its setup
+cycle, one ``apb_clk`` cycle before the write completes. Let p be the first
+``clk`` edge at or after W. A search taken at edge p-2 or earlier sees the
+old value, a search taken at edge p-1 or p may see either value, and a
+search taken at edge p+1 or later sees the new one. Every search taken after
+the write completes therefore sees the new value. The same window applies
+when a register reset clears FWD_OFF, with W the first ``apb_clk`` edge at
+which the register domain is in reset.
+
+FWD_OFF is kept through a core reset, so a value written while the core is
+in reset holds for the first search after the core leaves reset. Only the
+register reset clears it.
 
 Commit
 ------
@@ -392,6 +426,14 @@ must restore the load's checkpoint and execute again with a new checkpoint
 opened directly before the load, so that the older chunks commit and drain
 first.
 
+While the core has FWD_OFF set, every load with a winner is replayed until
+that chunk drains, so a load on a chunk of its own checkpoint would wait for
+ever. The rule above is therefore widened: while the core has set FWD_OFF, a
+load replayed twice restores its checkpoint and executes again with a new
+checkpoint opened directly before it. A load replayed on runahead chunks is
+replayed until the runahead exit removes them, since runahead chunks never
+drain.
+
 Ages presented on ``ld_age`` lie at most 2N-1 positions ahead of the head.
 Chunks that the block has not yet taken, offered or not, are the core's own
 concern: a search never sees a chunk that waits on ``enq_valid`` with
@@ -436,6 +478,13 @@ Where requests meet
        access
    * - error event and clear of the same flag in one core cycle
      - the flag stays set
+   * - write of FWD_OFF and searches in flight
+     - each search answers by the old or the new value, as the window under
+       Forwarding disable gives, never by a mix, and its counters match its
+       answer
+   * - write of FWD_OFF and a core reset
+     - the write is taken and completes as usual, and the value holds for
+       the first search after the core reset ends
 
 Registers
 ---------
@@ -443,8 +492,8 @@ Registers
 The registers are 32 bits wide, on an APB3 slave. ``apb_addr[1:0]`` is
 ignored. ``apb_ready`` is high only in the access cycle that completes a
 transfer, also when the next setup phase follows at once with ``apb_sel``
-held high. ID and CONFIG live in the register domain and complete in the first
-access cycle. The others live in the core domain and are reached through a
+held high. ID, CONFIG and CONTROL live in the register domain and complete in
+the first access cycle, also while the core is in reset. The others live in the core domain and are reached through a
 request and acknowledge crossing, so an access to them takes wait states, at
 most 16 ``apb_clk`` cycles while both domains run. An access to an unmapped
 address completes in the first access cycle with ``apb_slverr``; a read
@@ -490,6 +539,12 @@ same core edge, and the 16-cycle bound counts the setup cycle.
      - see fields
      - 6:0 chunks in the queue, 14:8 committed lines not accepted, 17:16
        drain buffer lines in use, 24 cmt_drained
+   * - 0x014
+     - CONTROL
+     - RW
+     - 0
+     - 0 FWD_OFF, forwarding off (from release 1.2); cleared by the register
+       reset alone
    * - 0x020
      - ENQ_COUNT
      - RO
@@ -561,25 +616,28 @@ edge R+2, so the first chunk can be taken at edge R+3.
 
 A core reset clears the queue and the core-domain registers: GUARD to 64,
 ERROR and the counters to zero. The head, the tail and every other position
-of the queue start at {0, 0}. The register domain is not reset. An access
+of the queue start at {0, 0}. The register domain is not reset, and
+CONTROL keeps its value. An access
 to a core-domain register that the register domain starts while it sees the
 core in reset completes in its first access cycle with ``apb_slverr`` and
 read data zero. An access in progress when the core reset reaches it
 completes with ``apb_slverr`` within 8 ``apb_clk`` cycles. The register
 domain sees the core reset from about two ``apb_clk`` edges after ``rst_n``
 falls to about two after it rises; an access within three ``apb_clk`` cycles
-of either change may see either state. ID and CONFIG answer normally
+of either change may see either state. ID, CONFIG and CONTROL answer normally
 throughout.
 
 Register reset
 ~~~~~~~~~~~~~~
 
-Let A be the first ``apb_clk`` edge at which ``apb_rst_n`` is sampled high.
-The register domain is out of reset from edge A+2 on. While it is in reset,
+Let G be the first ``apb_clk`` edge at which ``apb_rst_n`` is sampled low.
+The register domain is in reset from edge G+2 on, and CONTROL is zero from
+that edge. Let A be the first ``apb_clk`` edge at which ``apb_rst_n`` is
+sampled high. The register domain is out of reset from edge A+2 on. While it is in reset,
 ``apb_ready``, ``apb_slverr`` and ``apb_rdata`` are low, so a transfer is
 never completed. A transfer that is waiting when the register domain leaves
-reset completes as usual. A register reset alone clears only the APB slave
-and both halves of the crossing. The queue runs on, and GUARD, ERROR and the
+reset completes as usual. A register reset alone clears only the APB slave,
+CONTROL and both halves of the crossing. The queue runs on, and GUARD, ERROR and the
 counters keep their values.
 
 Both resets
