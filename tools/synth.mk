@@ -8,12 +8,13 @@ SYNTH_SDC ?= constraints/kvsq_func.sdc
 SIGNOFF_SDC_DIR ?= /opt/signoff
 SYNTH_THREADS ?= 8
 SYNTH_EFFORT ?= high
+DESIGN_JSON ?= design.json
 
-ifneq ($(wildcard design.json),)
-DESIGN_TOP := $(shell python3 -c 'import json; print(json.load(open("design.json"))["top"])')
-RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
-RTL_INCLUDES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json")).get("inc", [])))')
-SYNTH_RESETS := $(shell python3 -c 'import json; d = json.load(open("design.json")); print(",".join(r["port"] for r in [d["reset"], *d.get("more_resets", [])]))')
+ifneq ($(wildcard $(DESIGN_JSON)),)
+DESIGN_TOP := $(shell python3 -c 'import json; print(json.load(open("$(DESIGN_JSON)"))["top"])')
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
+RTL_INCLUDES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)")).get("inc", [])))')
+SYNTH_RESETS := $(shell python3 -c 'import json; d = json.load(open("$(DESIGN_JSON)")); print(",".join(r["port"] for r in [d["reset"], *d.get("more_resets", [])]))')
 else
 DESIGN_TOP := kvsq
 RTL_FILES := $(wildcard rtl/*.sv)
@@ -35,7 +36,7 @@ synth: $(SYNTH_OUT)/$(DESIGN_TOP).v
 
 # The stamp holds the sums of the inputs and is rewritten only when they
 # change, so synthesis runs again on new content and never on a date alone.
-$(SYNTH_OUT).md5: $(RTL_FILES) $(SYNTH_SDC) tools/synth.tcl design.json $(PLATFORM_OUT)/platform.mk synth-force
+$(SYNTH_OUT).md5: $(RTL_FILES) $(SYNTH_SDC) tools/synth.tcl $(DESIGN_JSON) $(PLATFORM_OUT)/platform.mk synth-force
 	@mkdir -p $(@D)
 	@md5sum $(filter-out synth-force,$^) > $@.new
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; fi
