@@ -11,6 +11,13 @@ include tools/sim.mk
 SIGNOFF_CONFIG := signoff/kvsq.toml
 SIGNOFF_CORES ?= 8
 
+# release 1.2: the forwarding-disable ECO, its sources patched in a copy
+ECO_DIR := build/eco/forward_off
+ECO_SRC := $(ECO_DIR)/src
+ECO_DESIGN := $(ECO_SRC)/design.json
+ECO_PATCHES := $(sort $(wildcard eco/forward_off/*.patch))
+ECO_CONFIG := signoff/kvsq_forward_off.toml
+
 .PHONY: all ci ci-function ci-flow ci-equiv ci-early ci-floorplan ci-sim model signoff signoff-own v1-pattern
 
 all: signoff
@@ -59,3 +66,15 @@ signoff-own: pnr-final pnr-gds
 	! python3 checks/targets.py --netlist build/tests/targets_bad/final.v
 
 $(PLATFORM_OUT)/platform.tcl: $(PLATFORM_OUT)/platform.mk
+
+# the release 1.1 sources, copied and patched; rtl/, model/ and tb/ stay as released
+.PHONY: eco-src
+eco-src: $(ECO_DESIGN)
+
+$(ECO_DESIGN): $(ECO_PATCHES) eco/design_paths.py design.json $(wildcard rtl/*.sv model/*.sv tb/*)
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)/model
+	cp -r rtl tb design.json $(ECO_SRC)/
+	cp model/*.sv $(ECO_SRC)/model/
+	for patch in $(ECO_PATCHES); do patch -s -p1 -d $(ECO_SRC) < $$patch || exit 1; done
+	python3 eco/design_paths.py $(ECO_SRC)/design.json $(ECO_SRC)
