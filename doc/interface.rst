@@ -330,15 +330,17 @@ cycle after its search.
 
 A write of CONTROL is taken at the ``apb_clk`` edge W that ends its setup
 cycle, one ``apb_clk`` cycle before the write completes. Let p be the first
-``clk`` edge at or after W. A search taken at edge p-2 or earlier sees the
-old value, a search taken at edge p-1 or p may see either value, and a
-search taken at edge p+1 or later sees the new one. Every search taken after
-the write completes therefore sees the new value. The same window applies
+``clk`` edge at or after W. A search taken at edge p-3 or earlier sees the
+old value, a search taken at edge p-2, p-1 or p may see either value, and a
+search taken at edge p+1 or later sees the new one. The edges are those at
+the ports, and the window holds one ``clk`` period on each side for the
+difference between the two clock trees and the synchronizer. Every search
+taken after the write completes therefore sees the new value. The same window applies
 when a register reset clears FWD_OFF, with W the first ``apb_clk`` edge at
 which the register domain is in reset.
 
-FWD_OFF is kept through a core reset, so a value written while the core is
-in reset holds for the first search after the core leaves reset. Only the
+FWD_OFF is kept through a core reset, so a value whose write completed
+before the core left reset holds for the first search after it. Only the
 register reset clears it.
 
 Commit
@@ -483,8 +485,9 @@ Where requests meet
        Forwarding disable gives, never by a mix, and its counters match its
        answer
    * - write of FWD_OFF and a core reset
-     - the write is taken and completes as usual, and the value holds for
-       the first search after the core reset ends
+     - the write is taken and completes as usual, and a value whose write
+       completed before the core left reset holds for the first search
+       after it
 
 Registers
 ---------
@@ -589,8 +592,11 @@ Resets
 ------
 
 Each reset is asynchronous at the pin and passes a two-flop synchronizer in
-its own domain, then acts synchronously. Each half of a crossing is also
-cleared by the other domain's reset, through a synchronized copy of it.
+its own domain, then acts synchronously. Each half of the request and
+acknowledge crossing is also cleared by the other domain's reset, through a
+synchronized copy of it. FWD_OFF crosses as a level instead. Its source,
+CONTROL, is cleared by the register reset alone, and its synchronizer in
+the core domain has no reset.
 
 Minimum length
 ~~~~~~~~~~~~~~
@@ -644,4 +650,5 @@ Both resets
 ~~~~~~~~~~~
 
 With both resets, each domain follows its own rule above. After both have
-ended, every register reads its reset value.
+ended, every register reads its reset value, except CONTROL where it was
+written after the register domain left reset.
