@@ -2,21 +2,23 @@
 SHELL := /bin/bash
 .DEFAULT_GOAL := all
 
-include tools/synth.mk
-include tools/pnr.mk
-include tools/equiv.mk
-include tb/bench.mk
-include tools/sim.mk
-
-SIGNOFF_CONFIG := signoff/kvsq.toml
-SIGNOFF_CORES ?= 8
-
 # release 1.2: the forwarding-disable ECO, its sources patched in a copy
 ECO_DIR := build/eco/forward_off
 ECO_SRC := $(ECO_DIR)/src
 ECO_DESIGN := $(ECO_SRC)/design.json
 ECO_PATCHES := $(sort $(wildcard eco/forward_off/*.patch))
 ECO_CONFIG := signoff/kvsq_forward_off.toml
+
+include tools/synth.mk
+include tools/pnr.mk
+include tools/equiv.mk
+include tb/bench.mk
+include tools/sim.mk
+include tools/eco.mk
+
+SIGNOFF_CONFIG := signoff/kvsq.toml
+SIGNOFF_CORES ?= 8
+
 
 .PHONY: all ci ci-function ci-flow ci-equiv ci-early ci-floorplan ci-sim model signoff signoff-own v1-pattern
 
