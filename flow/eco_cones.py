@@ -419,6 +419,8 @@ def main():
             changed.append(point)
         else:
             restructured += 1
+    if not changed:
+        sys.exit("eco_cones.py: no endpoint changes, so the patched netlist is the start design's")
     removed_points = sorted(point for point in old_points if point not in new_points)
     new_registers = sorted({instance for instance, _ in changed
                             if instance != "port" and instance not in old.master})

@@ -362,6 +362,12 @@ foreach entry $joined {
 }
 close $report
 
+set new_file [open $PNR_DIR/eco_new.txt w]
+foreach inst $new_cells {
+    puts $new_file [$inst getName]
+}
+close $new_file
+
 set removed_file [open $PNR_DIR/eco_removed.txt w]
 foreach cell $removed {
     puts $removed_file [lindex $cell 0]
