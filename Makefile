@@ -6,7 +6,7 @@ SHELL := /bin/bash
 ECO_DIR := build/eco/forward_off
 ECO_SRC := $(ECO_DIR)/src
 ECO_DESIGN := $(ECO_SRC)/design.json
-ECO_PATCHES := $(sort $(wildcard eco/forward_off/*.patch))
+ECO_PATCHES := $(wildcard $(addprefix eco/forward_off/,rtl.patch model.patch tb.patch design.patch))
 ECO_CONFIG := signoff/kvsq_forward_off.toml
 
 include tools/synth.mk
@@ -73,10 +73,12 @@ $(PLATFORM_OUT)/platform.tcl: $(PLATFORM_OUT)/platform.mk
 .PHONY: eco-src
 eco-src: $(ECO_DESIGN)
 
+# the copy is made beside its place and moved in whole, so a failed patch leaves none
 $(ECO_DESIGN): $(ECO_PATCHES) eco/design_paths.py design.json $(wildcard rtl/*.sv model/*.sv tb/*)
-	rm -rf $(ECO_SRC)
-	mkdir -p $(ECO_SRC)/model
-	cp -r rtl tb design.json $(ECO_SRC)/
-	cp model/*.sv $(ECO_SRC)/model/
-	for patch in $(ECO_PATCHES); do patch -s -p1 -d $(ECO_SRC) < $$patch || exit 1; done
-	python3 eco/design_paths.py $(ECO_SRC)/design.json $(ECO_SRC)
+	rm -rf $(ECO_SRC) $(ECO_SRC).new
+	mkdir -p $(ECO_SRC).new/model
+	cp -r rtl tb design.json $(ECO_SRC).new/
+	cp model/*.sv $(ECO_SRC).new/model/
+	for patch in $(ECO_PATCHES); do patch -s -p1 -d $(ECO_SRC).new < $$patch || exit 1; done
+	python3 eco/design_paths.py $(ECO_SRC).new/design.json $(ECO_SRC)
+	mv $(ECO_SRC).new $(ECO_SRC)
