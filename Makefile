@@ -8,6 +8,10 @@ ECO_SRC := $(ECO_DIR)/src
 ECO_DESIGN := $(ECO_SRC)/design.json
 ECO_PATCHES := $(wildcard $(addprefix eco/forward_off/,rtl.patch model.patch tb.patch design.patch))
 ECO_CONFIG := signoff/kvsq_forward_off.toml
+ECO_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(ECO_DESIGN)"))["files"]))')
+
+# the hand-off views are those of the latest release, the ECO's
+VIEWS_PNR_DIR := $(ECO_DIR)/pnr
 
 include tools/synth.mk
 include tools/pnr.mk
@@ -27,8 +31,12 @@ all: signoff
 # checks of every landing
 ci: ci-function ci-flow ci-equiv ci-early ci-floorplan ci-sim
 
-ci-function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out build/signoff/ci-function
+# both configurations run, and either one failing fails the target
+ci-function: eco-src
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out build/signoff/ci-function || status=1; \
+	signoff run $(ECO_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out build/signoff/ci-function-eco || status=1; \
+	exit $$status
 
 ci-flow: pnr
 
@@ -52,20 +60,49 @@ v1-pattern: $(PNR_DIR)/final.gds
 model:
 	$(MAKE) -C model/murphi
 
-# the whole sign-off from a clean checkout, then the project's own checks;
-# both run, and either one failing fails the target
-signoff: pnr-final pnr-gds pnr-routed-image
+# The whole sign-off of release 1.1 and of the ECO from a clean checkout,
+# then the project's own checks on both layouts and the views of the ECO.
+# Every part runs, and any one failing fails the target.
+signoff: pnr-final pnr-gds pnr-routed-image eco-layout
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) || status=1; \
+	signoff run $(ECO_CONFIG) -j $(SIGNOFF_CORES) || status=1; \
 	$(MAKE) signoff-own || status=1; \
+	$(MAKE) signoff-own-eco || status=1; \
 	exit $$status
 
 signoff-own: pnr-final pnr-gds
-	$(MAKE) scan-shift scan-shift-bad xcheck xcheck-bad gds-check gds-check-bad floorplan-check floorplan-check-bad \
-		views views-check-bad views-top views-top-bad
+	$(MAKE) scan-shift scan-shift-bad xcheck xcheck-bad gds-check gds-check-bad floorplan-check floorplan-check-bad
 	python3 checks/targets.py --netlist $(PNR_DIR)/final.v
 	tests/cases/targets_bad/make_bad.sh $(PNR_DIR)/final.v build/tests/targets_bad/final.v
 	! python3 checks/targets.py --netlist build/tests/targets_bad/final.v
+
+# the same checks on the ECO layout and the patched RTL, then its views
+ECO_PNR_DIR := $(ECO_DIR)/pnr
+ECO_TESTS := $(ECO_DIR)/tests
+
+signoff-own-eco: eco-layout
+	$(MAKE) scan-shift scan-shift-bad SCAN_NETLIST=$(ECO_PNR_DIR)/final.v SCAN_CHAIN_LIST=$(ECO_PNR_DIR)/scan_chains.txt \
+		SCAN_CHAIN_REPORT=$(ECO_PNR_DIR)/reports/5_scan_chains.rpt SIM_DIR=$(ECO_DIR)/sim
+	$(MAKE) xcheck xcheck-bad SIM_RTL="$(ECO_RTL)" SIM_DIR=$(ECO_DIR)/sim
+	$(MAKE) gds-check gds-check-bad PNR_DIR=$(ECO_PNR_DIR) GDS_BAD=$(ECO_TESTS)/gds_layers_bad -o $(ECO_PNR_DIR)/final.gds
+	$(MAKE) eco-floorplan-check
+	python3 checks/targets.py --netlist $(ECO_PNR_DIR)/final.v
+	tests/cases/targets_bad/make_bad.sh $(ECO_PNR_DIR)/final.v $(ECO_TESTS)/targets_bad/final.v
+	! python3 checks/targets.py --netlist $(ECO_TESTS)/targets_bad/final.v
+	$(MAKE) views views-check-bad views-top views-top-bad
+
+# the ECO layout against the release's floorplan, and each wrong copy of it
+ECO_FLOORPLAN_CHECK = python3 checks/floorplan_check.py --floorplan-def $(PNR_DIR)/1_floorplan.def --settings flow/settings.tcl
+
+.PHONY: signoff-own-eco eco-floorplan-check
+eco-floorplan-check: eco-layout $(PNR_DIR)/1_floorplan.def
+	$(ECO_FLOORPLAN_CHECK) --def $(ECO_PNR_DIR)/final.def
+	tests/cases/floorplan_bad/make_bad.sh $(ECO_PNR_DIR)/final.def flow/settings.tcl $(ECO_TESTS)/floorplan_bad
+	@for case in $(ECO_TESTS)/floorplan_bad/*.def; do \
+		if $(ECO_FLOORPLAN_CHECK) --def $$case > $$case.log; then \
+			echo "floorplan check passed $$case"; exit 1; fi; \
+		echo "$$case fails as it must:"; grep FAIL $$case.log; done
 
 $(PLATFORM_OUT)/platform.tcl: $(PLATFORM_OUT)/platform.mk
 

@@ -191,6 +191,7 @@ floorplan-check-bad: $(PNR_DIR)/1_floorplan.def $(PNR_DIR)/7_detail_place.def
 
 # hand-off views of the final layout, each corner in a router session of its own
 VIEWS_DIR ?= build/views
+VIEWS_PNR_DIR ?= $(PNR_DIR)
 VIEWS_CONSTRAINTS ?= constraints
 VIEWS_WORK := $(VIEWS_DIR)/work
 VIEWS_LOGS := $(VIEWS_DIR)/logs
@@ -200,7 +201,7 @@ VIEWS_MODES := func shift
 VIEWS_MODEL_MODE := func
 VIEWS_BAD := build/tests/views_bad
 SDC_COMPARE_BAD := build/tests/sdc_compare_bad
-VIEWS_LAYOUT := $(PNR_DIR)/final.odb $(PNR_DIR)/final.v $(PNR_DIR)/final.gds
+VIEWS_LAYOUT := $(VIEWS_PNR_DIR)/final.odb $(VIEWS_PNR_DIR)/final.v $(VIEWS_PNR_DIR)/final.gds
 VIEWS_SOURCES := flow/view_load.tcl flow/view_extract.tcl flow/view_arrival.tcl flow/view_model.tcl \
 	flow/view_abstract.tcl flow/view_slack.tcl flow/handoff_sdc.py flow/abstract_obs.py flow/settings.tcl $(PNR_HOOKS) \
 	$(foreach mode,$(VIEWS_MODES),$(VIEWS_CONSTRAINTS)/$(DESIGN_TOP)_$(mode).sdc)
@@ -231,7 +232,7 @@ $(VIEWS_WORK)/inputs.md5: $(VIEWS_SOURCES) views-force
 define views_run
 	@mkdir -p $(VIEWS_LOGS)
 	@echo "views: $(2)"
-	@$(3) PNR_DIR=$(PNR_DIR) PNR_HOOKS=$(PNR_HOOKS) VIEWS_THREADS=$(VIEWS_THREADS) $(PNR_TOOL) -exit $(1) \
+	@$(3) PNR_DIR=$(VIEWS_PNR_DIR) PNR_HOOKS=$(PNR_HOOKS) VIEWS_THREADS=$(VIEWS_THREADS) $(PNR_TOOL) -exit $(1) \
 		> $(VIEWS_LOGS)/$(2).log 2>&1 || { rm -f $@; tail -n 40 $(VIEWS_LOGS)/$(2).log; exit 1; }
 	@test -s $@
 endef
@@ -286,10 +287,10 @@ $(VIEWS_DIR)/$(DESIGN_TOP).lef: $(VIEWS_WORK)/abstract.lef
 	python3 flow/abstract_obs.py $< --platform $(PNR_PLATFORM) --settings flow/settings.tcl -o $@
 
 $(VIEWS_DIR)/$(DESIGN_TOP).gds: $(VIEWS_WORK)/inputs.md5
-	cp $(PNR_DIR)/final.gds $@
+	cp $(VIEWS_PNR_DIR)/final.gds $@
 
 $(VIEWS_DIR)/$(DESIGN_TOP).v: $(VIEWS_WORK)/inputs.md5
-	cp $(PNR_DIR)/final.v $@
+	cp $(VIEWS_PNR_DIR)/final.v $@
 
 views: views-check views-sdc-compare
 
@@ -368,12 +369,12 @@ views-top-bad: $(VIEWS_FILES) $(TRIAL_DIR)/route.json $(TRIAL_TIMING)
 		case=$${case%/}; expected=$$(cat $$case/expected); route=$(TRIAL_DIR)/route.json; timing=; \
 		if [ -f $$case/$(DESIGN_TOP).lef ]; then \
 			echo "views: trial_route $$case"; route=$$case/route.json; \
-			$(TRIAL_ENV) TRIAL_OUT=$$case TRIAL_LEF=$$case/$(DESIGN_TOP).lef PNR_DIR=$(PNR_DIR) PNR_HOOKS=$(PNR_HOOKS) \
+			$(TRIAL_ENV) TRIAL_OUT=$$case TRIAL_LEF=$$case/$(DESIGN_TOP).lef PNR_DIR=$(VIEWS_PNR_DIR) PNR_HOOKS=$(PNR_HOOKS) \
 				VIEWS_THREADS=$(VIEWS_THREADS) $(PNR_TOOL) -exit flow/trial_top.tcl > $$case/route.log 2>&1; \
 		else \
 			echo "views: trial_timing_slow $$case"; timing="--timing slow=$$case/timing_slow.json"; \
 			$(TRIAL_ENV) TRIAL_CORNER=slow TRIAL_LIB=$$case/$(DESIGN_TOP)_slow.lib TRIAL_LEF=$(VIEWS_DIR)/$(DESIGN_TOP).lef \
-				TRIAL_SPEF=$(TRIAL_DIR)/trial_top.spef TRIAL_OUT=$$case/timing_slow.json PNR_DIR=$(PNR_DIR) PNR_HOOKS=$(PNR_HOOKS) \
+				TRIAL_SPEF=$(TRIAL_DIR)/trial_top.spef TRIAL_OUT=$$case/timing_slow.json PNR_DIR=$(VIEWS_PNR_DIR) PNR_HOOKS=$(PNR_HOOKS) \
 				VIEWS_THREADS=$(VIEWS_THREADS) $(PNR_TOOL) -exit flow/trial_timing.tcl > $$case/timing.log 2>&1; \
 		fi; \
 		if $(TRIAL_CHECK) --route $$route $$timing > $$case.log 2>&1; then \
