@@ -201,3 +201,110 @@ chapter, and each counterexample is a bench case.
        still in the queue.
      - Murphi message and pipeline models; run ``forwarding`` (two stores
        to one byte, the older accepted)
+
+Release 1.2 review
+------------------
+
+The forwarding disable of release 1.2 changes the architecture, so it was
+reviewed before its RTL was frozen. An earlier pass on the plan's release
+1.2 section gave ECO-1 to ECO-5. A further independent pass, which had only
+the requirements, that section, the specification's changes and the RTL
+patch, gave R-1 to R-5. Runs of the patched testbench are named by their
+``+test`` argument.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 30 9 27 27
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - ECO-1
+     - With FWD_OFF set, a load whose only winner is a chunk of its own
+       checkpoint is replayed at every attempt, the checkpoint cannot commit
+       before the load completes, and the chunk never drains.
+     - serious
+     - The core rule is widened: while FWD_OFF is set, a load replayed twice
+       restores its checkpoint and executes again after a new checkpoint
+       opened directly before it.
+     - Run ``recovery`` (the load replayed twice, its checkpoint restored,
+       the chunk again under a new checkpoint, committed and drained, then
+       the load answered). The Murphi message model with FWD_OFF had not
+       been run when this table was written.
+   * - ECO-2
+     - Patching only the cones of changed registers leaves the bank read
+       address on the old gates, so with FWD_OFF set the drain reads in the
+       search's slot at the search's winner and writes wrong data to the L1D.
+     - serious
+     - Every endpoint whose function changes is rewired, the banks' read
+       enables and addresses included, and the ECO netlist is proved equal
+       to the patched RTL before routing.
+     - ECO patch stage report (the 56 bank read pins among 141 rewired
+       endpoints); equivalence before routing; run ``drain`` (drained lines
+       checked with FWD_OFF set and a search with a winner at every edge)
+   * - ECO-3
+     - Nothing makes a configuration named ``kvsq_forward_off`` include the
+       locked limits, and the ECO's goals could be set after its cone is
+       seen.
+     - serious
+     - The configuration includes the locked limits of ``kvsq_forward_off``;
+       its goals were committed before the first routed ECO run.
+     - Sign-off lock check on ``kvsq_forward_off``; the ECO run record
+   * - ECO-4
+     - Goals from the cone alone leave out hold, scan and repair cells and
+       the nets that the router moves.
+     - moderate
+     - Goals are the cone plus stated allowances.
+     - Sign-off goals check on ``kvsq_forward_off``
+   * - ECO-5
+     - A core reset that clears FWD_OFF lets the first loads after every
+       bring-up reset forward.
+     - moderate
+     - CONTROL lives in the register domain, is cleared by the register reset
+       alone and reaches the core through a synchronizer; each search samples
+       FWD_OFF once.
+     - Runs ``reset_core`` (written in the core reset, searched in the first
+       cycle out of it; kept through it), ``reset_register`` (cleared with a
+       search every cycle), ``reset_both`` (bring-up order, and writes at
+       every phase of ``apb_clk`` against ``clk``), ``forwarding`` (writes
+       with searches in flight around the window)
+   * - R-1
+     - Replacing whole fan-in cones back to registers copies the conflict
+       and found encoders of all eight slices, about 2,000 gates, and places
+       the bank-address path anew.
+     - moderate
+     - The cone script cuts the new cones at nets of the routed database
+       that compute the same function, by structure or by comparison over
+       every input, so the patch adds 297 cells.
+     - ECO patch stage report; routed setup of the bank-address paths
+   * - R-2
+     - After both resets, CONTROL written between the release of the
+       register reset and the core reset reads 1, where the specification
+       said every register reads its reset value.
+     - minor
+     - CONTROL is named as the exception.
+     - Run ``reset_both`` (bring-up order)
+   * - R-3
+     - A write taken just before the core leaves reset has p at the first
+       edge out of reset, where the window allowed either value although the
+       core reset section promised the new one.
+     - minor
+     - The promise is made for a write that completed before the core left
+       reset.
+     - Run ``reset_core`` (writes at each ``apb_clk`` cycle of the reset)
+   * - R-4
+     - The early end of the window had no margin for the difference between
+       the two clock trees' latencies.
+     - minor
+     - One ``clk`` period more on each side of the window.
+     - Run ``forwarding`` and ``reset_both`` (the window at every phase);
+       not run at gate level with delays
+   * - R-5
+     - The resets section said either reset clears both halves of every
+       crossing, which contradicts FWD_OFF being kept through a core reset.
+     - minor
+     - The rule is narrowed to the request and acknowledge crossing, and the
+       FWD_OFF level is described.
+     - Run ``reset_core`` (FWD_OFF kept through a core reset alone)

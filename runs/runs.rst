@@ -225,3 +225,13 @@ to the named commit, with the views of run 14's build.
      - 0
      - pass
      - 7,090 (cells)
+   * - 21
+     - release 1.2 ECO on run 19's routed database, flow reports
+     - 2538760
+     - ECO through GDS
+     - +13.2
+     - 0
+     - +6.3
+     - 0
+     - 0 (router)
+     - 9,045 (placer)

@@ -19,17 +19,26 @@ each step, and their versions, are listed in `tools/README.rst`.
 
 ## Status
 
-This is release 1.1, commit `bcac177`. `make signoff` in a clean checkout
-of that commit gave SIGNOFF PASS for `kvsq`, 29 checks with the lock
+The signed-off release is 1.1, commit `bcac177`. `make signoff` in a clean
+checkout of that commit gave SIGNOFF PASS for `kvsq`, 29 checks with the lock
 compared, and every own check passed, the views' trial in a parent
 included (run 19 of `runs/runs.rst`).
 `signoff run signoff/kvsq.toml --release` on that build gave SIGNOFF PASS
-with the release bars, 29 checks (run 20).
-`signoff/pending` is empty. The RTL is frozen at 48 entries, with a die of
-254.394 x 65.340 um and a core of 252.234 x 63.180 um. The layout is that of
-release 1.0 byte for byte; release 1.1 corrects the abstract's M7 strap
-columns and gives `scan_en` its arcs in the timing models. The figures below
-come from run 19 unless the row names another.
+with the release bars, 29 checks (run 20). The RTL of release 1.1 is frozen
+at 48 entries, with a die of 254.394 x 65.340 um and a core of 252.234 x
+63.180 um. The figures below come from run 19 unless the row names another.
+
+Release 1.2, which adds register CONTROL with FWD_OFF to turn forwarding
+off, is in progress and is not signed off. Its RTL, reference-model and
+testbench changes are patches in `eco/forward_off/`, applied to a copy under
+`build/`, and its layout is a functional ECO on the routed database of
+release 1.1 (`tools/eco.mk`, `flow/eco_*`). On the working tree of commit
+`2538760` the ECO rewired 141 endpoints of the release layout and added
+three registers, added 297 cells and swept 306, was proved equal to the
+patched RTL before routing, and routed with no router marker. The flow then
+read setup +13.2 ps at SS and hold +6.3 ps at FF (run 21 of
+`runs/runs.rst`, the flow's own reports, not the sign-off). No whole sign-off
+of `kvsq_forward_off` has run yet.
 
 | target | requirement | measured | run |
 | --- | --- | --- | --- |
@@ -54,21 +63,23 @@ platform under `$FLOW_HOME/platforms/asap7`. Results go to `build/`.
 
 | command | what it does |
 | --- | --- |
-| `make ci` | the test command: function checks and mutants, the flow through placement, equivalence of the placed netlist with the RTL, the early sign-off and the floorplan check |
-| `make` | everything from RTL to GDS, then the whole sign-off, the project's own checks, the views and their trial in a parent |
+| `make ci` | the test command: function checks and mutants of both configurations, the flow through placement, equivalence of the placed netlist with the RTL, the early sign-off and the floorplan check |
+| `make` | both levels from RTL to GDS, the release 1.1 layout and its ECO, then the whole sign-off of each, the project's own checks on both layouts, and the views of the ECO with their trial in a parent |
 | `make stack` | the reduced stack under `build/platform` |
 | `make synth`, `make pnr` | synthesis; placement |
 | `make pnr-final pnr-gds gds-check` | clock tree, routing, ECO, final views, GDS and its layer check |
 | `make views` | the views for chip integration in `build/views`, from the final layout, and their check |
 | `make views-top views-top-bad` | the views placed, routed and timed in a small parent, the trial's check, and its wrong inputs |
 | `make model` | the Murphi models of the queue protocol and the search pipeline (needs the `rumur` package) |
+| `make eco-src` | the release 1.1 sources copied to `build/eco/forward_off/src` with the patches of `eco/forward_off/` applied |
+| `make eco-layout` | the functional ECO of release 1.2 on the routed release 1.1 database, through GDS |
 | `make bench-sizes` | the full-queue bench case at 32 and 48 entries |
 | `make bench-apb-bad` | the registers bench run against two wrong register slaves, which its back-to-back transfers must catch |
 
 ## Open
 
-Nothing is open in the sign-off. These are what stays estimated, held or
-unchecked.
+Release 1.1 has nothing open in its sign-off. These are what stays
+estimated, held or unchecked there.
 
 - The deck reads 37 of the die's 182 windows. Over the whole GDS of run 19,
   the project's count of the V1 pattern that broke V1.S.3 before is 0.
@@ -91,7 +102,25 @@ unchecked.
   straps and the models' arcs. Its slacks count from the parent's clock
   ports and are no bar, and no DRC deck or drop analysis ran on the parent.
 
-What was run for this release: `make signoff` from a clean checkout, which
+Release 1.2 is open in these items.
+
+- No whole sign-off of `kvsq_forward_off` and no `--release` run has been
+  made, so its timing, power, drop, DRC and LVS figures are not yet known.
+  The frozen check, run alone on that layout, found the three new
+  registers on the clock tree and 307 placement changes. Its table now lists
+  the three registers and the 306 swept cells by name; the 307th change had
+  not been identified when this was written.
+- The Murphi message model with FWD_OFF and its broken variant are not in
+  the repository yet, so `make model` runs the release 1.1 models alone.
+- The hand-off views, their checks and the trial in a parent have not been
+  built from the ECO database, and the DRC windows beyond the deck's 37 have
+  not been read on its GDS.
+- The cone script takes an endpoint as unchanged where its support is larger
+  than 18 leaves and 32,768 patterns find no difference. The equivalence
+  check of the whole ECO netlist against the patched RTL is what proves that
+  choice, and it passed.
+
+What was run for release 1.1: `make signoff` from a clean checkout, which
 is the whole sign-off, the project's own scan shift, four-state, GDS layer,
 floorplan and SLVT checks, the views with their checks and their trial in a
 parent, each with its wrong inputs (run 19), and the release bars on that
