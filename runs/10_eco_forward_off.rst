@@ -89,6 +89,19 @@ patch synthesized the release RTL and found no change; the copy is now made
 beside its place and moved in whole, and the cone script fails when it
 finds no changed endpoint.
 
+Partial sign-off
+----------------
+
+Run 22 ran the sign-off's frozen, goals, slack and electrical checks on run
+21's layout. Slack passed in both modes at every corner, setup +57.2 ps at
+SS and hold +6.0 ps at FF, and so did the electrical limits. cells_added was
+360 against at most 480 and cells_removed 306 against at most 340.
+nets_rerouted was 1,366 against at most 1,050, a miss that stays in
+``signoff/pending``; the goal is not raised. The frozen check found the
+three new registers on the clock tree and 307 placement changes, 306 of them
+the swept cells and one the inverter ``_43726_``, one site east of its start
+place. Which stage moved it is not yet found.
+
 Not yet run
 -----------
 

@@ -235,3 +235,13 @@ to the named commit, with the views of run 14's build.
      - 0
      - 0 (router)
      - 9,045 (placer)
+   * - 22
+     - ``kvsq_forward_off``, frozen, goals, slack and electrical on run 21's layout
+     - 2538760
+     - sign-off, partial
+     - +57.2
+     - 0
+     - +6.0
+     - 0
+     - not run
+     - not read

@@ -37,8 +37,10 @@ release 1.1 (`tools/eco.mk`, `flow/eco_*`). On the working tree of commit
 three registers, added 297 cells and swept 306, was proved equal to the
 patched RTL before routing, and routed with no router marker. The flow then
 read setup +13.2 ps at SS and hold +6.3 ps at FF (run 21 of
-`runs/runs.rst`, the flow's own reports, not the sign-off). No whole sign-off
-of `kvsq_forward_off` has run yet.
+`runs/runs.rst`, the flow's own reports). No whole sign-off of
+`kvsq_forward_off` has run yet, and `signoff/pending` lists its two known
+misses. `make ci` on a clean clone of commit `502dd02` passed the function
+checks and mutants of both configurations in 8 minutes.
 
 | target | requirement | measured | run |
 | --- | --- | --- | --- |
@@ -106,10 +108,14 @@ Release 1.2 is open in these items.
 
 - No whole sign-off of `kvsq_forward_off` and no `--release` run has been
   made, so its timing, power, drop, DRC and LVS figures are not yet known.
-  The frozen check, run alone on that layout, found the three new
-  registers on the clock tree and 307 placement changes. Its table now lists
-  the three registers and the 306 swept cells by name; the 307th change had
-  not been identified when this was written.
+  A partial sign-off of that layout (run 22: frozen, goals, slack and
+  electrical) passed slack in every mode and corner, setup +57.2 ps at SS and
+  hold +6.0 ps at FF, and the electrical limits. cells_added (360 of at most
+  480) and cells_removed (306 of at most 340) met their goals.
+  nets_rerouted (1,366 against at most 1,050) missed its goal, and one start
+  cell, the inverter `_43726_`, moved one site, which fails the frozen
+  placement. Both stand in `signoff/pending`. The frozen table lists the
+  three new registers and the 306 swept cells by name.
 - The Murphi message model with FWD_OFF and its broken variant are not in
   the repository yet, so `make model` runs the release 1.1 models alone.
 - The hand-off views, their checks and the trial in a parent have not been
