@@ -116,8 +116,10 @@ Release 1.2 is open in these items.
   cell, the inverter `_43726_`, moved one site, which fails the frozen
   placement. Both stand in `signoff/pending`. The frozen table lists the
   three new registers and the 306 swept cells by name.
-- The Murphi message model with FWD_OFF and its broken variant are not in
-  the repository yet, so `make model` runs the release 1.1 models alone.
+- The Murphi message model with FWD_OFF and its old-rule variant stand as
+  `eco/forward_off/murphi.patch` with `eco/forward_off/model.mk`, but the top
+  Makefile does not include them yet, so `make model` runs the release 1.1
+  models alone.
 - The hand-off views, their checks and the trial in a parent have not been
   built from the ECO database, and the DRC windows beyond the deck's 37 have
   not been read on its GDS.
