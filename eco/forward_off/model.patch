@@ -1,5 +1,5 @@
---- a/model/kvsq_model.sv	2026-12-24 13:54:51.579613135 +0000
-+++ b/model/kvsq_model.sv	2026-12-24 13:54:51.581929926 +0000
+--- a/model/kvsq_model.sv	2026-12-24 16:48:17.800545908 +0000
++++ b/model/kvsq_model.sv	2026-12-24 16:48:17.802873568 +0000
 @@ -8,6 +8,7 @@
    localparam bit [11:0] REG_GUARD = 12'h008;
    localparam bit [11:0] REG_ERROR = 12'h00C;

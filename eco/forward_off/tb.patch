@@ -1,7 +1,11 @@
 diff -ru a/tb/kvsq_tb.sv b/tb/kvsq_tb.sv
---- a/tb/kvsq_tb.sv	2026-12-24 13:54:51.579302429 +0000
-+++ b/tb/kvsq_tb.sv	2026-12-24 13:54:51.581697716 +0000
-@@ -166,6 +166,7 @@
+--- a/tb/kvsq_tb.sv	2026-12-24 16:48:17.800208320 +0000
++++ b/tb/kvsq_tb.sv	2026-12-24 16:48:17.802669107 +0000
+@@ -163,9 +163,11 @@
+ 
+   // background register traffic
+   event apb_setup_edge;
++  event control_taken;
    bit register_pulse_active;
    bit apb_background_on;
    bit apb_background_idle;
@@ -9,7 +13,7 @@ diff -ru a/tb/kvsq_tb.sv b/tb/kvsq_tb.sv
    int apb_accesses;
  
    typedef struct {
-@@ -302,6 +303,8 @@
+@@ -302,6 +304,8 @@
      apb_sample_1 = apb_rst_n === 1'b1;
      if (register_in_reset)
        register_judged = 1;
@@ -18,7 +22,7 @@ diff -ru a/tb/kvsq_tb.sv b/tb/kvsq_tb.sv
      if (was_in_reset && !register_in_reset)
        register_out_stamp = $realtime;
    end
-@@ -619,6 +622,14 @@
+@@ -619,6 +623,15 @@
      @(posedge apb_clk);
      r.started = $realtime;
      -> apb_setup_edge;
@@ -29,11 +33,12 @@ diff -ru a/tb/kvsq_tb.sv b/tb/kvsq_tb.sv
 +        fail("bench: a CONTROL write set up while the register domain is in reset has no stated edge W");
 +      else
 +        model.control_change(r.started, r.wdata[0]);
++      -> control_taken;
 +    end
      r.cycles = 0;
      r.waited_reset = 0;
      r.timed_out = 0;
-@@ -691,7 +702,8 @@
+@@ -691,7 +704,8 @@
        if (r.slverr !== (region == UNMAPPED))
          fail($sformatf("%s: apb_slverr expected %0d seen %b", what, region == UNMAPPED, r.slverr));
        if (!r.write) begin
@@ -43,7 +48,7 @@ diff -ru a/tb/kvsq_tb.sv b/tb/kvsq_tb.sv
          if (r.rdata !== expected)
            fail($sformatf("%s: apb_rdata expected %h seen %h", what, expected, r.rdata));
        end
-@@ -734,13 +746,38 @@
+@@ -734,13 +748,38 @@
                       model.held_range(r.address, r.started, r.ended)));
    endfunction
  
@@ -84,17 +89,29 @@ diff -ru a/tb/kvsq_tb.sv b/tb/kvsq_tb.sv
      data = r.rdata;
    endtask
  
-@@ -757,8 +794,7 @@
+@@ -755,15 +794,18 @@
+       model.guard_pending = data[7:0];
+       model.guard_write_open = 1;
      end
-     if (word == REG_ERROR)
+-    if (word == REG_ERROR)
++    // a flag raised while its clear crosses may end set or clear, so no flag is raised during the write
++    if (word == REG_ERROR) begin
        core.misalign_enabled = 0;
 -    apb_transfer(r);
 -    apb_judge(r);
++      core.cause_three_enabled = 0;
++    end
 +    port_transfer(r);
      model.guard_write_open = 0;
      if (word == REG_ERROR) begin
        repeat (4)
-@@ -842,11 +878,14 @@
+         @(negedge clk);
+       core.misalign_enabled = 1;
++      core.cause_three_enabled = 1;
+     end
+   endtask
+ 
+@@ -842,11 +884,14 @@
        if (!apb_background_on)
          break;
        apb_background_idle = 0;
@@ -114,7 +131,7 @@ diff -ru a/tb/kvsq_tb.sv b/tb/kvsq_tb.sv
      end
      apb_background_idle = 1;
    endtask
-@@ -886,6 +925,8 @@
+@@ -886,6 +931,8 @@
      $display("run %s seed %0d: %0d cycles, %0d searches answered (%0d with hits, %0d replays, %0d by the guard), %0d lines drained, %0d register accesses",
               test_name, seed, cycle_number, model.searches_answered, model.hits_seen, model.replays_seen,
               model.guard_replays, model.lines_accepted, apb_accesses);
@@ -123,7 +140,7 @@ diff -ru a/tb/kvsq_tb.sv b/tb/kvsq_tb.sv
      if (model.errors > 0) begin
        $display("BENCH FAIL %s: %0d errors", test_name, model.errors);
      end else begin
-@@ -962,6 +1003,7 @@
+@@ -962,6 +1009,7 @@
      core.idle_recover_rate = 300;
      core.misalign_rate = 3;
      apb_background_on = 1;
@@ -131,7 +148,7 @@ diff -ru a/tb/kvsq_tb.sv b/tb/kvsq_tb.sv
      fork
        apb_background(40, 150, 1, 12);
      join_none
-@@ -974,7 +1016,7 @@
+@@ -974,7 +1022,7 @@
      settle();
    endtask
  
@@ -140,7 +157,7 @@ diff -ru a/tb/kvsq_tb.sv b/tb/kvsq_tb.sv
  
    initial begin
      period = 1.25;
-@@ -1013,6 +1055,7 @@
+@@ -1013,6 +1061,7 @@
      register_pulse_active = 0;
      apb_background_on = 0;
      apb_background_idle = 1;
@@ -148,20 +165,61 @@ diff -ru a/tb/kvsq_tb.sv b/tb/kvsq_tb.sv
      apb_accesses = 0;
      apb_watch = 0;
      apb_held = 0;
+diff -ru a/tb/kvsq_tb_pkg.sv b/tb/kvsq_tb_pkg.sv
+--- a/tb/kvsq_tb_pkg.sv	2026-12-24 16:48:17.800282074 +0000
++++ b/tb/kvsq_tb_pkg.sv	2026-12-24 16:48:17.802627233 +0000
+@@ -123,6 +123,7 @@
+     bit commits_enabled;
+     bit searches_enabled;
+     bit misalign_enabled;
++    bit cause_three_enabled;
+     int pool_size;
+     bit [33:0] pool[16];
+ 
+@@ -160,6 +161,7 @@
+       commits_enabled = 1;
+       searches_enabled = 1;
+       misalign_enabled = 1;
++      cause_three_enabled = 1;
+       pool_size = 6;
+       for (int i = 0; i < 16; i++)
+         pool[i] = 34'(random.next());
+@@ -317,14 +319,14 @@
+               squash[t] = 1;
+           drive.rcv_valid = 1;
+           drive.rcv_squash = squash;
+-          drive.rcv_cause = random.chance(cause_three_rate) ? 2'd3 : 2'(random.below(2));
++          drive.rcv_cause = random.chance(cause_three_rate) ? (cause_three_enabled ? 2'd3 : 2'd0) : 2'(random.below(2));
+           idle_recoveries++;
+         end else begin
+           int index;
+           index = random.below(live.size());
+           drive.rcv_valid = 1;
+           drive.rcv_squash = squash_from(index);
+-          drive.rcv_cause = random.chance(cause_three_rate) ? 2'd3 : 2'(random.below(2));
++          drive.rcv_cause = random.chance(cause_three_rate) ? (cause_three_enabled ? 2'd3 : 2'd0) : 2'(random.below(2));
+           if (index == 0)
+             live.delete();
+           else
 diff -ru a/tb/kvsq_tb_tests.svh b/tb/kvsq_tb_tests.svh
---- a/tb/kvsq_tb_tests.svh	2026-12-24 13:54:51.579426345 +0000
-+++ b/tb/kvsq_tb_tests.svh	2026-12-24 13:54:51.581757759 +0000
-@@ -540,6 +540,9 @@
+--- a/tb/kvsq_tb_tests.svh	2026-12-24 16:48:17.800317592 +0000
++++ b/tb/kvsq_tb_tests.svh	2026-12-24 16:48:17.802731670 +0000
+@@ -540,6 +540,14 @@
        drain_all();
      end
      settle();
 +
++    // a full or nearly full queue restored from every entry
++    recovery_full_queue();
++    settle();
++
 +    // FWD_OFF set: loads on their own checkpoint's stores and on runahead stores
 +    recovery_forwarding_off();
++    recovery_forwarding_off_livelock();
    endtask
  
    // forwarding and ordering
-@@ -765,14 +768,21 @@
+@@ -765,14 +773,21 @@
      commit(3);
      drain_all();
  
@@ -185,7 +243,7 @@ diff -ru a/tb/kvsq_tb_tests.svh b/tb/kvsq_tb_tests.svh
      settle();
    endtask
  
-@@ -868,6 +878,9 @@
+@@ -868,6 +883,9 @@
      core.offer_rate = 1000;
      core.searches_enabled = 1;
      settle();
@@ -195,7 +253,7 @@ diff -ru a/tb/kvsq_tb_tests.svh b/tb/kvsq_tb_tests.svh
    endtask
  
    // starvation guard
-@@ -919,6 +932,8 @@
+@@ -919,6 +937,8 @@
    endtask
  
    task automatic test_guard();
@@ -204,7 +262,7 @@ diff -ru a/tb/kvsq_tb_tests.svh b/tb/kvsq_tb_tests.svh
      bit [33:0] target;
      bit [33:0] line;
      bit [31:0] data;
-@@ -953,10 +968,8 @@
+@@ -953,10 +973,8 @@
      drain_all();
  
      // continuous hitting searches: the guard fires at its limit
@@ -217,7 +275,7 @@ diff -ru a/tb/kvsq_tb_tests.svh b/tb/kvsq_tb_tests.svh
  
      // drn_ready low for 300 cycles under hitting searches: the buffer is full, so no guard replay
      target = 34'(random.next());
-@@ -1059,6 +1072,10 @@
+@@ -1059,6 +1077,10 @@
      commit(3);
      drain_all();
  
@@ -228,7 +286,7 @@ diff -ru a/tb/kvsq_tb_tests.svh b/tb/kvsq_tb_tests.svh
      // random traffic with a small guard limit
      register_write(REG_GUARD, 3);
      core.young_rate = 800;
-@@ -1143,7 +1160,7 @@
+@@ -1143,7 +1165,7 @@
    task automatic test_registers();
      bit [31:0] data;
      bit [33:0] line;
@@ -237,7 +295,7 @@ diff -ru a/tb/kvsq_tb_tests.svh b/tb/kvsq_tb_tests.svh
      bit [11:0] read_only[9] = '{REG_ID, REG_CONFIG, REG_STATUS, REG_ENQ_COUNT, REG_SEARCH_COUNT, REG_HIT_COUNT,
                                  REG_REPLAY_COUNT, REG_DRAIN_COUNT, REG_SQUASH_COUNT};
      start_run(60000);
-@@ -1156,6 +1173,7 @@
+@@ -1156,6 +1178,7 @@
        expect_register(REG_GUARD | 12'(low), 32'd64);
        expect_register(REG_ERROR | 12'(low), 32'd0);
        expect_register(REG_STATUS | 12'(low), 32'h0100_0000);
@@ -245,7 +303,7 @@ diff -ru a/tb/kvsq_tb_tests.svh b/tb/kvsq_tb_tests.svh
      end
      for (bit [11:0] address = REG_ENQ_COUNT; address <= REG_SQUASH_COUNT; address += 4)
        expect_register(address, 32'd0);
-@@ -1171,6 +1189,19 @@
+@@ -1171,6 +1194,19 @@
      expect_register(REG_GUARD, 32'h11);
      register_write(REG_GUARD, 64);
  
@@ -265,7 +323,7 @@ diff -ru a/tb/kvsq_tb_tests.svh b/tb/kvsq_tb_tests.svh
      // unmapped addresses and read-only registers
      foreach (unmapped[i]) begin
        register_read(unmapped[i], data);
-@@ -1179,6 +1210,11 @@
+@@ -1179,6 +1215,11 @@
      expect_register(REG_GUARD, 64);
      foreach (read_only[i])
        register_write(read_only[i], 32'hFFFF_FFFF);
@@ -277,7 +335,7 @@ diff -ru a/tb/kvsq_tb_tests.svh b/tb/kvsq_tb_tests.svh
      expect_register(REG_ID, ID_VALUE);
      expect_register(REG_CONFIG, 32'(NUM_ENTRIES));
      for (bit [11:0] address = REG_ENQ_COUNT; address <= REG_SQUASH_COUNT; address += 4)
-@@ -1252,8 +1288,9 @@
+@@ -1252,8 +1293,9 @@
      drain_all();
      expect_register(REG_STATUS, 32'h0100_0000);
  
@@ -288,7 +346,7 @@ diff -ru a/tb/kvsq_tb_tests.svh b/tb/kvsq_tb_tests.svh
      fork
        apb_background(20, 80, 2, 200);
      join_none
-@@ -1263,12 +1300,15 @@
+@@ -1263,12 +1305,15 @@
      l1d_ready_rate = 800;
      run_traffic(5000);
      stop_background();
@@ -304,7 +362,7 @@ diff -ru a/tb/kvsq_tb_tests.svh b/tb/kvsq_tb_tests.svh
  
      // accesses during a core reset
      fork
-@@ -1282,11 +1322,15 @@
+@@ -1282,11 +1327,15 @@
          register_write(REG_ERROR, 1);
          expect_register(REG_ID, ID_VALUE);
          expect_register(REG_CONFIG, 32'(NUM_ENTRIES));
@@ -320,7 +378,7 @@ diff -ru a/tb/kvsq_tb_tests.svh b/tb/kvsq_tb_tests.svh
      expect_register(REG_GUARD, 64);
      expect_register(REG_ERROR, 0);
      expect_register(REG_ENQ_COUNT, 0);
-@@ -1456,7 +1500,7 @@
+@@ -1456,7 +1505,7 @@
      plan_write(REG_GUARD, 32'h0);
      plan_read(REG_ENQ_COUNT);
      plan_write(REG_GUARD, 32'h0);
@@ -329,7 +387,7 @@ diff -ru a/tb/kvsq_tb_tests.svh b/tb/kvsq_tb_tests.svh
      plan_read(REG_GUARD);
      apb_burst(plan);
      expect_step(0, 1);
-@@ -1511,6 +1555,34 @@
+@@ -1511,6 +1560,34 @@
      scenario(model.now.guard == 8'h40 && model.now.error == 4'h0 && model.now.hit_count > 0,
               "the directed bursts left GUARD at 64 and no flag set, with hits counted");
  
@@ -364,7 +422,7 @@ diff -ru a/tb/kvsq_tb_tests.svh b/tb/kvsq_tb_tests.svh
      // random bursts in a quiet queue, with new flags between them
      for (int round = 0; round < 24; round++) begin
        if (random.chance(400)) begin
-@@ -1617,6 +1689,10 @@
+@@ -1617,6 +1694,10 @@
        register_read(REG_DRAIN_COUNT, data);
      end
      settle();
@@ -375,7 +433,7 @@ diff -ru a/tb/kvsq_tb_tests.svh b/tb/kvsq_tb_tests.svh
    endtask
  
    // register reset alone, swept across a register transfer, with the queue running on
-@@ -1629,6 +1705,8 @@
+@@ -1629,6 +1710,8 @@
      for (int offset = 0; offset < 96; offset += 2) begin
        bit access_done;
        run_traffic(10);
@@ -384,7 +442,7 @@ diff -ru a/tb/kvsq_tb_tests.svh b/tb/kvsq_tb_tests.svh
        access_done = 0;
        register_pulse_active = 0;
        case (offset % 8)
-@@ -1677,8 +1755,13 @@
+@@ -1677,8 +1760,13 @@
        register_read(REG_GUARD, data);
        register_read(REG_ENQ_COUNT, data);
        register_read(REG_ERROR, data);
@@ -398,7 +456,7 @@ diff -ru a/tb/kvsq_tb_tests.svh b/tb/kvsq_tb_tests.svh
    endtask
  
    // both resets together at their minimum length
-@@ -1690,6 +1773,8 @@
+@@ -1690,6 +1778,8 @@
      for (int offset = 0; offset < 64; offset += 2) begin
        bit core_over;
        run_traffic(30);
@@ -407,7 +465,7 @@ diff -ru a/tb/kvsq_tb_tests.svh b/tb/kvsq_tb_tests.svh
        core_over = 0;
        case (offset % 6)
          0: address = REG_STATUS;
-@@ -1741,6 +1826,7 @@
+@@ -1741,6 +1831,7 @@
        expect_register(REG_GUARD, 32'(model.now.guard));
        expect_register(REG_ERROR, 0);
        expect_register(REG_STATUS, 32'h0100_0000);
@@ -415,7 +473,7 @@ diff -ru a/tb/kvsq_tb_tests.svh b/tb/kvsq_tb_tests.svh
        for (bit [11:0] counter = REG_ENQ_COUNT; counter <= REG_SQUASH_COUNT; counter += 4)
          expect_register(counter, 0);
        if (model.now.guard != 64)
-@@ -1748,4 +1834,566 @@
+@@ -1748,4 +1839,777 @@
      end
      run_traffic(500);
      settle();
@@ -752,17 +810,18 @@ diff -ru a/tb/kvsq_tb_tests.svh b/tb/kvsq_tb_tests.svh
 +    for (int i = 0; i < 30; i++)
 +      enqueue(34'(random.next()), '1, 0);
 +    enqueue(target, '1, 1);
-+    l1d_mode = L1D_RANDOM;
-+    l1d_ready_rate = 60;
++    l1d_mode = L1D_SCRIPT;
 +    model.results.delete();
 +    model.record_results = 1;
 +    replays = 0;
 +    for (int k = 0; k < 400; k++) begin
 +      if (k == 0)
 +        present_commit(0);
++      drn_ready = k % 20 == 19;
 +      present(target, '1, youngest_age());
 +      tick();
 +    end
++    drn_ready = 0;
 +    scenario(model.waiting_count() > 0, "committed lines wait through the hitting searches");
 +    wait_answers();
 +    model.record_results = 0;
@@ -981,4 +1040,214 @@ diff -ru a/tb/kvsq_tb_tests.svh b/tb/kvsq_tb_tests.svh
 +      commit(0);
 +      drain_all();
 +    end
++  endtask
++
++  // recoveries on a full or nearly full queue from every entry, the committed lines waiting at the head
++  // carrying a squashed tag, which their commit had freed for reuse
++  task automatic recovery_full_queue();
++    bit [33:0] committed_line;
++    bit [33:0] kept_line;
++    bit [33:0] removed_line;
++    bit covered[64];
++    bit committed_covered[64];
++    bit idle_covered[64];
++    bit edge_covered[64];
++    kvsq_answer answer;
++    committed_line = 34'(random.next());
++    kept_line = 34'(random.next());
++    removed_line = 34'(random.next());
++    covered = '{default: 0};
++    committed_covered = '{default: 0};
++    idle_covered = '{default: 0};
++    edge_covered = '{default: 0};
++    for (int round = 0; round < 2 * model.entries; round++) begin
++      int committed;
++      int kept;
++      int behind;
++      int ahead;
++      int free;
++      int pass;
++      bit same_edge;
++      bit removes;
++      bit [6:0] first_removed;
++      bit [6:0] tail;
++      pass = round / model.entries;
++      removes = (round + pass) % 2 == 0;
++      same_edge = round % 4 >= 2;
++      if (removes) begin
++        ahead = ((29 * round) % model.entries - int'(model.tail[5:0]) + model.entries) % model.entries;
++        case (round % 3)
++          0: committed = 0;
++          1: committed = ahead < 31 ? ahead : 31;
++          default: committed = random.between(0, ahead < 16 ? ahead : 16);
++        endcase
++        for (int d = (ahead < 31 ? ahead : 31) - 1; d >= 0 && round % 3 == 2; d--)
++          if (!committed_covered[(int'(model.tail[5:0]) + d) % model.entries])
++            committed = d + 1;
++        free = round % 5 == 0 ? 0 : random.between(1, 20);
++      end else begin
++        // the recovery finds no uncommitted chunk of its tags, and the committed ones carry them
++        ahead = model.entries - 1 - random.below(12);
++        committed = random.between(1, 32);
++        for (int d = 31; d >= 0; d--)
++          if (!idle_covered[(int'(model.tail[5:0]) + d) % model.entries])
++            committed = d + 1;
++        if (round % 6 == 5)
++          committed = 32;
++        if (same_edge && round % 8 >= 4)
++          committed = random.below(9);
++        free = random.below(model.entries - ahead);
++      end
++      kept = ahead - committed;
++      if (ahead + free >= model.entries)
++        free = model.entries - ahead - 1;
++      behind = model.entries - ahead - free;
++      l1d_mode = L1D_STALL;
++      for (int i = 0; i < committed; i++) begin
++        if (removes)
++          committed_covered[model.tail[5:0]] = 1;
++        else
++          idle_covered[model.tail[5:0]] = 1;
++        enqueue(committed_line, random.store_mask(), 2);
++      end
++      if (committed > 0)
++        commit(2);
++      for (int i = 0; i < kept; i++) begin
++        if (same_edge && i < 32)
++          edge_covered[model.tail[5:0]] = 1;
++        enqueue(kept_line, random.store_mask(), i < 32 ? 3'd1 : 3'd4);
++      end
++      first_removed = model.tail;
++      for (int i = 0; i < behind; i++)
++        enqueue(removed_line, random.store_mask(), removes ? (i < 32 ? 3'd2 : 3'd3) : (i < 32 ? 3'd6 : 3'd7));
++      wait_cycles(2);
++      scenario(model.queued_count() == model.entries - free, "queue filled before the recovery");
++      tail = model.tail;
++      // a commit at the recovery edge, of a tag that the recovery squashes as well
++      if (same_edge)
++        present_commit(1);
++      present_recovery(same_edge ? 8'b0000_1110 : 8'b0000_1100, 2'(round % 2));
++      tick();
++      search(committed_line, '1, every_age(), answer);
++      scenario((answer.winners.size() > 0) == (committed > 0), "the committed chunks of a squashed tag stay");
++      search(kept_line, '1, every_age(), answer);
++      scenario((answer.winners.size() > 0) == (kept > 0), "the kept chunks stay");
++      search(removed_line, '1, every_age(), answer);
++      if (removes) begin
++        scenario(model.tail == first_removed, "the tail moves back to the first removed chunk");
++        scenario(answer.winners.size() == 0, "the recovery removed every chunk behind the kept ones");
++        covered[first_removed[5:0]] = 1;
++        enqueue(removed_line, '1, 5);
++        scenario(model.chunks[$].position == first_removed, "the next chunk takes the first removed position");
++      end else begin
++        scenario(model.tail == tail && answer.winners.size() > 0, "a recovery of committed tags alone removes nothing");
++        recover(8'b1100_0000, 0);
++      end
++      wait_cycles(4);
++      if (!same_edge)
++        commit(1);
++      commit(4);
++      commit(5);
++      l1d_mode = L1D_READY;
++      drain_all();
++    end
++    scenario_every_entry(covered, "the first removed chunk");
++    scenario_every_entry(committed_covered, "a waiting committed chunk of a squashed tag");
++    scenario_every_entry(idle_covered, "a waiting committed chunk of the tag of a recovery that removes nothing");
++    scenario_every_entry(edge_covered, "a chunk committed at the edge of a recovery that squashes its tag");
++  endtask
++
++  // stores S1 to S3 and a younger load L of one checkpoint on one column with FWD_OFF set; without the restore
++  // after two replays L is replayed for ever. FWD_OFF is set before, or written with p at L's first search.
++  task automatic recovery_forwarding_off_livelock();
++    bit [33:0] line;
++    bit [31:0] replays_start;
++    bit [31:0] hits_start;
++    bit [31:0] squashes_start;
++    bit [31:0] data;
++    bit [6:0] load_age;
++    bit [6:0] first_position;
++    int replays;
++    int hits;
++    longint p;
++    kvsq_result result;
++    for (int variant = 0; variant < 2; variant++) begin
++      bit [2:0] tag;
++      tag = 3'(3 + variant);
++      line = 34'(random.next());
++      register_write(REG_CONTROL, control_value(variant == 0));
++      l1d_mode = L1D_READY;
++      wait_cycles(8);
++      register_read(REG_REPLAY_COUNT, replays_start);
++      register_read(REG_HIT_COUNT, hits_start);
++      register_read(REG_SQUASH_COUNT, squashes_start);
++      model.results.delete();
++      model.record_results = 1;
++      first_position = model.tail;
++      enqueue_value(line, 64'hFF, tag, 8'h11);
++
++      // S2 taken and L's first search taken at one edge, p of the write in the second variant
++      p = NEVER;
++      if (variant == 1) begin
++        fork
++          register_write(REG_CONTROL, control_value(1));
++        join_none
++        @(control_taken);
++        p = model.last_change_p;
++      end
++      offer_value(line, 64'hFF, tag, 8'h22);
++      load_age = model.next_position(model.tail);
++      present(line, '1, load_age);
++      tick();
++      if (variant == 1)
++        scenario(model.last_answer != null && model.last_answer.search_edge == p,
++                 "L's first search taken at edge p of the FWD_OFF write");
++      wait (port_busy == 0);
++      enqueue_value(line, 64'hFF, tag, 8'h33);
++
++      // L again until its second replay, then the restore
++      replays = 0;
++      hits = 0;
++      for (int attempt = 0; attempt < 3 && replays < 2; attempt++) begin
++        if (attempt > 0) begin
++          present(line, '1, load_age);
++          tick();
++        end
++        wait_answers();
++        result = model.results.pop_front();
++        if (result.replay)
++          replays++;
++        if (result.hit)
++          hits++;
++        if (attempt > 0 && !(result.replay && !result.hit))
++          fail($sformatf("FWD_OFF set: L's search at edge %0d on its own checkpoint's store was not replayed",
++                         result.search_edge));
++        if (attempt == 0 && variant == 0 && !(result.replay && !result.hit))
++          fail("FWD_OFF set before: L's first search was not replayed");
++      end
++      scenario(replays == 2, "L replayed twice");
++      recover(8'b1 << tag, 0);
++      scenario(model.tail == first_position, "the restore moves the tail back to S1");
++      present(line, '1, model.tail);
++      tick();
++      wait_answers();
++      result = model.results.pop_front();
++      if (result.replay || result.hit)
++        fail($sformatf("after the restore L's search at edge %0d answered replay %0d hit %0d, no winner is left",
++                       result.search_edge, result.replay, result.hit));
++      model.record_results = 0;
++
++      // the counters follow the answers
++      register_read(REG_REPLAY_COUNT, data);
++      if (data - replays_start != 32'(replays))
++        fail($sformatf("REPLAY_COUNT rose by %0d for %0d replays", data - replays_start, replays));
++      register_read(REG_HIT_COUNT, data);
++      if (data - hits_start != 32'(hits))
++        fail($sformatf("HIT_COUNT rose by %0d for %0d answers with hits", data - hits_start, hits));
++      register_read(REG_SQUASH_COUNT, data);
++      if (data - squashes_start != 32'd3)
++        fail($sformatf("SQUASH_COUNT rose by %0d for the three stores of the restored checkpoint",
++                       data - squashes_start));
++    end
++    register_write(REG_CONTROL, control_value(0));
    endtask
