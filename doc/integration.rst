@@ -7,8 +7,15 @@ removed. It is a strip between the vector register file to the north and the
 L1 data cache to the south, and it uses every layer from M1 to M7 over its
 whole outline. Its supply pins are its own M7 straps, which the chip's M7
 grid meets. This chapter gives what the chip needs to place, feed, time and
-test the block. The figures are those of the final layout and its sign-off,
-run 19 in the run records, the run of release 1.1.
+test the block.
+
+Release 1.2 adds register CONTROL, whose bit FWD_OFF turns store-to-load
+forwarding off, as a functional ECO on the routed database of release 1.1.
+The ports, the pin positions, the outline and the abstract's pins are
+those of release 1.1, so the chip places and wires the block as before. The
+figures in this chapter are those of release 1.1, from its final layout and
+its sign-off, run 19 in the run records. The release 1.2 figures are given
+in the README, Status, with their run.
 
 Outline
 -------
@@ -199,7 +206,8 @@ Layer split
 ~~~~~~~~~~~
 
 M6 and M7 carry the block's grid and its signals together (the plan,
-Power grid and the M6 and M7 split). In run 19 the split is as follows.
+Power grid and the M6 and M7 split). In run 19 of release 1.1 the split is
+as follows.
 
 .. list-table::
    :header-rows: 1
@@ -226,11 +234,11 @@ Static drop
 
 The supply drop is limited to 3% of the supply on each rail, counted from
 the chip's supply to every cell, and the drops of the chip's grid and of the
-block add. The block's own drop is computed at the typical corner (0.70 V)
-with every M7 strap held at the supply along its whole length, at the
-workload's power with each bank at its Liberty power plus 2 mW. The chip's
-share is what remains of the limit, and it must cover the drop along the
-straps from the edges where the chip's grid meets them.
+block add. The block's own drop in run 19 of release 1.1 is computed at the
+typical corner (0.70 V) with every M7 strap held at the supply along its
+whole length, at the workload's power with each bank at its Liberty power
+plus 2 mW. The chip's share is what remains of the limit, and it must cover
+the drop along the straps from the edges where the chip's grid meets them.
 
 .. list-table::
    :header-rows: 1
@@ -261,8 +269,9 @@ the strip. ``apb_clk`` (10 ns) enters at the west edge. The constraints take
 a ``BUFx8_ASAP7_75t_L`` as the driver of each clock pin, a
 ``BUFx2_ASAP7_75t_L`` for every other input and 10 fF on every output.
 
-The insertion delay below is the mean clock arrival at the registers, and
-the spread is the latest arrival less the earliest. The banks are clocked
+The insertion delay below, from run 19 of release 1.1, is the mean clock
+arrival at the registers, and the spread is the latest arrival less the
+earliest. The banks are clocked
 earlier than the registers on purpose (the plan, Memories), and are left out
 of both figures.
 
@@ -351,17 +360,18 @@ corner. The budgets are the same at every corner.
 Hold was closed with a minimum delay of 0 ps on every input and every
 output, from the same mean arrival. The chip must therefore hold each input
 until the clock edge has reached the block's registers, and may take an
-output as changing from that moment on. 1,210 of the block's hold delay
-cells lie on paths from its input ports.
+output as changing from that moment on. In release 1.1, 1,210 of the
+block's hold delay cells lie on paths from its input ports.
 
 Crossing and exceptions
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 ``clk`` and ``apb_clk`` are unrelated. Every value that crosses between them
-is held by a request and acknowledge handshake, and the raw resets go only
-to two-flop synchronizers. The constraints therefore bound these paths
-instead of timing them against the other clock, and the chip must keep
-these bounds when it times the block flat.
+is held by a request and acknowledge handshake, except FWD_OFF of release
+1.2, which crosses as a level into a two-flop synchronizer in the ``clk``
+domain. The raw resets go only to two-flop synchronizers. The constraints
+therefore bound these paths instead of timing them against the other clock,
+and the chip must keep these bounds when it times the block flat.
 
 .. list-table::
    :header-rows: 1
@@ -372,16 +382,20 @@ these bounds when it times the block flat.
    * - ``clk`` to ``apb_clk`` and ``apb_clk`` to ``clk``
      - ``set_max_delay 1250 -ignore_clock_latency``, and
        ``set_false_path -hold``
+   * - ``apb_clk`` to ``clk``, from ``u_apb.control_fwd_off`` to
+       ``u_apb.u_forward_off_sync``, in release 1.2
+     - the same as every ``apb_clk`` to ``clk`` path, with no constraint of
+       its own
    * - from ``rst_n`` and ``apb_rst_n``
      - ``set_max_delay 1250 -ignore_clock_latency``, and
        ``set_false_path -hold``
    * - from ``scan_en`` in the functional mode
      - ``set_case_analysis 0``, scan is idle
    * - into the scan enables of the ``apb_clk`` domain in the shift mode
-     - ``set_case_analysis 1`` on those 56 pins
+     - ``set_case_analysis 1`` on those pins, 56 in release 1.1
 
 In the shift mode ``scan_en`` is timed against ``clk`` under its budget.
-Its paths into the 56 scan enables of the ``apb_clk`` chain and of that
+Its paths into the scan enables of the ``apb_clk`` chain and of that
 domain's clock gate would be crossings from ``clk`` longer than the 1,250 ps
 bound, so the shift mode holds those pins high, and the layout flow times
 that branch at the core period instead.
@@ -389,8 +403,9 @@ that branch at the core period instead.
 Slack
 ~~~~~
 
-The worst slacks of run 19, in ps, with the committed constraints read one
-corner a session.
+The worst slacks of run 19, release 1.1, in ps, with the committed
+constraints read one corner a session. The release 1.2 slacks are given in
+the README, Status, with their run.
 
 .. list-table::
    :header-rows: 1
@@ -441,9 +456,46 @@ domain. Each must be held low for at least 80 ns with both clocks running,
 which is 8 ``apb_clk`` cycles and 64 ``clk`` cycles. A core reset alone
 clears the queue and the core-domain registers while the register domain
 runs on, and an access to a core-domain register then ends with
-``apb_slverr``. A register reset alone clears only the APB slave and the
-crossing, and the queue runs on. The interface specification, Resets, gives
-the cycle-exact behaviour of each case.
+``apb_slverr``. A register reset alone clears only the APB slave, the
+crossing and CONTROL, and the queue runs on. The interface specification,
+Resets, gives the cycle-exact behaviour of each case.
+
+Forwarding disable
+~~~~~~~~~~~~~~~~~~
+
+From release 1.2 on, the registers include CONTROL. It lives in the
+register domain with ID and CONFIG, so an access to it completes in the
+first access cycle, also while the core is in reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 14 10 14 52
+
+   * - offset
+     - name
+     - access
+     - reset
+     - fields
+   * - 0x014
+     - CONTROL
+     - RW
+     - 0
+     - 0 FWD_OFF, forwarding off
+
+Only ``apb_rst_n`` clears CONTROL, and it keeps its value through a core
+reset. To bring the core up with forwarding off, the chip sets FWD_OFF
+while ``rst_n`` is still low and releases the core reset after that write
+has completed, so that the first search after the reset already sees it.
+A write while searches are in flight takes effect within a window of a few
+``clk`` edges, which the interface specification, Forwarding disable,
+gives.
+
+While FWD_OFF is set, every load that would forward is replayed, so the
+rule for the core changes. A load replayed twice must restore its
+checkpoint and execute again with a new checkpoint opened directly before
+it, and a load replayed on runahead chunks waits for the runahead exit to
+remove them. The interface specification, Rules for the core, gives the
+rule in full.
 
 Test
 ----
@@ -451,6 +503,9 @@ Test
 Every flop is a scan flop on one of 17 chains. Chain n runs from
 ``scan_in[n]`` to ``scan_out[n]``. The 9,459 flops shift with ``scan_en``
 high, and the first stage of each synchronizer is kept off the chain ends.
+The counts in this section are those of release 1.1. Release 1.2 adds three
+registers, and the ECO places each one on a chain of its own clock, ahead of
+a register that was already there.
 
 .. list-table::
    :header-rows: 1
@@ -482,10 +537,10 @@ the gated registers.
 Power
 -----
 
-The power below is that of the testbench's sustained workload
-(``+test=workload``) on the final netlist with its parasitics, at the
-typical corner, with ``clk`` at 1.25 ns and ``apb_clk`` at 10 ns. The run
-lasts 25.6 us and uses 1,660 nJ. Glitches are not counted.
+The power below, from run 19 of release 1.1, is that of the testbench's
+sustained workload (``+test=workload``) on the final netlist with its
+parasitics, at the typical corner, with ``clk`` at 1.25 ns and ``apb_clk``
+at 10 ns. The run lasts 25.6 us and uses 1,660 nJ. Glitches are not counted.
 
 .. list-table::
    :header-rows: 1
@@ -522,7 +577,10 @@ Views
 layout and the committed constraints, and checks them against each other and
 the RTL. It also times each mode with the hand-off constraints one corner a
 session, and compares the slacks with those of the committed constraints
-read with every corner loaded. Each file name starts with ``kvsq``.
+read with every corner loaded. Each file name starts with ``kvsq``. From
+release 1.2 on, the final layout that the views are built from is the ECO
+database in ``build/eco/forward_off/pnr``, with the same targets and file
+names.
 
 .. list-table::
    :header-rows: 1
@@ -533,7 +591,7 @@ read with every corner loaded. Each file name starts with ``kvsq``.
      - contents
    * - layout
      - ``kvsq.gds``
-     - the signed-off stream
+     - the stream of the layout
    * - abstract
      - ``kvsq.lef``
      - outline, pins and supply straps as above, M1 to M7 blocked outside
@@ -566,7 +624,7 @@ port on the die edge that the pin faces. The block's origin lies 20.736 um
 and 17.28 um from the die's corner, so every pin and strap is on a parent
 track. The parent's M7 grid continues each strap across the block, the
 parent is routed on M2 to M7, and it is then timed with each corner's model,
-one corner a session.
+one corner a session. The results below are those of run 19, release 1.1.
 
 .. list-table::
    :header-rows: 1
