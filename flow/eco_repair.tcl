@@ -35,6 +35,16 @@ foreach inst [$block getInsts] {
 }
 set_dont_touch $held
 
+# The resizer shifts neighbours aside when it places a buffer, so the start
+# cells are locked through the repair and put back where they were.
+set start_places [dict create]
+foreach inst $held {
+    dict set start_places [$inst getId] [list [$inst getLocation] [$inst getPlacementStatus]]
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+    }
+}
+
 extract_parasitics -ext_model_file $platform(rcx_rules)
 write_spef $PNR_DIR/eco_repair_before.spef
 read_spef $PNR_DIR/eco_repair_before.spef
@@ -59,6 +69,16 @@ repair_timing -setup -setup_margin $ECO_CONE_SETUP_MARGIN
 set delay_cells [mend_hold $ECO_HOLD_MARGIN $ECO_HOLD_PIN_LIMIT $HOLD_DELAY_ROUNDS $HOLD_DELAY_TABLE]
 unset_dont_touch $held
 
+set put_back 0
+foreach inst $held {
+    lassign [dict get $start_places [$inst getId]] location status
+    if {[$inst getLocation] ne $location} {
+        $inst setLocation {*}$location
+        incr put_back
+    }
+}
+puts "eco: start cells put back in place: $put_back"
+
 # new and resized cells legalized, every other cell held
 set locked {}
 foreach inst [$block getInsts] {
@@ -71,6 +91,9 @@ foreach inst [$block getInsts] {
 detailed_placement -max_displacement $DPL_MAX_DISPLACEMENT
 foreach inst $locked {
     $inst setPlacementStatus PLACED
+}
+foreach inst $held {
+    $inst setPlacementStatus [lindex [dict get $start_places [$inst getId]] 1]
 }
 
 # nets of new, moved or resized cells, and nets whose pins changed
