@@ -21,14 +21,36 @@ $(ECO_CONES)/inputs.md5: flow/eco_cones.py $(ECO_RELEASE_SYNTH)/$(DESIGN_TOP).v 
 	@md5sum $(filter-out eco-force eco-synth,$^) $(ECO_SYNTH)/$(DESIGN_TOP).v > $@.new
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; fi
 
+# The hash seed is fixed, since the order of equal candidates follows it.
+# Endpoints that keep their old cone behind one gate have that gate proved
+# first; an endpoint whose gate is not proved takes its whole new cone in the
+# next round.
+ECO_GATE_LIBS = $(shell sed -n "s/^liberty_files: \\[\\(.*\\)\\]/\\1/p" $(ECO_SYNTH)/eq/$(DESIGN_TOP).yaml | tr -d "',")
+ECO_GATE_ROUNDS := 6
+# The rows beside the banks' read pins are full of hold cells, so a gate there
+# has no free site near its pin: those endpoints take their whole new cone,
+# which has the swept cells' sites.
+ECO_WHOLE_CONES := u_bank[.]u_macro/
+
 $(ECO_CONES)/patch.tcl: $(ECO_CONES)/inputs.md5
-	python3 flow/eco_cones.py --old $(ECO_RELEASE_SYNTH)/$(DESIGN_TOP).v --new $(ECO_SYNTH)/$(DESIGN_TOP).v \
-		--layout $(ECO_RELEASE_PNR)/final.v \
-		--lef $(ECO_KIT_LEF)/asap7sc7p5t_28_L_1x_220121a.lef $(ECO_KIT_LEF)/asap7sc7p5t_28_SL_1x_220121a.lef \
-		$(ECO_KIT_LEF)/fakeregfile_64x64.lef --liberty $(ECO_LIBERTY) \
-		--scan-map "$$(sed -n 's/^set SCAN_FLOP_MAP {\(.*\)}/\1/p' flow/settings.tcl)" \
-		--tcl $@.new --report $(ECO_CONES)/report.json
-	mv $@.new $@
+	@command -v eqcheck > /dev/null || { echo "eqcheck is not installed"; exit 1; }
+	rm -f $(ECO_CONES)/excluded.txt
+	touch $(ECO_CONES)/excluded.txt
+	for round in $$(seq $(ECO_GATE_ROUNDS)); do \
+		rm -rf $(ECO_CONES)/proofs; \
+		PYTHONHASHSEED=0 python3 flow/eco_cones.py --old $(ECO_RELEASE_SYNTH)/$(DESIGN_TOP).v --new $(ECO_SYNTH)/$(DESIGN_TOP).v \
+			--layout $(ECO_RELEASE_PNR)/final.v \
+			--lef $(ECO_KIT_LEF)/asap7sc7p5t_28_L_1x_220121a.lef $(ECO_KIT_LEF)/asap7sc7p5t_28_SL_1x_220121a.lef \
+			$(ECO_KIT_LEF)/fakeregfile_64x64.lef --liberty $(ECO_LIBERTY) \
+			--scan-map "$$(sed -n 's/^set SCAN_FLOP_MAP {\(.*\)}/\1/p' flow/settings.tcl)" \
+			--proofs $(ECO_CONES)/proofs --exclude $(ECO_CONES)/excluded.txt \
+			--whole-cones '$(ECO_WHOLE_CONES)' \
+			--tcl $@.new --report $(ECO_CONES)/report.json || exit 1; \
+		if sh tools/eco_gates.sh $(ECO_CONES)/proofs $(ECO_CONES)/excluded.txt $(ECO_GATE_LIBS); then \
+			mv $@.new $@; exit 0; \
+		fi; \
+	done; \
+	echo "eco: gates still not proved after $(ECO_GATE_ROUNDS) rounds"; exit 1
 
 eco-cones: $(ECO_CONES)/patch.tcl
 
