@@ -19,6 +19,7 @@ include tools/equiv.mk
 include tb/bench.mk
 include tools/sim.mk
 include tools/eco.mk
+include eco/forward_off/model.mk
 
 SIGNOFF_CONFIG := signoff/kvsq.toml
 SIGNOFF_CORES ?= 8
@@ -56,8 +57,8 @@ KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 v1-pattern: $(PNR_DIR)/final.gds
 	$(KLAYOUT_PYTHON) checks/v1_pattern.py $(PNR_DIR)/final.gds
 
-# protocol models, outside CI
-model:
+# protocol models, outside CI, release 1.2's in a patched copy
+model: model-eco
 	$(MAKE) -C model/murphi
 
 # The whole sign-off of release 1.1 and of the ECO from a clean checkout,
@@ -119,3 +120,25 @@ $(ECO_DESIGN): $(ECO_PATCHES) eco/design_paths.py design.json $(wildcard rtl/*.s
 	for patch in $(ECO_PATCHES); do patch -s -p1 -d $(ECO_SRC).new < $$patch || exit 1; done
 	python3 eco/design_paths.py $(ECO_SRC).new/design.json $(ECO_SRC)
 	mv $(ECO_SRC).new $(ECO_SRC)
+
+# The deck reads 37 of the die's 182 windows a run. These seeds draw the
+# others on the ECO's GDS, each run in its own folder, and the table lists
+# the windows that each read and those that none did.
+DRC_SEEDS := 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15 16 17 18 19 20 21 22 23 24 25 26 27 28 29 30
+DRC_SEED_CORES ?= 3
+DRC_SEED_RUNS := $(addprefix build/signoff/drc-seed-,$(DRC_SEEDS))
+
+.PHONY: drc-seeds drc-windows-bad
+$(DRC_SEED_RUNS): build/signoff/drc-seed-%: $(ECO_DIR)/pnr/final.gds
+	signoff run $(ECO_CONFIG) --only drc --seed $* -j $(DRC_SEED_CORES) --out $@ > $@.log 2>&1 || { tail -5 $@.log; exit 1; }
+	tail -n 1 $@.log
+
+drc-seeds: $(DRC_SEED_RUNS)
+	$(KLAYOUT_PYTHON) checks/drc_windows.py --def $(ECO_DIR)/pnr/final.def --out runs/drc_windows.tsv \
+		full=build/signoff/$(basename $(notdir $(ECO_CONFIG))) $(foreach seed,$(DRC_SEEDS),seed$(seed)=build/signoff/drc-seed-$(seed))
+
+# a run folder without window files fails the table
+drc-windows-bad:
+	rm -rf build/tests/drc_windows_bad && mkdir -p build/tests/drc_windows_bad
+	! $(KLAYOUT_PYTHON) checks/drc_windows.py --def $(ECO_DIR)/pnr/final.def --out build/tests/drc_windows_bad/table.tsv \
+		empty=build/tests/drc_windows_bad

@@ -1,0 +1,93 @@
+"""Windows of the die that drc runs have read, from the window GDS files each left."""
+import argparse
+import glob
+import json
+import math
+import os
+import re
+import statistics
+
+import klayout.db as kdb
+
+
+def windows_read(folder, tile):
+    """Each window GDS holds every shape that touches its window, so the
+    window is found from the centres of the layers that stay within it."""
+    read = set()
+    for path in glob.glob(os.path.join(folder, "drc", "window*.gds")):
+        layout = kdb.Layout()
+        layout.read(path)
+        top = layout.top_cell()
+        xs = []
+        ys = []
+        for layer in layout.layer_indexes():
+            box = top.dbbox_per_layer(layer)
+            if not box.empty() and box.width() <= 1.5 * tile[0] and box.height() <= 1.5 * tile[1]:
+                xs.append(box.center().x)
+                ys.append(box.center().y)
+        if not xs:
+            raise SystemExit(f"drc_windows.py: {path} has no layer within one window")
+        x = statistics.median(xs)
+        y = statistics.median(ys)
+        read.add((int(x // tile[0]), int(y // tile[1])))
+    if not read:
+        raise SystemExit(f"drc_windows.py: no window GDS in {folder}/drc")
+    return read
+
+
+def drc_markers(folder):
+    """The drc check's verdict and its judged markers in the run's report."""
+    path = os.path.join(folder, "report.json")
+    if not os.path.exists(path):
+        raise SystemExit(f"drc_windows.py: no report.json in {folder}")
+    drc = json.load(open(path))["checks"].get("drc")
+    if drc is None or "drc_violations" not in drc.get("figures", {}):
+        raise SystemExit(f"drc_windows.py: {path} has no drc figures")
+    return f"{drc['status']} {drc['figures']['drc_violations']['value']}"
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--def", dest="def_file", required=True, help="layout whose die is cut into windows")
+    parser.add_argument("--size", type=float, default=10.0, help="largest window edge in um")
+    parser.add_argument("--out", required=True, help="table of windows and the runs that read them")
+    parser.add_argument("runs", nargs="+", help="NAME=FOLDER of each sign-off run that held drc")
+    arguments = parser.parse_args()
+
+    text = open(arguments.def_file).read(200000)
+    units = re.search(r"UNITS DISTANCE MICRONS (\d+)", text)
+    area = re.search(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text)
+    if not units or not area:
+        raise SystemExit(f"drc_windows.py: no die area in {arguments.def_file}")
+    x0, y0, x1, y1 = (int(value) / int(units.group(1)) for value in area.groups())
+    if x0 or y0:
+        raise SystemExit("drc_windows.py: the die does not start at the origin")
+
+    # the die is cut into equal windows of about the stated size
+    columns = math.ceil(x1 / arguments.size)
+    rows = math.ceil(y1 / arguments.size)
+    tile = (x1 / columns, y1 / rows)
+    readers = {(column, row): [] for column in range(columns) for row in range(rows)}
+    lines = []
+    for run in arguments.runs:
+        name, folder = run.split("=", 1)
+        read = windows_read(folder, tile)
+        outside = read - set(readers)
+        if outside:
+            raise SystemExit(f"drc_windows.py: {name} read windows outside the die: {sorted(outside)[:3]}")
+        for window in read:
+            readers[window].append(name)
+        markers = drc_markers(folder)
+        lines.append(f"{name}\t{markers}\t{len(read)}\t" + " ".join(f"{c},{r}" for c, r in sorted(read)))
+    unread = sorted(window for window, names in readers.items() if not names)
+    with open(arguments.out, "w") as stream:
+        stream.write("run\tmarkers\twindows\tcolumn,row of each window\n")
+        stream.write("\n".join(lines) + "\n")
+        stream.write(f"read\t{len(readers) - len(unread)} of {len(readers)}\n")
+        stream.write("unread\t" + " ".join(f"{c},{r}" for c, r in unread) + "\n")
+    print(f"drc_windows.py: {len(readers) - len(unread)} of {len(readers)} windows read, {len(unread)} never")
+    return 1 if unread else 0
+
+
+if __name__ == "__main__":
+    raise SystemExit(main())
