@@ -16,3 +16,20 @@ kvsq,setup_slack_ns,0.130964
 kvsq,synth_cells,40183
 kvsq,timed_endpoints,52424
 kvsq,wire_length_um,349850
+kvsq_forward_off,bench_drain_rate_pct,100
+kvsq_forward_off,bench_enq_rate_pct,100
+kvsq_forward_off,bench_fwd_latency_cycles,5
+kvsq_forward_off,bench_search_rate_pct,100
+kvsq_forward_off,cell_area_um2,7096.77
+kvsq_forward_off,core_area_um2,15936.1
+kvsq_forward_off,die_area_um2,16622.1
+kvsq_forward_off,excepted_endpoints,348
+kvsq_forward_off,exceptions,14
+kvsq_forward_off,hold_slack_ns,0.005907
+kvsq_forward_off,max_delays_ns,1.25
+kvsq_forward_off,period_ns,1.25
+kvsq_forward_off,power_mw,64.8607
+kvsq_forward_off,setup_slack_ns,0.130676
+kvsq_forward_off,synth_cells,40171
+kvsq_forward_off,timed_endpoints,52438
+kvsq_forward_off,wire_length_um,352754
