@@ -241,9 +241,10 @@ patch, gave R-1 to R-5. Runs of the patched testbench are named by their
      - Every endpoint whose function changes is rewired, the banks' read
        enables and addresses included, and the ECO netlist is proved equal
        to the patched RTL before routing.
-     - ECO patch stage report (the 56 bank read pins among 141 rewired
-       endpoints); equivalence before routing; run ``drain`` (drained lines
-       checked with FWD_OFF set and a search with a winner at every edge)
+     - ECO patch stage report (the 56 bank read pins among the 138
+       endpoints behind the proved cuts); equivalence before routing and the
+       sign-off's equiv check (run 23); run ``drain`` (drained lines checked
+       with FWD_OFF set and a search with a winner at every edge)
    * - ECO-3
      - Nothing makes a configuration named ``kvsq_forward_off`` include the
        locked limits, and the ECO's goals could be set after its cone is
@@ -257,7 +258,8 @@ patch, gave R-1 to R-5. Runs of the patched testbench are named by their
        the nets that the router moves.
      - moderate
      - Goals are the cone plus stated allowances.
-     - Sign-off goals check on ``kvsq_forward_off``
+     - Sign-off goals check on ``kvsq_forward_off`` (run 23: 65 cells
+       added, 4 removed, 229 nets rerouted)
    * - ECO-5
      - A core reset that clears FWD_OFF lets the first loads after every
        bring-up reset forward.
@@ -275,10 +277,12 @@ patch, gave R-1 to R-5. Runs of the patched testbench are named by their
        and found encoders of all eight slices, about 2,000 gates, and places
        the bank-address path anew.
      - moderate
-     - The cone script cuts the new cones at nets of the routed database
-       that compute the same function, by structure or by comparison over
-       every input, so the patch adds 297 cells.
-     - ECO patch stage report; routed setup of the bank-address paths
+     - The patch is cut at nets of the routed netlist: six proved AND gates
+       on stage A nets serve 138 of the 147 changed endpoints, and only nine
+       endpoints take whole cones, cut in turn at nets of the routed database
+       that compute the same function. The patch adds 65 cells.
+     - Release 1.2 run record (cut proofs, run 23); setup at SS of +130.7 ps
+       in run 23
    * - R-2
      - After both resets, CONTROL written between the release of the
        register reset and the core reset reads 1, where the specification

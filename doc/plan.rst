@@ -392,3 +392,53 @@ from the hand-off register's by a fraction of a picosecond, but it shares
 another part of the clock tree with the port registers. Port slacks then
 move by the common-path credit, up to about 20 ps, while the worst slacks
 move by about 1 ps.
+
+Release 1.2: forwarding disable as an ECO
+-----------------------------------------
+
+Release 1.2 adds CONTROL and its bit FWD_OFF (see the interface
+specification, Forwarding disable) as a functional ECO on the routed
+database of release 1.1. The RTL, scripts and database of release 1.1 are
+not changed, and ``make`` still rebuilds them. The RTL, reference-model,
+testbench and message-model changes are patches in ``eco/forward_off/``,
+which ``make eco-src`` applies to a copy under ``build/eco/forward_off/``.
+
+The ECO stage (``make eco-layout``, in ``tools/eco.mk``) runs these steps
+on the release 1.1 database:
+
+#. The patched copy is synthesized with the release's settings.
+#. ``flow/eco_cones.py`` compares the two synthesized netlists endpoint by
+   endpoint (register and macro inputs, output ports). A cone that differs
+   in structure is compared by function: over every input up to 18 leaves,
+   else on 32,768 biased patterns, in half of whose blocks all leaves share
+   one density. The endpoints that differ are the changed ones, the banks'
+   read enables and addresses included.
+#. The patch is sought in the routed netlist. A net whose value, held at 0
+   or at 1 while the synchronized FWD_OFF is 1, gives every endpoint that it
+   reaches its new function is cut: its driver moves to a new net, and an
+   AND or OR gate with FWD_OFF drives the old net. The cuts, and each gate
+   on a single endpoint, are proved by the equivalence checker before they
+   are used. A cut or gate that is not proved is left out and the search
+   runs again, up to six rounds. An endpoint that no proved cut or gate
+   serves takes its whole new cone, cut at nets of the routed database
+   that are equal in structure or in function.
+#. Dead gates are swept. New cells are placed in free sites with every
+   start cell locked, and the new flops join the nearest scan chain of
+   their clock.
+#. The patched netlist is proved equal to the patched RTL before any
+   routing.
+#. The changed nets are routed incrementally and the rows filled again.
+#. Setup, the electrical limits and hold are repaired at the slow corner
+   on the new cells alone. The start cells are held by dont_touch and
+   locked, and any start cell that the resizer shifts while it places a
+   buffer is put back before legalization.
+#. The release's fast-corner hold round, final reports, GDS and pictures
+   follow.
+
+The ECO has its own sign-off configuration, ``signoff/kvsq_forward_off.toml``,
+with the limits of release 1.1. Its frozen table starts from the release 1.1
+routed DEF and keeps the ports, pin shapes and order, outline, the place of
+every start cell and the clock tree. The exceptions are listed by name: the
+three new registers and the cells that the sweep removed. Its goals on
+cells added, cells removed and nets rerouted were fixed before the first
+routed ECO run and are not raised.

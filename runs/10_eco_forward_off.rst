@@ -102,9 +102,8 @@ three new registers on the clock tree and 307 placement changes, 306 of them
 the swept cells and one the inverter ``_43726_``, one site east of its start
 place. Which stage moved it is not yet found.
 
-Not yet run
------------
+Later runs
+----------
 
-The whole sign-off of ``kvsq_forward_off``, its ``--release`` run, the
-frozen table's exceptions, the views from the ECO database, the DRC windows
-beyond the deck's 37 and the Murphi model with FWD_OFF.
+The patch that took the place of these runs, its sign-off and the release
+runs are in the release 1.2 run record.
