@@ -5,31 +5,33 @@ import json
 import math
 import os
 import re
-import statistics
 
 import klayout.db as kdb
 
 
-def windows_read(folder, tile):
-    """Each window GDS holds every shape that touches its window, so the
-    window is found from the centres of the layers that stay within it."""
+def windows_read(folder, tile, columns, rows):
+    """Each window GDS holds every shape that touches its window, and a few
+    strays beyond it, so the window is the tile that the layers within one
+    window's size overlap most."""
     read = set()
     for path in glob.glob(os.path.join(folder, "drc", "window*.gds")):
         layout = kdb.Layout()
         layout.read(path)
         top = layout.top_cell()
-        xs = []
-        ys = []
+        overlap = {}
         for layer in layout.layer_indexes():
             box = top.dbbox_per_layer(layer)
-            if not box.empty() and box.width() <= 1.5 * tile[0] and box.height() <= 1.5 * tile[1]:
-                xs.append(box.center().x)
-                ys.append(box.center().y)
-        if not xs:
+            if box.empty() or box.width() > 1.5 * tile[0] or box.height() > 1.5 * tile[1]:
+                continue
+            for column in range(columns):
+                for row in range(rows):
+                    window = kdb.DBox(column * tile[0], row * tile[1], (column + 1) * tile[0], (row + 1) * tile[1])
+                    common = box & window
+                    if not common.empty():
+                        overlap[(column, row)] = overlap.get((column, row), 0.0) + common.area()
+        if not overlap:
             raise SystemExit(f"drc_windows.py: {path} has no layer within one window")
-        x = statistics.median(xs)
-        y = statistics.median(ys)
-        read.add((int(x // tile[0]), int(y // tile[1])))
+        read.add(max(sorted(overlap), key=lambda window: overlap[window]))
     if not read:
         raise SystemExit(f"drc_windows.py: no window GDS in {folder}/drc")
     return read
@@ -71,7 +73,7 @@ def main():
     lines = []
     for run in arguments.runs:
         name, folder = run.split("=", 1)
-        read = windows_read(folder, tile)
+        read = windows_read(folder, tile, columns, rows)
         outside = read - set(readers)
         if outside:
             raise SystemExit(f"drc_windows.py: {name} read windows outside the die: {sorted(outside)[:3]}")
