@@ -83,6 +83,7 @@ def main():
         lines.append(f"{name}\t{markers}\t{len(read)}\t" + " ".join(f"{c},{r}" for c, r in sorted(read)))
     unread = sorted(window for window, names in readers.items() if not names)
     with open(arguments.out, "w") as stream:
+        stream.write("# written by checks/drc_windows.py (make drc-seeds); column and row count 0 from the south-west\n")
         stream.write("run\tmarkers\twindows\tcolumn,row of each window\n")
         stream.write("\n".join(lines) + "\n")
         stream.write(f"read\t{len(readers) - len(unread)} of {len(readers)}\n")
