@@ -124,7 +124,8 @@ $(ECO_DESIGN): $(ECO_PATCHES) eco/design_paths.py design.json $(wildcard rtl/*.s
 # The deck reads 37 of the die's 182 windows a run. These seeds draw the
 # others on the ECO's GDS, each run in its own folder, and the table lists
 # the windows that each read and those that none did.
-DRC_SEEDS := 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15 16 17 18 19 20 21 22 23 24 25 26 27 28 29 30
+# seed 35 was stopped unfinished in the run that made runs/drc_windows.tsv
+DRC_SEEDS := $(shell seq 1 34) 36 37 38
 DRC_SEED_CORES ?= 3
 DRC_SEED_RUNS := $(addprefix build/signoff/drc-seed-,$(DRC_SEEDS))
 

@@ -231,8 +231,9 @@ patch, gave R-1 to R-5. Runs of the patched testbench are named by their
        opened directly before it.
      - Run ``recovery`` (the load replayed twice, its checkpoint restored,
        the chunk again under a new checkpoint, committed and drained, then
-       the load answered). The Murphi message model with FWD_OFF had not
-       been run when this table was written.
+       the load answered). Run 26, the Murphi message model with FWD_OFF
+       set and changing (no deadlock or livelock, 1,310,633 states) and its
+       variant with the old rule, which fails the liveness property.
    * - ECO-2
      - Patching only the cones of changed registers leaves the bank read
        address on the old gates, so with FWD_OFF set the drain reads in the

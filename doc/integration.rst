@@ -625,6 +625,7 @@ and 17.28 um from the die's corner, so every pin and strap is on a parent
 track. The parent's M7 grid continues each strap across the block, the
 parent is routed on M2 to M7, and it is then timed with each corner's model,
 one corner a session. The results below are those of run 19, release 1.1.
+The views of release 1.2 gave the same results in run 24.
 
 .. list-table::
    :header-rows: 1

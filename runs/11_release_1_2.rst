@@ -133,3 +133,86 @@ cell area (um2)                 7,090.4      7,096.8
 hold delay cells                2,175        2,175
 wire length (um)                349,850      352,754
 ==============================  ===========  ===========
+
+Run 24, make signoff
+--------------------
+
+Run 24 was ``make signoff`` in a clean clone of c93d759, with an empty
+build folder and the locked limits beside it. It built release 1.1 from the
+RTL to the GDS, then the ECO of release 1.2 on that database, ran the whole
+sign-off of both levels, the project's own checks on both layouts and the
+views of the ECO database with their trial, and ended with exit 0 after 32
+minutes. Release 1.1's final DEF equals run 19's, and the ECO's final DEF
+equals run 23's. The two ECO GDS files differ only in the time stamps of
+their records.
+
+.. code-block:: text
+
+   run 24, make signoff
+   SIGNOFF PASS kvsq: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   PASS  frozen       7 of 7 items passed, 125 s
+           note: placement: frozen.except allows 4 changes
+           note: clock_tree: frozen.except allows 3 changes
+   PASS  drc          3 of 3 items passed, 602 s
+           note: the deck ran on 37 of the die's 182 windows; --seed draws others
+           note: 17151 markers lie in 11 rules that stock blocks break too, and are not judged
+   PASS  goals        8 of 8 items passed, 0 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS kvsq_forward_off: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   scan-shift: pass            (ECO layout, 17 chains, the three new registers on them)
+   xcheck: pass                (patched RTL)
+   PASS  SLVT share                   2.5 % of 49442 cells (LVT 48192, SLVT 1250, RVT 0; at most 35 %)
+   PASS  routed nets              4108 of 4108 signal nets routed, 0 wiring faults
+   PASS  supply straps            78 of 78 block straps met by the parent's M7 grid, 0 router markers on the supply wiring alone
+
+Each own check's wrong input failed as it must, on both layouts.
+
+Run 25, release bars
+--------------------
+
+Run 25 was ``signoff run signoff/kvsq.toml --release`` and
+``signoff run signoff/kvsq_forward_off.toml --release`` on run 24's build,
+side by side on four threads each, 30 minutes each. Both gave the figures of
+run 24:
+
+.. code-block:: text
+
+   signoff run signoff/kvsq_forward_off.toml --release
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  frozen       7 of 7 items passed, 131 s
+   PASS  drc          3 of 3 items passed, 1659 s
+   PASS  goals        8 of 8 items passed, 0 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS kvsq_forward_off: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   figures: ... power_mw=64.861 period_ns=1.25 setup_slack_ns=0.13068 hold_slack_ns=0.005907 ...
+   signoff run signoff/kvsq.toml --release
+   SIGNOFF PASS kvsq: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Run 26, message models
+----------------------
+
+Run 26 was ``make model-eco`` on the working tree of e6a4493, on four
+threads, 13 minutes in all. The patched message model found no error in
+1,427,178 states (78 s), the pipeline model none in 1,133,026 (111 s), and
+the forward-off configuration (FWD_OFF written at any edge, the store mask
+of column 1 left out) none in 1,310,633 (126 s). Each of the 20 broken variants
+failed with the error it is written for, ``messages-forward-off-old-rule``
+with the liveness property "the queue can always come to rest with every
+load complete".
+
+Run 27, drc windows
+-------------------
+
+Run 27 was ``signoff run signoff/kvsq_forward_off.toml --only drc --seed N``
+for seeds 1 to 34 and 36 to 38, each in its own folder on three threads, on
+run 23's GDS, whose shapes equal run 24's (the files differ only in the time
+stamps of their records). Seed 35 was stopped unfinished for lack of time and
+is not counted. ``checks/drc_windows.py`` finds the window of each clip as
+the tile of the die (26 columns of 9.784 um by 7 rows of 9.334 um) that its
+layers overlap most, and ``runs/drc_windows.tsv`` lists the windows that each
+run read. Every run passed with 0 judged markers.
+
+With run 23's own draw, the 38 runs read 174 of the 182 windows. These
+windows were never read: 4,2 4,4 9,3 18,1 25,2 25,3 25,4 and 25,6 (column,
+row from the south-west). The table's script fails on a run folder without
+window files (``make drc-windows-bad``).

@@ -9,7 +9,9 @@ one whose RTL and scripts made the run; runs 1 to 3 ran on working copies
 that the named commit and the few after it took in, and runs 11 and 12 on
 working copies of the named commit with the sign-off configuration and the
 shift constraints still changing. Run 18 ran on the working copies that led
-to the named commit, with the views of run 14's build.
+to the named commit, with the views of run 14's build. Run 23 ran on the
+working copy of the named commit, with the frozen exceptions and the
+pending list that c93d759 then took in.
 
 .. list-table::
    :header-rows: 1
@@ -245,3 +247,53 @@ to the named commit, with the views of run 14's build.
      - 0
      - not run
      - not read
+   * - 23
+     - release 1.2 ECO cut at proved nets, whole ``kvsq_forward_off`` sign-off with ``--record``
+     - 4f54f53
+     - sign-off
+     - +130.7
+     - 0
+     - +5.9
+     - 0
+     - pass
+     - 7,096.8 (cells)
+   * - 24
+     - release 1.2, ``make signoff`` from a clean checkout, both levels
+     - c93d759
+     - sign-off, own checks, views and their trial
+     - +130.7
+     - 0
+     - +5.9
+     - 0
+     - pass
+     - 7,096.8 (cells)
+   * - 25
+     - release bars (``--release``) on run 24's build, both levels
+     - c93d759
+     - sign-off
+     - +130.7
+     - 0
+     - +5.9
+     - 0
+     - pass
+     - 7,096.8 (cells)
+   * - 26
+     - message and pipeline models with FWD_OFF, and their broken variants
+     - e6a4493
+     - model
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - 27
+     - drc with 37 further seeds on the ECO's GDS, 174 of 182 windows read
+     - 0aac3eb
+     - drc
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - pass, 0
+     - n/a

@@ -8,7 +8,7 @@ a branch, a fault or a runahead exit. It is one flat block, `kvsq`, with 48
 entries and eight `fakeregfile_64x64` banks, closed on ASAP7 with M8 and M9
 removed, so signals and the power grid share M1 to M7, at 800 MHz.
 
-![routed layout](runs/routed.png)
+![routed layout of release 1.2](runs/routed_1_2.png)
 
 The specification is in `doc/` (plan, interface, review table, integration),
 the RTL in `rtl/`, the reference model and the macro model in `model/`, the
@@ -19,43 +19,40 @@ each step, and their versions, are listed in `tools/README.rst`.
 
 ## Status
 
-The signed-off release is 1.1, commit `bcac177`. `make signoff` in a clean
-checkout of that commit gave SIGNOFF PASS for `kvsq`, 29 checks with the lock
-compared, and every own check passed, the views' trial in a parent
-included (run 19 of `runs/runs.rst`).
-`signoff run signoff/kvsq.toml --release` on that build gave SIGNOFF PASS
-with the release bars, 29 checks (run 20). The RTL of release 1.1 is frozen
-at 48 entries, with a die of 254.394 x 65.340 um and a core of 252.234 x
-63.180 um. The figures below come from run 19 unless the row names another.
+The signed-off release is 1.2, which adds register CONTROL with FWD_OFF to
+turn store-to-load forwarding off (see `doc/interface.rst`, Forwarding
+disable). Its layout is a functional ECO on the routed database of release
+1.1: 65 cells added, 4 swept, no start cell moved and 229 nets rerouted,
+against goals of at most 480, 340 and 1,050 that were fixed before the first
+routed ECO run. Its RTL, reference-model, testbench and message-model
+changes are patches in `eco/forward_off/`, applied by make to a copy under
+`build/`, and release 1.1's RTL, scripts and database are unchanged.
 
-Release 1.2, which adds register CONTROL with FWD_OFF to turn forwarding
-off, is in progress and is not signed off. Its RTL, reference-model and
-testbench changes are patches in `eco/forward_off/`, applied to a copy under
-`build/`, and its layout is a functional ECO on the routed database of
-release 1.1 (`tools/eco.mk`, `flow/eco_*`). On the working tree of commit
-`2538760` the ECO rewired 141 endpoints of the release layout and added
-three registers, added 297 cells and swept 306, was proved equal to the
-patched RTL before routing, and routed with no router marker. The flow then
-read setup +13.2 ps at SS and hold +6.3 ps at FF (run 21 of
-`runs/runs.rst`, the flow's own reports). No whole sign-off of
-`kvsq_forward_off` has run yet, and `signoff/pending` lists its two known
-misses. `make ci` on a clean clone of commit `502dd02` passed the function
-checks and mutants of both configurations in 8 minutes.
+`make signoff` in a clean checkout of commit `c93d759` built both levels to
+GDS, gave SIGNOFF PASS for `kvsq` (release 1.1, 29 checks) and for
+`kvsq_forward_off` (release 1.2, 30 checks, the frozen table included), and
+every own check passed on both layouts, with the views of the ECO database
+and their trial in a parent (run 24 of `runs/runs.rst`). Release 1.1's
+layout came out byte for byte as in run 19. `signoff run ... --release` on
+that build gave SIGNOFF PASS for both configurations (run 25). The figures
+below are release 1.2's from run 24 unless the row names another, and
+`runs/11_release_1_2.rst` sets them against release 1.1's.
 
 | target | requirement | measured | run |
 | --- | --- | --- | --- |
-| core clock, setup at SS 0.63 V 100 C | 1.25 ns, 40 ps uncertainty, 5% OCV | +131.0 ps | sign-off, run 19 |
-| hold at FF | 8 ps uncertainty | +5.9 ps | sign-off, run 19 |
-| setup after placement | within 5% of the period (-62 ps) | +100.8 ps, ideal clocks | placement, run 19 |
-| forwarding latency | at most 6 cycles | 5 cycles | bench `workload`, run 19 |
-| enqueue, search and drain rates | 100% each | 100%, 100%, 100% | bench `workload`, run 19 |
-| outline | about 4:1, 48% at the floorplan | 3.99:1, 48.0% at the floorplan, 56.7% final | floorplan check and ECO report, run 19 |
-| layers | signals and grid on M1 to M7, no shape above M7 | no wire above M7; no shape on M8, M9, V7, V8, V9 or Pad in the GDS | sign-off routing, GDS layer check, run 19 |
-| DRC | no class of error beyond a stock block's | router 0 markers; kit deck passes in its 37 of 182 windows | sign-off drc, run 19 |
-| static IR drop | 3% per rail, 2 mW per bank | 1.01% (7.06 mV) | sign-off ir, run 19 |
-| SLVT share | at most 35% of cells | 2.5% of 49,381 cells | SLVT check of the final netlist, run 19 |
+| core clock, setup at SS 0.63 V 100 C | 1.25 ns, 40 ps uncertainty, 5% OCV | +130.7 ps (release 1.1: +131.0 ps) | sign-off, run 24 |
+| hold at FF | 8 ps uncertainty | +5.9 ps | sign-off, run 24 |
+| setup after placement | within 5% of the period (-62 ps) | +100.8 ps, ideal clocks (release 1.1 placement) | placement, run 19 |
+| forwarding latency | at most 6 cycles | 5 cycles, FWD_OFF clear | bench `workload`, run 24 |
+| enqueue, search and drain rates | 100% each | 100%, 100%, 100%, FWD_OFF clear | bench `workload`, run 24 |
+| outline | about 4:1, 48% at the floorplan | 3.99:1, 48.0% at the floorplan (release 1.1 outline kept) | floorplan check, run 24 |
+| layers | signals and grid on M1 to M7, no shape above M7 | no wire above M7; no shape on M8, M9, V7, V8, V9 or Pad in the GDS | sign-off routing, GDS layer check, run 24 |
+| DRC | no class of error beyond a stock block's | router 0 markers; kit deck passes in its 37 of 182 windows; 174 of 182 windows read over that run and 37 seed runs, 0 markers, 8 never read | sign-off drc, runs 24 and 27 |
+| static IR drop | 3% per rail, 2 mW per bank | 1.01% (7.07 mV) | sign-off ir, run 24 |
+| SLVT share | at most 35% of cells | 2.5% of 49,442 cells | SLVT check of the final netlist, run 24 |
 | entry count | 32 to 48, nearest 47,000 synthesized cells | 48 (40,191 cells) | synthesis |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | sign-off, run 19 |
+| ECO change | goals fixed before the first routed ECO run | 65 cells added (480), 4 removed (340), 229 nets rerouted (1,050), no start cell moved | sign-off frozen and goals, run 24 |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks (release 1.1: 29) | sign-off, run 24 |
 
 ## Building
 
@@ -72,7 +69,8 @@ platform under `$FLOW_HOME/platforms/asap7`. Results go to `build/`.
 | `make pnr-final pnr-gds gds-check` | clock tree, routing, ECO, final views, GDS and its layer check |
 | `make views` | the views for chip integration in `build/views`, from the final layout, and their check |
 | `make views-top views-top-bad` | the views placed, routed and timed in a small parent, the trial's check, and its wrong inputs |
-| `make model` | the Murphi models of the queue protocol and the search pipeline (needs the `rumur` package) |
+| `make model` | the Murphi models of the queue protocol and the search pipeline, release 1.1's and, by `make model-eco`, release 1.2's with FWD_OFF (needs the `rumur` package) |
+| `make drc-seeds` | the drc check with 37 further seeds on the ECO's GDS, and the table of the windows each read in `runs/drc_windows.tsv` |
 | `make eco-src` | the release 1.1 sources copied to `build/eco/forward_off/src` with the patches of `eco/forward_off/` applied |
 | `make eco-layout` | the functional ECO of release 1.2 on the routed release 1.1 database, through GDS |
 | `make bench-sizes` | the full-queue bench case at 32 and 48 entries |
@@ -80,59 +78,49 @@ platform under `$FLOW_HOME/platforms/asap7`. Results go to `build/`.
 
 ## Open
 
-Release 1.1 has nothing open in its sign-off. These are what stays
-estimated, held or unchecked there.
+Neither release has anything open in its sign-off. These are what stays
+estimated, held or unchecked.
 
-- The deck reads 37 of the die's 182 windows. Over the whole GDS of run 19,
-  the project's count of the V1 pattern that broke V1.S.3 before is 0.
-- Two mutants of the lower removal scan survive, so 29 of 30 and 19 of 20
-  are caught. Each changes `removed` only when at least 42 uncommitted chunks
-  carry the tag committed at the recovery edge, which the limit of 32 chunks
-  a checkpoint rules out.
-- The 56 scan enables of the `apb_clk` domain are held high in the shift
-  mode, because a path from `clk` into them would be a crossing longer than
-  the 1,250 ps bound. The layout flow times that branch at the core period.
-- 2,175 hold delay cells, 1,210 of them for the 0 ps minimum input delay and
-  413 for the banks' 50 ps hold.
+- The deck reads 37 of the die's 182 windows a run. On release 1.2's GDS,
+  37 further seed runs of the drc check (run 27, `runs/drc_windows.tsv`)
+  read 174 of the 182 windows with no marker. Eight windows were never
+  read, because seed 35 and any later ones were not run for lack of time:
+  columns and rows (from the south-west, 9.784 x 9.334 um each) 4,2 4,4
+  9,3 18,1 25,2 25,3 25,4 and 25,6. Over release 1.1's whole GDS (run 19), the project's
+  count of the V1 pattern that broke V1.S.3 before is 0.
+- Two mutants of the lower removal scan survive in both releases, so 29 of
+  30 and 19 of 20 are caught. Each changes `removed` only when at least 42
+  uncommitted chunks carry the tag committed at the recovery edge, which the
+  limit of 32 chunks a checkpoint rules out.
+- The scan enables of the `apb_clk` domain are held high in the shift mode,
+  because a path from `clk` into them would be a crossing longer than the
+  1,250 ps bound. The layout flow times that branch at the core period.
+- 2,175 hold delay cells in both releases, 1,210 of them for the 0 ps
+  minimum input delay and 413 for the banks' 50 ps hold. The ECO added none.
 - The bank macro has a typical view only, so paths through it, its power and
   the IR drop are estimates.
 - The hand-off constraints count each mode's port budgets from one
   register's clock pin, chosen with every corner loaded. Read one corner a
   session, a port's slack differs from the committed constraints' by up to
-  18.4 ps.
+  18.4 ps (release 1.1's views).
 - The views' trial in a parent checks routing to every pin, the supply
   straps and the models' arcs. Its slacks count from the parent's clock
   ports and are no bar, and no DRC deck or drop analysis ran on the parent.
+- The ECO's cone script chooses cuts and gates by patterns, so every cut and
+  gate is proved by the equivalence checker before use, and the whole ECO
+  netlist again against the patched RTL. An endpoint that the script takes
+  as unchanged (support over 18 leaves, no difference in 32,768 patterns)
+  rests on that whole proof, which passed.
+- The Murphi message model with FWD_OFF leaves out the store mask of column
+  1, to stay under five minutes (`make model-eco`, run 26).
+- The FWD_OFF window was run in the bench at RTL only, not at gate level
+  with delays.
 
-Release 1.2 is open in these items.
-
-- No whole sign-off of `kvsq_forward_off` and no `--release` run has been
-  made, so its timing, power, drop, DRC and LVS figures are not yet known.
-  A partial sign-off of that layout (run 22: frozen, goals, slack and
-  electrical) passed slack in every mode and corner, setup +57.2 ps at SS and
-  hold +6.0 ps at FF, and the electrical limits. cells_added (360 of at most
-  480) and cells_removed (306 of at most 340) met their goals.
-  nets_rerouted (1,366 against at most 1,050) missed its goal, and one start
-  cell, the inverter `_43726_`, moved one site, which fails the frozen
-  placement. Both stand in `signoff/pending`. The frozen table lists the
-  three new registers and the 306 swept cells by name.
-- The Murphi message model with FWD_OFF and its old-rule variant stand as
-  `eco/forward_off/murphi.patch` with `eco/forward_off/model.mk`, but the top
-  Makefile does not include them yet, so `make model` runs the release 1.1
-  models alone.
-- The hand-off views, their checks and the trial in a parent have not been
-  built from the ECO database, and the DRC windows beyond the deck's 37 have
-  not been read on its GDS.
-- The cone script takes an endpoint as unchanged where its support is larger
-  than 18 leaves and 32,768 patterns find no difference. The equivalence
-  check of the whole ECO netlist against the patched RTL is what proves that
-  choice, and it passed.
-
-What was run for release 1.1: `make signoff` from a clean checkout, which
-is the whole sign-off, the project's own scan shift, four-state, GDS layer,
-floorplan and SLVT checks, the views with their checks and their trial in a
-parent, each with its wrong inputs (run 19), and the release bars on that
-build (run 20). The Murphi models with their broken variants (run 16) and
-the bench at 32 and 48 entries (run 17) ran on the RTL of this release.
-See `runs/` for each record, and
-`doc/integration.rst` for the chip team.
+What was run for release 1.2: `make signoff` from a clean checkout, which is
+the whole sign-off of both levels, the project's own scan shift, four-state,
+GDS layer, floorplan and SLVT checks on both layouts, the views of the ECO
+database with their checks and their trial in a parent, each with its wrong
+inputs (run 24); the release bars on that build (run 25); `make model-eco`,
+the patched message model, the pipeline model, the forward-off configuration and every broken variant (run 26); and the drc seed runs
+(run 27). See `runs/` for each record, and `doc/integration.rst` for the
+chip team.
