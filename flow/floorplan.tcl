@@ -71,10 +71,18 @@ set margin [dbu $CORE_MARGIN]
 if {$margin % $site_width || $margin % $row_height} {
     error "core margin $CORE_MARGIN is not on the site and row grid"
 }
-set core_target [expr {($cell_area + $macro_area) / ($CORE_UTILIZATION / 100.0)}]
-set rows [expr {round(sqrt($core_target * $CORE_ASPECT_RATIO) / [um $row_height])}]
-set core_height [expr {$rows * $row_height}]
-set sites [expr {round($core_target / [um $core_height] / [um $site_width])}]
+# A speed grade keeps the frozen outline whatever its cell area.
+if {[info exists GRADE_FROZEN_SLICE_WIDTH]} {
+    lassign $FROZEN_DIE frozen_width frozen_height
+    set rows [expr {([dbu $frozen_height] - 2 * $margin) / $row_height}]
+    set core_height [expr {$rows * $row_height}]
+    set sites [expr {([dbu $frozen_width] - 2 * $margin) / $site_width}]
+} else {
+    set core_target [expr {($cell_area + $macro_area) / ($CORE_UTILIZATION / 100.0)}]
+    set rows [expr {round(sqrt($core_target * $CORE_ASPECT_RATIO) / [um $row_height])}]
+    set core_height [expr {$rows * $row_height}]
+    set sites [expr {round($core_target / [um $core_height] / [um $site_width])}]
+}
 set core_width [expr {$sites * $site_width}]
 set core_x0 $margin
 set core_y0 $margin
@@ -108,7 +116,11 @@ if {$slice_cells == 0.0} {
 }
 set slice_cells [expr {$slice_cells / $named_area * $cell_area}]
 set slice_share [expr {($slice_cells + $macro_area) / ($cell_area + $macro_area)}]
-set slice_width [expr {int($core_width * $slice_share / $SLICE_COUNT / $site_width) * $site_width}]
+if {[info exists GRADE_FROZEN_SLICE_WIDTH]} {
+    set slice_width [dbu $GRADE_FROZEN_SLICE_WIDTH]
+} else {
+    set slice_width [expr {int($core_width * $slice_share / $SLICE_COUNT / $site_width) * $site_width}]
+}
 set half [expr {$SLICE_COUNT / 2}]
 set central_width [expr {$core_width - $SLICE_COUNT * $slice_width}]
 set central_x0 [expr {$core_x0 + $half * $slice_width}]

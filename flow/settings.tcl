@@ -139,3 +139,8 @@ set ECO_HOLD_PIN_LIMIT 100
 
 # GDS; the banks have no layout of their own
 set GDS_ALLOW_EMPTY {fake.*}
+
+# a speed grade's own settings, read over these
+if {[info exists ::env(PNR_GRADE)] && $::env(PNR_GRADE) ne ""} {
+    source [file join [file dirname [info script]] grade_$::env(PNR_GRADE).tcl]
+}
