@@ -10,10 +10,14 @@ PNR_PLATFORM ?= build/platform/platform.tcl
 PNR_PLATFORM_FILES = $(wildcard $(dir $(PNR_PLATFORM))lef/*.lef $(dir $(PNR_PLATFORM))openRoad/*.tcl \
 	$(dir $(PNR_PLATFORM))setRC.tcl $(dir $(PNR_PLATFORM))fastroute.tcl)
 PNR_HOOKS ?= tools/pnr_hooks.tcl
-PNR_COMMON := flow/settings.tcl flow/load.tcl $(PNR_PLATFORM) $(PNR_HOOKS)
-PNR_TIMED := flow/timing.tcl flow/report.tcl constraints/kvsq_func.sdc
+PNR_SDC ?= constraints/kvsq_func.sdc
+# a speed grade's settings file, read over flow/settings.tcl
+PNR_GRADE ?=
+PNR_GRADE_SETTINGS := $(if $(PNR_GRADE),flow/grade_$(PNR_GRADE).tcl)
+PNR_COMMON := flow/settings.tcl $(PNR_GRADE_SETTINGS) flow/load.tcl $(PNR_PLATFORM) $(PNR_HOOKS)
+PNR_TIMED := flow/timing.tcl flow/report.tcl $(PNR_SDC)
 PNR_BAD := build/tests/floorplan_bad
-PNR_CORNERS := flow/corners.tcl flow/timing.tcl constraints/kvsq_func.sdc
+PNR_CORNERS := flow/corners.tcl flow/timing.tcl $(PNR_SDC)
 PNR_ROUTED := $(PNR_CORNERS) flow/route_report.tcl flow/clock_report.tcl flow/hold.tcl
 PNR_GDS_TOOL ?= klayout
 GDS_BAD := build/tests/gds_layers_bad
@@ -29,7 +33,7 @@ endef
 define pnr_run
 	@mkdir -p $(PNR_LOGS)
 	@echo "pnr: $(2)"
-	@PNR_DIR=$(PNR_DIR) PNR_NETLIST=$(PNR_NETLIST) PNR_HOOKS=$(PNR_HOOKS) $(PNR_TOOL) -exit $(1) > $(PNR_LOGS)/$(2).log 2>&1 \
+	@PNR_DIR=$(PNR_DIR) PNR_NETLIST=$(PNR_NETLIST) PNR_HOOKS=$(PNR_HOOKS) PNR_GRADE=$(PNR_GRADE) $(PNR_TOOL) -exit $(1) > $(PNR_LOGS)/$(2).log 2>&1 \
 		|| { tail -n 40 $(PNR_LOGS)/$(2).log; exit 1; }
 endef
 
@@ -115,7 +119,7 @@ $(PNR_DIR)/13_eco_hold.md5: flow/eco_hold.tcl flow/eco.tcl $(PNR_COMMON) $(PNR_R
 $(PNR_DIR)/13_eco_hold.odb: $(PNR_DIR)/13_eco_hold.md5
 	$(call pnr_run,flow/eco_hold.tcl,13_eco_hold)
 
-$(PNR_DIR)/final.md5: flow/final.tcl $(PNR_COMMON) constraints/kvsq_func.sdc $(PNR_DIR)/13_eco_hold.odb pnr-force
+$(PNR_DIR)/final.md5: flow/final.tcl $(PNR_COMMON) $(PNR_SDC) $(PNR_DIR)/13_eco_hold.odb pnr-force
 	$(pnr_stamp)
 $(PNR_DIR)/final.odb: $(PNR_DIR)/final.md5
 	$(call pnr_run,flow/final.tcl,final)
