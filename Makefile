@@ -20,6 +20,7 @@ include tb/bench.mk
 include tools/sim.mk
 include tools/eco.mk
 include eco/forward_off/model.mk
+include grade/1ghz/grade.mk
 
 SIGNOFF_CONFIG := signoff/kvsq.toml
 SIGNOFF_CORES ?= 8
@@ -111,15 +112,20 @@ $(PLATFORM_OUT)/platform.tcl: $(PLATFORM_OUT)/platform.mk
 .PHONY: eco-src
 eco-src: $(ECO_DESIGN)
 
-# the copy is made beside its place and moved in whole, so a failed patch leaves none
+# The copy in $(1) is made beside its place, with the patches $(2) applied
+# in order, and moved in whole, so a failed patch leaves none.
+define patched_copy
+	rm -rf $(1) $(1).new
+	mkdir -p $(1).new/model
+	cp -r rtl tb design.json $(1).new/
+	cp model/*.sv $(1).new/model/
+	for patch in $(2); do patch -s -p1 -d $(1).new < $$patch || exit 1; done
+	python3 eco/design_paths.py $(1).new/design.json $(1) $(3)
+	mv $(1).new $(1)
+endef
+
 $(ECO_DESIGN): $(ECO_PATCHES) eco/design_paths.py design.json $(wildcard rtl/*.sv model/*.sv tb/*)
-	rm -rf $(ECO_SRC) $(ECO_SRC).new
-	mkdir -p $(ECO_SRC).new/model
-	cp -r rtl tb design.json $(ECO_SRC).new/
-	cp model/*.sv $(ECO_SRC).new/model/
-	for patch in $(ECO_PATCHES); do patch -s -p1 -d $(ECO_SRC).new < $$patch || exit 1; done
-	python3 eco/design_paths.py $(ECO_SRC).new/design.json $(ECO_SRC)
-	mv $(ECO_SRC).new $(ECO_SRC)
+	$(call patched_copy,$(ECO_SRC),$(ECO_PATCHES))
 
 # The deck reads 37 of the die's 182 windows a run. These seeds draw the
 # others on the ECO's GDS, each run in its own folder, and the table lists
