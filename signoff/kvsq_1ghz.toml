@@ -4,6 +4,12 @@ design = "build/grade/1ghz/src/design.json"
 [vars]
 layout = "build/grade/1ghz/pnr"
 
+# The size check allows 1.5 times the cells of the limits by default. The
+# grade is held to the 80,000 synthesized cells themselves, twice the size
+# corrected at RTL freeze.
+[limits]
+size_ratio = 1.0
+
 [files]
 synth = "build/grade/1ghz/synth/kvsq.v"
 def = "$layout/final.def"
@@ -40,6 +46,17 @@ reason = "each raw reset goes only to two-flop synchronizers, one in each domain
 scheme = "synchroniser"
 from = ["u_apb.u_cdc.request_toggle", "u_apb.u_cdc.acknowledge_toggle"]
 reason = "toggles of the request and acknowledge handshake between apb_clk and clk"
+
+# The shift mode holds the scan enable of every apb_clk register high, the
+# request toggle's included, so the synchronizer that qualifies the held
+# request word has no functional source in that mode. The word is loaded
+# only while the handshake is idle in both modes, and the functional mode
+# proves its qualifier.
+[[crossing]]
+scheme = "other"
+from = ["u_apb.u_cdc.request_held"]
+modes = ["shift"]
+reason = "held request word in the shift mode, where the request toggle takes its scan input and the functional mode's qualifier cannot be followed"
 
 [[crossing]]
 scheme = "qualified"
