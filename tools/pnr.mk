@@ -33,7 +33,7 @@ endef
 define pnr_run
 	@mkdir -p $(PNR_LOGS)
 	@echo "pnr: $(2)"
-	@PNR_DIR=$(PNR_DIR) PNR_NETLIST=$(PNR_NETLIST) PNR_HOOKS=$(PNR_HOOKS) PNR_GRADE=$(PNR_GRADE) $(PNR_TOOL) -exit $(1) > $(PNR_LOGS)/$(2).log 2>&1 \
+	@$(3) PNR_DIR=$(PNR_DIR) PNR_NETLIST=$(PNR_NETLIST) PNR_HOOKS=$(PNR_HOOKS) PNR_GRADE=$(PNR_GRADE) $(PNR_TOOL) -exit $(1) > $(PNR_LOGS)/$(2).log 2>&1 \
 		|| { tail -n 40 $(PNR_LOGS)/$(2).log; exit 1; }
 endef
 
@@ -197,6 +197,9 @@ floorplan-check-bad: $(PNR_DIR)/1_floorplan.def $(PNR_DIR)/7_detail_place.def
 VIEWS_DIR ?= build/views
 VIEWS_PNR_DIR ?= $(PNR_DIR)
 VIEWS_CONSTRAINTS ?= constraints
+# the committed constraints of each mode are $(VIEWS_CONSTRAINTS)/$(VIEWS_SDC_STEM)_MODE.sdc
+VIEWS_SDC_STEM ?= $(DESIGN_TOP)
+VIEWS_DESIGN ?= design.json
 VIEWS_WORK := $(VIEWS_DIR)/work
 VIEWS_LOGS := $(VIEWS_DIR)/logs
 VIEWS_THREADS ?= 4
@@ -208,13 +211,13 @@ SDC_COMPARE_BAD := build/tests/sdc_compare_bad
 VIEWS_LAYOUT := $(VIEWS_PNR_DIR)/final.odb $(VIEWS_PNR_DIR)/final.v $(VIEWS_PNR_DIR)/final.gds
 VIEWS_SOURCES := flow/view_load.tcl flow/view_extract.tcl flow/view_arrival.tcl flow/view_model.tcl \
 	flow/view_abstract.tcl flow/view_slack.tcl flow/handoff_sdc.py flow/abstract_obs.py flow/settings.tcl $(PNR_HOOKS) \
-	$(foreach mode,$(VIEWS_MODES),$(VIEWS_CONSTRAINTS)/$(DESIGN_TOP)_$(mode).sdc)
+	$(foreach mode,$(VIEWS_MODES),$(VIEWS_CONSTRAINTS)/$(VIEWS_SDC_STEM)_$(mode).sdc)
 VIEWS_SPEFS := $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/$(DESIGN_TOP)_$(corner).spef)
 VIEWS_FILES := $(VIEWS_DIR)/$(DESIGN_TOP).gds $(VIEWS_DIR)/$(DESIGN_TOP).lef \
 	$(VIEWS_DIR)/$(DESIGN_TOP).v $(VIEWS_DIR)/$(DESIGN_TOP)_pg.v $(VIEWS_SPEFS) \
 	$(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/$(DESIGN_TOP)_$(corner).lib) \
 	$(foreach mode,$(VIEWS_MODES),$(VIEWS_DIR)/$(DESIGN_TOP)_$(mode).sdc)
-VIEWS_CHECK = python3 checks/views_check.py --platform $(PNR_PLATFORM) --corners $(VIEWS_CORNERS) --modes $(VIEWS_MODES)
+VIEWS_CHECK = python3 checks/views_check.py --platform $(PNR_PLATFORM) --design $(VIEWS_DESIGN) --corners $(VIEWS_CORNERS) --modes $(VIEWS_MODES)
 VIEWS_SLACKS := $(foreach mode,$(VIEWS_MODES),$(VIEWS_WORK)/slack_committed_$(mode).json \
 	$(foreach corner,$(VIEWS_CORNERS),$(VIEWS_WORK)/slack_handoff_$(mode)_$(corner).json $(VIEWS_WORK)/slack_single_$(mode)_$(corner).json))
 # the hand-off slacks of mode $(1) from folder $(2) against the committed ones
@@ -236,7 +239,7 @@ $(VIEWS_WORK)/inputs.md5: $(VIEWS_SOURCES) views-force
 define views_run
 	@mkdir -p $(VIEWS_LOGS)
 	@echo "views: $(2)"
-	@$(3) PNR_DIR=$(VIEWS_PNR_DIR) PNR_HOOKS=$(PNR_HOOKS) VIEWS_THREADS=$(VIEWS_THREADS) $(PNR_TOOL) -exit $(1) \
+	@$(3) PNR_DIR=$(VIEWS_PNR_DIR) PNR_HOOKS=$(PNR_HOOKS) PNR_GRADE=$(PNR_GRADE) VIEWS_THREADS=$(VIEWS_THREADS) $(PNR_TOOL) -exit $(1) \
 		> $(VIEWS_LOGS)/$(2).log 2>&1 || { rm -f $@; tail -n 40 $(VIEWS_LOGS)/$(2).log; exit 1; }
 	@test -s $@
 endef
@@ -255,13 +258,13 @@ endef
 # loaded, and the mode's hand-off constraints against it.
 define views_mode
 $(VIEWS_WORK)/arrival_$(1).json: $(VIEWS_SPEFS)
-	$$(call views_run,flow/view_arrival.tcl,arrival_$(1),VIEWS_CORNER="$(VIEWS_CORNERS)" VIEWS_SPEF="$$^" VIEWS_SDC=$(VIEWS_CONSTRAINTS)/$(DESIGN_TOP)_$(1).sdc VIEWS_OUT=$$@)
+	$$(call views_run,flow/view_arrival.tcl,arrival_$(1),VIEWS_CORNER="$(VIEWS_CORNERS)" VIEWS_SPEF="$$^" VIEWS_SDC=$(VIEWS_CONSTRAINTS)/$(VIEWS_SDC_STEM)_$(1).sdc VIEWS_OUT=$$@)
 
 $(VIEWS_DIR)/$(DESIGN_TOP)_$(1).sdc: $(VIEWS_WORK)/arrival_$(1).json
-	python3 flow/handoff_sdc.py $(VIEWS_CONSTRAINTS)/$(DESIGN_TOP)_$(1).sdc $$< -o $$@
+	python3 flow/handoff_sdc.py $(VIEWS_CONSTRAINTS)/$(VIEWS_SDC_STEM)_$(1).sdc $$< -o $$@
 
 $(VIEWS_WORK)/slack_committed_$(1).json: $(VIEWS_SPEFS)
-	$$(call views_run,flow/view_slack.tcl,slack_committed_$(1),VIEWS_CORNER="$(VIEWS_CORNERS)" VIEWS_SPEF="$$^" VIEWS_SDC=$(VIEWS_CONSTRAINTS)/$(DESIGN_TOP)_$(1).sdc VIEWS_OUT=$$@)
+	$$(call views_run,flow/view_slack.tcl,slack_committed_$(1),VIEWS_CORNER="$(VIEWS_CORNERS)" VIEWS_SPEF="$$^" VIEWS_SDC=$(VIEWS_CONSTRAINTS)/$(VIEWS_SDC_STEM)_$(1).sdc VIEWS_OUT=$$@)
 endef
 
 # each mode's slacks at each corner, from the hand-off and from the committed constraints
@@ -270,7 +273,7 @@ $(VIEWS_WORK)/slack_handoff_$(1)_$(2).json: $(VIEWS_DIR)/$(DESIGN_TOP)_$(2).spef
 	$$(call views_run,flow/view_slack.tcl,slack_handoff_$(1)_$(2),VIEWS_CORNER=$(2) VIEWS_SPEF=$$< VIEWS_SDC=$$(word 2,$$^) VIEWS_OUT=$$@)
 
 $(VIEWS_WORK)/slack_single_$(1)_$(2).json: $(VIEWS_DIR)/$(DESIGN_TOP)_$(2).spef
-	$$(call views_run,flow/view_slack.tcl,slack_single_$(1)_$(2),VIEWS_CORNER=$(2) VIEWS_SPEF=$$< VIEWS_SDC=$(VIEWS_CONSTRAINTS)/$(DESIGN_TOP)_$(1).sdc VIEWS_OUT=$$@)
+	$$(call views_run,flow/view_slack.tcl,slack_single_$(1)_$(2),VIEWS_CORNER=$(2) VIEWS_SPEF=$$< VIEWS_SDC=$(VIEWS_CONSTRAINTS)/$(VIEWS_SDC_STEM)_$(1).sdc VIEWS_OUT=$$@)
 
 $(SDC_COMPARE_BAD)/slack_handoff_$(1)_$(2).json: $(VIEWS_DIR)/$(DESIGN_TOP)_$(2).spef $(SDC_COMPARE_BAD)/$(DESIGN_TOP)_$(1).sdc
 	$$(call views_run,flow/view_slack.tcl,bad_slack_handoff_$(1)_$(2),VIEWS_CORNER=$(2) VIEWS_SPEF=$$< VIEWS_SDC=$$(word 2,$$^) VIEWS_OUT=$$@)
@@ -281,7 +284,7 @@ $(foreach mode,$(VIEWS_MODES),$(eval $(call views_mode,$(mode))))
 $(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS),$(eval $(call views_mode_corner,$(mode),$(corner)))))
 
 $(VIEWS_WORK)/model.sdc: $(VIEWS_WORK)/arrival_$(VIEWS_MODEL_MODE).json
-	python3 flow/handoff_sdc.py --timing-model $(VIEWS_CONSTRAINTS)/$(DESIGN_TOP)_$(VIEWS_MODEL_MODE).sdc $< -o $@
+	python3 flow/handoff_sdc.py --timing-model $(VIEWS_CONSTRAINTS)/$(VIEWS_SDC_STEM)_$(VIEWS_MODEL_MODE).sdc $< -o $@
 
 $(VIEWS_WORK)/abstract.lef $(VIEWS_DIR)/$(DESIGN_TOP)_pg.v &: $(VIEWS_WORK)/inputs.md5
 	$(call views_run,flow/view_abstract.tcl,abstract,VIEWS_LEF=$(VIEWS_WORK)/abstract.lef VIEWS_NETLIST=$(VIEWS_DIR)/$(DESIGN_TOP)_pg.v)
@@ -332,6 +335,14 @@ pnr-hold-cells: $(PNR_DIR)/final.odb
 	$(call pnr_run,flow/hold_cells.tcl,hold_cells)
 	@cat $(PNR_DIR)/reports/hold_cells.rpt
 
+# clock latency of the final layout at the slow and the fast corner, a
+# diagnostic for the run records
+.PHONY: pnr-clock-table
+pnr-clock-table: $(PNR_DIR)/final.odb
+	$(call pnr_run,flow/clock_table.tcl,clock_table_slow,CLOCK_CORNER=slow)
+	$(call pnr_run,flow/clock_table.tcl,clock_table_fast,CLOCK_CORNER=fast)
+	@cat $(PNR_DIR)/reports/clock_table_slow.rpt $(PNR_DIR)/reports/clock_table_fast.rpt
+
 # top-level trial of the views: the abstract placed, routed to every signal
 # pin and timed with each corner's model, a diagnostic with its own check
 TRIAL_DIR ?= $(VIEWS_DIR)/top
@@ -339,11 +350,12 @@ TRIAL_HOOKS ?= tools/trial_hooks.tcl
 TRIAL_CORNERS := slow typical fast
 TRIAL_BAD := build/tests/trial_top_bad
 TRIAL_NETLIST := $(TRIAL_DIR)/kvsq_trial.v
+TRIAL_SDC ?= constraints/trial_top.sdc
 TRIAL_SOURCES := flow/trial_settings.tcl flow/settings.tcl $(PNR_HOOKS) $(TRIAL_HOOKS)
 TRIAL_TIMING := $(foreach corner,$(TRIAL_CORNERS),$(TRIAL_DIR)/timing_$(corner).json)
 TRIAL_CHECK = python3 checks/trial_top_check.py --netlist $(VIEWS_DIR)/$(DESIGN_TOP).v \
 	--timing $(foreach corner,$(TRIAL_CORNERS),$(corner)=$(TRIAL_DIR)/timing_$(corner).json)
-TRIAL_ENV = TRIAL_HOOKS=$(TRIAL_HOOKS) TRIAL_NETLIST=$(TRIAL_NETLIST)
+TRIAL_ENV = TRIAL_HOOKS=$(TRIAL_HOOKS) TRIAL_NETLIST=$(TRIAL_NETLIST) TRIAL_SDC=$(TRIAL_SDC)
 
 .PHONY: views-top views-top-bad
 
@@ -355,7 +367,7 @@ $(TRIAL_DIR)/route.json: flow/trial_top.tcl $(TRIAL_SOURCES) $(VIEWS_DIR)/$(DESI
 	$(call views_run,flow/trial_top.tcl,trial_route,$(TRIAL_ENV) TRIAL_OUT=$(TRIAL_DIR) TRIAL_LEF=$(VIEWS_DIR)/$(DESIGN_TOP).lef)
 
 define trial_corner
-$(TRIAL_DIR)/timing_$(1).json: flow/trial_timing.tcl $(TRIAL_SOURCES) constraints/trial_top.sdc $(VIEWS_DIR)/$(DESIGN_TOP)_$(1).lib $(TRIAL_DIR)/route.json
+$(TRIAL_DIR)/timing_$(1).json: flow/trial_timing.tcl $(TRIAL_SOURCES) $(TRIAL_SDC) $(VIEWS_DIR)/$(DESIGN_TOP)_$(1).lib $(TRIAL_DIR)/route.json
 	$$(call views_run,flow/trial_timing.tcl,trial_timing_$(1),$(TRIAL_ENV) TRIAL_CORNER=$(1) TRIAL_LIB=$(VIEWS_DIR)/$(DESIGN_TOP)_$(1).lib \
 		TRIAL_LEF=$(VIEWS_DIR)/$(DESIGN_TOP).lef TRIAL_SPEF=$(TRIAL_DIR)/trial_top.spef TRIAL_OUT=$$@)
 endef
@@ -373,12 +385,12 @@ views-top-bad: $(VIEWS_FILES) $(TRIAL_DIR)/route.json $(TRIAL_TIMING)
 		case=$${case%/}; expected=$$(cat $$case/expected); route=$(TRIAL_DIR)/route.json; timing=; \
 		if [ -f $$case/$(DESIGN_TOP).lef ]; then \
 			echo "views: trial_route $$case"; route=$$case/route.json; \
-			$(TRIAL_ENV) TRIAL_OUT=$$case TRIAL_LEF=$$case/$(DESIGN_TOP).lef PNR_DIR=$(VIEWS_PNR_DIR) PNR_HOOKS=$(PNR_HOOKS) \
+			$(TRIAL_ENV) TRIAL_OUT=$$case TRIAL_LEF=$$case/$(DESIGN_TOP).lef PNR_DIR=$(VIEWS_PNR_DIR) PNR_HOOKS=$(PNR_HOOKS) PNR_GRADE=$(PNR_GRADE) \
 				VIEWS_THREADS=$(VIEWS_THREADS) $(PNR_TOOL) -exit flow/trial_top.tcl > $$case/route.log 2>&1; \
 		else \
 			echo "views: trial_timing_slow $$case"; timing="--timing slow=$$case/timing_slow.json"; \
 			$(TRIAL_ENV) TRIAL_CORNER=slow TRIAL_LIB=$$case/$(DESIGN_TOP)_slow.lib TRIAL_LEF=$(VIEWS_DIR)/$(DESIGN_TOP).lef \
-				TRIAL_SPEF=$(TRIAL_DIR)/trial_top.spef TRIAL_OUT=$$case/timing_slow.json PNR_DIR=$(VIEWS_PNR_DIR) PNR_HOOKS=$(PNR_HOOKS) \
+				TRIAL_SPEF=$(TRIAL_DIR)/trial_top.spef TRIAL_OUT=$$case/timing_slow.json PNR_DIR=$(VIEWS_PNR_DIR) PNR_HOOKS=$(PNR_HOOKS) PNR_GRADE=$(PNR_GRADE) \
 				VIEWS_THREADS=$(VIEWS_THREADS) $(PNR_TOOL) -exit flow/trial_timing.tcl > $$case/timing.log 2>&1; \
 		fi; \
 		if $(TRIAL_CHECK) --route $$route $$timing > $$case.log 2>&1; then \

@@ -19,8 +19,10 @@ SCAN_RUN = timeout $(SIM_TIMEOUT) $(SIM_TOOL) sim -nospecify --threads $(SIM_THR
   --top scan_shift_tb $(SCAN_CASES)/scan_shift_tb.sv $(SCAN_DIR)/cells.v $(SIM_MACROS)
 
 XCHECK_DIR = $(SIM_DIR)/xcheck
+XCHECK_PLUSARGS ?=
 XCHECK_RUN = timeout $(SIM_TIMEOUT) $(SIM_TOOL) sim --threads $(SIM_THREADS) --seed $(SIM_SEED) \
-  --top xcheck_tb tests/cases/xcheck/xcheck_tb.sv $(filter-out $(SIM_MACROS),$(SIM_RTL)) $(SIM_MACROS) $(XCHECK_DIR)/cells.v
+  --top xcheck_tb tests/cases/xcheck/xcheck_tb.sv $(filter-out $(SIM_MACROS),$(SIM_RTL)) $(SIM_MACROS) $(XCHECK_DIR)/cells.v \
+  $(XCHECK_PLUSARGS)
 
 # a run passes on a zero exit and its pass line, and an expected failure needs the testbench's own fail line
 sim_expect_pass = grep -q '^$(2) PASS$$' $(1) || { tail -20 $(1); echo "$(1): no $(2) PASS"; exit 1; }
