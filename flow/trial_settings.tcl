@@ -15,5 +15,5 @@ set TRIAL_HALO_Y 1.08
 set TRIAL_PLACE_DENSITY 0.5
 
 # timing
-set TRIAL_SDC constraints/trial_top.sdc
+set TRIAL_SDC [expr {[info exists ::env(TRIAL_SDC)] ? $::env(TRIAL_SDC) : "constraints/trial_top.sdc"}]
 set TRIAL_CORNERS {slow SS typical TT fast FF}

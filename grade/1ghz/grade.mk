@@ -36,3 +36,30 @@ grade-layout: grade-synth
 grade-equiv: grade-pnr
 	$(MAKE) --no-print-directory equiv-placed DESIGN_JSON=$(GRADE_DESIGN) SYNTH_OUT=$(GRADE_SYNTH) \
 		EQUIV_NETLIST=$(GRADE_PNR)/7_detail_place.v EQUIV_OUT=$(GRADE_DIR)/equiv
+
+# the project's own checks on the grade's layout, each with its wrong input
+.PHONY: signoff-own-grade grade-clock-table
+signoff-own-grade: grade-layout
+	$(MAKE) scan-shift scan-shift-bad SCAN_NETLIST=$(GRADE_PNR)/final.v SCAN_CHAIN_LIST=$(GRADE_PNR)/scan_chains.txt \
+		SCAN_CHAIN_REPORT=$(GRADE_PNR)/reports/5_scan_chains.rpt SIM_DIR=$(GRADE_DIR)/sim
+	$(MAKE) xcheck xcheck-bad SIM_RTL="$(GRADE_RTL)" SIM_DIR=$(GRADE_DIR)/sim XCHECK_PLUSARGS=+clk_period_ns=$(GRADE_PERIOD_NS)
+	$(MAKE) gds-check gds-check-bad floorplan-check floorplan-check-bad $(GRADE_PNR_VARS) \
+		GDS_BAD=$(GRADE_TESTS)/gds_layers_bad PNR_BAD=$(GRADE_TESTS)/floorplan_bad
+	python3 checks/targets.py --netlist $(GRADE_PNR)/final.v
+	tests/cases/targets_bad/make_bad.sh $(GRADE_PNR)/final.v $(GRADE_TESTS)/targets_bad/final.v
+	! python3 checks/targets.py --netlist $(GRADE_TESTS)/targets_bad/final.v
+
+# register skew and insertion delay at SS and FF, beside release 1.1's
+grade-clock-table: grade-layout
+	$(MAKE) --no-print-directory pnr-clock-table $(GRADE_PNR_VARS)
+
+# hand-off views of the grade's layout beside release 1.2's, their check and
+# their trial in a parent, each with its wrong inputs
+GRADE_VIEWS_VARS := $(GRADE_PNR_VARS) VIEWS_DIR=$(GRADE_DIR)/views VIEWS_PNR_DIR=$(GRADE_PNR) \
+	VIEWS_SDC_STEM=kvsq_$(GRADE) VIEWS_DESIGN=$(GRADE_DESIGN) VIEWS_BAD=$(GRADE_TESTS)/views_bad \
+	SDC_COMPARE_BAD=$(GRADE_TESTS)/sdc_compare_bad TRIAL_BAD=$(GRADE_TESTS)/trial_top_bad \
+	TRIAL_SDC=constraints/trial_top_$(GRADE).sdc
+
+.PHONY: grade-views
+grade-views: grade-layout
+	$(MAKE) --no-print-directory views views-check-bad views-top views-top-bad $(GRADE_VIEWS_VARS)

@@ -70,6 +70,14 @@ module xcheck_tb;
     .scan_out     (scan_out)
   );
 
+  // a speed grade's period
+  initial begin
+    real period_ns;
+    if ($value$plusargs("clk_period_ns=%f", period_ns)) begin
+      clk_half_ns = period_ns / 2.0;
+    end
+  end
+
   always #(clk_half_ns) clk = ~clk;
   always #(apb_half_ns) apb_clk = ~apb_clk;
 
@@ -141,7 +149,7 @@ module xcheck_tb;
     repeat (apb_cycles) @(posedge apb_clk);
     #1;
 
-    $display("core cycles checked %0d, apb cycles checked %0d", core_samples, apb_samples);
+    $display("core cycles checked %0d at a clk period of %0.3f ns, apb cycles checked %0d", core_samples, 2.0 * clk_half_ns, apb_samples);
     $display("core cycles with fwd_hit or drn_line unknown (not required) %0d", data_unknown);
     if (core_samples < 1000 || apb_samples < apb_cycles - 1) begin
       $error("too few cycles checked");
