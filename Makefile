@@ -26,18 +26,21 @@ SIGNOFF_CONFIG := signoff/kvsq.toml
 SIGNOFF_CORES ?= 8
 
 
-.PHONY: all ci ci-function ci-flow ci-equiv ci-early ci-floorplan ci-sim model signoff signoff-own v1-pattern
+.PHONY: all ci ci-function ci-flow ci-equiv ci-early ci-floorplan ci-sim ci-grade model signoff signoff-own v1-pattern
 
 all: signoff
 
 # checks of every landing
-ci: ci-function ci-flow ci-equiv ci-early ci-floorplan ci-sim
+ci: ci-function ci-flow ci-equiv ci-early ci-floorplan ci-sim ci-grade
 
-# both configurations run, and either one failing fails the target
-ci-function: eco-src
+# every configuration runs, and any one failing fails the target
+# The grade's RTL is release 1.2's, whose coverage and mutants run above,
+# so the grade runs its bench at its own period.
+ci-function: eco-src grade-src
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out build/signoff/ci-function || status=1; \
 	signoff run $(ECO_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out build/signoff/ci-function-eco || status=1; \
+	signoff run $(GRADE_CONFIG) --only lock,design,bench -j $(SIGNOFF_CORES) --out build/signoff/ci-function-grade || status=1; \
 	exit $$status
 
 ci-flow: pnr
@@ -53,6 +56,11 @@ ci-floorplan: ci-flow
 
 ci-sim: xcheck xcheck-bad
 
+# the grade through placement, its placed netlist against its RTL, and its early sign-off
+ci-grade: grade-pnr
+	$(MAKE) grade-equiv
+	signoff run $(GRADE_CONFIG) --early $(GRADE_PNR)/7_detail_place.def -j $(SIGNOFF_CORES) --out build/signoff/ci-early-grade
+
 # V1 spacing pattern over the whole GDS, a diagnostic for the run records
 KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 v1-pattern: $(PNR_DIR)/final.gds
@@ -62,15 +70,18 @@ v1-pattern: $(PNR_DIR)/final.gds
 model: model-eco
 	$(MAKE) -C model/murphi
 
-# The whole sign-off of release 1.1 and of the ECO from a clean checkout,
-# then the project's own checks on both layouts and the views of the ECO.
+# The whole sign-off of release 1.1, of the ECO and of the 1 GHz grade from
+# a clean checkout, then the project's own checks on the three layouts and
+# the views of the ECO and of the grade.
 # Every part runs, and any one failing fails the target.
-signoff: pnr-final pnr-gds pnr-routed-image eco-layout
+signoff: pnr-final pnr-gds pnr-routed-image eco-layout grade-layout
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) || status=1; \
 	signoff run $(ECO_CONFIG) -j $(SIGNOFF_CORES) || status=1; \
+	signoff run $(GRADE_CONFIG) -j $(SIGNOFF_CORES) || status=1; \
 	$(MAKE) signoff-own || status=1; \
 	$(MAKE) signoff-own-eco || status=1; \
+	$(MAKE) signoff-own-grade grade-views grade-clock-table || status=1; \
 	exit $$status
 
 signoff-own: pnr-final pnr-gds

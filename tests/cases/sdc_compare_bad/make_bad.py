@@ -8,9 +8,12 @@ import sys
 
 source, out = sys.argv[1:3]
 text = open(source).read()
-changed, count = re.subn(r"^(set_input_delay -clock clk .* -max )560( \$search_in)$", r"\g<1>570\2", text, flags=re.M)
-if count != 1:
-    sys.exit(f"make_bad.py: no single -max 560 budget of the search inputs in {source}")
+pattern = re.compile(r"^(set_input_delay -clock clk .* -max )(\d+)( \$search_in)$", re.M)
+budgets = pattern.findall(text)
+if len(budgets) != 1:
+    sys.exit(f"make_bad.py: no single -max budget of the search inputs in {source}")
+wider = int(budgets[0][1]) + 10
+changed = pattern.sub(lambda match: f"{match.group(1)}{wider}{match.group(3)}", text)
 os.makedirs(os.path.dirname(os.path.abspath(out)), exist_ok=True)
 open(out, "w").write(changed)
-print(f"{out}: the search inputs' budget is 570 ps, so the comparison must fail")
+print(f"{out}: the search inputs' budget is {wider} ps, so the comparison must fail")

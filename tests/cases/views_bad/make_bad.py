@@ -69,7 +69,7 @@ case("sdc_source", "sdc func",
 
 # the enqueue budgets against a register that the layout does not have
 case("sdc_pin", "sdc func",
-     {f"{top}_func.sdc": substitute(r"^(set_input_delay -clock clk -reference_pin \[get_pins \{)[^}]*(\}\] -max 500 \$enqueue_in)$",
+     {f"{top}_func.sdc": substitute(r"^(set_input_delay -clock clk -reference_pin \[get_pins \{)[^}]*(\}\] -max \d+ \$enqueue_in)$",
                                     r"\g<1>gen_slice[0].u_slice.no_such_register$_DFF_P_/CLK\2", sdc, "enqueue budget")})
 
 # a crossing bound without its reason
