@@ -313,3 +313,89 @@ patch, gave R-1 to R-5. Runs of the patched testbench are named by their
      - The rule is narrowed to the request and acknowledge crossing, and the
        FWD_OFF level is described.
      - Run ``reset_core`` (FWD_OFF kept through a core reset alone)
+
+Release 1.3 review
+------------------
+
+The 1 GHz grade of release 1.3 changes the clock period, the port budgets
+and the limits, so the plan's release 1.3 section was reviewed before the
+grade's limits were locked, by the same method as the first review. It gave
+GR-1 to GR-5. Run 28 is the grade's first synthesis and placement, and run
+32 the whole sign-off of all three levels from a clean checkout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 30 9 27 27
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - GR-1
+     - With a sixth search stage in the grade, the answer to a load
+       presented in cycle t comes in cycle t+6. The core's load pipe merges
+       forwarded bytes at the fifth cycle in both bins, so it takes that
+       answer as the one for the load presented in t+1. The grade would not
+       fit release 1.1's slot, and the locked reference model, which answers
+       in five cycles, would fail it as well.
+     - serious
+     - Every answer comes exactly five cycles after its search in both
+       grades, and the grade's goal on forwarding latency is exactly five
+       cycles. The select stage closes within the five stages. Synthesis
+       at 1.000 ns maps the youngest-older search as a chain of 11 AND
+       gates of about 360 ps, where release 1.1 had 17 of about 510 ps.
+     - The locked testbench on the grade's RTL and netlists, every answer
+       compared cycle by cycle with the reference model, with goal
+       ``bench_fwd_latency_cycles`` at min 5 and max 5 (the sign-off's
+       bench and gatesim checks of ``kvsq_1ghz``, run 32); placed setup at
+       SS of +43.0 ps in run 28
+   * - GR-2
+     - The grade keeps release 1.1's grid, whose M7 straps are its supply
+       pins, while the current rises 1.25 times and more SLVT cells leak. A
+       workload clocked at 1.25 ns would show the IR analysis the activity
+       of 800 MHz.
+     - moderate
+     - The grade's design description gives ``clk`` as 1.000 ns, so the
+       workload that sets power and drop runs at 1 GHz, and each bank is
+       taken at 2.5 mW. Release 1.1's drop was 1.01%, so the grid is kept.
+       The M6 strap pitch is derived again, with the M7 straps kept, only if
+       the drop exceeds 2.4%.
+     - The sign-off's power and ir checks on ``kvsq_1ghz`` with the
+       workload at 1.000 ns and the banks at 2.5 mW (run 32), whose log
+       gives the workload's period
+   * - GR-3
+     - Budgets scaled with the period (400, 448 and 544 ps in, 500 and
+       400 ps out) hold only if the neighbours' paths shrink as well. A
+       vector register file or L1D left at its 800 MHz figures, such as
+       560 ps on the search inputs, would miss at chip level by up to 136 ps
+       while both blocks pass their own sign-off.
+     - moderate
+     - The budgets keep their share of the period, because both neighbours
+       are closed at 1 GHz in the same bin. The integration chapter gives,
+       for each interface, the largest external delay that the grade's
+       layout accepts (its budget plus its worst port slack at SS).
+     - The grade's sign-off slack by port group (run 32); the table of
+       accepted external delays in the integration chapter, from that run
+   * - GR-4
+     - The locked testbench was written and run with ``clk`` at 1.25 ns. A
+       reset minimum given in ``clk`` cycles would last only 64 ns at 1 GHz,
+       and the testbench would still pass.
+     - minor
+     - The reset minimum is given in time, 80 ns in both grades, and the
+       testbench applies it in time. It takes the period from the design description, so the
+       grade's runs clock ``clk`` at 1.0 ns, ten ``clk`` cycles to each
+       ``apb_clk`` cycle.
+     - The locked testbench at 1.0 ns on the grade (the sign-off's design
+       and bench checks of ``kvsq_1ghz``, run 32); the reset length in
+       ``clk`` cycles for each grade in the interface specification, Resets
+   * - GR-5
+     - A size check set at 94,000 cells, twice the first plan's 47,000,
+       would let synthesis at the tighter period grow to several times the
+       frozen design's 40,000 cells and still pass.
+     - minor
+     - The grade's size check is set at 80,000 cells, twice the size as
+       corrected at RTL freeze, and its configuration tightens the check's
+       ratio to 1.0, so 80,000 synthesized cells is the bar itself.
+     - The sign-off's size check on ``kvsq_1ghz`` against 80,000 cells
+       (run 32); 40,540 cells at the grade's first synthesis (run 28)

@@ -23,6 +23,11 @@ register through a few gates only.
 ``NUM_ENTRIES`` (N below) is the number of entries, 48 in this build. It is a
 parameter of the top level and may lie from 32 to 48.
 
+The block is built in two speed grades with the same ports and registers.
+Releases 1.1 and 1.2 run ``clk`` at 1.25 ns. The 1 GHz grade of release 1.3
+has the function of release 1.2 and runs ``clk`` at 1.000 ns. Where the
+grades differ, this chapter gives the figure of each.
+
 Queue positions
 ~~~~~~~~~~~~~~~
 
@@ -47,7 +52,7 @@ Ports
      - in
      - 1
      -
-     - core clock, 1.25 ns
+     - core clock, 1.25 ns, or 1.000 ns in the 1 GHz grade
    * - ``rst_n``
      - in
      - 1
@@ -243,6 +248,84 @@ The core-clock interfaces never stall one another. ``ld_valid``,
 ``cmt_valid`` and ``rcv_valid`` have no ready and are taken at every edge at
 which they are high while the core domain is out of reset.
 
+Port timing
+~~~~~~~~~~~
+
+The table gives the budget of each interface in the functional mode, its
+largest input or output delay. A budget counts from the mean arrival of its clock at
+the block's registers, at every corner. An input settles within its input
+delay after that arrival, and an output leaves its output delay to the
+logic outside before the next edge. The minimum delay is 0 ps on every
+interface, so an input must be held until the clock edge has reached the
+registers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 8 12 20 20
+
+   * - ports
+     - dir
+     - clock
+     - releases 1.1 and 1.2
+     - 1 GHz grade
+   * - enqueue (``enq_valid``, ``enq_addr``, ``enq_data``, ``enq_mask``,
+       ``enq_ckpt``, ``enq_runahead``)
+     - in
+     - clk
+     - 500 ps
+     - 400 ps
+   * - ``enq_ready``
+     - out
+     - clk
+     - 500 ps
+     - 400 ps
+   * - search (``ld_valid``, ``ld_line``, ``ld_mask``, ``ld_age``)
+     - in
+     - clk
+     - 560 ps
+     - 448 ps
+   * - forward (``fwd_valid``, ``fwd_data``, ``fwd_hit``, ``fwd_replay``)
+     - out
+     - clk
+     - 625 ps
+     - 500 ps
+   * - ``drn_ready``
+     - in
+     - clk
+     - 500 ps
+     - 400 ps
+   * - drain (``drn_valid``, ``drn_line``, ``drn_data``, ``drn_mask``)
+     - out
+     - clk
+     - 500 ps
+     - 400 ps
+   * - commit and recovery (``cmt_valid``, ``cmt_ckpt``, ``rcv_valid``,
+       ``rcv_squash``, ``rcv_cause``)
+     - in
+     - clk
+     - 680 ps
+     - 544 ps
+   * - ``cmt_drained``
+     - out
+     - clk
+     - 680 ps
+     - 544 ps
+   * - APB (``apb_sel``, ``apb_enable``, ``apb_write``, ``apb_addr``,
+       ``apb_wdata``)
+     - in
+     - apb_clk
+     - 4.0 ns
+     - 4.0 ns
+   * - APB (``apb_rdata``, ``apb_ready``, ``apb_slverr``)
+     - out
+     - apb_clk
+     - 4.0 ns
+     - 4.0 ns
+
+The scan ports have 40% of the period of their chain's clock in the
+functional mode. In the shift mode both clocks run at 10 ns, and every port
+has 40% of that period (4.0 ns) in both grades.
+
 Enqueue
 -------
 
@@ -269,9 +352,10 @@ Search
 
 A search taken at edge k is answered in the fifth cycle after it is
 presented, the cycle after edge k+4, with ``fwd_valid`` high whatever its
-outcome. The forwarding latency is therefore five cycles, one less than the
-six that the load pipe allows. There is no back-pressure. Answers
-come in the order the searches were taken.
+outcome. The forwarding latency is therefore exactly five cycles in both
+speed grades, because the core's load pipe merges the forwarded bytes at
+that stage in both bins. There is no back-pressure. Answers come in the
+order the searches were taken.
 
 The search sees every chunk taken at an edge up to and including k, except
 
@@ -601,8 +685,9 @@ the core domain has no reset.
 Minimum length
 ~~~~~~~~~~~~~~
 
-``rst_n`` and ``apb_rst_n`` must each be held low for at least 80 ns (8
-``apb_clk`` cycles, 64 ``clk`` cycles) with both clocks running. That covers
+``rst_n`` and ``apb_rst_n`` must each be held low for at least 80 ns with
+both clocks running, in both speed grades. That is 8 ``apb_clk`` cycles,
+and 64 ``clk`` cycles at 1.25 ns or 80 ``clk`` cycles at 1.000 ns. It covers
 the synchronizers of both domains and the round trip of a crossing, about
 four ``apb_clk`` cycles.
 

@@ -6,9 +6,10 @@ store chunks from the vector address unit, forwards their bytes to younger
 loads, drains committed lines to the L1 data cache and trims itself back to a
 checkpoint on a branch, a fault or a runahead exit. It is one flat level,
 ``kvsq``, closed on ASAP7 with M8 and M9 removed, so signals and the power
-grid share M1 to M7, at 800 MHz. What is seen at the ports and registers is
-specified in the interface chapter. This chapter gives the structure, the
-pipeline, the clocks, the floorplan and the budgets behind them.
+grid share M1 to M7, at 800 MHz, and from release 1.3 also in a 1 GHz speed
+grade. What is seen at the ports and registers is specified in the interface
+chapter. This chapter gives the structure, the pipeline, the clocks, the
+floorplan and the budgets behind them.
 
 Units
 -----
@@ -57,8 +58,9 @@ Pipeline
 --------
 
 A search taken at edge k passes one stage a cycle and is answered in the
-fifth cycle. The load pipe allows six, and the sixth is held in reserve for
-the stage that placed timing shows to be longest.
+fifth cycle. The specification's limit is six cycles, but the core's load
+pipe takes the forwarded bytes in the fifth, so no stage is added in either
+speed grade.
 
 .. list-table::
    :header-rows: 1
@@ -442,3 +444,218 @@ every start cell and the clock tree. The exceptions are listed by name: the
 three new registers and the cells that the sweep removed. Its goals on
 cells added, cells removed and nets rerouted were fixed before the first
 routed ECO run and are not raised.
+
+Release 1.3: a 1 GHz speed grade
+--------------------------------
+
+The application processor's faster bin runs the core clock at 1 GHz, 5:4 of
+the LPDDR5-6400 controller clock. Release 1.3 adds a speed grade of the block
+for that bin, the level ``kvsq_1ghz``, whose sign-off configuration has the
+same name. It has the function of release 1.2, CONTROL and FWD_OFF included,
+and the die, pin shapes and pin order of release 1.1, so the chip can place
+either grade in the same slot. Its layout is its own from synthesis on.
+Releases 1.1 and 1.2 are not changed, and ``make`` still rebuilds them.
+
+Targets
+~~~~~~~
+
+Every target of release 1.2 holds for the grade at its own period, except
+where the table below gives another figure.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - target
+     - release 1.2
+     - 1 GHz grade
+   * - ``clk`` period at SS, 0.63 V, 100 C with 5% OCV
+     - 1.250 ns
+     - 1.000 ns
+   * - clock uncertainty
+     - 40 ps setup and 8 ps hold, hold also checked at FF
+     - the same
+   * - input delay of enqueue, search, ``drn_ready``, commit and recovery
+     - 500, 560, 500 and 680 ps
+     - 400, 448, 400 and 544 ps
+   * - output delay of forward, drain, ``enq_ready`` and ``cmt_drained``
+     - 625, 500, 500 and 680 ps
+     - 500, 400, 400 and 544 ps
+   * - crossing bound (longest ``set_max_delay``)
+     - 1.25 ns
+     - 1.00 ns
+   * - bank power for the IR analysis
+     - 2.0 mW each
+     - 2.5 mW each
+   * - forwarding latency
+     - 5 cycles, limit 6
+     - exactly 5 cycles
+   * - enqueue, search and drain rates
+     - 100%
+     - 100%
+   * - die
+     - 254.394 x 65.340 um
+     - the same
+   * - pin shapes and pin order
+     - release 1.1's
+     - release 1.1's
+   * - cells set for the size check
+     - 94,000, twice the first planned size
+     - 80,000, twice the size as corrected at RTL freeze
+
+The register port keeps its 100 MHz clock and 4.0 ns budgets, and scan shift
+keeps its 10 ns period and budgets of 40% of it. The static drop limit of 3%
+a rail, the SLVT share of at most 35% of cells, the layer rules, DRC and LVS
+are unchanged. The bank power is the 2 mW of release 1.1 scaled with the
+frequency.
+
+The port budgets keep the share of the period that they have in release
+1.2, because the vector register file and the L1 data cache are closed at
+1 GHz in the same bin and their own paths shrink by the same factor. The
+integration chapter gives, for each interface, the largest external delay
+that the grade's layout accepts, which is its budget plus its worst port
+slack at SS, so that the chip's budgets can be checked against the layout
+and not only against the limits.
+
+Budgets at 1 GHz
+~~~~~~~~~~~~~~~~
+
+At SS, 0.63 V, 100 C a stage loses 40 ps of setup uncertainty, about 50 ps
+of derate, about 110 ps of clock-to-output and 30 ps of setup of the scan
+flop from the 1,000 ps period. That leaves about 770 ps for logic, against
+about 1,000 ps at 1.25 ns. Paths into the banks lose the 60 ps of early bank
+clock and 55 ps of derated setup instead of the flop's, so they have about
+690 ps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - interface
+     - outside
+     - inside the block
+   * - enqueue inputs (north)
+     - 400 ps
+     - 600 ps less setup and uncertainty
+   * - search inputs (south)
+     - 448 ps
+     - 552 ps less setup and uncertainty
+   * - commit and recovery inputs (west)
+     - 544 ps
+     - 456 ps less setup and uncertainty
+   * - forward outputs (south)
+     - 500 ps
+     - 500 ps from the clock edge
+   * - drain outputs and ``drn_ready`` (south)
+     - 400 ps
+     - 600 ps
+   * - ``enq_ready`` (north) and ``cmt_drained`` (west)
+     - 400 and 544 ps
+     - 600 and 456 ps from the clock edge
+   * - APB (west)
+     - 4.0 ns
+     - 6.0 ns of 10 ns
+   * - scan
+     - 40% of 10 ns
+     - 6 ns
+
+Paths between ``clk`` and ``apb_clk``, and from ``rst_n`` and ``apb_rst_n``
+to their synchronizers, are bounded by 1,000 ps, one core period. The
+minimum delay stays 0 ps on every port, so hold at FF again needs delay
+cells on the paths from the inputs.
+
+Sources and layout
+~~~~~~~~~~~~~~~~~~
+
+The grade is built from the sources of release 1.2, which are the release
+1.1 sources with the forwarding-disable patches applied, and any patch in
+``grade/1ghz/`` is applied on top. A patch of the grade must carry a
+reason from a timing report. ``make`` writes these sources under
+``build/grade/1ghz/src``, with a design description of their own that gives
+``clk`` as 1.000 ns, so the testbench and the workload that sets power and
+IR drop run at 1 GHz. Synthesis, scan, the floorplan, the power grid,
+placement, the clock tree, routing, the repair stages, fill and GDS then run
+for the grade in ``build/grade/1ghz``.
+
+The constraints by mode are ``constraints/kvsq_1ghz_func.sdc`` and
+``constraints/kvsq_1ghz_shift.sdc``. They have the clocks, ports,
+exceptions and modes of release 1.1's constraints, with the grade's period,
+budgets and 1,000 ps bounds. The layout scripts are release 1.1's. The
+settings in which the grade differs are in ``flow/grade_1ghz.tcl``, which
+is read over ``flow/settings.tcl``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 24 24 34
+
+   * - setting
+     - release 1.1
+     - 1 GHz grade
+     - reason
+   * - constraints (``SDC_FILE``)
+     - ``constraints/kvsq_func.sdc``
+     - ``constraints/kvsq_1ghz_func.sdc``
+     - The grade has its own period, budgets and bounds.
+   * - core and slice width (``GRADE_FROZEN_SLICE_WIDTH``)
+     - core from 48% utilization of the synthesized cells and macros, slice
+       width from the slices' share of the cell area
+     - core from the frozen die, 234 rows of 4,671 sites (252.234 x
+       63.180 um), and release 1.1's slice width of 24.462 um
+     - The slice columns, banks, pins and keep-outs stay those of release
+       1.1, and utilization at the floorplan moves only with the netlist's
+       cell area.
+   * - setup margin of the routed repair (``ECO_SETUP_MARGIN``)
+     - 115 ps
+     - 20 ps
+     - Setup reads about 15 ps better at sign-off than on the routed
+       database, and the grade closes with far less slack than release 1.1.
+
+The bank row, keep-outs, pins and power grid therefore come out as in
+release 1.1. Release 1.1's static drop was 1.01% of the supply, so the same
+grid has room for the 1.25 times higher current and the leakage of more
+SLVT cells. If the grade's drop exceeds 2.4%, the M6 strap pitch is derived
+again from its own analysis, and the M7 straps, which are the supply pins,
+are kept. The clock tree is built again for the grade's registers.
+
+The grade's sign-off configuration adds a frozen table against release
+1.1's routed layout that keeps the ports, pin shapes, pin order and outline,
+so the sign-off checks that the grade fits release 1.1's slot.
+
+The search path
+~~~~~~~~~~~~~~~
+
+In release 1.1's routed layout the longest path ran from ``u_cam.high``
+through the youngest-older search, a ripple of 17 AND3 gates of about
+510 ps, into ``combined`` of slice 6. At 1 GHz that netlist would miss on
+this path by about 135 ps. The RTL describes the search as a prefix of six
+levels (``kvsq_select``), which synthesis at 1.25 ns had mapped as that
+ripple. Synthesis at 1.000 ns maps it as a chain of 11 AND gates (AND2 to
+AND4, most of them SLVT) of about 360 ps, so the same path takes 873 ps
+where release 1.1's took 1,066 ps at placement, and the grade needs no
+patch of its own.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - worst end at placement, SS, ideal clocks
+     - release 1.1 at 1.25 ns
+     - grade at 1.000 ns
+   * - search into ``combined``
+     - +115.8 ps
+     - +59.0 ps
+   * - squash counter of ``kvsq_enq``
+     - +102.0 ps
+     - +43.0 ps
+   * - event counters of ``kvsq_apb``
+     - +100.8 ps
+     - +48.7 ps
+   * - bank read address and enable
+     - +289.1 ps
+     - +99.2 ps
+
+The first synthesis of the grade gave 40,540 cells, 9,462 of them
+registers, with 5.1% SLVT cells. Placement met setup at SS with ideal
+clocks by +43.0 ps, and hold stood at -8.3 ps before repair. Utilization at
+the floorplan was 48.24%, and the pins were identical to release 1.1's
+(run 28). The routed results are in the run records.
