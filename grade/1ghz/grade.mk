@@ -12,6 +12,7 @@ GRADE_SYNTH := $(GRADE_DIR)/synth
 GRADE_PNR := $(GRADE_DIR)/pnr
 GRADE_TESTS := $(GRADE_DIR)/tests
 GRADE_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(GRADE_DESIGN)"))["files"]))')
+GRADE_SYNTH_VARS := DESIGN_JSON=$(GRADE_DESIGN) SYNTH_OUT=$(GRADE_SYNTH) SYNTH_SDC=$(GRADE_SDC)
 GRADE_PNR_VARS := PNR_DIR=$(GRADE_PNR) PNR_NETLIST=$(GRADE_SYNTH)/$(DESIGN_TOP).v PNR_SDC=$(GRADE_SDC) PNR_GRADE=$(GRADE)
 
 .PHONY: grade-src grade-synth grade-pnr grade-layout grade-equiv
@@ -23,7 +24,7 @@ $(GRADE_DESIGN): $(ECO_PATCHES) $(GRADE_PATCHES) eco/design_paths.py design.json
 	$(call patched_copy,$(GRADE_SRC),$(ECO_PATCHES) $(GRADE_PATCHES),--clock clk=$(GRADE_PERIOD_NS))
 
 grade-synth: $(GRADE_DESIGN) $(PLATFORM_OUT)/platform.mk
-	$(MAKE) --no-print-directory synth DESIGN_JSON=$(GRADE_DESIGN) SYNTH_OUT=$(GRADE_SYNTH) SYNTH_SDC=$(GRADE_SDC)
+	$(MAKE) --no-print-directory synth $(GRADE_SYNTH_VARS)
 
 # placement, with the release's stages and the grade's settings
 grade-pnr: grade-synth
@@ -32,9 +33,10 @@ grade-pnr: grade-synth
 grade-layout: grade-synth
 	$(MAKE) --no-print-directory pnr-final pnr-gds pnr-routed-image $(GRADE_PNR_VARS)
 
-# the placed netlist against the grade's RTL
+# the placed netlist against the grade's RTL; the synthesis variables keep
+# its stamp, which sums the constraints, from starting a synthesis at 1.25 ns
 grade-equiv: grade-pnr
-	$(MAKE) --no-print-directory equiv-placed DESIGN_JSON=$(GRADE_DESIGN) SYNTH_OUT=$(GRADE_SYNTH) \
+	$(MAKE) --no-print-directory equiv-placed $(GRADE_SYNTH_VARS) \
 		EQUIV_NETLIST=$(GRADE_PNR)/7_detail_place.v EQUIV_OUT=$(GRADE_DIR)/equiv
 
 # the project's own checks on the grade's layout, each with its wrong input
