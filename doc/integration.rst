@@ -17,6 +17,12 @@ figures in this chapter are those of release 1.1, from its final layout and
 its sign-off, run 19 in the run records. The release 1.2 figures are given
 in the README, Status, with their run.
 
+Release 1.3 adds a second implementation for the 1 GHz bin, ``kvsq_1ghz``,
+with release 1.2's function and release 1.1's outline, pins, pin order and
+supply straps, so either grade takes the same slot. Its clock, budgets,
+slack, power and drop are given in the section 1 GHz grade at the end of
+this chapter. Everything else here holds for it as well.
+
 Outline
 -------
 
@@ -674,3 +680,200 @@ following figures rest on it and are estimates.
   each, and with it the total power.
 * The static drop uses that power, so both rails' drop and the chip's share
   of the 3% follow from it.
+
+1 GHz grade
+-----------
+
+The grade runs ``clk`` at 1.000 ns and ``apb_clk`` at 10 ns. Its layout is
+its own from synthesis on, in the die, slice columns, bank row, pins and
+power grid of release 1.1, and its views are written by ``make grade-views``
+to ``build/grade/1ghz/views`` with the file names of the Views section. The
+figures below are from its final layout and its sign-off, run 32 in the run
+records.
+
+Clock
+~~~~~
+
+The tree is built again for the grade's registers, with the trunk, the
+early bank clock and the settings of release 1.1. The insertion delay is the
+sign-off's mean clock arrival at the registers. The spread is the latest
+arrival less the earliest, read one corner a session by ``make
+grade-clock-table``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 21 21 21 21
+
+   * - corner
+     - ``clk`` insertion
+     - ``clk`` spread
+     - ``apb_clk`` insertion
+     - ``apb_clk`` spread
+   * - slow
+     - 240.7 ps
+     - 42.4 ps
+     - 130.2 ps
+     - 1.5 ps
+   * - typical
+     - 180.0 ps
+     - not read
+     - 98.0 ps
+     - not read
+   * - fast
+     - 146.0 ps
+     - 21.0 ps
+     - 79.7 ps
+     - 0.6 ps
+
+Port budgets and accepted delays
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The budgets keep release 1.2's share of the period, as the interface
+specification, Port timing, gives them. They count from the mean clock
+arrival at the registers, and the minimum delay is 0 ps on every port. The
+table also gives, for each interface, the largest external delay that the
+grade's layout accepts at SS: the budget plus the interface's worst setup
+slack. That slack is the lower of the sign-off's and that of the hand-off
+views' single-corner timing with the committed constraints, since the
+sign-off's timing table keeps only the worst path of each register input.
+``flow/port_slack.py`` gives the table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 14 18 16 18
+
+   * - interface
+     - budget
+     - slack, sign-off
+     - slack, views
+     - accepted delay
+   * - enqueue inputs (north)
+     - 400 ps
+     - 176.2 ps
+     - 131.3 ps
+     - 531 ps
+   * - ``enq_ready`` (north)
+     - 400 ps
+     - 422.8 ps
+     - 387.3 ps
+     - 787 ps
+   * - search inputs (south)
+     - 448 ps
+     - 320.1 ps
+     - 317.5 ps
+     - 765 ps
+   * - forward outputs (south)
+     - 500 ps
+     - 279.3 ps
+     - 253.0 ps
+     - 753 ps
+   * - ``drn_ready`` (south)
+     - 400 ps
+     - 144.5 ps
+     - 123.5 ps
+     - 523 ps
+   * - drain outputs (south)
+     - 400 ps
+     - 330.1 ps
+     - 300.1 ps
+     - 700 ps
+   * - commit and recovery inputs (west)
+     - 544 ps
+     - 56.7 ps
+     - 48.7 ps
+     - 592 ps
+   * - ``cmt_drained`` (west)
+     - 544 ps
+     - 203.4 ps
+     - 177.2 ps
+     - 721 ps
+   * - register port inputs (west)
+     - 4.0 ns
+     - 5,524.7 ps
+     - 5,512.0 ps
+     - 9.5 ns
+   * - register port outputs (west)
+     - 4.0 ns
+     - 5,671.6 ps
+     - 5,656.3 ps
+     - 9.6 ns
+
+The crossings and the resets keep the exceptions of release 1.1, with every
+bound at 1,000 ps instead of 1,250 ps. The scan enables of the ``apb_clk``
+domain are held high in the shift mode for the same reason as in release
+1.1, the 1,000 ps bound.
+
+Slack
+~~~~~
+
+The worst slacks of the grade's sign-off, in ps, with the committed
+constraints read one corner a session.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 25 25 25
+
+   * - mode
+     - corner
+     - setup
+     - hold
+   * - functional
+     - slow
+     - 27.4
+     - 6.4
+   * - functional
+     - typical
+     - 154.1
+     - 10.3
+   * - functional
+     - fast
+     - 207.0
+     - 6.0
+   * - shift
+     - slow
+     - 535.4
+     - 6.4
+   * - shift
+     - typical
+     - 672.3
+     - 10.3
+   * - shift
+     - fast
+     - 748.5
+     - 6.0
+
+Power and drop
+~~~~~~~~~~~~~~
+
+The sustained workload runs with ``clk`` at 1.000 ns, because the grade's
+design description gives that period, and lasts 20.5 us for 1,665 nJ at the
+typical corner. Each bank is taken at its Liberty power plus 2.5 mW, the
+2 mW of release 1.1 scaled with the frequency, so the bank figures and the
+total are estimates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - group
+     - power
+     - share
+   * - banks (estimate)
+     - 64.33 mW
+     - 79.3%
+   * - registers
+     - 7.16 mW
+     - 8.8%
+   * - logic
+     - 4.99 mW
+     - 6.1%
+   * - clock tree and gates
+     - 4.66 mW
+     - 5.7%
+   * - total
+     - 81.15 mW
+     -
+
+Leakage is 1.11 mW of the total. The static drop is 1.17% of the supply
+(8.2 mV), against 1.01% in release 1.1, with the same grid. It is below the
+2.4% at which the M6 strap pitch would be derived again.
