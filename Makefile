@@ -139,24 +139,36 @@ $(ECO_DESIGN): $(ECO_PATCHES) eco/design_paths.py design.json $(wildcard rtl/*.s
 	$(call patched_copy,$(ECO_SRC),$(ECO_PATCHES))
 
 # The deck reads 37 of the die's 182 windows a run. These seeds draw the
-# others on the ECO's GDS, each run in its own folder, and the table lists
-# the windows that each read and those that none did.
-# seed 35 was stopped unfinished in the run that made runs/drc_windows.tsv
-DRC_SEEDS := $(shell seq 1 34) 36 37 38
+# others, each run in its own folder, on release 1.2's GDS and on the
+# grade's, and the table lists the windows that each read and those that
+# none did. The draw follows the seed far more than the layout, so the
+# grade's seeds are those that read release 1.2's windows with the fewest
+# runs. A window that no run read fails the table.
+DRC_SEEDS := $(shell seq 1 47)
+DRC_GRADE_SEEDS := 1 2 3 5 8 9 10 13 21 23 24 25 27 30 31 35 43 47
 DRC_SEED_CORES ?= 3
 DRC_SEED_RUNS := $(addprefix build/signoff/drc-seed-,$(DRC_SEEDS))
+DRC_GRADE_RUNS := $(addprefix build/signoff/grade-drc-seed-,$(DRC_GRADE_SEEDS))
 
 .PHONY: drc-seeds drc-windows-bad
 $(DRC_SEED_RUNS): build/signoff/drc-seed-%: $(ECO_DIR)/pnr/final.gds
 	signoff run $(ECO_CONFIG) --only drc --seed $* -j $(DRC_SEED_CORES) --out $@ > $@.log 2>&1 || { tail -5 $@.log; exit 1; }
 	tail -n 1 $@.log
 
-drc-seeds: $(DRC_SEED_RUNS)
-	$(KLAYOUT_PYTHON) checks/drc_windows.py --def $(ECO_DIR)/pnr/final.def --out runs/drc_windows.tsv \
-		full=build/signoff/$(basename $(notdir $(ECO_CONFIG))) $(foreach seed,$(DRC_SEEDS),seed$(seed)=build/signoff/drc-seed-$(seed))
+$(DRC_GRADE_RUNS): build/signoff/grade-drc-seed-%: $(GRADE_PNR)/final.gds
+	signoff run $(GRADE_CONFIG) --only drc --seed $* -j $(DRC_SEED_CORES) --out $@ > $@.log 2>&1 || { tail -5 $@.log; exit 1; }
+	tail -n 1 $@.log
+
+drc-seeds: $(DRC_SEED_RUNS) $(DRC_GRADE_RUNS)
+	status=0; \
+	$(KLAYOUT_PYTHON) checks/drc_windows.py --layout release_1.2 --def $(ECO_DIR)/pnr/final.def --out runs/drc_windows.tsv \
+		full=build/signoff/$(basename $(notdir $(ECO_CONFIG))) $(foreach seed,$(DRC_SEEDS),seed$(seed)=build/signoff/drc-seed-$(seed)) || status=1; \
+	$(KLAYOUT_PYTHON) checks/drc_windows.py --layout grade_1ghz --append --def $(GRADE_PNR)/final.def --out runs/drc_windows.tsv \
+		full=build/signoff/$(basename $(notdir $(GRADE_CONFIG))) $(foreach seed,$(DRC_GRADE_SEEDS),seed$(seed)=build/signoff/grade-drc-seed-$(seed)) || status=1; \
+	exit $$status
 
 # a run folder without window files fails the table
 drc-windows-bad:
 	rm -rf build/tests/drc_windows_bad && mkdir -p build/tests/drc_windows_bad
-	! $(KLAYOUT_PYTHON) checks/drc_windows.py --def $(ECO_DIR)/pnr/final.def --out build/tests/drc_windows_bad/table.tsv \
+	! $(KLAYOUT_PYTHON) checks/drc_windows.py --layout release_1.2 --def $(ECO_DIR)/pnr/final.def --out build/tests/drc_windows_bad/table.tsv \
 		empty=build/tests/drc_windows_bad

@@ -53,6 +53,8 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True, help="layout whose die is cut into windows")
     parser.add_argument("--size", type=float, default=10.0, help="largest window edge in um")
     parser.add_argument("--out", required=True, help="table of windows and the runs that read them")
+    parser.add_argument("--layout", required=True, help="name of the layout, the table's first column")
+    parser.add_argument("--append", action="store_true", help="add the layout's rows to an existing table")
     parser.add_argument("runs", nargs="+", help="NAME=FOLDER of each sign-off run that held drc")
     arguments = parser.parse_args()
 
@@ -82,13 +84,15 @@ def main():
         markers = drc_markers(folder)
         lines.append(f"{name}\t{markers}\t{len(read)}\t" + " ".join(f"{c},{r}" for c, r in sorted(read)))
     unread = sorted(window for window, names in readers.items() if not names)
-    with open(arguments.out, "w") as stream:
-        stream.write("# written by checks/drc_windows.py (make drc-seeds); column and row count 0 from the south-west\n")
-        stream.write("run\tmarkers\twindows\tcolumn,row of each window\n")
-        stream.write("\n".join(lines) + "\n")
-        stream.write(f"read\t{len(readers) - len(unread)} of {len(readers)}\n")
-        stream.write("unread\t" + " ".join(f"{c},{r}" for c, r in unread) + "\n")
-    print(f"drc_windows.py: {len(readers) - len(unread)} of {len(readers)} windows read, {len(unread)} never")
+    label = arguments.layout
+    with open(arguments.out, "a" if arguments.append else "w") as stream:
+        if not arguments.append:
+            stream.write("# written by checks/drc_windows.py (make drc-seeds); column and row count 0 from the south-west\n")
+            stream.write("layout\trun\tmarkers\twindows\tcolumn,row of each window\n")
+        stream.write("".join(f"{label}\t{line}\n" for line in lines))
+        stream.write(f"{label}\tread\t{len(readers) - len(unread)} of {len(readers)}\n")
+        stream.write(f"{label}\tunread\t" + " ".join(f"{c},{r}" for c, r in unread) + "\n")
+    print(f"drc_windows.py: {label}: {len(readers) - len(unread)} of {len(readers)} windows read, {len(unread)} never")
     return 1 if unread else 0
 
 

@@ -322,7 +322,9 @@ Views for integration
 
 The chip receives the routed block as the views below, which are written from
 the final database and checked against each other and the RTL. Each file
-name starts with ``kvsq``.
+name starts with ``kvsq``. The 1 GHz grade's views have the same names and
+contents, written from its own final database to ``build/grade/1ghz/views``
+and checked in the same way.
 
 .. list-table::
    :header-rows: 1
