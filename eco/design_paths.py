@@ -6,6 +6,7 @@ parser = argparse.ArgumentParser()
 parser.add_argument("design")
 parser.add_argument("root")
 parser.add_argument("--clock", action="append", default=[], metavar="PORT=NS", help="a clock's period and target, for a speed grade")
+parser.add_argument("--sdc", nargs="+", help="the constraints of a speed grade's flow")
 arguments = parser.parse_args()
 
 with open(arguments.design) as stream:
@@ -29,6 +30,9 @@ for setting in arguments.clock:
         raise SystemExit(f"design_paths.py: no clock {port} in {arguments.design}")
     clocks[0]["period_ns"] = float(period)
     clocks[0]["target_ns"] = float(period)
+
+if arguments.sdc:
+    design["flow"]["sdc"] = arguments.sdc
 
 with open(arguments.design, "w") as stream:
     json.dump(design, stream, indent=2)

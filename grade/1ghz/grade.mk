@@ -21,7 +21,7 @@ GRADE_PNR_VARS := PNR_DIR=$(GRADE_PNR) PNR_NETLIST=$(GRADE_SYNTH)/$(DESIGN_TOP).
 grade-src: $(GRADE_DESIGN)
 
 $(GRADE_DESIGN): $(ECO_PATCHES) $(GRADE_PATCHES) eco/design_paths.py design.json $(wildcard rtl/*.sv model/*.sv tb/*)
-	$(call patched_copy,$(GRADE_SRC),$(ECO_PATCHES) $(GRADE_PATCHES),--clock clk=$(GRADE_PERIOD_NS))
+	$(call patched_copy,$(GRADE_SRC),$(ECO_PATCHES) $(GRADE_PATCHES),--clock clk=$(GRADE_PERIOD_NS) --sdc $(GRADE_SDC))
 
 grade-synth: $(GRADE_DESIGN) $(PLATFORM_OUT)/platform.mk
 	$(MAKE) --no-print-directory synth $(GRADE_SYNTH_VARS)
