@@ -11,7 +11,9 @@ working copies of the named commit with the sign-off configuration and the
 shift constraints still changing. Run 18 ran on the working copies that led
 to the named commit, with the views of run 14's build. Run 23 ran on the
 working copy of the named commit, with the frozen exceptions and the
-pending list that c93d759 then took in.
+pending list that c93d759 then took in. Runs 28 and 29 ran on the working
+copies that 2517f4e to 67f153f took in, and run 30 on those that led to
+569fe16.
 
 .. list-table::
    :header-rows: 1
@@ -297,3 +299,33 @@ pending list that c93d759 then took in.
      - n/a
      - pass, 0
      - n/a
+   * - 28
+     - 1 GHz grade, first synthesis and placement
+     - 67f153f
+     - detailed placement
+     - +43.0
+     - 0
+     - -8.3
+     - none estimated
+     - n/a
+     - 8,708
+   * - 29
+     - 1 GHz grade, first routed layout and whole ``kvsq_1ghz`` sign-off
+     - 67f153f
+     - sign-off, crossings and record failed
+     - +27.4
+     - 0
+     - +6.0
+     - 0
+     - pass
+     - 7,178.5 (cells)
+   * - 30
+     - 1 GHz grade with the shift crossing entry, own checks, views, sign-off with ``--record``
+     - 569fe16
+     - sign-off, own checks, views and their trial
+     - +27.4
+     - 0
+     - +6.0
+     - 0
+     - pass
+     - 7,178.5 (cells)
