@@ -144,8 +144,8 @@ $(ECO_DESIGN): $(ECO_PATCHES) eco/design_paths.py design.json $(wildcard rtl/*.s
 # none did. The draw follows the seed far more than the layout, so the
 # grade's seeds are those that read release 1.2's windows with the fewest
 # runs. A window that no run read fails the table.
-DRC_SEEDS := $(shell seq 1 47)
-DRC_GRADE_SEEDS := 1 2 3 5 8 9 10 13 21 23 24 25 27 30 31 35 43 47
+DRC_SEEDS := $(shell seq 1 51)
+DRC_GRADE_SEEDS := 1 2 3 5 8 9 10 13 21 23 24 25 27 30 31 35 43 47 37 48 49 50
 DRC_SEED_CORES ?= 3
 DRC_SEED_RUNS := $(addprefix build/signoff/drc-seed-,$(DRC_SEEDS))
 DRC_GRADE_RUNS := $(addprefix build/signoff/grade-drc-seed-,$(DRC_GRADE_SEEDS))

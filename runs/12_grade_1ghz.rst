@@ -124,3 +124,34 @@ The grade's worst end at sign-off is a 32-bit event counter,
 ends at +56.9 ps (``gen_slice[2].u_slice.combined[1]`` from
 ``u_cam.high[21]``), the squash counter at +38.1 ps and the bank read enable
 at +106.2 ps.
+
+Run 31, drc windows
+-------------------
+
+The drc check reads 37 of the die's 182 windows a run, drawn by its seed.
+Release 1.2's GDS had been read by the sign-off's own draw and 37 seeds
+(run 27), with eight windows never read. Seeds 35 and 39 to 51
+were run on it this time, and every run passed with no marker.
+
+The grade has the same die, and the draw follows the seed far more than the
+layout: over the 23 runs made on both GDS files, a seed's two draws share 34
+to 37 of their 37 windows, and seeds 43 and 47, the only ones that read
+windows 4,2 and 18,1 on release 1.2's GDS, read them on the grade's too. The grade's GDS was therefore read by the seeds that cover
+release 1.2's windows with the fewest runs (18 seeds, chosen from release
+1.2's table), then by seed 37 for window 9,4, which seed 8 read on release
+1.2's GDS but not on the grade's, and by seeds 48 to 50. Every
+run passed with no marker.
+
+===========  ==========  ===============================================
+GDS          runs        windows read
+===========  ==========  ===============================================
+release 1.2  52          176 of 182; never 4,4 9,3 25,2 25,3 25,4 25,6
+1 GHz grade  23          176 of 182; never 4,4 9,3 25,2 25,3 25,4 25,6
+===========  ==========  ===============================================
+
+Five of the six windows lie mostly over a bank (bank 1 under 4,4, bank 3
+under 9,3, bank 7 under column 25), which the check reads as a black box
+with its LEF pins, and 25,6 is the north-east corner. Windows over the
+banks were drawn seldom in every run: of the 52 runs on release 1.2's GDS,
+4,3 and 25,5 were read by one each and 25,1 by two. The six windows stay unread by the drc check.
+``runs/drc_windows.tsv`` lists every run with the windows that it read.

@@ -329,3 +329,23 @@ copies that 2517f4e to 67f153f took in, and run 30 on those that led to
      - 0
      - pass
      - 7,178.5 (cells)
+   * - 31
+     - drc with further seeds, 52 runs on release 1.2's GDS and 23 on the grade's, 176 of 182 windows read on each
+     - 9a527d5
+     - drc
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - pass, 0
+     - n/a
+   * - 32
+     - release 1.3, ``make signoff`` from a clean checkout, three levels
+     - 11a4a5e
+     - sign-off, own checks, views and their trials
+     - +27.4 (grade), +130.7 (release 1.2)
+     - 0
+     - +6.0, +5.9
+     - 0
+     - pass
+     - 7,178.5, 7,096.8 (cells)
