@@ -44,7 +44,25 @@ Each own check's wrong input failed as it must, on the three layouts.
 Run 33, release bars
 --------------------
 
-RUN33_TEXT
+Run 33 was ``signoff run signoff/NAME.toml --release`` for ``kvsq``,
+``kvsq_forward_off`` and ``kvsq_1ghz`` on run 32's build, side by side on
+four threads each, 25 to 27 minutes each. The three gave the figures of run
+32:
+
+.. code-block:: text
+
+   signoff run signoff/kvsq_1ghz.toml --release
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  frozen       4 of 4 items passed, 177 s
+   PASS  drc          3 of 3 items passed, 1389 s
+   PASS  goals        6 of 6 items passed, 0 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS kvsq_1ghz: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   figures: ... synth_cells=40532 ... power_mw=81.149 period_ns=1 setup_slack_ns=0.027426 hold_slack_ns=0.005978 ...
+   signoff run signoff/kvsq_forward_off.toml --release
+   SIGNOFF PASS kvsq_forward_off: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   signoff run signoff/kvsq.toml --release
+   SIGNOFF PASS kvsq: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
 Release 1.2 against the 1 GHz grade
 -----------------------------------

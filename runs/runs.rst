@@ -349,3 +349,13 @@ copies that 2517f4e to 67f153f took in, and run 30 on those that led to
      - 0
      - pass
      - 7,178.5, 7,096.8 (cells)
+   * - 33
+     - release bars (``--release``) on run 32's build, three levels
+     - 11a4a5e
+     - sign-off
+     - +27.4 (grade), +130.7 (release 1.2)
+     - 0
+     - +6.0, +5.9
+     - 0
+     - pass
+     - 7,178.5, 7,096.8 (cells)
