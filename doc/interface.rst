@@ -28,6 +28,12 @@ Releases 1.1 and 1.2 run ``clk`` at 1.25 ns. The 1 GHz grade of release 1.3
 has the function of release 1.2 and runs ``clk`` at 1.000 ns. Where the
 grades differ, this chapter gives the figure of each.
 
+The 1 GHz grade has two steppings. A0 is its layout with spare cells and has
+the function of release 1.2. A1 is a metal-only revision of A0 and differs
+from it in two register fields: CONTROL resets to 0x1, so a register reset
+sets FWD_OFF, and STATUS bit 25 reads FWD_OFF as the searches take it.
+Where this chapter names no stepping, A0 and A1 behave alike.
+
 Queue positions
 ~~~~~~~~~~~~~~~
 
@@ -420,12 +426,21 @@ search taken at edge p+1 or later sees the new one. The edges are those at
 the ports, and the window holds one ``clk`` period on each side for the
 difference between the two clock trees and the synchronizer. Every search
 taken after the write completes therefore sees the new value. The same window applies
-when a register reset clears FWD_OFF, with W the first ``apb_clk`` edge at
-which the register domain is in reset.
+when a register reset clears FWD_OFF, or in A1 sets it, with W the first
+``apb_clk`` edge at which the register domain is in reset.
 
 FWD_OFF is kept through a core reset, so a value whose write completed
 before the core left reset holds for the first search after it. Only the
-register reset clears it.
+register reset changes it without a write: it clears FWD_OFF in release 1.2
+and in A0, and sets it in A1. In A1, when both resets are applied together
+for at least their minimum length, the first search after the core leaves
+reset sees FWD_OFF set, and so does every later search until a write of 0
+to FWD_OFF takes effect by the window above.
+
+In A1, STATUS bit 25 reads the value of FWD_OFF that a search in stage A
+takes in the same core cycle in which the other STATUS fields are sampled.
+Software reads it to see which value the searches take, for example after
+its write of 0 has completed. It reads 0 in A0 and in release 1.2.
 
 Commit
 ------
@@ -520,6 +535,13 @@ checkpoint opened directly before it. A load replayed on runahead chunks is
 replayed until the runahead exit removes them, since runahead chunks never
 drain.
 
+In A1 a register reset sets FWD_OFF without any write by the core, so the
+core applies the widened rule from every register reset until its own write
+of 0 to FWD_OFF has completed. This holds for both resets applied together,
+as at power-on, and for a register reset alone in mid-traffic, which the core
+need not see. A core reset alone leaves FWD_OFF as it was, so the core
+follows the rule after it as before it.
+
 Ages presented on ``ld_age`` lie at most 2N-1 positions ahead of the head.
 Chunks that the block has not yet taken, offered or not, are the core's own
 concern: a search never sees a chunk that waits on ``enq_valid`` with
@@ -572,6 +594,10 @@ Where requests meet
      - the write is taken and completes as usual, and a value whose write
        completed before the core left reset holds for the first search
        after it
+   * - register reset alone and searches in flight (A1)
+     - each search answers by the old value or by FWD_OFF set, as the
+       window under Forwarding disable gives with W the first ``apb_clk``
+       edge of the reset, never by a mix
 
 Registers
 ---------
@@ -625,13 +651,14 @@ same core edge, and the 16-cycle bound counts the setup cycle.
      - RO
      - see fields
      - 6:0 chunks in the queue, 14:8 committed lines not accepted, 17:16
-       drain buffer lines in use, 24 cmt_drained
+       drain buffer lines in use, 24 cmt_drained, 25 FWD_OFF as the
+       searches take it (A1 only, 0 in A0)
    * - 0x014
      - CONTROL
      - RW
-     - 0
-     - 0 FWD_OFF, forwarding off (from release 1.2); cleared by the register
-       reset alone
+     - 0, 0x1 in A1
+     - 0 FWD_OFF, forwarding off (from release 1.2); changed without a write
+       by the register reset alone, which clears it, or sets it in A1
    * - 0x020
      - ENQ_COUNT
      - RO
@@ -670,7 +697,8 @@ same core edge, and the 16-cycle bound counts the setup cycle.
 
 The counters are 32 bits and wrap. STATUS counts chunks in the queue from the
 head to the tail. "Chunks in the queue" after reset is 0, and cmt_drained is
-1.
+1. In A1, bit 25 after a register reset reads 1 once the new value has
+reached the core domain, within the window under Forwarding disable.
 
 Resets
 ------
@@ -679,8 +707,8 @@ Each reset is asynchronous at the pin and passes a two-flop synchronizer in
 its own domain, then acts synchronously. Each half of the request and
 acknowledge crossing is also cleared by the other domain's reset, through a
 synchronized copy of it. FWD_OFF crosses as a level instead. Its source,
-CONTROL, is cleared by the register reset alone, and its synchronizer in
-the core domain has no reset.
+CONTROL, is changed by the register reset alone (cleared, or set in A1),
+and its synchronizer in the core domain has no reset.
 
 Minimum length
 ~~~~~~~~~~~~~~
@@ -722,8 +750,8 @@ Register reset
 ~~~~~~~~~~~~~~
 
 Let G be the first ``apb_clk`` edge at which ``apb_rst_n`` is sampled low.
-The register domain is in reset from edge G+2 on, and CONTROL is zero from
-that edge. Let A be the first ``apb_clk`` edge at which ``apb_rst_n`` is
+The register domain is in reset from edge G+2 on, and CONTROL holds its
+reset value from that edge (0, or 0x1 in A1). Let A be the first ``apb_clk`` edge at which ``apb_rst_n`` is
 sampled high. The register domain is out of reset from edge A+2 on. While it is in reset,
 ``apb_ready``, ``apb_slverr`` and ``apb_rdata`` are low, so a transfer is
 never completed. A transfer that is waiting when the register domain leaves
@@ -736,4 +764,5 @@ Both resets
 
 With both resets, each domain follows its own rule above. After both have
 ended, every register reads its reset value, except CONTROL where it was
-written after the register domain left reset.
+written after the register domain left reset. In A1 the first search after
+both resets sees FWD_OFF set, as given under Forwarding disable.
