@@ -21,6 +21,7 @@ include tools/sim.mk
 include tools/eco.mk
 include eco/forward_off/model.mk
 include grade/1ghz/grade.mk
+include eco/a1/a1.mk
 
 SIGNOFF_CONFIG := signoff/kvsq.toml
 SIGNOFF_CORES ?= 8
