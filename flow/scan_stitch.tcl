@@ -1,6 +1,7 @@
 source [file join [file dirname [info script]] load.tcl]
 source [file join [file dirname [info script]] report.tcl]
-read_db $PNR_DIR/4_place.odb
+# a grade with spare cells stitches them in with the other flops
+read_db $PNR_DIR/[expr {[info exists SPARE_CELLS] && $SPARE_CELLS ? "4_spare" : "4_place"}].odb
 source [file join [file dirname [info script]] timing.tcl]
 
 set db [ord::get_db]
