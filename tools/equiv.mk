@@ -3,6 +3,9 @@
 EQUIV_OUT ?= build/equiv
 EQUIV_NETLIST ?= build/pnr/7_detail_place.v
 EQUIV_THREADS ?= 8
+# spare cells of a layout that has them, by name, and why they are taken out
+EQUIV_SPARE ?=
+EQUIV_SPARE_REASON ?=
 EQUIV_LIBS = $(shell sed -n "s/^liberty_files: \\[\\(.*\\)\\]/\\1/p" $(SYNTH_OUT)/eq/$(DESIGN_TOP).yaml | tr -d "',")
 
 .PHONY: equiv-placed
@@ -17,6 +20,8 @@ equiv-placed: $(EQUIV_NETLIST) $(SYNTH_OUT)/$(DESIGN_TOP).v
 		--findings $(EQUIV_OUT)/in/$(DESIGN_TOP).ref.found -o $(EQUIV_OUT)/in/$(DESIGN_TOP).ref.v $(RTL_FILES) \
 		> $(EQUIV_OUT)/ref.log 2>&1 || { tail -20 $(EQUIV_OUT)/ref.log; exit 1; }
 	python3 flow/strip_ports.py scan_out < $(EQUIV_NETLIST) > $(EQUIV_OUT)/in/$(DESIGN_TOP).v
+	$(if $(EQUIV_SPARE),python3 flow/strip_spares.py $(EQUIV_OUT)/in/$(DESIGN_TOP).v -o $(EQUIV_OUT)/in/$(DESIGN_TOP).v \
+		--pattern '$(EQUIV_SPARE)' --list $(EQUIV_OUT)/spare_registers.txt --reason "$(EQUIV_SPARE_REASON)")
 	cp -r $(SYNTH_OUT)/eq/in/stages $(EQUIV_OUT)/in/stages
 	sed -e "s|in/$(DESIGN_TOP).ref.v.boxes|in/$(DESIGN_TOP).ref.v.boxes|" \
 		-e "s|^hints:.*|hints: ['in/stages']|" -e "s|^threads:.*|threads: $(EQUIV_THREADS)|" \

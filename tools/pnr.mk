@@ -37,7 +37,7 @@ define pnr_run
 		|| { tail -n 40 $(PNR_LOGS)/$(2).log; exit 1; }
 endef
 
-.PHONY: pnr-force pnr pnr-floorplan pnr-pdn pnr-scan-swap pnr-place pnr-scan-stitch \
+.PHONY: pnr-force pnr pnr-floorplan pnr-pdn pnr-scan-swap pnr-place pnr-spare pnr-scan-stitch \
 	pnr-repair pnr-detail-place pnr-image floorplan-check floorplan-check-bad \
 	pnr-cts pnr-global-route pnr-detail-route pnr-route pnr-fill pnr-eco pnr-final pnr-gds \
 	pnr-routed-image gds-check gds-check-bad
@@ -63,7 +63,17 @@ $(PNR_DIR)/4_place.md5: flow/place.tcl $(PNR_COMMON) $(PNR_TIMED) $(PNR_DIR)/3_s
 $(PNR_DIR)/4_place.odb: $(PNR_DIR)/4_place.md5
 	$(call pnr_run,flow/place.tcl,4_place)
 
-$(PNR_DIR)/5_scan_stitch.md5: flow/scan_stitch.tcl $(PNR_COMMON) $(PNR_TIMED) $(PNR_DIR)/4_place.odb pnr-force
+# The spare stage runs where a grade's settings switch it on, so that a
+# release without spare cells stitches its placement as before.
+PNR_SPARE := $(if $(PNR_GRADE_SETTINGS),$(shell sed -n 's/^set SPARE_CELLS \([01]\).*/\1/p' $(PNR_GRADE_SETTINGS)))
+PNR_PLACED := $(PNR_DIR)/$(if $(filter 1,$(PNR_SPARE)),4_spare,4_place).odb
+
+$(PNR_DIR)/4_spare.md5: flow/spare.tcl $(PNR_COMMON) $(PNR_TIMED) $(PNR_DIR)/4_place.odb pnr-force
+	$(pnr_stamp)
+$(PNR_DIR)/4_spare.odb: $(PNR_DIR)/4_spare.md5
+	$(call pnr_run,flow/spare.tcl,4_spare)
+
+$(PNR_DIR)/5_scan_stitch.md5: flow/scan_stitch.tcl $(PNR_COMMON) $(PNR_TIMED) $(PNR_PLACED) pnr-force
 	$(pnr_stamp)
 $(PNR_DIR)/5_scan_stitch.odb: $(PNR_DIR)/5_scan_stitch.md5
 	$(call pnr_run,flow/scan_stitch.tcl,5_scan_stitch)
@@ -149,6 +159,7 @@ pnr-floorplan: $(PNR_DIR)/1_floorplan.odb
 pnr-pdn: $(PNR_DIR)/2_pdn.odb
 pnr-scan-swap: $(PNR_DIR)/3_scan_swap.odb
 pnr-place: $(PNR_DIR)/4_place.odb
+pnr-spare: $(PNR_DIR)/4_spare.odb
 pnr-scan-stitch: $(PNR_DIR)/5_scan_stitch.odb
 pnr-repair: $(PNR_DIR)/6_repair.odb
 pnr-detail-place: $(PNR_DIR)/7_detail_place.odb
