@@ -33,11 +33,17 @@ grade-pnr: grade-synth
 grade-layout: grade-synth
 	$(MAKE) --no-print-directory pnr-final pnr-gds pnr-routed-image $(GRADE_PNR_VARS)
 
+# The spare flops of stepping A0 are registers that nothing reads, and its
+# spare gates have open outputs, so the job takes the unused ones out of its
+# copy of the netlist and lists the registers in spare_registers.txt.
+GRADE_EQUIV_SPARE := EQUIV_SPARE='^spare_g[0-9]+_' \
+	EQUIV_SPARE_REASON='spare registers of stepping A0: data input tied low, output read by the next scan input alone, so nothing reads them with scan_en held low'
+
 # the placed netlist against the grade's RTL; the synthesis variables keep
 # its stamp, which sums the constraints, from starting a synthesis at 1.25 ns
 grade-equiv: grade-pnr
 	$(MAKE) --no-print-directory equiv-placed $(GRADE_SYNTH_VARS) \
-		EQUIV_NETLIST=$(GRADE_PNR)/7_detail_place.v EQUIV_OUT=$(GRADE_DIR)/equiv
+		EQUIV_NETLIST=$(GRADE_PNR)/7_detail_place.v EQUIV_OUT=$(GRADE_DIR)/equiv $(GRADE_EQUIV_SPARE)
 
 # the project's own checks on the grade's layout, each with its wrong input
 .PHONY: signoff-own-grade grade-clock-table
