@@ -198,6 +198,15 @@ def read_def(path):
             connections.append((unescape(match.group(1)), unescape(match.group(2))))
         nets[name] = connections
     design["nets"] = nets
+
+    regions = {}
+    for item in statements(section(text, "REGIONS") or ""):
+        words = item.split()
+        if words[0] != "-":
+            continue
+        boxes = re.findall(r"\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)", item.split("+")[0])
+        regions[unescape(words[1])] = [tuple(int(v) / scale for v in box) for box in boxes]
+    design["regions"] = regions
     return design
 
 
@@ -700,6 +709,235 @@ def check_chains(report, design, macros, settings):
     if not firsts:
         ends.append("no synchronizer first stage found to judge")
     report.item("chain ends off synchronizers", not ends and all(chains), "; ".join(ends) or f"no chain ends on one of {len(firsts)} synchronizer first stages")
+    return netlist, chains
+
+
+SPARE_NAME = re.compile(r"^spare_g(\d+)_(?:(tie)|flop_(\w+)|([a-z]+\d*)_(\d+))$")
+SPARE_GROUP_CELLS = (8, 12)
+SPARE_SHARE_PCT = (0.5, 2.0)
+
+
+def layout_cells(design, macros):
+    cells = []
+    for name, entry in design["components"].items():
+        kind = macros[entry["master"]]["class"]
+        if kind.startswith("BLOCK") or any(word in kind for word in ("SPACER", "WELLTAP", "ENDCAP")):
+            continue
+        cells.append(name)
+    return cells
+
+
+def spare_groups(design):
+    groups = defaultdict(lambda: {"tie": None, "gates": {}, "flops": {}, "cells": []})
+    strays = []
+    for name in design["components"]:
+        if not name.startswith("spare_"):
+            continue
+        match = SPARE_NAME.match(name)
+        if not match:
+            strays.append(name)
+            continue
+        group = groups[int(match.group(1))]
+        group["cells"].append(name)
+        if match.group(2):
+            group["tie"] = name
+        elif match.group(3):
+            group["flops"][name] = match.group(3)
+        else:
+            group["gates"][name] = int(match.group(5))
+    return dict(sorted(groups.items())), strays
+
+
+def centre(entry, macros):
+    box = component_box(entry, macros)
+    return (box[0] + box[2]) / 2, (box[1] + box[3]) / 2
+
+
+def trace_back(netlist, inst, pin, limit=40):
+    """The port reached from a pin back through buffers and inverters, or what stops the trace."""
+    net = netlist.net_of.get((inst, pin))
+    for _ in range(limit):
+        driver = netlist.driver.get(net) if net else None
+        if driver is None:
+            return None, "open"
+        if driver[0] == "PIN":
+            return driver[1], f"from {driver[1]}"
+        if not netlist.is_repeater(driver[0]):
+            return None, f"through {driver[0]} ({netlist.components[driver[0]]['master']})"
+        net = netlist.net_of.get((driver[0], netlist.signal_pins(driver[0], "INPUT")[0]))
+    return None, f"more than {limit} cells deep"
+
+
+def tie_net(netlist, group):
+    tie = group["tie"]
+    return netlist.net_of.get((tie, netlist.signal_pins(tie, "OUTPUT")[0])) if tie else None
+
+
+def check_spare_count(report, design, macros, groups, strays):
+    cells = layout_cells(design, macros)
+    spares = sum(len(group["cells"]) for group in groups.values()) + len(strays)
+    low, high = SPARE_GROUP_CELLS
+    faults = [f"{name} outside any group" for name in strays]
+    sizes = []
+    for index, group in groups.items():
+        size = len(group["cells"]) - (group["tie"] is not None)
+        sizes.append(size)
+        if group["tie"] is None:
+            faults.append(f"group {index} has no tie")
+        if not low <= size <= high:
+            faults.append(f"group {index} has {size} cells")
+    share = 100.0 * spares / len(cells) if cells else 0.0
+    if not SPARE_SHARE_PCT[0] <= share <= SPARE_SHARE_PCT[1]:
+        faults.append(f"{share:.2f} % of the cells")
+    span = f"{min(sizes)} to {max(sizes)}" if sizes else "no"
+    report.item("spare count", not faults and bool(groups),
+                "; ".join(faults[:4]) or f"{spares} cells in {len(groups)} groups of {span} cells and a tie, {share:.2f} % of "
+                f"{len(cells)} cells, all but fill, taps and banks (groups of {low} to {high}, "
+                f"{SPARE_SHARE_PCT[0]} to {SPARE_SHARE_PCT[1]} %)")
+
+
+def check_spare_spread(report, design, macros, settings, groups, floorplan):
+    registers = [
+        (n, e) for n, e in design["components"].items()
+        if not n.startswith("spare_") and e["x"] is not None and {"SI", "SE", "QN"} <= set(macros[e["master"]]["pins"])
+    ]
+    centres = {}
+    for index, group in groups.items():
+        points = [centre(design["components"][n], macros) for n in group["cells"] if design["components"][n]["x"] is not None]
+        if points:
+            centres[index] = (sum(p[0] for p in points) / len(points), sum(p[1] for p in points) / len(points))
+    reach = float(settings.get("SPARE_REACH", 20))
+    faults = []
+    worst, worst_name = 0.0, None
+    for name, entry in registers:
+        x, y = centre(entry, macros)
+        distance = min((abs(x - gx) + abs(y - gy) for gx, gy in centres.values()), default=float("inf"))
+        if distance > worst:
+            worst, worst_name = distance, name
+    if worst > reach:
+        faults.append(f"{worst_name} {worst:.1f} um from the nearest group")
+
+    regions = floorplan["regions"] if floorplan else {}
+    slices = {}
+    for name, boxes in regions.items():
+        match = SLICE_PATTERN.search(name)
+        if match:
+            slices[int(match.group(1))] = boxes
+    master_name = settings.get("MACRO_MASTER", "fakeregfile_64x64")
+    banks = [component_box(e, macros) for e in design["components"].values() if e["master"] == master_name and e["x"] is not None]
+    if sorted(slices) != list(range(SLICES)) or "central" not in regions or not banks:
+        faults.append(f"floorplan gives {len(slices)} of {SLICES} slice regions, {'a' if 'central' in regions else 'no'} central region, {len(banks)} banks")
+    else:
+        bank_y0 = min(box[1] for box in banks)
+        bank_y1 = max(box[3] for box in banks)
+
+        def inside(point, boxes):
+            return any(b[0] <= point[0] < b[2] and b[1] <= point[1] < b[3] for b in boxes)
+
+        for c in range(SLICES):
+            for band, test in (("south", lambda y: y < bank_y0), ("north", lambda y: y > bank_y1)):
+                if not any(inside(p, slices[c]) and test(p[1]) for p in centres.values()):
+                    faults.append(f"no group in slice {c} {band} of the bank row")
+        if not any(inside(p, regions["central"]) for p in centres.values()):
+            faults.append("no group in the central region")
+    report.item("spare spread", not faults,
+                "; ".join(faults[:4]) or f"{len(registers)} registers within {worst:.1f} um of a group (at most {reach:g}), "
+                f"a group south and north of the bank row in each slice column and one in the central region")
+
+
+def check_spare_cells(report, design, macros, settings, netlist, groups):
+    classes = [re.compile(rf"^({pattern})\d") for pattern in settings.get("SPARE_GATE_CLASSES", "").split()]
+    flop_master = settings.get("SPARE_FLOP")
+    tie_master = settings.get("SPARE_TIE")
+    components = design["components"]
+    faults = [] if classes else ["no SPARE_GATE_CLASSES in the settings"]
+    used = 0
+    gates = 0
+    for index, group in groups.items():
+        for name in group["cells"]:
+            if components[name]["status"] != "FIXED":
+                faults.append(f"{name} {components[name]['status'] or 'unplaced'}")
+        tie = group["tie"]
+        tied = tie_net(netlist, group)
+        if tie and components[tie]["master"] != tie_master:
+            faults.append(f"{tie} is {components[tie]['master']}")
+        for name in group["flops"]:
+            if components[name]["master"] != flop_master:
+                faults.append(f"{name} is {components[name]['master']}")
+        if sorted(group["gates"].values()) != list(range(len(classes))):
+            faults.append(f"group {index} has gate slots {sorted(group['gates'].values())} for {len(classes)} classes")
+        for name, slot in group["gates"].items():
+            gates += 1
+            if slot >= len(classes) or not classes[slot].match(components[name]["master"]):
+                faults.append(f"{name} is {components[name]['master']}")
+            outputs = [netlist.net_of.get((name, pin)) for pin in netlist.signal_pins(name, "OUTPUT")]
+            if any(outputs):
+                used += 1
+                continue
+            loose = [pin for pin in netlist.signal_pins(name, "INPUT") if tied is None or netlist.net_of.get((name, pin)) != tied]
+            if loose:
+                faults.append(f"{name} output open, {' '.join(loose)} off {tied or 'its tie net'}")
+    report.item("spare masters and placement", not faults,
+                "; ".join(faults[:4]) or f"every spare cell FIXED, {gates} gates of {len(classes)} classes, flops {flop_master}, ties {tie_master}; "
+                f"{used} gates used, {gates - used} unused with inputs tied and output open")
+
+
+def check_spare_flops(report, design, settings, netlist, chains, groups):
+    core_clock = settings.get("SCAN_CORE_CLOCK", "clk")
+    register_clock = settings.get("SCAN_REGISTER_CLOCK", "apb_clk")
+    enable = settings.get("SCAN_ENABLE", "scan_en")
+    chain_of = {flop: index for index, chain in enumerate(chains) if chain for flop in chain}
+    chain_faults = []
+    clock_faults = []
+    counts = defaultdict(int)
+    used = 0
+    for group in groups.values():
+        tied = tie_net(netlist, group)
+        for name, clock in group["flops"].items():
+            counts[clock] += 1
+            index = chain_of.get(name)
+            wanted = range(CORE_CHAINS) if clock == core_clock else [CORE_CHAINS] if clock == register_clock else []
+            if index is None:
+                chain_faults.append(f"{name} in no chain")
+            elif index not in wanted:
+                chain_faults.append(f"{name} on {clock} in chain {index}")
+            port, path = trace_back(netlist, name, "CLK")
+            if port != clock:
+                clock_faults.append(f"{name} CLK {path}")
+            port, path = trace_back(netlist, name, "SE")
+            if port != enable:
+                clock_faults.append(f"{name} SE {path}")
+            data = netlist.net_of.get((name, "D"))
+            driver = netlist.driver.get(data) if data else None
+            if data is not None and data == tied:
+                continue
+            if driver and not SPARE_NAME.match(driver[0]):
+                used += 1
+            else:
+                clock_faults.append(f"{name} D on {data or 'no net'}, not its tie")
+    total = sum(counts.values())
+    report.item("spare flops in chains", not chain_faults and total > 0,
+                "; ".join(chain_faults[:4]) or f"{total} spare flops in chains, {counts[core_clock]} on {core_clock} in 0-{CORE_CHAINS - 1}, "
+                f"{counts[register_clock]} on {register_clock} in {CORE_CHAINS}")
+    report.item("spare flop clock and data", not clock_faults and total > 0,
+                "; ".join(clock_faults[:4]) or f"CLK from its port through buffers and inverters only, no clock gate, SE from {enable}, "
+                f"D tied on {total - used} ({used} used)")
+
+
+def check_spares(report, design, macros, settings, netlist, chains, floorplan):
+    groups, strays = spare_groups(design)
+    enabled = settings.get("SPARE_CELLS") == "1"
+    if not enabled:
+        if groups or strays:
+            report.item("spare cells", False, f"{sum(len(g['cells']) for g in groups.values()) + len(strays)} spare_* cells, but SPARE_CELLS is not 1 in the settings")
+        return
+    if not groups:
+        report.item("spare count", False, "SPARE_CELLS is 1, but the layout has no spare_* cells")
+        return
+    check_spare_count(report, design, macros, groups, strays)
+    check_spare_spread(report, design, macros, settings, groups, floorplan)
+    check_spare_cells(report, design, macros, settings, netlist, groups)
+    check_spare_flops(report, design, settings, netlist, chains, groups)
 
 
 def check_layers(report, design):
@@ -713,12 +951,17 @@ def main():
     parser.add_argument("--floorplan-def", default="build/pnr/1_floorplan.def")
     parser.add_argument("--def", dest="placed_def", default="build/pnr/7_detail_place.def")
     parser.add_argument("--settings", default="flow/settings.tcl")
+    parser.add_argument("--grade-settings", default=None, help="a speed grade's settings, read over --settings")
     parser.add_argument("--platform", default=None, help="platform.tcl with the LEF paths; default from the settings")
     args = parser.parse_args()
     report = Report()
 
     try:
         settings, text = read_settings(args.settings)
+        if args.grade_settings:
+            grade, grade_text = read_settings(args.grade_settings)
+            settings.update(grade)
+            text += grade_text
         check_settings(report, settings, text)
     except (OSError, ValueError) as error:
         report.item("settings", False, f"unreadable: {error}")
@@ -737,16 +980,19 @@ def main():
     except (OSError, KeyError, ValueError, IndexError) as error:
         report.item("library views", False, f"unreadable: {error}")
 
+    floorplan = None
     for label, path in (("floorplan", args.floorplan_def), ("placed layout", args.placed_def)):
         try:
             design = read_def(path)
             if label == "floorplan":
+                floorplan = design
                 check_floorplan(report, design, macros)
             else:
                 check_macros(report, design, macros, settings)
                 check_pins(report, design, layers)
                 check_slice_registers(report, design, macros)
-                check_chains(report, design, macros, settings)
+                netlist, chains = check_chains(report, design, macros, settings)
+                check_spares(report, design, macros, settings, netlist, chains, floorplan)
                 check_layers(report, design)
         except (OSError, KeyError, ValueError, ZeroDivisionError, TypeError) as error:
             report.item(label, False, f"unreadable or incomplete ({path}): {error!r}")
