@@ -187,20 +187,23 @@ gds-check-bad: $(PNR_DIR)/final.gds
 			echo "layer check passed $$case"; exit 1; fi; \
 		echo "$$case fails as it must:"; grep FAIL $$case.log; done
 
+# a grade's own settings, where it has them, are read over the flow's
+PNR_GRADE_CHECK := $(if $(PNR_GRADE_SETTINGS),--grade-settings $(PNR_GRADE_SETTINGS))
+
 floorplan-check: $(PNR_DIR)/1_floorplan.def $(PNR_DIR)/7_detail_place.def
 	python3 checks/floorplan_check.py --floorplan-def $(PNR_DIR)/1_floorplan.def \
-		--def $(PNR_DIR)/7_detail_place.def --settings flow/settings.tcl
+		--def $(PNR_DIR)/7_detail_place.def --settings flow/settings.tcl $(PNR_GRADE_CHECK)
 
 # each wrong input must make the check fail
 floorplan-check-bad: $(PNR_DIR)/1_floorplan.def $(PNR_DIR)/7_detail_place.def
-	tests/cases/floorplan_bad/make_bad.sh $(PNR_DIR)/7_detail_place.def flow/settings.tcl $(PNR_BAD)
+	tests/cases/floorplan_bad/make_bad.sh $(PNR_DIR)/7_detail_place.def flow/settings.tcl $(PNR_BAD) $(PNR_DIR)/1_floorplan.def
 	@for case in $(PNR_BAD)/*.def; do \
 		if python3 checks/floorplan_check.py --floorplan-def $(PNR_DIR)/1_floorplan.def \
-			--def $$case --settings flow/settings.tcl > $$case.log; then \
+			--def $$case --settings flow/settings.tcl $(PNR_GRADE_CHECK) > $$case.log; then \
 			echo "floorplan check passed $$case"; exit 1; fi; \
 		echo "$$case fails as it must:"; grep FAIL $$case.log; done
 	@if python3 checks/floorplan_check.py --floorplan-def $(PNR_DIR)/1_floorplan.def \
-		--def $(PNR_DIR)/7_detail_place.def --settings $(PNR_BAD)/settings.tcl > $(PNR_BAD)/settings.log; then \
+		--def $(PNR_DIR)/7_detail_place.def --settings $(PNR_BAD)/settings.tcl $(PNR_GRADE_CHECK) > $(PNR_BAD)/settings.log; then \
 		echo "floorplan check passed $(PNR_BAD)/settings.tcl"; exit 1; fi
 	@echo "$(PNR_BAD)/settings.tcl fails as it must:"; grep FAIL $(PNR_BAD)/settings.log
 
