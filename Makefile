@@ -20,8 +20,10 @@ include tb/bench.mk
 include tools/sim.mk
 include tools/eco.mk
 include eco/forward_off/model.mk
+include eco/a1/model.mk
 include grade/1ghz/grade.mk
 include eco/a1/a1.mk
+include tools/a1.mk
 
 SIGNOFF_CONFIG := signoff/kvsq.toml
 SIGNOFF_CORES ?= 8
@@ -36,12 +38,14 @@ ci: ci-function ci-flow ci-equiv ci-early ci-floorplan ci-sim ci-grade
 
 # every configuration runs, and any one failing fails the target
 # The grade's RTL is release 1.2's, whose coverage and mutants run above,
-# so the grade runs its bench at its own period.
-ci-function: eco-src grade-src
+# so the grade runs its bench at its own period. A1 has RTL of its own, so
+# it takes coverage and mutants as well.
+ci-function: eco-src grade-src a1-src
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out build/signoff/ci-function || status=1; \
 	signoff run $(ECO_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out build/signoff/ci-function-eco || status=1; \
 	signoff run $(GRADE_CONFIG) --only lock,design,bench -j $(SIGNOFF_CORES) --out build/signoff/ci-function-grade || status=1; \
+	signoff run $(A1_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out build/signoff/ci-function-a1 || status=1; \
 	exit $$status
 
 ci-flow: pnr
@@ -57,9 +61,11 @@ ci-floorplan: ci-flow
 
 ci-sim: xcheck xcheck-bad
 
-# the grade through placement, its placed netlist against its RTL, and its early sign-off
+# the grade through placement with its spare cells, its placed netlist
+# against its RTL, its floorplan and scan check, and its early sign-off
 ci-grade: grade-pnr
 	$(MAKE) grade-equiv
+	$(MAKE) floorplan-check floorplan-check-bad $(GRADE_PNR_VARS) PNR_BAD=$(GRADE_TESTS)/floorplan_bad
 	signoff run $(GRADE_CONFIG) --early $(GRADE_PNR)/7_detail_place.def -j $(SIGNOFF_CORES) --out build/signoff/ci-early-grade
 
 # V1 spacing pattern over the whole GDS, a diagnostic for the run records
@@ -67,22 +73,24 @@ KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 v1-pattern: $(PNR_DIR)/final.gds
 	$(KLAYOUT_PYTHON) checks/v1_pattern.py $(PNR_DIR)/final.gds
 
-# protocol models, outside CI, release 1.2's in a patched copy
-model: model-eco
+# protocol models, outside CI, release 1.2's and A1's in patched copies
+model: model-eco model-a1
 	$(MAKE) -C model/murphi
 
-# The whole sign-off of release 1.1, of the ECO and of the 1 GHz grade from
-# a clean checkout, then the project's own checks on the three layouts and
-# the views of the ECO and of the grade.
+# The whole sign-off of release 1.1, of the ECO, of the 1 GHz grade's A0
+# and of its metal-only A1 from a clean checkout, then the project's own
+# checks on the four layouts and the views of the ECO, of A0 and of A1.
 # Every part runs, and any one failing fails the target.
-signoff: pnr-final pnr-gds pnr-routed-image eco-layout grade-layout
+signoff: pnr-final pnr-gds pnr-routed-image eco-layout grade-layout a1-layout
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) || status=1; \
 	signoff run $(ECO_CONFIG) -j $(SIGNOFF_CORES) || status=1; \
 	signoff run $(GRADE_CONFIG) -j $(SIGNOFF_CORES) || status=1; \
+	signoff run $(A1_CONFIG) -j $(SIGNOFF_CORES) || status=1; \
 	$(MAKE) signoff-own || status=1; \
-	$(MAKE) signoff-own-eco || status=1; \
+	$(MAKE) signoff-own-eco VIEWS_ONLY_RELEASE=1 || status=1; \
 	$(MAKE) signoff-own-grade grade-views grade-clock-table || status=1; \
+	$(MAKE) signoff-own-a1 a1-views a1-equiv-final || status=1; \
 	exit $$status
 
 signoff-own: pnr-final pnr-gds
@@ -119,6 +127,14 @@ eco-floorplan-check: eco-layout $(PNR_DIR)/1_floorplan.def
 		echo "$$case fails as it must:"; grep FAIL $$case.log; done
 
 $(PLATFORM_OUT)/platform.tcl: $(PLATFORM_OUT)/platform.mk
+
+# make views at the top builds the views of release 1.2, of A0 and of A1;
+# the grades' own runs name their folder and build theirs alone
+ifneq ($(origin VIEWS_DIR),command line)
+ifndef VIEWS_ONLY_RELEASE
+views: grade-views a1-views
+endif
+endif
 
 # the release 1.1 sources, copied and patched; rtl/, model/ and tb/ stay as released
 .PHONY: eco-src
