@@ -37,6 +37,28 @@ for match in INSTANCE.finditer(text):
 port_nets = set(re.findall(r"^\s*(?:output|inout)\s+(?:\[[^\]]*\]\s*)?(\S+?)\s*;", text, re.M))
 assigned = set(re.findall(r"^\s*assign\s+\S+\s*=\s*(\S+?)\s*;", text, re.M))
 
+masters = {name: master for match, master, name, pins in instances}
+outputs_of = {name: [net for pin, net in pins if pin in OUTPUT_PINS and net] for match, master, name, pins in instances}
+inputs_of = {name: [net for pin, net in pins if pin not in OUTPUT_PINS and net] for match, master, name, pins in instances}
+
+
+def repeater(name):
+    """A buffer or delay cell: one input, one output, and no inversion."""
+    return re.match(r"(BUF|HB)", masters.get(name, "")) and len(inputs_of[name]) == 1 and len(outputs_of[name]) == 1
+
+
+def scan_only(net, depth=8):
+    """The net reaches scan inputs and chain ends alone, through buffers and delay cells."""
+    if net in port_nets or net in assigned or depth == 0:
+        return False
+    for reader, pin in loads.get(net, []):
+        if pin == "SI" or chain_end.search(reader):
+            continue
+        if not repeater(reader) or not scan_only(outputs_of[reader][0], depth - 1):
+            return False
+    return True
+
+
 removed = set()
 registers = []
 rewire = {}
@@ -49,7 +71,7 @@ for match, master, name, pins in instances:
     if master.startswith("SDF"):
         qn = dict(pins).get("QN", "")
         readers = loads.get(qn, [])
-        if qn in port_nets or qn in assigned or any(pin != "SI" and not chain_end.search(reader) for reader, pin in readers):
+        if not scan_only(qn):
             continue
         for reader, pin in readers:
             rewire[reader] = (qn, dict(pins).get("SI", ""))
