@@ -3,6 +3,8 @@
 EQUIV_OUT ?= build/equiv
 EQUIV_NETLIST ?= build/pnr/7_detail_place.v
 EQUIV_THREADS ?= 8
+# the hints of the synthesis that made the netlist's logic, or none
+EQUIV_STAGES ?= $(SYNTH_OUT)/eq/in/stages
 # spare cells of a layout that has them, by name, and why they are taken out
 EQUIV_SPARE ?=
 EQUIV_SPARE_REASON ?=
@@ -22,9 +24,9 @@ equiv-placed: $(EQUIV_NETLIST) $(SYNTH_OUT)/$(DESIGN_TOP).v
 	python3 flow/strip_ports.py scan_out < $(EQUIV_NETLIST) > $(EQUIV_OUT)/in/$(DESIGN_TOP).v
 	$(if $(EQUIV_SPARE),python3 flow/strip_spares.py $(EQUIV_OUT)/in/$(DESIGN_TOP).v -o $(EQUIV_OUT)/in/$(DESIGN_TOP).v \
 		--pattern '$(EQUIV_SPARE)' --list $(EQUIV_OUT)/spare_registers.txt --reason "$(EQUIV_SPARE_REASON)")
-	cp -r $(SYNTH_OUT)/eq/in/stages $(EQUIV_OUT)/in/stages
+	$(if $(EQUIV_STAGES),cp -r $(EQUIV_STAGES) $(EQUIV_OUT)/in/stages)
 	sed -e "s|in/$(DESIGN_TOP).ref.v.boxes|in/$(DESIGN_TOP).ref.v.boxes|" \
-		-e "s|^hints:.*|hints: ['in/stages']|" -e "s|^threads:.*|threads: $(EQUIV_THREADS)|" \
+		-e "s|^hints:.*|hints: [$(if $(EQUIV_STAGES),'in/stages')]|" -e "s|^threads:.*|threads: $(EQUIV_THREADS)|" \
 		-e "s|^budget_wall_s:.*|budget_wall_s: 1800|" $(SYNTH_OUT)/eq/$(DESIGN_TOP).yaml > $(EQUIV_OUT)/$(DESIGN_TOP).yaml
 	echo "constants: {scan_en: 0}" >> $(EQUIV_OUT)/$(DESIGN_TOP).yaml
 	cd $$(realpath $(EQUIV_OUT)) && eqcheck --config $(DESIGN_TOP).yaml > eqcheck.log 2>&1; \
