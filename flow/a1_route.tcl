@@ -25,7 +25,21 @@ foreach name $names {
 
 # The touched nets are routed again and nothing else is placed: no fill is
 # removed or added, so the base layers stay A0's.
+# The router takes a net up again when a pin is put back on it, which the
+# hold on spare cells and tie nets bars, so the hold is lifted meanwhile.
+set held {}
+foreach net $changed {
+    foreach object [concat [list $net] [lmap iterm [$net getITerms] {$iterm getInst}]] {
+        if {[$object isDoNotTouch] && $object ni $held} {
+            $object setDoNotTouch 0
+            lappend held $object
+        }
+    }
+}
 set markers [reroute_nets $changed $REPORTS_DIR/a1_route_drc.rpt]
+foreach object $held {
+    $object setDoNotTouch 1
+}
 check_placement -verbose -report_file_name $REPORTS_DIR/a1_route_faults.rpt
 foreach net {VDD VSS} {
     check_power_grid -net $net
