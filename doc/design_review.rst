@@ -399,3 +399,79 @@ GR-1 to GR-5. Run 28 is the grade's first synthesis and placement, and run
        ratio to 1.0, so 80,000 synthesized cells is the bar itself.
      - The sign-off's size check on ``kvsq_1ghz`` against 80,000 cells
        (run 32); 40,540 cells at the grade's first synthesis (run 28)
+
+Release 1.4 review
+------------------
+
+The release 1.4 section of the plan, spare cells in the 1 GHz grade and
+the metal-only revision A1, was reviewed once by the same method, looking
+for failures in operation, at limits, resets and mode changes, and against
+the budgets. It gave SP-1 to SP-4. Run 34 is A0's layout and sign-off, run
+35 A1's metal-only change and sign-off, and run 37 the whole sign-off of
+all four levels from a clean checkout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 30 9 27 27
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - SP-1
+     - Power-on with both resets for 80 ns: A1 sets FWD_OFF, and a core that
+       has not written CONTROL does not apply release 1.2's widened restore
+       rule. A store S and a younger load L of byte 0 in checkpoint 0: L has
+       a winner and is replayed, checkpoint 0 cannot commit before L
+       completes, S cannot drain before it commits, so L is replayed for
+       ever. A register reset alone in mid-traffic does the same.
+     - serious
+     - In A1 the core applies the widened rule from every register reset
+       until its own write of 0 to FWD_OFF has completed. The interface
+       specification (Rules for the core) and the integration chapter say
+       so, and STATUS bit 25 shows the value that the searches take.
+     - The message model with a register reset that the core does not see,
+       which passes for deadlock and livelock, and its variant where the
+       core ignores the reset, which livelocks (``make model``); the bench
+       cases of A1 with a store and a younger load of one checkpoint
+       straight after reset, the core following the rule
+   * - SP-2
+     - The bench's common start holds both resets for 80 ns and writes no
+       register, so on A1 every run starts with FWD_OFF set: the checkpoint
+       case that needs a hit and the guard case fail, and so do the bench,
+       the gate-level runs and the mutants of ``kvsq_1ghz_a1``.
+     - serious
+     - The A1 testbench patch clears FWD_OFF in the common start and waits
+       out the write window. The register and reset cases leave it set and
+       check the new reset value.
+     - The bench, coverage and mutants of ``kvsq_1ghz_a1`` in CI and in
+       ``make signoff`` (runs 35 and 37); the reset value and STATUS bit 25
+       cases of the A1 patch
+   * - SP-3
+     - Spare flops with a tied clock outside the chains fail the floorplan
+       and scan check (every flop scanned, chains cover every flop), are
+       refused as unread registers by the equivalence job, and a later change
+       that needs a flop would have to join an unbalanced leaf of the built
+       tree in metal alone and lose full scan.
+     - moderate
+     - Spare flops are scan flops on the ungated ``clk`` (four on
+       ``apb_clk``), inserted before scan stitching so that the chains and
+       the tree take them, with D tied. The equivalence jobs take the unused
+       spare cells out of their copy and list the spare registers with the
+       reason.
+     - The floorplan and scan check on A0 and A1 with its wrong inputs
+       (spare group removed, spare flop off its chain, spare gate untied);
+       the scan shift through all 17 chains of both; the equivalence of A0's
+       placed netlist in CI (runs 34, 35 and 37)
+   * - SP-4
+     - A goal on rerouted nets counted from A1's touched nets alone is
+       missed when the router moves neighbours or repairs pin access, and
+       the draft claimed that every other wire is kept, which no check
+       reads.
+     - minor
+     - The goal is the 8 touched nets with three moved neighbours each and
+       one pin-access repair for each of the 8 reconnected pins, 40 in all,
+       fixed before the first routed A1 run. The claim is dropped.
+     - The sign-off's frozen and goals checks on ``kvsq_1ghz_a1`` (runs 35
+       and 37)

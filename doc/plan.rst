@@ -661,3 +661,154 @@ registers, with 5.1% SLVT cells. Placement met setup at SS with ideal
 clocks by +43.0 ps, and hold stood at -8.3 ps before repair. Utilization at
 the floorplan was 48.24%, and the pins were identical to release 1.1's
 (run 28). The routed results are in the run records.
+
+Release 1.4: spare cells and a metal-only revision
+--------------------------------------------------
+
+A block that goes to masks carries spare cells, so that a late change can be
+made in the metal layers alone and the base layers are reused. Release 1.4
+designs spare cells into the layout of the 1 GHz grade and proves them with
+a metal-only revision. The grade's layout with spare cells is stepping A0 and
+keeps the level ``kvsq_1ghz``, its limits, the function of release 1.2 and
+its frozen table against release 1.1. The metal-only revision is stepping
+A1, the level and configuration ``kvsq_1ghz_a1``, whose locked limits are
+the grade's. Releases 1.1 and 1.2 keep their layouts without spare cells,
+and ``make`` still rebuilds them unchanged.
+
+Spare cells in A0
+~~~~~~~~~~~~~~~~~
+
+A late change of this block's logic is most often a gate on an enable or a
+select, a term of a decode, an inverted or buffered signal, or a register
+bit. The grade's synthesized netlist (40,532 cells) holds 9,452 flip-flops,
+9,308 of them ``DFFHQNx1``, about 8,100 inverters, and AND, OR and AND-OR
+gates for most of the rest (``AO21x1`` alone 3,203, ``XOR2x2`` 974). Each
+group therefore holds one cell of each simple function, the two inverting
+complex gates from which an AND-OR or an OR-AND is made with an inverter, an
+XOR for a compare or parity bit, and a scan flop:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 30 40
+
+   * - class
+     - master
+     - in each group
+   * - inverter, buffer
+     - ``INVx1``, ``BUFx3``
+     - one each
+   * - NAND2, NOR2
+     - ``NAND2x1``, ``NOR2x1``
+     - one each
+   * - AND2 or OR2
+     - ``AND2x2``, ``OR2x2``
+     - one, AND2 and OR2 by turns from group to group
+   * - AOI21, OAI21
+     - ``AOI21x1``, ``OAI21x1``
+     - one each
+   * - XOR2
+     - ``XOR2x2``
+     - one
+   * - scan flop on ``clk``
+     - ``SDFHx1``
+     - one; four groups add one on ``apb_clk``
+   * - tie
+     - ``TIELOx1``
+     - one, for every input of the group
+
+Each master is the LVT cell that the netlist uses most for its class, found
+by query at the spare stage, and the flop is the scan twin of the netlist's
+commonest flop. All spare cells are LVT.
+
+The groups stand on a grid derived from the floorplan. Each slice column
+has two groups in the band south of the bank row and two in the band north
+of it, at a quarter and three quarters of the slice width (12.231 um
+apart), and one in the bank row beside its bank, in the wider part of the
+column. The central region has five columns at 11.308 um in all three
+bands. That gives 55 groups, 40 in the slices and 15 in the central region,
+at the heights 9.720, 33.440 and 56.390 um, and every register lies within
+17.1 um (Manhattan) of a group's centre, against the plan's 20 um. The four
+groups nearest the centre of the ``apb_clk`` registers carry a flop on
+``apb_clk`` too. In all there are 499 spare cells and 55 ties, 1.15% of
+the final cells.
+
+Spare flops are scan flops on the ungated ``clk``, or on ``apb_clk``, with
+D tied low. A metal-only change can neither join a flop to the built clock
+tree without unbalancing a leaf nor keep full scan with a flop outside the
+chains, so the spare flops are inserted before scan stitching and the
+clock tree, and the chains and the tree take them like any register. The
+16 ``clk`` chains hold 591 or 592 flops (0.17% apart) and the ``apb_clk``
+chain 60.
+
+The spare stage (``flow/spare.tcl``) runs after the first global placement
+and before scan stitching, where the grade's settings set ``SPARE_CELLS``.
+It finds free sites by query in each row piece, beside the taps and bank
+halos, places the cells of each group nearest its grid point, and fixes
+them. The cells that are only globally placed are moved off the spare
+sites by detailed placement. Gate inputs and flop data inputs go to the
+group's tie, gate outputs are left open, and gates, ties and tie nets are
+held from repair and resizing. The flops are not held, because the tree
+builder stops at a held sink. Spare cells are named ``spare_*`` and are not
+among the synthesized cells. Release 1.1's settings do not set
+``SPARE_CELLS``, so its stages and its ECO's run as before.
+
+The project's floorplan and scan check counts the spare cells and groups,
+their spread, their masters, places and ties, and the spare flops in the
+chains of their clocks on ungated branches. The equivalence job takes the
+unused spare cells out of its copy of the netlist and lists the spare
+registers with the reason: nothing reads them with ``scan_en`` held low.
+
+The metal-only method
+~~~~~~~~~~~~~~~~~~~~~
+
+The function of A1 is a patch of two statements in ``eco/a1/rtl.patch``, with
+the reference-model, testbench and message-model patches beside it, applied
+by ``make`` on top of release 1.2's patched copy. The change on the layout
+(``make a1-layout``, in ``tools/a1.mk``) starts from A0's routed and filled
+database:
+
+#. ``flow/a1_map.py`` finds the cuts in the A0 netlist: by name, the
+   inverted output of the register reset synchronizer and of FWD_OFF's
+   synchronized copy, and by function, the net that decodes "not STATUS"
+   from the crossing's held register index (every net within five gates of
+   the four index bits is evaluated over their 16 values). It takes the
+   unused spare gate of each kind nearest to the endpoint.
+#. ``flow/a1_patch.tcl`` reconnects the spare inputs, releases their ties
+   and moves the endpoint pins. No cell is added, removed, moved or
+   resized, fill included, which the stage checks against the start.
+#. The patched netlist is proved equal to the A1 RTL by the equivalence
+   checker before routing.
+#. ``flow/a1_route.tcl`` routes the touched nets again incrementally, with
+   the fill untouched, and the release's final stages write the views and
+   the GDS. The final netlist is proved again.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 18 60
+
+   * - change
+     - spare gate
+     - new function of the endpoint
+   * - CONTROL resets to 0x1
+     - OR2
+     - D of ``u_apb.control_fwd_off`` = register reset OR old D, where the
+       old D already loads 0 in reset
+   * - STATUS bit 25
+     - OAI21
+     - D of ``u_apb.u_cdc.response_held[25]`` = NOT((not STATUS OR NOT
+       FWD_OFF) AND NOT old D), which is old D OR (STATUS AND FWD_OFF); the
+       inverter that drove the old D loses its output
+
+The configuration ``signoff/kvsq_1ghz_a1.toml`` adds a frozen table that
+starts from A0's final DEF and keeps the base layers, ports, pins, pin
+order and outline, and goals of no cell added, removed, moved or resized.
+Its goal of at most 40 rerouted nets was fixed before the first routed A1
+run: the 8 touched nets, three moved neighbours for each where the router
+makes room for the new wires, and one pin-access repair for each of the 8
+reconnected pins. Nothing checks that the other wires stay as they were.
+
+A1's new paths are the register reset into CONTROL (``apb_clk``, 10 ns) and
+FWD_OFF's synchronized copy into bit 25 of the response word (``clk``,
+1.000 ns), each through one spare gate within 12 um of its endpoint. A
+metal-only change can add no hold cell, so a spare buffer would serve where
+a new path needed delay. Neither did.
