@@ -40,13 +40,26 @@ ci: ci-function ci-flow ci-equiv ci-early ci-floorplan ci-sim ci-grade
 # The grade's RTL is release 1.2's, whose coverage and mutants run above,
 # so the grade runs its bench at its own period. A1 has RTL of its own, so
 # it takes coverage and mutants as well.
+# The four run side by side on a share of the cores each, and their logs
+# are printed in turn.
+CI_FUNCTION_CORES ?= 4
+CI_FUNCTION_RUNS := $(SIGNOFF_CONFIG):lock,design,bench,coverage,mutants:ci-function \
+	$(ECO_CONFIG):lock,design,bench,coverage,mutants:ci-function-eco \
+	$(GRADE_CONFIG):lock,design,bench:ci-function-grade \
+	$(A1_CONFIG):lock,design,bench,coverage,mutants:ci-function-a1
+
 ci-function: eco-src grade-src a1-src
+	mkdir -p build/signoff
+	for run in $(CI_FUNCTION_RUNS); do \
+		IFS=: read -r config checks out <<< "$$run"; rm -f build/signoff/$$out.status; \
+		{ signoff run $$config --only $$checks -j $(CI_FUNCTION_CORES) --out build/signoff/$$out > build/signoff/$$out.log 2>&1; \
+			echo $$? > build/signoff/$$out.status; } & \
+	done; wait
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out build/signoff/ci-function || status=1; \
-	signoff run $(ECO_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out build/signoff/ci-function-eco || status=1; \
-	signoff run $(GRADE_CONFIG) --only lock,design,bench -j $(SIGNOFF_CORES) --out build/signoff/ci-function-grade || status=1; \
-	signoff run $(A1_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out build/signoff/ci-function-a1 || status=1; \
-	exit $$status
+	for run in $(CI_FUNCTION_RUNS); do \
+		out=$${run##*:}; cat build/signoff/$$out.log; \
+		[ "$$(cat build/signoff/$$out.status)" = 0 ] || status=1; \
+	done; exit $$status
 
 ci-flow: pnr
 
@@ -156,16 +169,17 @@ $(ECO_DESIGN): $(ECO_PATCHES) eco/design_paths.py design.json $(wildcard rtl/*.s
 	$(call patched_copy,$(ECO_SRC),$(ECO_PATCHES))
 
 # The deck reads 37 of the die's 182 windows a run. These seeds draw the
-# others, each run in its own folder, on release 1.2's GDS and on the
-# grade's, and the table lists the windows that each read and those that
-# none did. The draw follows the seed far more than the layout, so the
-# grade's seeds are those that read release 1.2's windows with the fewest
-# runs. A window that no run read fails the table.
+# others, each run in its own folder, on release 1.2's GDS and on the GDS of
+# the grade's steppings A0 and A1, and the table lists the windows that each
+# read and those that none did. The draw follows the seed far more than the
+# layout, so the grade's seeds are those that read release 1.2's windows
+# with the fewest runs. A window that no run read fails the table.
 DRC_SEEDS := $(shell seq 1 51)
 DRC_GRADE_SEEDS := 1 2 3 5 8 9 10 13 21 23 24 25 27 30 31 35 43 47 37 48 49 50
 DRC_SEED_CORES ?= 3
 DRC_SEED_RUNS := $(addprefix build/signoff/drc-seed-,$(DRC_SEEDS))
 DRC_GRADE_RUNS := $(addprefix build/signoff/grade-drc-seed-,$(DRC_GRADE_SEEDS))
+DRC_A1_RUNS := $(addprefix build/signoff/a1-drc-seed-,$(DRC_GRADE_SEEDS))
 
 .PHONY: drc-seeds drc-windows-bad
 $(DRC_SEED_RUNS): build/signoff/drc-seed-%: $(ECO_DIR)/pnr/final.gds
@@ -176,12 +190,18 @@ $(DRC_GRADE_RUNS): build/signoff/grade-drc-seed-%: $(GRADE_PNR)/final.gds
 	signoff run $(GRADE_CONFIG) --only drc --seed $* -j $(DRC_SEED_CORES) --out $@ > $@.log 2>&1 || { tail -5 $@.log; exit 1; }
 	tail -n 1 $@.log
 
-drc-seeds: $(DRC_SEED_RUNS) $(DRC_GRADE_RUNS)
+$(DRC_A1_RUNS): build/signoff/a1-drc-seed-%: $(A1_PNR)/final.gds
+	signoff run $(A1_CONFIG) --only drc --seed $* -j $(DRC_SEED_CORES) --out $@ > $@.log 2>&1 || { tail -5 $@.log; exit 1; }
+	tail -n 1 $@.log
+
+drc-seeds: $(DRC_SEED_RUNS) $(DRC_GRADE_RUNS) $(DRC_A1_RUNS)
 	status=0; \
 	$(KLAYOUT_PYTHON) checks/drc_windows.py --layout release_1.2 --def $(ECO_DIR)/pnr/final.def --out runs/drc_windows.tsv \
 		full=build/signoff/$(basename $(notdir $(ECO_CONFIG))) $(foreach seed,$(DRC_SEEDS),seed$(seed)=build/signoff/drc-seed-$(seed)) || status=1; \
-	$(KLAYOUT_PYTHON) checks/drc_windows.py --layout grade_1ghz --append --def $(GRADE_PNR)/final.def --out runs/drc_windows.tsv \
+	$(KLAYOUT_PYTHON) checks/drc_windows.py --layout grade_1ghz_a0 --append --def $(GRADE_PNR)/final.def --out runs/drc_windows.tsv \
 		full=build/signoff/$(basename $(notdir $(GRADE_CONFIG))) $(foreach seed,$(DRC_GRADE_SEEDS),seed$(seed)=build/signoff/grade-drc-seed-$(seed)) || status=1; \
+	$(KLAYOUT_PYTHON) checks/drc_windows.py --layout grade_1ghz_a1 --append --def $(A1_PNR)/final.def --out runs/drc_windows.tsv \
+		full=build/signoff/$(basename $(notdir $(A1_CONFIG))) $(foreach seed,$(DRC_GRADE_SEEDS),seed$(seed)=build/signoff/a1-drc-seed-$(seed)) || status=1; \
 	exit $$status
 
 # a run folder without window files fails the table
