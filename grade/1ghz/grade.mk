@@ -71,3 +71,12 @@ GRADE_VIEWS_VARS := $(GRADE_PNR_VARS) VIEWS_DIR=$(GRADE_DIR)/views VIEWS_PNR_DIR
 .PHONY: grade-views
 grade-views: grade-layout
 	$(MAKE) --no-print-directory views views-check-bad views-top views-top-bad $(GRADE_VIEWS_VARS)
+
+# Release 1.3's grade, as released without spare cells, from the same
+# synthesis, in a folder of its own; its final DEF is that of run 32.
+GRADE_R13_PNR := $(GRADE_DIR)_r13/pnr
+
+.PHONY: grade-r13-layout
+grade-r13-layout: grade-synth
+	$(MAKE) --no-print-directory pnr-final pnr-gds PNR_DIR=$(GRADE_R13_PNR) PNR_NETLIST=$(GRADE_SYNTH)/$(DESIGN_TOP).v \
+		PNR_SDC=$(GRADE_SDC) PNR_GRADE=$(GRADE)_r13
