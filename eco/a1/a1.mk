@@ -61,3 +61,9 @@ a1-views: a1-layout
 a1-lef-check:
 	cmp $(GRADE_DIR)/views/$(DESIGN_TOP).lef $(A1_DIR)/views/$(DESIGN_TOP).lef
 	@echo "a1-lef-check: A1's abstract equals A0's"
+
+# the spare groups of A0 and of A1, the used ones in red, for the run records
+.PHONY: spare-maps
+spare-maps: $(GRADE_PNR)/final.def $(A1_PNR)/final.def
+	$(KLAYOUT_PYTHON) flow/spare_map.py $(GRADE_PNR)/final.def -o $(GRADE_PNR)/spare_map.png
+	$(KLAYOUT_PYTHON) flow/spare_map.py $(A1_PNR)/final.def -o $(A1_PNR)/spare_map.png
