@@ -78,7 +78,20 @@ proc a1_new_net {name} {
     odb::dbNet_create $::block $name
 }
 
+# wire of each net that the patch touches, as A0 routed it
+proc wire_um {net} {
+    set wire [$net getWire]
+    expr {$wire eq "NULL" ? 0.0 : double([$wire getLength]) / [$::block getDbUnitsPerMicron]}
+}
+
 source $A1_PATCH
+
+set lengths_file [open $PNR_DIR/a1_wire_start.txt w]
+foreach name $a1_touched {
+    set net [$block findNet $name]
+    puts $lengths_file "$name [expr {$net eq "NULL" ? 0.0 : [wire_um $net]}]"
+}
+close $lengths_file
 
 # metal only: the same cells, masters and places as at the start
 set end_state [cell_state]

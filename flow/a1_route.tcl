@@ -53,4 +53,17 @@ define_process_corner -ext_model_index 0 $platform(rcx_rules)
 extract_parasitics -ext_model_file $platform(rcx_rules)
 write_spef $PNR_DIR/a1_route.spef
 read_spef $PNR_DIR/a1_route.spef
-route_report a1_route "nets of the patch routed [llength $changed]\nrouter markers $markers\nantenna violations $antennas" 1
+# wire of each touched net against A0's, for the record of the change
+set start [dict create]
+set start_file [open $PNR_DIR/a1_wire_start.txt]
+foreach line [split [string trim [read $start_file]] \n] {
+    dict set start [lindex $line 0] [lindex $line 1]
+}
+close $start_file
+set lengths [list [format "  %-32s %10s %10s %5s" net "A0 um" "A1 um" pins]]
+foreach net $changed {
+    set wire [$net getWire]
+    set length [expr {$wire eq "NULL" ? 0.0 : double([$wire getLength]) / [$block getDbUnitsPerMicron]}]
+    lappend lengths [format "  %-32s %10.2f %10.2f %5d" [$net getName] [dict get $start [$net getName]] $length [llength [$net getITerms]]]
+}
+route_report a1_route "nets of the patch routed [llength $changed]\n[join $lengths \n]\nrouter markers $markers\nantenna violations $antennas" 1
