@@ -172,10 +172,11 @@ $(ECO_DESIGN): $(ECO_PATCHES) eco/design_paths.py design.json $(wildcard rtl/*.s
 # others, each run in its own folder, on release 1.2's GDS and on the GDS of
 # the grade's steppings A0 and A1, and the table lists the windows that each
 # read and those that none did. The draw follows the seed far more than the
-# layout, so the grade's seeds are those that read release 1.2's windows
-# with the fewest runs. A window that no run read fails the table.
+# layout, so the grade's seeds are the fewest that read every window that
+# release 1.3's grade showed, in the order in which each adds the most. A
+# window that no run read fails the table.
 DRC_SEEDS := $(shell seq 1 51)
-DRC_GRADE_SEEDS := 1 2 3 5 8 9 10 13 21 23 24 25 27 30 31 35 43 47 37 48 49 50
+DRC_GRADE_SEEDS := 2 3 31 10 5 21 23 30 27 47 9 1 8 13 24 35 43 37
 DRC_SEED_CORES ?= 3
 DRC_SEED_RUNS := $(addprefix build/signoff/drc-seed-,$(DRC_SEEDS))
 DRC_GRADE_RUNS := $(addprefix build/signoff/grade-drc-seed-,$(DRC_GRADE_SEEDS))
