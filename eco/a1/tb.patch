@@ -1,6 +1,6 @@
 diff -ruN a/tb/kvsq_tb.sv b/tb/kvsq_tb.sv
---- a/tb/kvsq_tb.sv	2026-12-25 06:22:46.898442869 +0000
-+++ b/tb/kvsq_tb.sv	2026-12-25 06:22:46.899872565 +0000
+--- a/tb/kvsq_tb.sv	2026-12-25 07:11:11.949799862 +0000
++++ b/tb/kvsq_tb.sv	2026-12-25 07:11:11.955712272 +0000
 @@ -305,7 +305,7 @@
      if (register_in_reset)
        register_judged = 1;
@@ -40,8 +40,8 @@ diff -ruN a/tb/kvsq_tb.sv b/tb/kvsq_tb.sv
  
    task automatic finish_run();
 diff -ruN a/tb/kvsq_tb_tests.svh b/tb/kvsq_tb_tests.svh
---- a/tb/kvsq_tb_tests.svh	2026-12-25 06:22:46.898524006 +0000
-+++ b/tb/kvsq_tb_tests.svh	2026-12-25 06:22:46.899939581 +0000
+--- a/tb/kvsq_tb_tests.svh	2026-12-25 07:11:11.950427457 +0000
++++ b/tb/kvsq_tb_tests.svh	2026-12-25 07:11:25.701053804 +0000
 @@ -1168,7 +1168,7 @@
      bit [11:0] unmapped[9] = '{12'h044, 12'h018, 12'h01C, 12'h03C, 12'h040, 12'h0FC, 12'h108, 12'h800, 12'hFFC};
      bit [11:0] read_only[9] = '{REG_ID, REG_CONFIG, REG_STATUS, REG_ENQ_COUNT, REG_SEARCH_COUNT, REG_HIT_COUNT,
@@ -285,7 +285,7 @@ diff -ruN a/tb/kvsq_tb_tests.svh b/tb/kvsq_tb_tests.svh
            write_done = 1;
          end
          begin
-@@ -2394,16 +2450,241 @@
+@@ -2394,16 +2450,244 @@
        scenario(write_done, "the CONTROL write completed");
        if (!result_at(first_edge, result))
          fail("scenario: no answer recorded for the first search with a winner after the bring-up resets");
@@ -392,7 +392,10 @@ diff -ruN a/tb/kvsq_tb_tests.svh b/tb/kvsq_tb_tests.svh
 +    resolved = 0;
 +    replays = 0;
 +    if (forward) begin
++      // present L from a falling edge of clk, because the wait can end on a falling edge of apb_clk
++      // that is also a rising edge of clk
 +      wait_register_out();
++      tick();
 +      write_done = 0;
 +      fork
 +        begin
