@@ -20,19 +20,19 @@ kvsq_1ghz,bench_drain_rate_pct,100
 kvsq_1ghz,bench_enq_rate_pct,100
 kvsq_1ghz,bench_fwd_latency_cycles,5
 kvsq_1ghz,bench_search_rate_pct,100
-kvsq_1ghz,cell_area_um2,7178.46
+kvsq_1ghz,cell_area_um2,7246.65
 kvsq_1ghz,core_area_um2,15936.1
 kvsq_1ghz,die_area_um2,16622.1
 kvsq_1ghz,excepted_endpoints,348
 kvsq_1ghz,exceptions,14
-kvsq_1ghz,hold_slack_ns,0.005978
+kvsq_1ghz,hold_slack_ns,0.005971
 kvsq_1ghz,max_delays_ns,1
 kvsq_1ghz,period_ns,1
-kvsq_1ghz,power_mw,81.1489
-kvsq_1ghz,setup_slack_ns,0.027426
+kvsq_1ghz,power_mw,81.2479
+kvsq_1ghz,setup_slack_ns,0.031827
 kvsq_1ghz,synth_cells,40532
-kvsq_1ghz,timed_endpoints,52438
-kvsq_1ghz,wire_length_um,351585
+kvsq_1ghz,timed_endpoints,52611
+kvsq_1ghz,wire_length_um,353131
 kvsq_forward_off,bench_drain_rate_pct,100
 kvsq_forward_off,bench_enq_rate_pct,100
 kvsq_forward_off,bench_fwd_latency_cycles,5
