@@ -1,6 +1,6 @@
 diff -ruN a/tb/kvsq_tb.sv b/tb/kvsq_tb.sv
---- a/tb/kvsq_tb.sv	2026-12-25 07:11:11.949799862 +0000
-+++ b/tb/kvsq_tb.sv	2026-12-25 07:11:11.955712272 +0000
+--- a/tb/kvsq_tb.sv	2026-12-25 07:40:09.577345842 +0000
++++ b/tb/kvsq_tb.sv	2026-12-25 07:44:46.678051148 +0000
 @@ -305,7 +305,7 @@
      if (register_in_reset)
        register_judged = 1;
@@ -28,20 +28,22 @@ diff -ruN a/tb/kvsq_tb.sv b/tb/kvsq_tb.sv
      watchdog_cycles = cycles;
      l1d_mode = L1D_READY;
      rst_n = 0;
-@@ -921,6 +928,10 @@
+@@ -921,6 +928,12 @@
        @(negedge apb_clk);
      @(negedge clk);
      idle_inputs();
 +    if (!keep_fwd_off) begin
++      // step to a falling edge of clk, because the write ends on apb_clk and the window may be over
 +      register_write(REG_CONTROL, 32'h0);
++      tick();
 +      wait_fwd_window();
 +    end
    endtask
  
    task automatic finish_run();
 diff -ruN a/tb/kvsq_tb_tests.svh b/tb/kvsq_tb_tests.svh
---- a/tb/kvsq_tb_tests.svh	2026-12-25 07:11:11.950427457 +0000
-+++ b/tb/kvsq_tb_tests.svh	2026-12-25 07:11:25.701053804 +0000
+--- a/tb/kvsq_tb_tests.svh	2026-12-25 07:40:09.578195407 +0000
++++ b/tb/kvsq_tb_tests.svh	2026-12-25 07:44:30.729473747 +0000
 @@ -1168,7 +1168,7 @@
      bit [11:0] unmapped[9] = '{12'h044, 12'h018, 12'h01C, 12'h03C, 12'h040, 12'h0FC, 12'h108, 12'h800, 12'hFFC};
      bit [11:0] read_only[9] = '{REG_ID, REG_CONFIG, REG_STATUS, REG_ENQ_COUNT, REG_SEARCH_COUNT, REG_HIT_COUNT,
@@ -86,7 +88,7 @@ diff -ruN a/tb/kvsq_tb_tests.svh b/tb/kvsq_tb_tests.svh
      register_write(REG_CONTROL, 32'h0);
      expect_register(REG_GUARD, 64);
      expect_register(REG_ERROR, 0);
-@@ -1588,6 +1601,27 @@
+@@ -1588,6 +1601,28 @@
      expect_step(10, 0, 32'h0);
      expect_step(11, 0, ID_VALUE);
  
@@ -110,11 +112,12 @@ diff -ruN a/tb/kvsq_tb_tests.svh b/tb/kvsq_tb_tests.svh
 +    expect_step(6, 0, 32'h0300_0000);
 +    expect_step(8, 0, 32'h0300_0000);
 +    expect_step(10, 0, 32'h0100_0000);
++    tick();
 +
      // random bursts in a quiet queue, with new flags between them
      for (int round = 0; round < 24; round++) begin
        if (random.chance(400)) begin
-@@ -1630,7 +1664,7 @@
+@@ -1630,7 +1665,7 @@
      bit [31:0] data;
      bit [33:0] stale_line;
      kvsq_answer answer;
@@ -123,18 +126,19 @@ diff -ruN a/tb/kvsq_tb_tests.svh b/tb/kvsq_tb_tests.svh
      core.commit_rate = 150;
      for (int offset = 0; offset < 64; offset++) begin
        bit reset_done;
-@@ -1695,6 +1729,10 @@
+@@ -1695,6 +1730,11 @@
      end
      settle();
  
 +    // FWD_OFF as the run's register reset left it, through every core reset
 +    expect_register(REG_CONTROL, 32'h1);
 +    expect_register(REG_STATUS, 32'h0300_0000);
++    tick();
 +
      // FWD_OFF written in the core reset or kept through it
      reset_core_forwarding_off();
      settle();
-@@ -1704,14 +1742,14 @@
+@@ -1704,14 +1744,14 @@
    task automatic test_reset_register();
      bit [11:0] address;
      bit [31:0] data;
@@ -151,7 +155,7 @@ diff -ruN a/tb/kvsq_tb_tests.svh b/tb/kvsq_tb_tests.svh
        access_done = 0;
        register_pulse_active = 0;
        case (offset % 8)
-@@ -1760,26 +1798,32 @@
+@@ -1760,26 +1800,33 @@
        register_read(REG_GUARD, data);
        register_read(REG_ENQ_COUNT, data);
        register_read(REG_ERROR, data);
@@ -160,6 +164,7 @@ diff -ruN a/tb/kvsq_tb_tests.svh b/tb/kvsq_tb_tests.svh
 +      register_read(REG_STATUS, data);
 +      if (data[25] !== 1'b1)
 +        fail($sformatf("STATUS %h after a register reset: bit 25 must read FWD_OFF set", data));
++      tick();
      end
      settle();
  
@@ -188,7 +193,7 @@ diff -ruN a/tb/kvsq_tb_tests.svh b/tb/kvsq_tb_tests.svh
        core_over = 0;
        case (offset % 6)
          0: address = REG_STATUS;
-@@ -1830,8 +1874,8 @@
+@@ -1830,8 +1877,8 @@
        scenario(model.now.guard == 64 || address == REG_GUARD, "GUARD changed only by a waiting write");
        expect_register(REG_GUARD, 32'(model.now.guard));
        expect_register(REG_ERROR, 0);
@@ -199,7 +204,7 @@ diff -ruN a/tb/kvsq_tb_tests.svh b/tb/kvsq_tb_tests.svh
        for (bit [11:0] counter = REG_ENQ_COUNT; counter <= REG_SQUASH_COUNT; counter += 4)
          expect_register(counter, 0);
        if (model.now.guard != 64)
-@@ -1844,6 +1888,10 @@
+@@ -1844,6 +1891,10 @@
      reset_both_bring_up();
      settle();
  
@@ -210,7 +215,7 @@ diff -ruN a/tb/kvsq_tb_tests.svh b/tb/kvsq_tb_tests.svh
      // FWD_OFF written around searches, at every phase of apb_clk against clk
      forwarding_off_window(48, 500);
      register_write(REG_CONTROL, 32'h0);
-@@ -2046,7 +2094,7 @@
+@@ -2046,7 +2097,7 @@
      register_read(REG_REPLAY_COUNT, data);
    endtask
  
@@ -219,7 +224,7 @@ diff -ruN a/tb/kvsq_tb_tests.svh b/tb/kvsq_tb_tests.svh
    task automatic reset_register_forwarding_off();
      bit [33:0] line;
      bit [31:0] data;
-@@ -2055,10 +2103,9 @@
+@@ -2055,10 +2106,10 @@
        bit set;
        bit pulse_done;
        int covered[5];
@@ -229,10 +234,11 @@ diff -ruN a/tb/kvsq_tb_tests.svh b/tb/kvsq_tb_tests.svh
 -      if (set)
 -        register_write(REG_CONTROL, control_value(1));
 +      register_write(REG_CONTROL, control_value(set));
++      tick();
        for (int i = 0; i < 3; i++)
          enqueue(34'(random.next()), '1, 0);
        enqueue(line, random.store_mask(), 1);
-@@ -2089,13 +2136,16 @@
+@@ -2089,13 +2140,17 @@
          if (offset <= -2)
            scenario(result.fwd_off == int'(set), "a search before the register reset takes the old value");
          if (offset >= 1)
@@ -248,10 +254,11 @@ diff -ruN a/tb/kvsq_tb_tests.svh b/tb/kvsq_tb_tests.svh
 +      register_read(REG_STATUS, data);
 +      if (data[25] !== 1'b1)
 +        fail($sformatf("STATUS %h after a register reset: bit 25 must read FWD_OFF set", data));
++      tick();
        commit(1);
      end
      drain_all();
-@@ -2329,14 +2379,19 @@
+@@ -2329,14 +2384,19 @@
      register_read(REG_HIT_COUNT, data);
    endtask
  
@@ -273,7 +280,7 @@ diff -ruN a/tb/kvsq_tb_tests.svh b/tb/kvsq_tb_tests.svh
        line = 34'(random.next());
        run_traffic(20);
        idle_inputs();
-@@ -2368,8 +2423,9 @@
+@@ -2368,8 +2428,9 @@
            repeat (round % 3)
              @(negedge apb_clk);
            scenario(rst_n === 1'b0, "CONTROL written while the core is in reset");
@@ -285,7 +292,7 @@ diff -ruN a/tb/kvsq_tb_tests.svh b/tb/kvsq_tb_tests.svh
            write_done = 1;
          end
          begin
-@@ -2394,16 +2450,244 @@
+@@ -2394,16 +2455,246 @@
        scenario(write_done, "the CONTROL write completed");
        if (!result_at(first_edge, result))
          fail("scenario: no answer recorded for the first search with a winner after the bring-up resets");
@@ -468,6 +475,7 @@ diff -ruN a/tb/kvsq_tb_tests.svh b/tb/kvsq_tb_tests.svh
 +      l1d_mode = L1D_RANDOM;
 +      l1d_ready_rate = 600;
 +      register_write(REG_CONTROL, control_value(0));
++      tick();
 +      run_traffic(20);
 +      core_over = 0;
 +      fork
@@ -508,6 +516,7 @@ diff -ruN a/tb/kvsq_tb_tests.svh b/tb/kvsq_tb_tests.svh
 +      fork
 +        register_reset_pulse(30.0 + 7.3 * round + 0.37);
 +        begin
++          tick();
 +          while (!register_in_reset)
 +            traffic_cycle();
 +          while (model.clock_edge < model.last_change_p)
