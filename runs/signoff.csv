@@ -33,6 +33,23 @@ kvsq_1ghz,setup_slack_ns,0.031827
 kvsq_1ghz,synth_cells,40532
 kvsq_1ghz,timed_endpoints,52611
 kvsq_1ghz,wire_length_um,353131
+kvsq_1ghz_a1,bench_drain_rate_pct,100
+kvsq_1ghz_a1,bench_enq_rate_pct,100
+kvsq_1ghz_a1,bench_fwd_latency_cycles,5
+kvsq_1ghz_a1,bench_search_rate_pct,100
+kvsq_1ghz_a1,cell_area_um2,7246.65
+kvsq_1ghz_a1,core_area_um2,15936.1
+kvsq_1ghz_a1,die_area_um2,16622.1
+kvsq_1ghz_a1,excepted_endpoints,348
+kvsq_1ghz_a1,exceptions,14
+kvsq_1ghz_a1,hold_slack_ns,0.005971
+kvsq_1ghz_a1,max_delays_ns,1
+kvsq_1ghz_a1,period_ns,1
+kvsq_1ghz_a1,power_mw,81.0917
+kvsq_1ghz_a1,setup_slack_ns,0.031826
+kvsq_1ghz_a1,synth_cells,40497
+kvsq_1ghz_a1,timed_endpoints,52611
+kvsq_1ghz_a1,wire_length_um,353183
 kvsq_forward_off,bench_drain_rate_pct,100
 kvsq_forward_off,bench_enq_rate_pct,100
 kvsq_forward_off,bench_fwd_latency_cycles,5
