@@ -13,7 +13,9 @@ to the named commit, with the views of run 14's build. Run 23 ran on the
 working copy of the named commit, with the frozen exceptions and the
 pending list that c93d759 then took in. Runs 28 and 29 ran on the working
 copies that 2517f4e to 67f153f took in, and run 30 on those that led to
-569fe16.
+569fe16. Run 34 ran on the working copies that 2c7bc5b to 69faa53 took in,
+and run 35 on those of f7329f5 to 743a8ed, with the bench fix of its
+gate-level miss in the commits after them.
 
 .. list-table::
    :header-rows: 1
@@ -359,3 +361,33 @@ copies that 2517f4e to 67f153f took in, and run 30 on those that led to
      - 0
      - pass
      - 7,178.5, 7,096.8 (cells)
+   * - 34
+     - A0, the grade with 554 spare cells and ties, through the whole sign-off
+     - 69faa53
+     - sign-off
+     - +31.8
+     - 0
+     - +6.0
+     - 0
+     - pass
+     - 7,246.7 (cells)
+   * - 35
+     - A1, the metal-only change on A0's routed database, 8 nets rerouted
+     - 743a8ed
+     - sign-off, failed gatesim (bench race) and record, then passed
+     - +31.8
+     - 0
+     - +6.0
+     - 0
+     - pass
+     - 7,246.7 (cells)
+   * - 36
+     - drc with the 18 grade seeds on A0's and A1's GDS
+     - d4bf7ff
+     - drc
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - pass, 0
+     - n/a
