@@ -23,6 +23,15 @@ supply straps, so either grade takes the same slot. Its clock, budgets,
 slack, power and drop are given in the section 1 GHz grade at the end of
 this chapter. Everything else here holds for it as well.
 
+Release 1.4 builds the 1 GHz grade in two steppings. Stepping A0 keeps the
+level ``kvsq_1ghz`` and replaces release 1.3's layout of it with one that
+carries spare cells. It has release 1.2's function and takes the same slot.
+Stepping A1, the level ``kvsq_1ghz_a1``, is a metal-only revision of A0 with
+A0's base layers, pins, abstract and outline. It differs from A0 in two
+register fields. CONTROL resets to 0x1, so a register reset sets FWD_OFF,
+and STATUS bit 25 reads FWD_OFF as the searches take it. Where this chapter
+names no stepping, A0 and A1 behave alike.
+
 Outline
 -------
 
@@ -463,8 +472,11 @@ which is 8 ``apb_clk`` cycles and 64 ``clk`` cycles. A core reset alone
 clears the queue and the core-domain registers while the register domain
 runs on, and an access to a core-domain register then ends with
 ``apb_slverr``. A register reset alone clears only the APB slave, the
-crossing and CONTROL, and the queue runs on. The interface specification,
-Resets, gives the cycle-exact behaviour of each case.
+crossing and CONTROL, and the queue runs on. In A1 the register reset sets
+CONTROL to 0x1 instead of clearing it, so forwarding is off after every
+register reset. Forwarding disable gives what the core and the software
+must then do. The interface specification, Resets, gives the cycle-exact
+behaviour of each case.
 
 Forwarding disable
 ~~~~~~~~~~~~~~~~~~
@@ -485,16 +497,16 @@ first access cycle, also while the core is in reset.
    * - 0x014
      - CONTROL
      - RW
-     - 0
+     - 0 in release 1.2 and A0, 0x1 in A1
      - 0 FWD_OFF, forwarding off
 
-Only ``apb_rst_n`` clears CONTROL, and it keeps its value through a core
-reset. To bring the core up with forwarding off, the chip sets FWD_OFF
-while ``rst_n`` is still low and releases the core reset after that write
-has completed, so that the first search after the reset already sees it.
-A write while searches are in flight takes effect within a window of a few
-``clk`` edges, which the interface specification, Forwarding disable,
-gives.
+In release 1.2 and in A0, only ``apb_rst_n`` clears CONTROL, and it keeps
+its value through a core reset. To bring the core up with forwarding off,
+the chip sets FWD_OFF while ``rst_n`` is still low and releases the core
+reset after that write has completed, so that the first search after the
+reset already sees it. A write while searches are in flight takes effect
+within a window of a few ``clk`` edges, which the interface specification,
+Forwarding disable, gives.
 
 While FWD_OFF is set, every load that would forward is replayed, so the
 rule for the core changes. A load replayed twice must restore its
@@ -502,6 +514,25 @@ checkpoint and execute again with a new checkpoint opened directly before
 it, and a load replayed on runahead chunks waits for the runahead exit to
 remove them. The interface specification, Rules for the core, gives the
 rule in full.
+
+In A1 the register reset sets FWD_OFF, so the block comes out of power-on,
+and out of every later register reset, with forwarding off. The searches
+take the new value within the same window as after a write, counted from
+the first ``apb_clk`` edge at which the register domain is in reset. After
+both resets together, the first search after the core leaves reset sees
+FWD_OFF set. A core reset alone leaves CONTROL as it was, as in A0.
+
+Because FWD_OFF is set in A1 without any write by the core, the core must
+apply the widened restore rule above from every register reset until its
+own write of 0 to FWD_OFF has completed. This holds at power-on and for a
+register reset alone in mid-traffic, which sets FWD_OFF again even though
+the core need not see that reset. Without the rule, a load that would
+forward from a chunk of its own checkpoint is replayed for ever.
+
+In A1, software clears FWD_OFF after bring-up with a write of 0 to CONTROL.
+STATUS (0x010) bit 25 reads the value of FWD_OFF that the searches take, so
+software may read it after that write, or after a register reset, to see
+which value is in force. The bit reads 0 in release 1.2 and in A0.
 
 Test
 ----
@@ -529,6 +560,27 @@ a register that was already there.
    * - 16
      - ``apb_clk``
      - 55
+
+In A0 and A1 of the 1 GHz grade the chains also hold the 59 spare flops, 55
+on the ``clk`` chains and four on chain 16, so 9,521 flops shift. A1
+changes no cell, so both steppings have the same chains.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 20 55
+
+   * - chains, A0 and A1
+     - clock
+     - flops
+   * - 0 to 2, 4, 5, 7, 8, 10, 11, 13, 14
+     - ``clk``
+     - 591 each
+   * - 3, 6, 9, 12, 15
+     - ``clk``
+     - 592 each
+   * - 16
+     - ``apb_clk``
+     - 60
 
 Shift runs at 10 ns on both clocks (100 MHz), and every scan port has 40% of
 that period, 4.0 ns, as its budget against its chain's clock. ``scan_en``
@@ -586,7 +638,8 @@ session, and compares the slacks with those of the committed constraints
 read with every corner loaded. Each file name starts with ``kvsq``. From
 release 1.2 on, the final layout that the views are built from is the ECO
 database in ``build/eco/forward_off/pnr``, with the same targets and file
-names.
+names. From release 1.4 on, ``make views`` also writes the views of the
+1 GHz grade's steppings, which the section 1 GHz grade names.
 
 .. list-table::
    :header-rows: 1
@@ -686,19 +739,102 @@ following figures rest on it and are estimates.
 
 The grade runs ``clk`` at 1.000 ns and ``apb_clk`` at 10 ns. Its layout is
 its own from synthesis on, in the die, slice columns, bank row, pins and
-power grid of release 1.1, and its views are written by ``make grade-views``
-to ``build/grade/1ghz/views`` with the file names of the Views section. The
-figures below are from its final layout and its sign-off, run 32 in the run
-records.
+power grid of release 1.1. From release 1.4 that layout is stepping A0, with
+spare cells, and A1 is a metal-only revision of it. The figures below are
+from A0's final layout and its sign-off, run 37 in the run records. A1's
+figures equal A0's to the digits shown, except where A1's own are given.
+
+A0's views are written by ``make grade-views`` to ``build/grade/1ghz/views``
+and A1's by ``make a1-views`` to ``build/grade/1ghz_a1/views``, both with
+the file names of the Views section. A1's abstract equals A0's byte for
+byte, which ``make a1-views`` checks, so the chip's floorplan and its
+routing of the slot need no change between the steppings. The timing
+models, netlists, parasitics and stream differ, and the chip times and
+checks each stepping with its own views. A1's hand-off constraints set the
+same budgets against the same reference register as A0's.
+
+Spare cells
+~~~~~~~~~~~
+
+A0 carries 55 groups of spare cells for later metal-only changes. Forty of
+them lie in the slice columns. Each column has two groups in the band south
+of the bank row and two in the band north of it, at a quarter and three
+quarters of the slice width, and one in the bank row beside its bank. The
+other 15 lie in the central region, in five columns over the three bands.
+The groups stand at the heights 9.720, 33.440 and 56.390 um, and every
+register lies within 17.2 um (Manhattan) of a group's centre. Every group
+holds the cells below, all LVT (``_ASAP7_75t_L``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 30 40
+
+   * - cell
+     - master
+     - in each group
+   * - inverter, buffer
+     - ``INVx1``, ``BUFx3``
+     - one each
+   * - NAND2, NOR2
+     - ``NAND2x1``, ``NOR2x1``
+     - one each
+   * - AND2 or OR2
+     - ``AND2x2``, ``OR2x2``
+     - one, AND2 and OR2 by turns from group to group
+   * - AOI21, OAI21
+     - ``AOI21x1``, ``OAI21x1``
+     - one each
+   * - XOR2
+     - ``XOR2x2``
+     - one
+   * - scan flop on ``clk``
+     - ``SDFHx1``
+     - one
+   * - scan flop on ``apb_clk``
+     - ``SDFHx1``
+     - one in the four groups nearest the register area
+   * - tie low
+     - ``TIELOx1``
+     - one
+
+That is 499 spare cells and 55 ties, 1.15% of the final cells. The cells of
+group NN are named ``spare_gNN_*``, for example ``spare_g41_or2_4``. Every
+spare cell is fixed. The inputs of the gates and the data inputs of the
+flops are tied low to the group's tie, and the gate outputs are left open.
+The spare flops are clocked from the ungated ``clk`` or ``apb_clk``, take
+``scan_en`` at their scan enable and lie in the chains of their clocks (see
+Test). The netlist view contains the spare cells, which have no counterpart
+in the RTL, and with ``scan_en`` low no cell reads a spare flop.
+
+A1 uses two spare gates of group 41, in the central bank row, and leaves
+the others unused.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 18 22 34
+
+   * - cell
+     - master
+     - place
+     - A1 change
+   * - ``spare_g41_or2_4``
+     - ``OR2x2``
+     - about 104.8, 33.5 um
+     - CONTROL resets to 0x1
+   * - ``spare_g41_oai21_6``
+     - ``OAI21x1``
+     - about 104.0, 33.2 um
+     - STATUS bit 25
 
 Clock
 ~~~~~
 
-The tree is built again for the grade's registers, with the trunk, the
-early bank clock and the settings of release 1.1. The insertion delay is the
-sign-off's mean clock arrival at the registers. The spread is the latest
-arrival less the earliest, read one corner a session by ``make
-grade-clock-table``.
+The tree is built again for the grade's registers and the spare flops, with
+the trunk, the early bank clock and the settings of release 1.1. The
+insertion delay is the sign-off's mean clock arrival at the registers. The
+spread is the latest arrival less the earliest, read on A0 one corner a
+session by ``make grade-clock-table``. A1 keeps every cell of A0's tree,
+and its spread was not read.
 
 .. list-table::
    :header-rows: 1
@@ -710,20 +846,20 @@ grade-clock-table``.
      - ``apb_clk`` insertion
      - ``apb_clk`` spread
    * - slow
-     - 240.7 ps
-     - 42.4 ps
-     - 130.2 ps
-     - 1.5 ps
+     - 238.9 ps
+     - 34.8 ps
+     - 139.0 ps
+     - 2.3 ps
    * - typical
-     - 180.0 ps
+     - 179.1 ps
      - not read
-     - 98.0 ps
+     - 105.3 ps
      - not read
    * - fast
-     - 146.0 ps
-     - 21.0 ps
-     - 79.7 ps
-     - 0.6 ps
+     - 145.7 ps
+     - 20.2 ps
+     - 86.0 ps
+     - 1.6 ps
 
 Port budgets and accepted delays
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -736,72 +872,98 @@ grade's layout accepts at SS: the budget plus the interface's worst setup
 slack. That slack is the lower of the sign-off's and that of the hand-off
 views' single-corner timing with the committed constraints, since the
 sign-off's timing table keeps only the worst path of each register input.
-``flow/port_slack.py`` gives the table.
+``flow/port_slack.py`` gives the table for each stepping, and the accepted
+delays of A0 and A1 agree to the digits shown.
 
 .. list-table::
    :header-rows: 1
-   :widths: 34 14 18 16 18
+   :widths: 24 10 13 13 13 13 14
 
    * - interface
      - budget
-     - slack, sign-off
-     - slack, views
+     - slack, sign-off, A0
+     - slack, sign-off, A1
+     - slack, views, A0
+     - slack, views, A1
      - accepted delay
    * - enqueue inputs (north)
      - 400 ps
-     - 176.2 ps
-     - 131.3 ps
-     - 531 ps
+     - 175.9 ps
+     - 176.3 ps
+     - 155.9 ps
+     - 155.8 ps
+     - 556 ps
    * - ``enq_ready`` (north)
      - 400 ps
-     - 422.8 ps
-     - 387.3 ps
-     - 787 ps
+     - 420.8 ps
+     - 420.4 ps
+     - 385.7 ps
+     - 385.7 ps
+     - 786 ps
    * - search inputs (south)
      - 448 ps
-     - 320.1 ps
-     - 317.5 ps
-     - 765 ps
+     - 321.6 ps
+     - 322.0 ps
+     - 319.5 ps
+     - 319.5 ps
+     - 768 ps
    * - forward outputs (south)
      - 500 ps
-     - 279.3 ps
-     - 253.0 ps
+     - 281.3 ps
+     - 280.9 ps
+     - 252.6 ps
+     - 252.6 ps
      - 753 ps
    * - ``drn_ready`` (south)
      - 400 ps
-     - 144.5 ps
-     - 123.5 ps
+     - 159.8 ps
+     - 160.3 ps
+     - 123.1 ps
+     - 123.1 ps
      - 523 ps
    * - drain outputs (south)
      - 400 ps
-     - 330.1 ps
-     - 300.1 ps
-     - 700 ps
+     - 343.3 ps
+     - 342.9 ps
+     - 318.0 ps
+     - 318.0 ps
+     - 718 ps
    * - commit and recovery inputs (west)
      - 544 ps
-     - 56.7 ps
-     - 48.7 ps
-     - 592 ps
+     - 78.1 ps
+     - 78.5 ps
+     - 73.5 ps
+     - 73.5 ps
+     - 617 ps
    * - ``cmt_drained`` (west)
      - 544 ps
-     - 203.4 ps
-     - 177.2 ps
-     - 721 ps
+     - 202.6 ps
+     - 202.3 ps
+     - 172.9 ps
+     - 172.9 ps
+     - 717 ps
    * - register port inputs (west)
      - 4.0 ns
-     - 5,524.7 ps
-     - 5,512.0 ps
+     - 5,526.7 ps
+     - 5,513.1 ps
+     - 5,513.3 ps
+     - 5,504.5 ps
      - 9.5 ns
    * - register port outputs (west)
      - 4.0 ns
-     - 5,671.6 ps
-     - 5,656.3 ps
+     - 5,664.3 ps
+     - 5,664.3 ps
+     - 5,643.2 ps
+     - 5,643.3 ps
      - 9.6 ns
 
 The crossings and the resets keep the exceptions of release 1.1, with every
 bound at 1,000 ps instead of 1,250 ps. The scan enables of the ``apb_clk``
 domain are held high in the shift mode for the same reason as in release
-1.1, the 1,000 ps bound.
+1.1, the 1,000 ps bound. A1 adds no crossing and no exception. Its two new
+paths, from the register reset into CONTROL on ``apb_clk`` and from
+FWD_OFF's synchronized copy into STATUS bit 25 on ``clk``, are timed within
+their own domains.
 
 Slack
 ~~~~~
@@ -811,69 +973,97 @@ constraints read one corner a session.
 
 .. list-table::
    :header-rows: 1
-   :widths: 25 25 25 25
+   :widths: 16 16 17 17 17 17
 
    * - mode
      - corner
-     - setup
-     - hold
+     - setup, A0
+     - setup, A1
+     - hold, A0
+     - hold, A1
    * - functional
      - slow
-     - 27.4
-     - 6.4
+     - 31.8
+     - 31.8
+     - 18.3
+     - 18.4
    * - functional
      - typical
-     - 154.1
-     - 10.3
+     - 171.1
+     - 171.1
+     - 11.1
+     - 11.1
    * - functional
      - fast
-     - 207.0
+     - 215.8
+     - 215.8
+     - 6.0
      - 6.0
    * - shift
      - slow
-     - 535.4
-     - 6.4
+     - 526.6
+     - 526.7
+     - 18.3
+     - 18.4
    * - shift
      - typical
-     - 672.3
-     - 10.3
+     - 667.7
+     - 667.8
+     - 11.1
+     - 11.1
    * - shift
      - fast
-     - 748.5
+     - 747.4
+     - 747.5
+     - 6.0
      - 6.0
 
 Power and drop
 ~~~~~~~~~~~~~~
 
 The sustained workload runs with ``clk`` at 1.000 ns, because the grade's
-design description gives that period, and lasts 20.5 us for 1,665 nJ at the
-typical corner. Each bank is taken at its Liberty power plus 2.5 mW, the
-2 mW of release 1.1 scaled with the frequency, so the bank figures and the
-total are estimates.
+design description gives that period. On A0 it lasts 20.52 us for
+1,667 nJ at the typical corner. A1's run begins with the write of 0 to
+FWD_OFF and lasts 20.55 us for 1,666 nJ. Each bank is taken at its Liberty
+power plus 2.5 mW, the 2 mW of release 1.1 scaled with the frequency, so
+the bank figures and the totals are estimates.
 
 .. list-table::
    :header-rows: 1
-   :widths: 50 25 25
+   :widths: 32 17 17 17 17
 
    * - group
-     - power
-     - share
+     - power, A0
+     - share, A0
+     - power, A1
+     - share, A1
    * - banks (estimate)
+     - 64.33 mW
+     - 79.2%
      - 64.33 mW
      - 79.3%
    * - registers
-     - 7.16 mW
+     - 7.23 mW
+     - 8.9%
+     - 7.15 mW
      - 8.8%
    * - logic
-     - 4.99 mW
+     - 5.02 mW
+     - 6.2%
+     - 4.96 mW
      - 6.1%
    * - clock tree and gates
      - 4.66 mW
      - 5.7%
+     - 4.65 mW
+     - 5.7%
    * - total
-     - 81.15 mW
+     - 81.25 mW
+     -
+     - 81.09 mW
      -
 
-Leakage is 1.11 mW of the total. The static drop is 1.17% of the supply
-(8.2 mV), against 1.01% in release 1.1, with the same grid. It is below the
-2.4% at which the M6 strap pitch would be derived again.
+Leakage is 1.12 mW of the total. The static drop is 1.07% of the supply,
+7.51 mV in A0 and 7.50 mV in A1, against 1.01% in release 1.1 with the same
+grid. It is below the 2.4% at which the M6 strap pitch would be derived
+again.
