@@ -727,10 +727,10 @@ apart), and one in the bank row beside its bank, in the wider part of the
 column. The central region has five columns at 11.308 um in all three
 bands. That gives 55 groups, 40 in the slices and 15 in the central region,
 at the heights 9.720, 33.440 and 56.390 um, and every register lies within
-17.2 um (Manhattan) of a group's centre after placement, and 17.1 um in the final layout, against the plan's 20 um. The four
-groups nearest the centre of the ``apb_clk`` registers carry a flop on
-``apb_clk`` too. In all there are 499 spare cells and 55 ties, 1.15% of
-the final cells.
+17.2 um (Manhattan) of a group's centre after placement, and within 17.1 um
+in the final layout, against the plan's 20 um. The four groups nearest
+the centre of the ``apb_clk`` registers carry a flop on ``apb_clk`` too. In
+all there are 499 spare cells and 55 ties, 1.15% of the final cells.
 
 Spare flops are scan flops on the ungated ``clk``, or on ``apb_clk``, with
 D tied low. A metal-only change can neither join a flop to the built clock
