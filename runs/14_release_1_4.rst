@@ -200,4 +200,88 @@ Run 36, drc windows
 
 The grade's seeds were cut to the 18 that read every window that release
 1.3's grade showed, in the order in which each adds the most, and run on
-A0's and A1's GDS beside the full runs. The table is ``runs/drc_windows.tsv``.
+A0's and A1's GDS beside the full runs (the ``--record`` runs of both
+levels, whose layouts equal run 37's). Every run passed with 0 judged
+markers. Each GDS had 175 of its 182 windows read, and seven windows were
+read by no run: 4,4 9,2 9,3 25,2 25,3 25,4 and 25,6. Six of them were never
+read in release 1.2 either, and 9,2 was read there by a seed that the cut
+list dropped. The table is ``runs/drc_windows.tsv``. Its release 1.2 rows
+are those of run 31: ``checks/drc_windows.py`` appended A0's and A1's rows
+to them by hand, since release 1.2's seed runs of run 31 are no longer in
+this build, and ``make drc-seeds`` would run them again.
+
+Run 37, make signoff
+--------------------
+
+Run 37 was ``make signoff`` in a clean clone of ffedaac, with an empty build
+folder and the locked limits beside it. It built release 1.1 from the RTL to
+the GDS, the ECO of release 1.2 on that database, A0 from its own synthesis
+with the spare stage, and A1 on A0's routed database, ran the whole
+sign-off of the four levels, the project's own checks on the four layouts,
+the views of release 1.2, A0 and A1 with their trials in a parent, and A1's
+final proof, and ended with exit 0 after 78 minutes. Every own check's
+wrong input failed as it must, on the four layouts. The final DEFs of releases 1.1 and 1.2 equal run 24's byte for
+byte (compared with run 32's, which equal run 24's), and A0's and A1's
+equal those of runs 34 and 35.
+
+.. code-block:: text
+
+   run 37, make signoff
+   SIGNOFF PASS kvsq: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS kvsq_forward_off: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS kvsq_1ghz: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   figures: ... synth_cells=40532 ... cell_area_um2=7246.7 ... power_mw=81.248 period_ns=1 setup_slack_ns=0.031827 hold_slack_ns=0.005971 ...
+   SIGNOFF PASS kvsq_1ghz_a1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   figures: ... synth_cells=40497 ... cell_area_um2=7246.7 ... power_mw=81.092 period_ns=1 setup_slack_ns=0.031826 hold_slack_ns=0.005971 ...
+   kvsq_1ghz_a1 frozen: cells_added=0 cells_removed=0 cells_moved=0 cells_resized=0 nets_rerouted=8
+
+A1 against A0
+~~~~~~~~~~~~~
+
+Both from run 37.
+
+=========================================  ================  ================
+figure                                     A0                A1
+=========================================  ================  ================
+cells added, removed, moved, resized       n/a               0, 0, 0, 0
+base layers, ports, pins, pin order        n/a               kept (frozen)
+nets rerouted                              n/a               8 (goal 40)
+spare cells used                           0                 2, group 41
+new wire                                   n/a               about 52 um
+setup slack, func, SS                      +31.8 ps          +31.8 ps
+setup slack, func, FF                      +215.8 ps         +215.8 ps
+hold slack, func, SS                       +18.3 ps          +18.4 ps
+hold slack, func, FF                       +6.0 ps           +6.0 ps
+power, TT workload                         81.25 mW          81.09 mW
+static IR drop                             1.07% (7.51 mV)   1.07% (7.50 mV)
+synthesized cells (``files.synth``)        40,532            40,497
+=========================================  ================  ================
+
+A1's synthesized cells are those of its own synthesis, which serves the
+sign-off's size and equivalence checks. Its layout holds A0's netlist with
+the two spare gates reconnected. Power differs by 0.16 mW. A1's workload
+run, whose common start writes CONTROL first, is 27 ns longer, and the
+difference was not traced further.
+
+Run 38, release bars
+--------------------
+
+Run 38 was ``signoff run signoff/NAME.toml --release`` for the four levels
+on run 37's build, each with an output folder of its own, two on three
+threads each beside run 37's last steps and two after, 31 to 37 minutes
+each. The four gave run 37's figures:
+
+.. code-block:: text
+
+   SIGNOFF PASS kvsq: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS kvsq_forward_off: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS kvsq_1ghz: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS kvsq_1ghz_a1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Not run
+-------
+
+The drc windows listed above stay unread. A1's clock spread was not read
+by the clock table, since its tree is A0's. The A1 bench's register case at
+register-clock periods other than its run's, which fails through a drive
+timing of the released bench, is listed in the README.

@@ -391,3 +391,23 @@ gate-level miss in the commits after them.
      - n/a
      - pass, 0
      - n/a
+   * - 37
+     - release 1.4, ``make signoff`` from a clean checkout, four levels
+     - ffedaac
+     - sign-off, own checks, views and their trials
+     - +31.8 (A0, A1), +130.7 (release 1.2)
+     - 0
+     - +6.0, +6.0, +5.9
+     - 0
+     - pass
+     - 7,246.7, 7,246.7, 7,096.8 (cells)
+   * - 38
+     - release bars (``--release``) on run 37's build, four levels
+     - ffedaac
+     - sign-off
+     - +31.8 (A0, A1), +130.7 (release 1.2)
+     - 0
+     - +6.0, +6.0, +5.9
+     - 0
+     - pass
+     - 7,246.7, 7,246.7, 7,096.8 (cells)
