@@ -23,6 +23,7 @@ include eco/forward_off/model.mk
 include eco/a1/model.mk
 include grade/1ghz/grade.mk
 include eco/a1/a1.mk
+include derivative/e32/e32.mk
 include tools/a1.mk
 
 SIGNOFF_CONFIG := signoff/kvsq.toml

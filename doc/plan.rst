@@ -812,3 +812,23 @@ FWD_OFF's synchronized copy into bit 25 of the response word (``clk``,
 1.000 ns), each through one spare gate within 12 um of its endpoint. A
 metal-only change can add no hold cell, so a spare buffer would serve where
 a new path needed delay. Neither did.
+
+Release 1.5: a 32-entry derivative
+----------------------------------
+
+The derivative ``kvsq_e32`` is the 800 MHz block at 32 entries, the smallest
+count that the requirements accept, with the function of stepping A1, in an
+outline of its own from 48% utilization of its own synthesis. Releases 1.1
+and 1.2 and steppings A0 and A1 stay as they are.
+
+Outline
+~~~~~~~
+
+The first synthesis at 32 entries and 1.25 ns (run 39) gave 29,992 cells,
+4,348.8 um2 of them without the banks, against the estimate of about
+30,400. With 1,872.6 um2 of banks at 48% and 4:1, the floorplan derives a
+core of 227.502 x 56.970 um (211 rows of 4,213 sites) and a die of
+229.662 x 59.130 um (13,579.9 um2), an aspect ratio of 3.99. This outline is
+fixed from that synthesis on. The floorplan stops on any other die, the
+floorplan and scan check holds the die to it, and the derivative's sign-off
+configuration holds ``die_area_um2`` to it as a goal.

@@ -1,0 +1,58 @@
+# the 32-entry derivative of release 1.5; included by the top Makefile
+
+E32_DIR := build/derivative/e32
+E32_SRC := $(E32_DIR)/src
+E32_DESIGN := $(E32_SRC)/design.json
+# bench first, then the entry count, so that a copy without the count keeps 48
+E32_BENCH_PATCHES := $(wildcard derivative/e32/tb.patch)
+E32_COUNT_PATCH := derivative/e32/entries.patch
+E32_PATCHES := $(E32_BENCH_PATCHES) $(E32_COUNT_PATCH)
+E32_CONFIG := signoff/kvsq_e32.toml
+E32_SDC := constraints/kvsq_func.sdc
+E32_SYNTH := $(E32_DIR)/synth
+E32_PNR := $(E32_DIR)/pnr
+E32_TESTS := $(E32_DIR)/tests
+E32_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(E32_DESIGN)"))["files"]))')
+E32_SYNTH_VARS := DESIGN_JSON=$(E32_DESIGN) SYNTH_OUT=$(E32_SYNTH) SYNTH_SDC=$(E32_SDC)
+E32_PNR_VARS := PNR_DIR=$(E32_PNR) PNR_NETLIST=$(E32_SYNTH)/$(DESIGN_TOP).v PNR_SDC=$(E32_SDC) PNR_GRADE=e32
+E32_SOURCES := $(ECO_PATCHES) $(A1_PATCHES) eco/design_paths.py design.json $(wildcard rtl/*.sv model/*.sv tb/*)
+
+.PHONY: e32-src e32-src-48 e32-synth e32-pnr e32-layout e32-equiv
+
+# A1's sources at 800 MHz (release 1.2's patched copy with eco/a1), then the
+# derivative's bench patch and its entry count
+e32-src: $(E32_DESIGN)
+
+$(E32_DESIGN): $(E32_SOURCES) $(E32_PATCHES)
+	$(call patched_copy,$(E32_SRC),$(ECO_PATCHES) $(A1_PATCHES) $(E32_PATCHES))
+
+# the same copy left at 48 entries, to show that the entry-count goal fails
+# on it and that the bench patch drives the locked stimulus at 48
+E32_SRC_48 := $(E32_DIR)/src_48
+e32-src-48: $(E32_SRC_48)/design.json
+
+$(E32_SRC_48)/design.json: $(E32_SOURCES) $(E32_BENCH_PATCHES)
+	$(call patched_copy,$(E32_SRC_48),$(ECO_PATCHES) $(A1_PATCHES) $(E32_BENCH_PATCHES))
+
+# A1's copy at 800 MHz without the derivative's patches, the locked bench's stimulus
+E32_SRC_A1 := $(E32_DIR)/src_a1
+$(E32_SRC_A1)/design.json: $(E32_SOURCES)
+	$(call patched_copy,$(E32_SRC_A1),$(ECO_PATCHES) $(A1_PATCHES))
+
+e32-synth: $(E32_DESIGN) $(PLATFORM_OUT)/platform.mk
+	$(MAKE) --no-print-directory synth $(E32_SYNTH_VARS)
+
+# placement, with the release's stages and the derivative's settings
+e32-pnr: e32-synth
+	$(MAKE) --no-print-directory pnr $(E32_PNR_VARS)
+
+e32-layout: e32-synth
+	$(MAKE) --no-print-directory pnr-final pnr-gds pnr-routed-image $(E32_PNR_VARS)
+
+# spare registers are taken out of the proof's copy and listed, as in A0
+E32_EQUIV_SPARE := EQUIV_SPARE='^spare_g[0-9]+_' \
+	EQUIV_SPARE_REASON='spare registers of the derivative: data input tied low, output read by the next scan input alone, so nothing reads them with scan_en held low'
+
+e32-equiv: e32-pnr
+	$(MAKE) --no-print-directory equiv-placed $(E32_SYNTH_VARS) \
+		EQUIV_NETLIST=$(E32_PNR)/7_detail_place.v EQUIV_OUT=$(E32_DIR)/equiv $(E32_EQUIV_SPARE)
