@@ -940,6 +940,18 @@ def check_spares(report, design, macros, settings, netlist, chains, floorplan):
     check_spare_flops(report, design, settings, netlist, chains, groups)
 
 
+def check_outline(report, design, settings):
+    frozen = [float(value) for value in (settings.get("FROZEN_DIE") or "").split()]
+    if len(frozen) != 2:
+        report.item("outline", False, "no FROZEN_DIE of width and height in the settings")
+        return
+    x0, y0, x1, y1 = design["die"]
+    width = x1 - x0
+    height = y1 - y0
+    ok = abs(width - frozen[0]) < 0.0005 and abs(height - frozen[1]) < 0.0005
+    report.item("outline", ok, f"die {width:.3f} x {height:.3f} um, frozen {frozen[0]:.3f} x {frozen[1]:.3f} um")
+
+
 def check_layers(report, design):
     names = {match.group(1) for match in re.finditer(r"\b(?:LAYER|ROUTED|NEW)\s+(\w+)", design["text"])}
     found = sorted(names & REMOVED_LAYERS)
@@ -988,6 +1000,7 @@ def main():
                 floorplan = design
                 check_floorplan(report, design, macros)
             else:
+                check_outline(report, design, settings)
                 check_macros(report, design, macros, settings)
                 check_pins(report, design, layers)
                 check_slice_registers(report, design, macros)

@@ -52,6 +52,20 @@ moved = match.group(1) + str(int(die.group(1)) - 5000) + match.group(3)
 open(sys.argv[2], "w").write(text[: match.start()] + moved + text[match.end():])
 PY
 
+# die wider than the frozen outline
+python3 - "$placed" "$out/outline.def" <<'PY'
+import re
+import sys
+
+text = open(sys.argv[1]).read()
+pattern = re.compile(r"(DIEAREA \( -?\d+ -?\d+ \) \( )(-?\d+)( -?\d+ \))")
+match = pattern.search(text)
+if not match:
+    sys.exit("no die area")
+wider = match.group(1) + str(int(match.group(2)) + 54) + match.group(3)
+open(sys.argv[2], "w").write(text[: match.start()] + wider + text[match.end():])
+PY
+
 # routing allowed up to M8
 sed 's/^set MAX_ROUTING_LAYER .*/set MAX_ROUTING_LAYER M8/' "$settings" > "$out/settings.tcl"
 grep -q '^set MAX_ROUTING_LAYER M8$' "$out/settings.tcl"
