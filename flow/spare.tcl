@@ -69,18 +69,33 @@ set band_north [expr {($bank_y1 + [$core yMax]) / 2}]
 # Each slice column has SPARE_SLICE_COLUMNS groups in each outer band and one
 # in the bank row, in the widest part of the slice beside its bank. The
 # central region takes columns at the same pitch in all three bands.
-set slice_width [dbu $GRADE_FROZEN_SLICE_WIDTH]
-set half [expr {$SLICE_COUNT / 2}]
-set slice_x0 {}
-for {set c 0} {$c < $SLICE_COUNT} {incr c} {
-    if {$c < $half} {
-        lappend slice_x0 [expr {[$core xMin] + $c * $slice_width}]
-    } else {
-        lappend slice_x0 [expr {[$core xMax] - ($SLICE_COUNT - $c) * $slice_width}]
+# Slice and central columns come from the floorplan's placement regions,
+# so the grid follows whatever widths the floorplan derived or froze.
+proc region_span {name} {
+    set region [$::block findRegion $name]
+    if {$region eq "NULL"} {
+        error "the floorplan has no region $name"
     }
+    set x0 inf
+    set x1 -inf
+    foreach box [$region getBoundaries] {
+        set x0 [expr {min($x0, [$box xMin])}]
+        set x1 [expr {max($x1, [$box xMax])}]
+    }
+    return [list $x0 $x1]
 }
-set central_x0 [expr {[lindex $slice_x0 [expr {$half - 1}]] + $slice_width}]
-set central_x1 [lindex $slice_x0 $half]
+set slice_x0 {}
+set widths {}
+for {set c 0} {$c < $SLICE_COUNT} {incr c} {
+    lassign [region_span slice_$c] x0 x1
+    lappend slice_x0 $x0
+    lappend widths [expr {$x1 - $x0}]
+}
+if {[llength [lsort -unique $widths]] != 1} {
+    error "slice regions differ in width: $widths"
+}
+set slice_width [lindex $widths 0]
+lassign [region_span central] central_x0 central_x1
 set pitch [expr {$slice_width / $SPARE_SLICE_COLUMNS}]
 
 set sites {}
