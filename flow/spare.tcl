@@ -70,17 +70,29 @@ set band_north [expr {($bank_y1 + [$core yMax]) / 2}]
 # in the bank row, in the widest part of the slice beside its bank. The
 # central region takes columns at the same pitch in all three bands.
 # Slice and central columns come from the floorplan's placement regions,
-# so the grid follows whatever widths the floorplan derived or froze.
+# so the grid follows whatever widths the floorplan derived or froze. The
+# placement drops the regions after its first pass, so they are read from
+# the floorplan's own DEF.
+set floorplan [open $PNR_DIR/1_floorplan.def r]
+set floorplan_text [read $floorplan]
+close $floorplan
+if {![regexp {UNITS DISTANCE MICRONS (\d+)} $floorplan_text -> def_units]} {
+    error "no units in $PNR_DIR/1_floorplan.def"
+}
+set spans [dict create]
+foreach {line name x0 x1} [regexp -all -inline {\n\s*- (\S+) \( (-?\d+) -?\d+ \) \( (-?\d+) -?\d+ \)} \
+    [lindex [regexp -inline {\nREGIONS .*?\nEND REGIONS} $floorplan_text] 0]] {
+    dict lappend spans $name [expr {$x0 * $units / $def_units}] [expr {$x1 * $units / $def_units}]
+}
 proc region_span {name} {
-    set region [$::block findRegion $name]
-    if {$region eq "NULL"} {
+    if {![dict exists $::spans $name]} {
         error "the floorplan has no region $name"
     }
     set x0 inf
     set x1 -inf
-    foreach box [$region getBoundaries] {
-        set x0 [expr {min($x0, [$box xMin])}]
-        set x1 [expr {max($x1, [$box xMax])}]
+    foreach {left right} [dict get $::spans $name] {
+        set x0 [expr {min($x0, $left)}]
+        set x1 [expr {max($x1, $right)}]
     }
     return [list $x0 $x1]
 }
@@ -314,8 +326,11 @@ lappend lines [format "  %-40s %4d in %d groups" total $total $group]
 
 write_db $PNR_DIR/4_spare.odb
 
-set report [open $REPORTS_DIR/4_spare.rpt w]
+set report [open $REPORTS_DIR/4_spare_cells.rpt w]
 puts $report [join $lines \n]
 close $report
 puts [join $lines \n]
-stage_report 4_spare
+
+# The new cells stand on sites that global placement gave to others, and no
+# cell has moved off them yet, so the worst path here is read and kept.
+stage_report 4_spare 0 1
