@@ -87,6 +87,17 @@ KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 v1-pattern: $(PNR_DIR)/final.gds
 	$(KLAYOUT_PYTHON) checks/v1_pattern.py $(PNR_DIR)/final.gds
 
+# routing congestion of the placed layout, as a picture and by band of the
+# strip, a diagnostic for the run records
+.PHONY: pnr-congestion-map
+pnr-congestion-map: $(PNR_DIR)/7_detail_place.def
+	@mkdir -p $(PNR_DIR)/logs $(PNR_DIR)/reports
+	PNR_DIR=$(PNR_DIR) PNR_GRADE=$(PNR_GRADE) QT_QPA_PLATFORM=offscreen openroad -gui -no_init -exit flow/congestion_image.tcl \
+		> $(PNR_DIR)/logs/congestion_map.log 2>&1 || { tail -n 20 $(PNR_DIR)/logs/congestion_map.log; exit 1; }
+	test -s $(PNR_DIR)/congestion.png
+	python3 flow/congestion_map.py $(PNR_DIR)/reports/congestion_map.csv --def $(PNR_DIR)/7_detail_place.def \
+		--lef $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_64x64.lef -o $(PNR_DIR)/reports/congestion_map.txt
+
 # protocol models, outside CI, release 1.2's and A1's in patched copies
 model: model-eco model-a1
 	$(MAKE) -C model/murphi

@@ -56,3 +56,9 @@ E32_EQUIV_SPARE := EQUIV_SPARE='^spare_g[0-9]+_' \
 e32-equiv: e32-pnr
 	$(MAKE) --no-print-directory equiv-placed $(E32_SYNTH_VARS) \
 		EQUIV_NETLIST=$(E32_PNR)/7_detail_place.v EQUIV_OUT=$(E32_DIR)/equiv $(E32_EQUIV_SPARE)
+
+# the congestion map of the placed derivative, beside release 1.1's
+.PHONY: e32-congestion-map
+e32-congestion-map: e32-pnr
+	$(MAKE) --no-print-directory pnr-congestion-map $(E32_PNR_VARS)
+	$(MAKE) --no-print-directory pnr-congestion-map
