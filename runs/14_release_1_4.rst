@@ -47,13 +47,13 @@ detailed placement setup at SS with ideal clocks was +48.2 ps (release 1.3:
 with 0 router markers.
 
 The placed netlist was proved equal to the grade's RTL once the unused spare
-cells were taken out of the equivalence copy. The first job, with the spare
-flops in it, ended NOT-EQUIVALENT on "registers without partner
-(none found): candidate spare_g00_flop_clk ... and 54 more" and "(no port
-rests on them): candidate spare_g19_flop_apb_clk", the last one of the
-``apb_clk`` chain. eqcheck's own key for spare registers (``unread: spare``)
-wants resets on every register, which the held words of the crossings do
-not have, so the job takes them out of its copy and lists them instead.
+cells were taken out of the equivalence copy. The first proof, with the
+spare flops in it, failed. The equivalence checker found no partner in the
+RTL for ``spare_g00_flop_clk`` and 54 more registers, and no port resting
+on ``spare_g19_flop_apb_clk``, the last one of the ``apb_clk`` chain (Log
+excerpts, Run 34). The checker's own setting for spare registers needs a
+reset on every register, which the held words of the crossings do not have,
+so the job takes the spare cells out of its copy and lists them instead.
 
 The floorplan and scan check on A0's placed layout, from its new items:
 
@@ -131,19 +131,20 @@ the central bank row:
 
 ``_13041_`` is the only net within five gates of the crossing's register
 index whose function over its 16 values is "not STATUS"; it already fed
-bit 24 of the response word. The first patch stage stopped on "ODB-0370
-Attempt to disconnect term A of dont_touch instance spare_g41_or2_4", since
-the spare cells are held from repair. The patch and route stages now lift
-that hold for the edit and put it back.
+bit 24 of the response word. The first patch stage stopped because the
+router does not disconnect a pin of a dont_touch instance (input A of
+``spare_g41_or2_4``), and the spare cells are held from repair that way
+(Log excerpts, Run 35). The patch and route stages now lift that hold for
+the edit and put it back.
 
-The first proof of the patched netlist against A1's RTL ended INCONCLUSIVE
-(exit 2), "no relation between the registers was found", with two compare
-points undecided: bit 0 of CONTROL and bit 25 of the response word. It ran
-with the hints of A1's own synthesis, and again with those of the grade's.
-The first lead to a netlist that differs from A0's, and the second from the
-grade's RTL, so neither fits the change. Without hints the job ended
-EQUIVALENT in under a minute, and A0's unpatched netlist against A1's RTL
-ended NOT-EQUIVALENT at ``apb_rdata[0]``, as it must.
+The first proof of the patched netlist against A1's RTL was undecided. The
+equivalence checker found no relation between the registers and left two
+compare points open: bit 0 of CONTROL and bit 25 of the response word. It
+ran with the hints of A1's own synthesis, and again with those of the
+grade's. The first lead to a netlist that differs from A0's, and the second
+from the grade's RTL, so neither fits the change. Without hints the proof
+passed in under a minute, and A0's unpatched netlist against A1's RTL
+failed at ``apb_rdata[0]``, as it must.
 
 The incremental route took the 8 nets again with the fill untouched:
 
@@ -284,4 +285,4 @@ Not run
 The drc windows listed above stay unread. A1's clock spread was not read
 by the clock table, since its tree is A0's. The A1 bench's register case at
 register-clock periods other than its run's, which fails through a drive
-timing of the released bench, is listed in the README.
+timing of the released bench, is listed in Known limitations, Stepping A1.

@@ -1,0 +1,155 @@
+Known limitations
+=================
+
+Kirtle-VSQ is signed off on four levels: ``kvsq`` (release 1.1),
+``kvsq_forward_off`` (release 1.2) and the two steppings of the 1 GHz
+grade, ``kvsq_1ghz`` (A0) and ``kvsq_1ghz_a1`` (A1). No level has anything
+open in its sign-off. This chapter lists what stays estimated, held by a
+rule of the flow, or unchecked on those levels. Runs are numbered as in the
+run records.
+
+Every level
+-----------
+
+The bank macro ``fakeregfile_64x64`` has a typical view only. The timing of
+paths through a bank, the banks' power and the static IR drop are therefore
+estimates in both grades.
+
+The drc check of the sign-off reads 37 of the die's 182 windows in a run,
+drawn by its seed. Further seeds read the GDS of release 1.2, A0 and A1
+with no marker, and the table gives the windows that no run read. Windows
+are 9.784 x 9.334 um and are named by column and row from the south-west.
+Most of the unread ones lie over a bank, which the check reads as a black
+box, and the draw seldom picks such windows. The windows each run read are
+listed in ``runs/drc_windows.tsv``.
+
+=============  ============  =============  ===================================
+level          windows read  seed runs      windows never read
+=============  ============  =============  ===================================
+release 1.2    176 of 182    52, run 31     4,4 9,3 25,2 25,3 25,4 25,6
+A0             175 of 182    19, run 36     those of release 1.2, and 9,2
+A1             175 of 182    19, run 36     those of release 1.2, and 9,2
+=============  ============  =============  ===================================
+
+Two mutants of the lower removal scan survive in every level, so 29 of 30
+and 19 of 20 mutants are caught. Each changes ``removed`` only when at least
+42 uncommitted chunks carry the tag committed at the recovery edge. The
+limit of 32 chunks a checkpoint rules that case out.
+
+The scan enables of the ``apb_clk`` domain are held high in the shift mode,
+because a path from ``clk`` into them would be a crossing longer than the
+bound (1,250 ps, and 1,000 ps in the grade). The layout flow times that
+branch at the core period.
+
+Hold is repaired with delay cells, most of them for the 0 ps minimum input
+delay of the ports and for the banks' 50 ps hold.
+
+====================  ==========  ===============  ===============  =========
+layout                hold cells  for input delay  for bank hold    run
+====================  ==========  ===============  ===============  =========
+releases 1.1 and 1.2  2,175       1,210            413              19 and 23
+release 1.3's grade   2,031       1,186            455              32
+A0 and A1             2,193       1,320            448              34
+====================  ==========  ===============  ===============  =========
+
+The netlists of both grades were simulated without delays. The FWD_OFF
+window of release 1.2 and the grade was run in the bench at RTL only.
+
+Release 1.2
+-----------
+
+The ECO's cone script chooses cuts and gates by patterns. Every cut and
+gate is therefore proved by the equivalence checker before use, and the
+whole ECO netlist is proved again against the patched RTL.
+
+The Murphi message model with FWD_OFF leaves out the store mask of column 1
+to stay under five minutes (``make model-eco``, run 26). The models have no
+clock period and were not run again for the grade.
+
+1 GHz grade
+-----------
+
+These hold for A0 and A1 alike.
+
+In the grade's shift mode the crossing of the held request word is listed
+as scheme ``other`` and is not verified by the crossing check. The
+functional mode verifies it. The cause lies in the check, not in the
+design, the constraints or the chain order. The shift constraints hold SE of
+the 56 ``apb_clk`` registers and of the request clock gate by case analysis
+on those pins, and the timer keeps the value on those pins. The check holds
+their whole nets instead and carries the value on through the ``scan_en``
+buffers behind them. In the layout of release 1.3's grade that held SE high
+on 118 core-domain flops, among them the first stages of the request and
+FWD_OFF synchronizers, so the word's paths into GUARD, ERROR and the
+response word were left with no synchronizer to qualify them. In release
+1.2's layout the same spread hid every such path, so its clean shift-mode
+result is no evidence either. The check also takes every ``scan_in`` as 0,
+which makes the ``apb_clk`` chain reset-only in the shift mode. The project
+cannot change either behaviour in the check's configuration, and the check
+passes with the entry, so no pending row stands.
+
+The spare mix is one cell of each simple function, AOI21, OAI21 and XOR2 in
+each group, and one flop. A later change that needs more than a group holds,
+or a flop where the nearest group's is already used, takes cells from a
+farther group, up to about 12 um away in the slices.
+
+The grade's clock spread was read at SS and FF, not at TT. A1's clock
+spread was not read by the clock table, since its tree is A0's.
+
+Stepping A1
+-----------
+
+A1's proofs run without synthesis hints. With the hints of the grade's
+synthesis or of A1's own, the equivalence checker left the two changed
+compare points undecided. The grade's hints lead from the grade's RTL, and
+A1's lead to A1's own netlist, which differs from A0's, so neither set leads
+from A1's RTL to A0's netlist (run 35).
+
+The A1 bench's register case fails at register-clock periods other than the
+10.0 ns of its run, because the released bench drives some core inputs
+straight after a register access, which ends on an ``apb_clk`` edge. It was
+seen at 10.01 and 9.99 ns, the same before and after A1's patch. The runs of
+the configuration, at 10.0, 9.97 and 10.03 ns, are not affected, and A1's
+own code steps to a ``clk`` edge after every register access.
+
+The A1 reference model takes FWD_OFF's window as release 1.2's does, one
+edge narrower than the specification allows. No STATUS read of the runs
+falls inside a window, so the path where bit 25 may read either value is
+not exercised.
+
+The A1 message model adds to release 1.2's only the register reset and its
+variant where the core ignores it. It leaves out runahead and the store mask
+of column 1 to stay under five minutes (``make model-a1``).
+
+Views and integration
+---------------------
+
+The Integration chapter, Port budgets and accepted delays, gives for each
+interface of the grade the largest external delay that its layout accepts.
+The figure is the lower of the sign-off's and the views' worst port slack,
+because the sign-off's timing table keeps only the worst path of each
+register input.
+
+The hand-off constraints count each mode's port budgets from one register's
+clock pin, chosen with every corner loaded. Read one corner a session, a
+port's slack differs from that of the committed constraints by up to
+18.4 ps (release 1.1's views).
+
+The views' trials in a parent check the routing to every pin, the supply
+straps and the models' arcs. Their slacks count from the parent's clock
+ports and are no bar, and no DRC deck or drop analysis ran on the parent.
+
+Release 1.4 runs
+----------------
+
+Release 1.4 was checked by these runs:
+
+- run 37, ``make signoff`` from a clean checkout: the whole sign-off of the
+  four levels, the project's own scan shift, four-state, GDS layer,
+  floorplan and SLVT checks on the four layouts, the views of release 1.2,
+  A0 and A1 with their checks and their trials in a parent, each with its
+  wrong inputs, and A1's final proof
+- run 38, the release bars on that build
+- run 36, the drc seed runs on A0's and A1's GDS
+- ``make model-a1``, whose A1 model reached 269,367 states and whose variant
+  failed on the livelock, as it must
