@@ -31,26 +31,27 @@ SIGNOFF_CONFIG := signoff/kvsq.toml
 SIGNOFF_CORES ?= 8
 
 
-.PHONY: all ci ci-function ci-flow ci-equiv ci-early ci-floorplan ci-sim ci-grade model signoff signoff-own v1-pattern
+.PHONY: all ci ci-function ci-flow ci-equiv ci-early ci-floorplan ci-sim ci-grade ci-e32 ci-early-synth model signoff signoff-own v1-pattern
 
 all: signoff
 
 # checks of every landing
-ci: ci-function ci-flow ci-equiv ci-early ci-floorplan ci-sim ci-grade
+ci: ci-function ci-flow ci-equiv ci-early ci-floorplan ci-sim ci-grade ci-e32 ci-early-synth
 
 # every configuration runs, and any one failing fails the target
 # The grade's RTL is release 1.2's, whose coverage and mutants run above,
-# so the grade runs its bench at its own period. A1 has RTL of its own, so
-# it takes coverage and mutants as well.
-# The four run side by side on a share of the cores each, and their logs
-# are printed in turn.
-CI_FUNCTION_CORES ?= 4
+# so the grade runs its bench at its own period. A1 and the derivative have
+# RTL of their own, so they take coverage and mutants as well.
+# The five run side by side on three cores each, so that they fill the
+# machine's 15 without asking for more, and their logs are printed in turn.
+CI_FUNCTION_CORES ?= 3
 CI_FUNCTION_RUNS := $(SIGNOFF_CONFIG):lock,design,bench,coverage,mutants:ci-function \
 	$(ECO_CONFIG):lock,design,bench,coverage,mutants:ci-function-eco \
 	$(GRADE_CONFIG):lock,design,bench:ci-function-grade \
-	$(A1_CONFIG):lock,design,bench,coverage,mutants:ci-function-a1
+	$(A1_CONFIG):lock,design,bench,coverage,mutants:ci-function-a1 \
+	$(E32_CONFIG):lock,design,bench,coverage,mutants:ci-function-e32
 
-ci-function: eco-src grade-src a1-src
+ci-function: eco-src grade-src a1-src e32-src
 	mkdir -p build/signoff
 	for run in $(CI_FUNCTION_RUNS); do \
 		IFS=: read -r config checks out <<< "$$run"; rm -f build/signoff/$$out.status; \
@@ -83,6 +84,25 @@ ci-grade: grade-pnr
 	$(MAKE) floorplan-check floorplan-check-bad $(GRADE_PNR_VARS) PNR_BAD=$(GRADE_TESTS)/floorplan_bad
 	signoff run $(GRADE_CONFIG) --early $(GRADE_PNR)/7_detail_place.def -j $(SIGNOFF_CORES) --out build/signoff/ci-early-grade
 
+# the derivative through placement with its spare cells, its floorplan and
+# scan check with the wrong copies, and its early sign-off on the placed DEF
+ci-e32: e32-pnr
+	$(MAKE) floorplan-check floorplan-check-bad $(E32_PNR_VARS) PNR_BAD=$(E32_TESTS)/floorplan_bad
+	signoff run $(E32_CONFIG) --early $(E32_PNR)/7_detail_place.def -j $(SIGNOFF_CORES) --out build/signoff/ci-early-e32
+
+# The ECO and A1 are made on routed databases, which CI does not build, so
+# their early sign-off reads their synthesized netlists, side by side.
+CI_EARLY_SYNTH_CORES ?= 4
+ci-early-synth: eco-synth a1-synth
+	mkdir -p build/signoff
+	status=0; \
+	signoff run $(ECO_CONFIG) --early $(ECO_SYNTH)/$(DESIGN_TOP).v -j $(CI_EARLY_SYNTH_CORES) --out build/signoff/ci-early-eco \
+		> build/signoff/ci-early-eco.log 2>&1 & eco=$$!; \
+	signoff run $(A1_CONFIG) --early $(A1_SYNTH)/$(DESIGN_TOP).v -j $(CI_EARLY_SYNTH_CORES) --out build/signoff/ci-early-a1 \
+		> build/signoff/ci-early-a1.log 2>&1 & a1=$$!; \
+	wait $$eco || status=1; wait $$a1 || status=1; \
+	cat build/signoff/ci-early-eco.log build/signoff/ci-early-a1.log; exit $$status
+
 # V1 spacing pattern over the whole GDS, a diagnostic for the run records
 KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 v1-pattern: $(PNR_DIR)/final.gds
@@ -103,20 +123,23 @@ pnr-congestion-map: $(PNR_DIR)/7_detail_place.def
 model: model-eco model-a1
 	$(MAKE) -C model/murphi
 
-# The whole sign-off of release 1.1, of the ECO, of the 1 GHz grade's A0
-# and of its metal-only A1 from a clean checkout, then the project's own
-# checks on the four layouts and the views of the ECO, of A0 and of A1.
-# Every part runs, and any one failing fails the target.
-signoff: pnr-final pnr-gds pnr-routed-image eco-layout grade-layout a1-layout
+# The whole sign-off of release 1.1, of the ECO, of the 1 GHz grade's A0,
+# of its metal-only A1 and of the 32-entry derivative from a clean checkout,
+# then the project's own checks on the five layouts and the views of the
+# ECO, of A0, of A1 and of the derivative. Every part runs, and any one
+# failing fails the target.
+signoff: pnr-final pnr-gds pnr-routed-image eco-layout grade-layout a1-layout e32-layout
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) || status=1; \
 	signoff run $(ECO_CONFIG) -j $(SIGNOFF_CORES) || status=1; \
 	signoff run $(GRADE_CONFIG) -j $(SIGNOFF_CORES) || status=1; \
 	signoff run $(A1_CONFIG) -j $(SIGNOFF_CORES) || status=1; \
+	signoff run $(E32_CONFIG) -j $(SIGNOFF_CORES) || status=1; \
 	$(MAKE) signoff-own || status=1; \
 	$(MAKE) signoff-own-eco VIEWS_ONLY_RELEASE=1 || status=1; \
 	$(MAKE) signoff-own-grade grade-views grade-clock-table || status=1; \
 	$(MAKE) signoff-own-a1 a1-views a1-equiv-final || status=1; \
+	$(MAKE) signoff-own-e32 e32-views e32-clock-table || status=1; \
 	exit $$status
 
 signoff-own: pnr-final pnr-gds
@@ -154,11 +177,11 @@ eco-floorplan-check: eco-layout $(PNR_DIR)/1_floorplan.def
 
 $(PLATFORM_OUT)/platform.tcl: $(PLATFORM_OUT)/platform.mk
 
-# make views at the top builds the views of release 1.2, of A0 and of A1;
-# the grades' own runs name their folder and build theirs alone
+# make views at the top builds the views of release 1.2, of A0, of A1 and of
+# the derivative; their own runs name their folder and build theirs alone
 ifneq ($(origin VIEWS_DIR),command line)
 ifndef VIEWS_ONLY_RELEASE
-views: grade-views a1-views
+views: grade-views a1-views e32-views
 endif
 endif
 
@@ -194,6 +217,8 @@ DRC_SEED_CORES ?= 3
 DRC_SEED_RUNS := $(addprefix build/signoff/drc-seed-,$(DRC_SEEDS))
 DRC_GRADE_RUNS := $(addprefix build/signoff/grade-drc-seed-,$(DRC_GRADE_SEEDS))
 DRC_A1_RUNS := $(addprefix build/signoff/a1-drc-seed-,$(DRC_GRADE_SEEDS))
+DRC_E32_SEEDS := $(DRC_GRADE_SEEDS)
+DRC_E32_RUNS := $(addprefix build/signoff/e32-drc-seed-,$(DRC_E32_SEEDS))
 
 .PHONY: drc-seeds drc-windows-bad
 $(DRC_SEED_RUNS): build/signoff/drc-seed-%: $(ECO_DIR)/pnr/final.gds
@@ -208,7 +233,11 @@ $(DRC_A1_RUNS): build/signoff/a1-drc-seed-%: $(A1_PNR)/final.gds
 	signoff run $(A1_CONFIG) --only drc --seed $* -j $(DRC_SEED_CORES) --out $@ > $@.log 2>&1 || { tail -5 $@.log; exit 1; }
 	tail -n 1 $@.log
 
-drc-seeds: $(DRC_SEED_RUNS) $(DRC_GRADE_RUNS) $(DRC_A1_RUNS)
+$(DRC_E32_RUNS): build/signoff/e32-drc-seed-%: $(E32_PNR)/final.gds
+	signoff run $(E32_CONFIG) --only drc --seed $* -j $(DRC_SEED_CORES) --out $@ > $@.log 2>&1 || { tail -5 $@.log; exit 1; }
+	tail -n 1 $@.log
+
+drc-seeds: $(DRC_SEED_RUNS) $(DRC_GRADE_RUNS) $(DRC_A1_RUNS) $(DRC_E32_RUNS)
 	status=0; \
 	$(KLAYOUT_PYTHON) checks/drc_windows.py --layout release_1.2 --def $(ECO_DIR)/pnr/final.def --out runs/drc_windows.tsv \
 		full=build/signoff/$(basename $(notdir $(ECO_CONFIG))) $(foreach seed,$(DRC_SEEDS),seed$(seed)=build/signoff/drc-seed-$(seed)) || status=1; \
@@ -216,6 +245,8 @@ drc-seeds: $(DRC_SEED_RUNS) $(DRC_GRADE_RUNS) $(DRC_A1_RUNS)
 		full=build/signoff/$(basename $(notdir $(GRADE_CONFIG))) $(foreach seed,$(DRC_GRADE_SEEDS),seed$(seed)=build/signoff/grade-drc-seed-$(seed)) || status=1; \
 	$(KLAYOUT_PYTHON) checks/drc_windows.py --layout grade_1ghz_a1 --append --def $(A1_PNR)/final.def --out runs/drc_windows.tsv \
 		full=build/signoff/$(basename $(notdir $(A1_CONFIG))) $(foreach seed,$(DRC_GRADE_SEEDS),seed$(seed)=build/signoff/a1-drc-seed-$(seed)) || status=1; \
+	$(KLAYOUT_PYTHON) checks/drc_windows.py --layout e32 --append --def $(E32_PNR)/final.def --out runs/drc_windows.tsv \
+		full=build/signoff/$(basename $(notdir $(E32_CONFIG))) $(foreach seed,$(DRC_E32_SEEDS),seed$(seed)=build/signoff/e32-drc-seed-$(seed)) || status=1; \
 	exit $$status
 
 # a run folder without window files fails the table

@@ -50,24 +50,6 @@ scheme = "synchroniser"
 from = ["u_apb.u_cdc.request_toggle", "u_apb.u_cdc.acknowledge_toggle"]
 reason = "toggles of the request and acknowledge handshake between apb_clk and clk"
 
-# The shift constraints hold SE of the 56 apb_clk registers and of the
-# request clock gate high by case analysis on those pins. The crossing check
-# holds each such pin's whole net instead, and carries the value on through
-# the scan_en buffers behind it. In the release 1.3 grade's layout that held
-# SE high on 118 core-domain flops, the first stages of the request and
-# FWD_OFF synchronizers among them, while the held request word's paths into
-# GUARD, ERROR and the response word stayed open, so the check found those
-# paths with no synchronizer to qualify them. The timer keeps the value on
-# the named pins alone. Which flops the check takes follows the scan_en
-# buffer tree, not the chain order, and in release 1.2's layout it hid every
-# such path. The word is loaded only while the handshake is idle in both
-# modes, and the functional mode proves its qualifier.
-[[crossing]]
-scheme = "other"
-from = ["u_apb.u_cdc.request_held"]
-modes = ["shift"]
-reason = "held request word in the shift mode, where the check holds the scan_en nets behind the case-analysis pins, and so the synchronizers' first stages, and cannot follow the qualifier that the functional mode proves"
-
 [[crossing]]
 scheme = "qualified"
 from = ["u_apb.u_cdc.request_held", "u_apb.u_cdc.response_held"]
