@@ -475,3 +475,88 @@ all four levels from a clean checkout.
        fixed before the first routed A1 run. The claim is dropped.
      - The sign-off's frozen and goals checks on ``kvsq_1ghz_a1`` (runs 35
        and 37)
+
+Release 1.5 review
+------------------
+
+The release 1.5 section of the plan, the 32-entry derivative ``kvsq_e32``,
+was reviewed once by the same method as release 1.4. It gave DV-1 to DV-5.
+Run 39 is the derivative's first synthesis and floorplan, run 40 its
+placement with spare cells, run 41 its testbench, coverage and mutants at
+32 entries with the comparisons at 48, run 42 A0's rebuild against release
+1.4, run 43 the derivative's global route and run 44 its sign-off.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 30 9 27 27
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DV-1
+     - The design description has no key for a parameter, and the testbench
+       may not override one. Without a patch of the RTL, the derivative's
+       testbench, coverage and mutants run at the default 48 entries and
+       pass, synthesis and equivalence elaborate 48, and the 60,800-cell
+       ceiling lets the 40,171-cell netlist through. If only synthesis is
+       set to 32, the gate-level ``registers`` run reads CONFIG as 32
+       against an expected 48 and fails.
+     - serious
+     - The entry count is set by a patch in ``derivative/e32/``, applied to
+       the copy, in the top module and the testbench. The workload run
+       prints ``FIGURE config_entries N`` from CONFIG, and the locked goal
+       ``bench_config_entries`` holds N to exactly 32.
+     - The sign-off of ``kvsq_e32`` with the goal (run 44); the same
+       configuration pointed once at the 48-entry copy, which fails the
+       goal (run 41)
+   * - DV-2
+     - At 32 entries the wrapped-commit round 31 of run ``recovery`` needs
+       up to 38 entries, the 32 chunks of one checkpoint and then blocking
+       and squashed chunks with nothing committed, and waits for ever on a
+       full queue (BENCH FAIL).
+     - serious
+     - All twelve runs are tried at 32 entries first. A run that cannot
+       pass at 32 by its own stimulus takes a bound derived from the
+       reference model's entry count in the derivative's bench patch. At
+       48 entries the patched testbench drives exactly the locked stimulus.
+     - The twelve runs at 32 entries before and after the patch, recorded;
+       the patched testbench's logs at 48 entries equal to the locked
+       testbench's apart from the added FIGURE line, for every run and
+       seed; coverage and mutants at 32 entries (all run 41)
+   * - DV-3
+     - The floorplan derives the slice width only while the grade's frozen
+       slice width is unset, but the spare stage read that frozen width in
+       every case, so its grid could not follow a derived floorplan.
+     - moderate
+     - The spare stage takes the slice and central columns from the
+       floorplan's regions, read from the floorplan's DEF because
+       placement drops them after its first pass. A0's final DEF stays
+       byte for byte as in release 1.4.
+     - A0's final DEF with the md5 of release 1.4's (run 42); the
+       derivative's spare report from its own regions (run 40)
+   * - DV-4
+     - The plan's draft gave 19 um slices and 144 south pins a slice. The
+       banks stay in the slices, so a slice is about 23 um wide, and
+       ``ld_mask`` adds 8 pins a slice. The 152 south pins of a slice fall
+       on about 21 um, one every 0.138 um against 0.148 um in release 1.1,
+       about 7% denser.
+     - minor
+     - The plan gives the derived figures: slices of 22.950 um, a central
+       region of 43.902 um and 152 south pins a slice on 20.95 um. Pin
+       spans and the global-route overflow at the south edge and the bank
+       row are judged before any detailed route.
+     - The floorplan report of slice widths and pins a slice (run 39); the
+       global-route overflow map at the south edge (run 43)
+   * - DV-5
+     - On A0's grid the derivative takes about 52 groups, 40 in the slices
+       and 12 in the central region, with 524 cells and ties, about 1.5% of
+       the final cells and not about 1% as the draft gave.
+     - minor
+     - The plan states about 52 groups and about 1.5%, within the floorplan
+       and scan check's band of 0.5 to 2.0%. The 20 um reach, not the
+       share, sets the count.
+     - The spare report (run 40, 52 groups, 472 spare cells and 52 ties);
+       the spare items of the floorplan and scan check on the derivative
+       (run 44)

@@ -20,9 +20,6 @@ the cycle before edge k is taken at edge k.
 Every output comes straight from a register. Every input reaches its first
 register through a few gates only.
 
-``NUM_ENTRIES`` (N below) is the number of entries, 48 in this build. It is a
-parameter of the top level and may lie from 32 to 48.
-
 The block is built in two speed grades with the same ports and registers.
 Releases 1.1 and 1.2 run ``clk`` at 1.25 ns. The 1 GHz grade of release 1.3
 has the function of release 1.2 and runs ``clk`` at 1.000 ns. Where the
@@ -34,6 +31,15 @@ from it in two register fields: CONTROL resets to 0x1, so a register reset
 sets FWD_OFF, and STATUS bit 25 reads FWD_OFF as the searches take it.
 Where this chapter names no stepping, A0 and A1 behave alike.
 
+Release 1.5 adds the derivative ``kvsq_e32``, which has the function of A1
+at 32 entries and runs ``clk`` at 1.25 ns. Its ports and registers are those
+of A1, and its port timing is that of releases 1.1 and 1.2. Every rule that
+this chapter gives for A1 holds for the derivative.
+
+``NUM_ENTRIES`` (N below) is the number of entries. It is a parameter of the
+top level and may lie from 32 to 48. N is 48 in releases 1.1 and 1.2 and in
+the 1 GHz grade, and 32 in the derivative.
+
 Queue positions
 ~~~~~~~~~~~~~~~
 
@@ -41,6 +47,9 @@ A position is 7 bits: an entry index in bits 5:0 (0 to N-1) and a wrap bit in
 bit 6. The position after {w, N-1} is {not w, 0}. The distance from position
 a to position b is ((b.w * N + b.index) - (a.w * N + a.index)) modulo 2N, so
 it runs from 0 to 2N-1. Chunks take consecutive positions in program order.
+
+At 32 entries an index runs from 0 to 31, so bit 5 of every position of the
+queue is 0, and a distance runs from 0 to 63.
 
 Ports
 -----
@@ -376,6 +385,19 @@ the tail, every chunk the search sees is older. Every distance from 0 to
 2N-1 reads as ahead of the head, because a live load's age is never behind
 it.
 
+An ``ld_age`` whose index lies from N to 63 is not a position of the queue,
+and the core never presents one (Rules for the core). At 32 entries the
+block answers an age outside the queue as follows.
+
+* If its wrap bit equals the head's wrap bit w, it counts as the position
+  after {w, N-1}, which is {not w, 0}. Every chunk that the search sees with
+  an index from the head's up to N-1 is older, and no other chunk is.
+* If its wrap bit differs from the head's, every chunk that the search sees
+  is older, as for an age beyond the tail.
+
+Lines already accepted by the L1D are older in both cases. The search is
+answered in the fifth cycle like any other and changes no entry.
+
 For each byte b with ``ld_mask[b]`` set, the candidates are the older chunks
 that the search sees with the same line address and ``enq_mask[b]`` set. The
 winner of byte b is the youngest candidate in queue order. Lines already
@@ -458,7 +480,8 @@ The core gives checkpoint tags in order and reuses a tag only after its
 checkpoint has been committed or squashed. A checkpoint holds at most 32
 chunks, which fits every accepted entry count, so the core opens a new
 checkpoint before the 33rd. Without that rule a checkpoint larger than the
-queue can never commit, and nothing drains.
+queue can never commit, and nothing drains. At 32 entries one checkpoint
+may hold every entry of the queue.
 
 Recovery
 --------
@@ -542,7 +565,8 @@ as at power-on, and for a register reset alone in mid-traffic, which the core
 need not see. A core reset alone leaves FWD_OFF as it was, so the core
 follows the rule after it as before it.
 
-Ages presented on ``ld_age`` lie at most 2N-1 positions ahead of the head.
+Ages presented on ``ld_age`` are positions of the queue, with an index from
+0 to N-1, and lie at most 2N-1 positions ahead of the head.
 Chunks that the block has not yet taken, offered or not, are the core's own
 concern: a search never sees a chunk that waits on ``enq_valid`` with
 ``enq_ready`` low, so the core holds a younger load or merges those bytes
@@ -633,7 +657,7 @@ same core edge, and the 16-cycle bound counts the setup cycle.
    * - 0x004
      - CONFIG
      - RO
-     - N
+     - N, 32 in the derivative
      - 7:0 entry count
    * - 0x008
      - GUARD
@@ -652,7 +676,7 @@ same core edge, and the 16-cycle bound counts the setup cycle.
      - see fields
      - 6:0 chunks in the queue, 14:8 committed lines not accepted, 17:16
        drain buffer lines in use, 24 cmt_drained, 25 FWD_OFF as the
-       searches take it (A1 only, 0 in A0)
+       searches take it (A1 and the derivative, 0 in A0)
    * - 0x014
      - CONTROL
      - RW

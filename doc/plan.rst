@@ -816,19 +816,315 @@ a new path needed delay. Neither did.
 Release 1.5: a 32-entry derivative
 ----------------------------------
 
-The derivative ``kvsq_e32`` is the 800 MHz block at 32 entries, the smallest
-count that the requirements accept, with the function of stepping A1, in an
-outline of its own from 48% utilization of its own synthesis. Releases 1.1
-and 1.2 and steppings A0 and A1 stay as they are.
+A derivative keeps the function and ports of a released block and takes
+another entry count and outline, laid out again by the release's scripts.
+Release 1.5 adds the derivative ``kvsq_e32``, whose level and sign-off
+configuration have that name. It is the 800 MHz block with the function of
+stepping A1 at 32 entries, the smallest count that the requirements accept,
+in an outline of its own from 48% utilization of its own synthesis. Its die
+is 18.3% smaller than release 1.1's, for a slot that does not need 48
+stores in flight. Releases 1.1 and 1.2 and steppings A0 and A1 are not
+changed, and ``make`` still rebuilds each of their final DEFs byte for
+byte.
+
+Targets
+~~~~~~~
+
+Every target of release 1.2 holds for the derivative, except where the
+table below gives another figure.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 30 42
+
+   * - target
+     - release 1.2
+     - derivative
+   * - entries (``NUM_ENTRIES``, read in CONFIG)
+     - 48
+     - 32
+   * - function
+     - release 1.2's
+     - A1's, where CONTROL resets to 0x1 and STATUS bit 25 reads FWD_OFF as
+       the searches take it
+   * - synthesized cells
+     - about 40,000, with 94,000 set for the size check
+     - about 30,400, with 60,800 set for the size check and the check's
+       ratio at 1.0
+   * - outline
+     - 254.394 x 65.340 um
+     - its own, from 48% utilization at the floorplan at about 4:1, with
+       the long edges north and south
+   * - pins
+     - release 1.1's
+     - release 1.1's sides and order, with 1,296 pins on the south edge,
+       152 of them below each slice
+   * - spare cells
+     - none
+     - by A0's rules, in groups of 8 to 12 cells with every register
+       within about 20 um of a group
+   * - forwarding latency
+     - 5 cycles, limit 6
+     - exactly 5 cycles
+
+The 1.25 ns clock, the clock uncertainty, the 5% OCV derate, the port
+budgets and the crossing bound are release 1.1's. The enqueue, search and
+drain rates stay at 100%, the static drop at most 3% a rail with 2 mW a
+bank, and SLVT cells at most 35% of all cells. The size check's ceiling is
+twice the planned size. A netlist left at 48 entries, such as release 1.2's
+of 40,171 cells, also stays under it, so the entry count is held through
+CONFIG and not through the cell count.
+
+Sources and entry count
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The derivative is built from A1's sources at 800 MHz. These are release
+1.2's patched copy (the release 1.1 sources with the patches of
+``eco/forward_off/``) with A1's RTL, reference-model and testbench patches
+of ``eco/a1/`` on top. ``make e32-src`` then applies the derivative's bench
+patch, ``derivative/e32/tb.patch``, and its entry-count patch,
+``derivative/e32/entries.patch``, and writes the copy under
+``build/derivative/e32/src`` with a design description of its own, which
+gives ``clk`` as 1.25 ns.
+
+Because the design description has no key for a parameter and the testbench
+may not override one, the entry count is set by a patch of the copy. It
+changes the default of ``NUM_ENTRIES`` from 48 to 32 in the top module and
+in the testbench, and nothing else in the RTL. Synthesis, equivalence, the
+testbench and the gate-level runs all read the copy through the derivative's
+design description. The workload run reads CONFIG and prints ``FIGURE
+config_entries N``, and the derivative's locked goal
+``bench_config_entries`` holds N to exactly 32, so a copy left at 48 fails
+the sign-off. ``make e32-src-48`` writes the same copy without the
+entry-count patch, on which that goal must fail.
+
+CONFIG reads 32. ``ld_age`` keeps its 7 bits, and the interface
+specification (Queue positions and Search) gives the ages that a 32-entry
+queue takes and what it does with the others. A checkpoint holds at most 32
+chunks, so at 32 entries one checkpoint may hold every entry.
+
+The released testbench ran at 32 entries only in its forwarding, enqueue
+and mix runs (``make bench-sizes``). Its recovery run needs up to 38
+entries in one round, the 32 chunks of one checkpoint followed by blocking
+and squashed chunks while nothing is committed, and at 32 entries it waits
+for ever on a full queue. Each of the twelve runs is therefore tried at 32
+entries on the locked testbench first. A run that cannot pass at 32 because
+of its own stimulus takes a bound derived from the reference model's entry
+count in the derivative's bench patch. Built at 48 entries, the patched
+testbench drives exactly the stimulus of the locked one, and its logs
+differ from the locked testbench's only in the added FIGURE line, for every
+run and seed.
+
+Size
+~~~~
+
+The first synthesis at 32 entries and 1.25 ns (run 39) gave 29,992 cells,
+7,558 of them registers, with 590 SLVT cells (2.0%), and synthesis's own
+estimate met the 1,250 ps period. The plan's estimate of about 30,400 took
+599 cells an entry, the step between the first syntheses at 40 and 48
+entries. The count lies 408 cells (1.3%) below it, which is within what one
+synthesis differs from the next, so the planned size of about 30,400 cells
+and the ceiling of 60,800 stand.
+
+Memories
+~~~~~~~~
+
+The derivative keeps the eight ``fakeregfile_64x64`` banks, one a column of
+8 bytes, and uses rows 0 to 31 of each, with the top address bit of every
+bank constant 0. The kit has no 1R1W macro of 32 words of 64 bits. A column
+would take two of the 46-bit ``fakeregfile_32x46`` and leave 28 bits
+unused. The IR analysis keeps 2 mW a bank.
 
 Outline
 ~~~~~~~
 
-The first synthesis at 32 entries and 1.25 ns (run 39) gave 29,992 cells,
-4,348.8 um2 of them without the banks, against the estimate of about
-30,400. With 1,872.6 um2 of banks at 48% and 4:1, the floorplan derives a
-core of 227.502 x 56.970 um (211 rows of 4,213 sites) and a die of
-229.662 x 59.130 um (13,579.9 um2), an aspect ratio of 3.99. This outline is
-fixed from that synthesis on. The floorplan stops on any other die, the
-floorplan and scan check holds the die to it, and the derivative's sign-off
-configuration holds ``die_area_um2`` to it as a goal.
+The first synthesis has 4,348.8 um2 of cells and 1,872.6 um2 of banks. At
+48% utilization and 4:1, the floorplan derives from them a core of 227.502 x
+56.970 um (211 rows of 4,213 sites) and a die of 229.662 x 59.130 um
+(13,579.9 um2), an aspect ratio of 3.99 (run 39). The die is 18.3% smaller
+than release 1.1's 16,622.1 um2. The outline is fixed from that synthesis
+on. The floorplan stops on any other die, the floorplan and scan check
+holds the placed die to it, and the derivative's sign-off configuration
+holds ``die_area_um2`` to it as a goal.
+
+Floorplan
+~~~~~~~~~
+
+The floorplan has the structure of release 1.1. The slice and central
+widths, the bank places, keep-outs and pin spans and the spare grid come
+from the derivative's own netlist and die through the queries of release 1.1
+and A0, and the taps and straps are laid on its own core at release 1.1's
+pitches. No figure is taken over from release 1.1's floorplan. The banks
+keep their 1,872.6 um2 in the slices while the logic shrinks, and the slices
+therefore take a larger share of the core while the central region narrows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - floorplan
+     - release 1.1 (run 19)
+     - derivative (run 39)
+   * - slice width
+     - 24.462 um, 77.7% of the cell and macro area in slices
+     - 22.950 um, 80.8%
+   * - central region
+     - 56.538 um
+     - 43.902 um, 92.880 to 136.782 um
+   * - bank row
+     - y = 19.440 um
+     - y = 15.120 um, R0, the banks at x = 13.500, 36.450, 59.184,
+       82.350, 148.770, 172.152, 195.102 and 218.052 um
+   * - tap cells
+     - 2,653
+     - 2,407
+   * - north pins of a slice
+     - 72 on 22.46 um, 0.312 um apart
+     - 72 on 20.95 um, 0.291 um apart
+   * - south pins of a slice
+     - 152 on 22.46 um, 0.148 um apart
+     - 152 on 20.95 um, 0.138 um apart
+   * - central north pins
+     - 46 in two spans of 23 beside ``clk``, 1.142 um apart
+     - the same, 0.867 um apart
+   * - central south pins
+     - 80, 0.682 um apart
+     - 80, 0.524 um apart
+   * - west pins (M4)
+     - 17 core-clock control pins above mid-height, 1.741 um apart, and
+       83 register pins below, 0.357 um apart
+     - the same, 1.558 and 0.319 um apart
+   * - east pins (M4)
+     - 18 scan inputs, 0.763 um apart, and 17 scan outputs, 0.899 um
+       apart
+     - the same, 0.658 and 0.645 um apart
+
+The north and south pins alternate between M3 and M5 as in release 1.1. The
+152 south pins of a slice are those of ``fwd_data``, ``fwd_hit``,
+``drn_data``, ``drn_mask`` and ``ld_mask`` for the slice's 8 bytes. They lie
+about 7% closer than in release 1.1, at the edge where the requirements
+already expect congestion.
+
+Spare cells
+~~~~~~~~~~~
+
+Spare cells follow A0's rules, with the same masters chosen by query, the
+same group of nine cells and a tie, and a flop on ``apb_clk`` in the four
+groups nearest the ``apb_clk`` registers. The spare stage takes the slice
+and central columns from the floorplan's placement regions, which it reads
+from the floorplan's DEF because placement drops them after its first
+pass. Since it no longer reads the grade's frozen slice width, it serves a
+derived floorplan as well as a frozen one, and A0's final DEF stays byte
+for byte as in release 1.4.
+
+Each slice has two groups in the band south of the bank row and two in the
+band north of it, 11.475 um apart at a quarter and three quarters of the
+slice width, and one in the bank row beside its bank. The central region
+takes four columns, 10.976 um apart, in all three bands. The bands lie at
+7.560, 29.120 and 51.125 um. That gives 52 groups, 40 in the slices and 12
+in the central region, with 472 spare cells and 52 ties, 524 in all (run
+40). The 20 um reach, not a share of the cells, sets the count, and the
+spare cells are expected at about 1.5% of the final cells, within the band
+of 0.5 to 2.0% that the floorplan and scan check allows.
+
+Layout and settings
+~~~~~~~~~~~~~~~~~~~
+
+``make`` builds the derivative in ``build/derivative/e32``
+(``derivative/e32/e32.mk``): synthesis at 1.25 ns with release 1.1's
+constraints, scan, the floorplan, the spare stage, placement, the clock
+tree, routing, the ECO stages and GDS. The layout scripts are release
+1.1's. The settings in which the derivative differs are in
+``flow/grade_e32.tcl``, which is read over ``flow/settings.tcl``. Every
+other figure of the layout is derived by the same queries as in release
+1.1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 22 24 32
+
+   * - setting
+     - release 1.1
+     - derivative
+     - reason
+   * - die (``FROZEN_DIE``)
+     - 254.394 x 65.340 um
+     - 229.662 x 59.130 um
+     - The floorplan derives the core from 48% utilization of the
+       derivative's first synthesis and stops on any other die, which holds
+       the outline from run 39 on.
+   * - spare stage (``SPARE_CELLS``)
+     - not set
+     - 1
+     - The derivative carries spare cells by A0's rules.
+   * - spare masters (``SPARE_GATE_CLASSES``, ``SPARE_FLOP``,
+       ``SPARE_TIE``)
+     - not set
+     - A0's eight gate classes, ``SDFHx1_ASAP7_75t_L`` and
+       ``TIELOx1_ASAP7_75t_L``
+     - Each group holds what a late change of this logic most often needs.
+   * - spare columns a slice (``SPARE_SLICE_COLUMNS``)
+     - not set
+     - 2
+     - The derived slice of 22.950 um is close to A0's 24.462 um, and A0's
+       two columns a slice serve it.
+   * - spare flops on ``apb_clk`` (``SPARE_REGISTER_FLOPS``)
+     - not set
+     - 4
+     - The register domain has a spare flop near its registers, as in A0.
+   * - spare reach (``SPARE_REACH``)
+     - not set
+     - 20 um
+     - A0's largest distance from a register to its nearest group.
+
+The derivative does not set the grade's frozen slice width, and the
+floorplan derives the slice width from the slices' share of its own cell
+area. Its constraints and the setup margin of its routed repair are
+release 1.1's. Its configuration, ``signoff/kvsq_e32.toml``, has no frozen
+table, because the layout is new, and holds the die area as a goal.
+
+Placement
+~~~~~~~~~
+
+Just after the spare stage, the worst setup path at SS runs from
+``scan_en`` (500 ps of external delay) straight to the SE pins of the 56
+spare flops, 57 loads of 182.3 fF with a slew of 1,211 ps, at -140.2 ps
+(run 40). The stage joins the spare flops to the port's net before repair
+has buffered it, and the repair stage then builds the ``scan_en`` tree, after
+which setup reads +168.4 ps. The functional sign-off holds ``scan_en`` low,
+and the flow times it so that repair buffers it.
+
+After detailed placement, setup at SS with scan, clock gates, OCV and
+uncertainty and ideal clocks reads +163.2 ps, on the path from
+``u_enq.write_valid`` to ``u_enq.squash_count[3]``, where release 1.1 read
++100.8 ps at the same point (run 40). The global-route estimate at
+placement puts 0% of the die above 100% of what detailed routing fills with
+ease. Its tightest area, in the central region near the north edge, asks
+for 104%.
+
+Risks
+~~~~~
+
+* The slices hold 80.8% of the cell and macro area, against 77.7% in
+  release 1.1, because the banks do not shrink with the logic. The central
+  region narrows from 56.538 to 43.902 um under the same 46 north and 80
+  south pins.
+* The south pins of a slice are about 7% denser than in release 1.1. The
+  pin spans and the global-route overflow at the south edge and at the bank
+  row are judged before any detailed route.
+* Timing at 800 MHz should be easier than in release 1.1, since the search
+  covers fewer entries, and the placed slack bears that out.
+
+Verification
+~~~~~~~~~~~~
+
+The locked testbench, with A1's patches and the derivative's bench patch,
+runs at 32 entries and 1.25 ns: every case, the workload's latency, rate and
+entry-count goals, and a full queue held by one checkpoint. Coverage and
+mutants run at 32 entries. The message models are not changed, because they
+run at the smallest size at which requests collide, which the entry count
+does not set. The twelve runs at 32 entries before and after the bench
+patch, and the patched testbench's logs at 48 entries against the locked
+testbench's, are recorded. ``make signoff`` signs off ``kvsq``,
+``kvsq_forward_off``, ``kvsq_1ghz`` (A0), ``kvsq_1ghz_a1`` and ``kvsq_e32``,
+with the project's own checks on each layout.
