@@ -13,3 +13,8 @@ set SPARE_TIE TIELOx1_ASAP7_75t_L
 set SPARE_SLICE_COLUMNS 2
 set SPARE_REGISTER_FLOPS 4
 set SPARE_REACH 20
+
+# The first routed layout put an M7 jog of a signal net above a strap's end
+# in the north margin, where the abstract leaves the strap's column open for
+# the chip's own strap, so M7 is kept free there.
+set PDN_M7_MARGIN_KEEPOUT 1

@@ -120,6 +120,34 @@ add_pdn_connect -grid bank -layers {M6 M7} -cut_pitch $PDN_CUT_PITCH
 # rule needs.
 pdngen -skip_trim -failed_via_report $REPORTS_DIR/2_pdn_failed_vias.rpt
 
+# M7 keep-outs in the margins
+# The chip's M7 straps meet each strap of the block across the margin
+# between the die edge and the strap's end, and the abstract leaves that
+# column open. Where the settings ask for it, the router is kept off M7
+# there, by the strap's width and the spacing that width needs on each side.
+set margin_keepouts 0
+if {[info exists PDN_M7_MARGIN_KEEPOUT] && $PDN_M7_MARGIN_KEEPOUT} {
+    set die [$block getDieArea]
+    foreach name {VDD VSS} {
+        foreach swire [[$block findNet $name] getSWires] {
+            foreach box [$swire getWires] {
+                if {[$box isVia] || [$box getTechLayer] ne $m7 || [$box getDX] != $m7_width} {
+                    continue
+                }
+                set clearance [$m7 getSpacing $m7_width]
+                set x0 [expr {[$box xMin] - $clearance}]
+                set x1 [expr {[$box xMax] + $clearance}]
+                foreach {y0 y1} [list [$die yMin] [$box yMin] [$box yMax] [$die yMax]] {
+                    if {$y1 > $y0} {
+                        odb::dbObstruction_create $block $m7 $x0 $y0 $x1 $y1
+                        incr margin_keepouts
+                    }
+                }
+            }
+        }
+    }
+}
+
 # share of the signal track length that the straps take
 # A track is lost along a strap where a minimum-width wire on it would break
 # the spacing to the strap, which grows with the strap's width.
@@ -171,6 +199,9 @@ foreach {layer widths pitch} [list M6 [list $PDN_M6_LINE_WIDTH $PDN_BANK_M6_WIDT
     lassign [track_share $layer $widths] shapes total share
     lappend lines [format "%-9s %4d shapes %s um wide, pairs at %.3f um, %.1f %% of %d tracks taken" \
         $layer $shapes [join $widths /] $pitch $share $total]
+}
+if {$margin_keepouts} {
+    lappend lines [format "M7 keep-outs %d in the margins beyond the strap ends" $margin_keepouts]
 }
 set broken {}
 foreach net {VDD VSS} {
