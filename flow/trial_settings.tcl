@@ -17,3 +17,7 @@ set TRIAL_PLACE_DENSITY 0.5
 # timing
 set TRIAL_SDC [expr {[info exists ::env(TRIAL_SDC)] ? $::env(TRIAL_SDC) : "constraints/trial_top.sdc"}]
 set TRIAL_CORNERS {slow SS typical TT fast FF}
+
+# width of the band around the block in which no via is dropped, in um;
+# M4's end-of-line keep-out reaches 0.048 um back from a wire end
+set TRIAL_PIN_ACCESS_BAND 0.144

@@ -255,6 +255,29 @@ if {$placement_faults} {
 }
 step_done placement
 
+# pin access band
+# A wire that ends outside the block within its layer's end-of-line
+# keep-out of the outline reaches the obstructions that flank each pin.
+# No via is dropped in a band around the block, so every pin is reached by
+# a wire of its own layer that crosses the whole band.
+set band [dbu $TRIAL_PIN_ACCESS_BAND]
+set block_x0 $margin_x
+set block_y0 $margin_y
+set block_x1 [expr {$margin_x + $block_width}]
+set block_y1 [expr {$margin_y + $block_height}]
+set cut_layers {}
+foreach layer [[[ord::get_db] getTech] getLayers] {
+    if {[$layer getType] eq "CUT" && [regexp {^V[1-9]$} [$layer getName]]} {
+        lappend cut_layers $layer
+    }
+}
+foreach layer $cut_layers {
+    odb::dbObstruction_create $block $layer [expr {$block_x0 - $band}] $block_y0 $block_x0 $block_y1
+    odb::dbObstruction_create $block $layer $block_x1 $block_y0 [expr {$block_x1 + $band}] $block_y1
+    odb::dbObstruction_create $block $layer [expr {$block_x0 - $band}] [expr {$block_y0 - $band}] [expr {$block_x1 + $band}] $block_y0
+    odb::dbObstruction_create $block $layer [expr {$block_x0 - $band}] $block_y1 [expr {$block_x1 + $band}] [expr {$block_y1 + $band}]
+}
+
 # global route on M2 to M7
 set_routing_layers -signal $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER
 foreach {layers adjustment} $GRT_LAYER_ADJUSTMENTS {
