@@ -24,6 +24,7 @@ include eco/a1/model.mk
 include grade/1ghz/grade.mk
 include eco/a1/a1.mk
 include derivative/e32/e32.mk
+include derivative/e32/bench.mk
 include runs/images.mk
 include tools/a1.mk
 
