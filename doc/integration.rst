@@ -1067,3 +1067,250 @@ Leakage is 1.12 mW of the total. The static drop is 1.07% of the supply,
 7.51 mV in A0 and 7.50 mV in A1, against 1.01% in release 1.1 with the same
 grid. It is below the 2.4% at which the M6 strap pitch would be derived
 again.
+
+32-entry derivative
+-------------------
+
+The derivative ``kvsq_e32`` of release 1.5 has A1's function at 32 entries
+and runs ``clk`` at 1.25 ns and ``apb_clk`` at 10 ns, with the port budgets
+of release 1.1. It has the ports, pin order and edges of release 1.1 in an
+outline of its own, about 18% smaller, so it takes a slot of its own and not
+that of the 48-entry block. Its own layout rests on the same scripts. The
+figures below are from its final layout and its sign-off, run 45 in the run
+records. Its views are written by ``make e32-views`` to
+``build/derivative/e32/views``, with the file names of the Views section.
+CONFIG reads 32, and the core follows A1's rule for FWD_OFF after every
+register reset (the interface specification, Rules for the core).
+
+Outline and pins
+~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - item
+     - value
+   * - outline (LEF ``SIZE``)
+     - 229.662 x 59.130 um, origin at the lower left corner
+   * - core
+     - 227.502 x 56.970 um, 1.08 um inside the outline on every side
+   * - rows
+     - 211 rows of 4,213 ``asap7sc7p5t`` sites, the first at y = 1.08 um
+   * - slices and central region
+     - slices of 22.950 um, the central region from x = 92.880 to
+       136.782 um
+   * - banks
+     - one row at y = 15.120 um, R0, one in each slice
+   * - class and orientation
+     - ``CLASS BLOCK``, no ``SYMMETRY``, R0 only
+
+The pins keep release 1.1's edges, layers and order, and lie on spans of
+their own, in um along the edge from the lower left corner. Within each
+span the pins are spread evenly in the order that the Pins section gives,
+alternating between M3 and M5 on the north and south edges.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 16 30 24
+
+   * - pins
+     - count
+     - span
+     - spacing
+   * - north, slice c (``enq_data``, ``enq_mask`` of bytes 8c to 8c+7)
+     - 72 each
+     - 2.080 + 22.950 c to 23.030 + 22.950 c for c = 0 to 3; 137.782 +
+       22.950 (c - 4) to 158.732 + 22.950 (c - 4) for c = 4 to 7
+     - 0.291 um
+   * - south, slice c (forward, drain and ``ld_mask`` bits of bytes 8c
+       to 8c+7)
+     - 152 each
+     - as north
+     - 0.138 um
+   * - north, central, either side of ``clk``
+     - 23 and 23
+     - 93.880 to 113.831, 115.831 to 135.782
+     - 0.867 um
+   * - south, central
+     - 80
+     - 93.880 to 135.782
+     - 0.524 um
+   * - west, commit, recovery and ``rst_n``
+     - 17
+     - 30.565 to 57.050
+     - 1.558 um
+   * - west, register port, ``apb_clk`` and ``apb_rst_n``
+     - 83
+     - 2.080 to 28.565
+     - 0.319 um
+   * - east, ``scan_en`` and ``scan_in``
+     - 18
+     - 45.200 to 57.050
+     - 0.658 um
+   * - east, ``scan_out``
+     - 17
+     - 2.080 to 13.040
+     - 0.645 um
+
+The exact position of every pin is in the abstract,
+``build/derivative/e32/views/kvsq.lef``. The south pins of a slice are
+about 7% closer than in release 1.1.
+
+The supply pins are 36 VDD and 35 VSS straps on M7, 0.288 um wide at a
+6.4 um pitch, VDD from x = 4.304 to 228.304 um and VSS from 4.752 to
+222.352 um, each from about 1.07 um inside the south edge to about 1.07 um
+inside the north edge. The margins beyond the strap ends hold no M7 of the
+block in the strap columns, which the layout keeps free by M7 keep-outs
+there and the views check holds.
+
+Port budgets and accepted delays
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The budgets are release 1.1's. The accepted delay is the budget plus the
+lower of the sign-off's and the views' worst setup slack of the interface
+at SS, as ``flow/port_slack.py`` gives it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 14 16 16 20
+
+   * - interface
+     - budget
+     - slack, sign-off
+     - slack, views
+     - accepted delay
+   * - enqueue inputs (north)
+     - 500 ps
+     - 362.3 ps
+     - 296.6 ps
+     - 796 ps
+   * - ``enq_ready`` (north)
+     - 500 ps
+     - 560.5 ps
+     - 527.7 ps
+     - 1,027 ps
+   * - search inputs (south)
+     - 560 ps
+     - 461.9 ps
+     - 460.8 ps
+     - 1,020 ps
+   * - forward outputs (south)
+     - 625 ps
+     - 413.6 ps
+     - 388.2 ps
+     - 1,013 ps
+   * - ``drn_ready`` (south)
+     - 500 ps
+     - 301.3 ps
+     - 216.1 ps
+     - 716 ps
+   * - drain outputs (south)
+     - 500 ps
+     - 528.1 ps
+     - 492.8 ps
+     - 992 ps
+   * - commit and recovery inputs (west)
+     - 680 ps
+     - 175.7 ps
+     - 172.4 ps
+     - 852 ps
+   * - ``cmt_drained`` (west)
+     - 680 ps
+     - 296.6 ps
+     - 253.2 ps
+     - 933 ps
+   * - register port inputs (west)
+     - 4.0 ns
+     - 5,512.0 ps
+     - 5,506.3 ps
+     - 9.5 ns
+   * - register port outputs (west)
+     - 4.0 ns
+     - 5,756.9 ps
+     - 5,748.5 ps
+     - 9.7 ns
+
+An accepted delay above the period means only that the port's own path is
+short. The crossings, resets and exceptions are release 1.2's with A1's two
+register paths, which are timed within their domains.
+
+Slack, power and drop
+~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 25 25 25
+
+   * - mode
+     - corner
+     - setup
+     - hold
+   * - functional
+     - slow
+     - 166.9 ps
+     - 13.9 ps
+   * - functional
+     - typical
+     - 278.7 ps
+     - 10.0 ps
+   * - functional
+     - fast
+     - 335.4 ps
+     - 4.8 ps
+   * - shift
+     - slow
+     - 833.5 ps
+     - 13.9 ps
+   * - shift
+     - typical
+     - 958.8 ps
+     - 10.0 ps
+   * - shift
+     - fast
+     - 1,024.7 ps
+     - 4.8 ps
+
+The ``clk`` tree reaches the registers in 221 to 262 ps at SS (mean
+243.2 ps, a spread of 40.5 ps) and 135 to 156 ps at FF, and the banks
+54.8 ps before the register mean at SS (``make e32-clock-table``).
+
+The sustained workload runs 25.65 us at 1.25 ns for 1,618 nJ at the
+typical corner, with FWD_OFF cleared first. Each bank is taken at its
+Liberty power plus 2 mW, so the bank figure and the total are estimates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - group
+     - power
+     - share
+   * - banks (estimate)
+     - 51.64 mW
+     - 81.9%
+   * - registers
+     - 4.99 mW
+     - 7.9%
+   * - logic
+     - 2.99 mW
+     - 4.7%
+   * - clock tree and gates
+     - 3.44 mW
+     - 5.5%
+   * - total
+     - 63.07 mW
+     -
+
+Leakage is 1.09 mW of the total. The static drop is 0.93% of the supply
+(6.52 mV), within the 3% a rail.
+
+Spare cells
+~~~~~~~~~~~
+
+The derivative carries 52 groups of spare cells by A0's rules, 40 in the
+slices (two in each band beside the bank row and one beside the bank) and
+12 in the central region, 472 cells and 52 ties in all, 1.36% of the final
+layout's cells. Every register lies within 16.3 um of a group after
+placement. The masters, the flops in the chains and the method of a
+metal-only change are those of A0 (the section Spare cells above).

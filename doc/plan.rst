@@ -1023,9 +1023,11 @@ slice width, and one in the bank row beside its bank. The central region
 takes four columns, 10.976 um apart, in all three bands. The bands lie at
 7.560, 29.120 and 51.125 um. That gives 52 groups, 40 in the slices and 12
 in the central region, with 472 spare cells and 52 ties, 524 in all (run
-40). The 20 um reach, not a share of the cells, sets the count, and the
-spare cells are expected at about 1.5% of the final cells, within the band
-of 0.5 to 2.0% that the floorplan and scan check allows.
+40). The 20 um reach, not a share of the cells, sets the count. The spare
+cells and ties are 1.62% of the placed cells, within the band of 0.5 to
+2.0% that the floorplan and scan check allows, and 1.36% of the 38,505
+cells of the final layout (run 45), against about 1.5% estimated. Every
+register lies within 16.3 um of a group after placement.
 
 Layout and settings
 ~~~~~~~~~~~~~~~~~~~
@@ -1100,7 +1102,10 @@ uncertainty and ideal clocks reads +163.2 ps, on the path from
 +100.8 ps at the same point (run 40). The global-route estimate at
 placement puts 0% of the die above 100% of what detailed routing fills with
 ease. Its tightest area, in the central region near the north edge, asks
-for 104%.
+for 104%. The global route itself left 4 gcell edges one track over after
+its repair, none at the south edge, and a congestion map of the placed
+layout reads the south edge as release 1.1's (run 43), so the denser pin
+spans cost nothing there.
 
 Risks
 ~~~~~

@@ -15,7 +15,9 @@ pending list that c93d759 then took in. Runs 28 and 29 ran on the working
 copies that 2517f4e to 67f153f took in, and run 30 on those that led to
 569fe16. Run 34 ran on the working copies that 2c7bc5b to 69faa53 took in,
 and run 35 on those of f7329f5 to 743a8ed, with the bench fix of its
-gate-level miss in the commits after them.
+gate-level miss in the commits after them. Runs 39 to 45 ran on the working
+copies that the named commits took in, run 44's layout fixes in 3cf264c and
+c3f6d47.
 
 .. list-table::
    :header-rows: 1
@@ -411,3 +413,73 @@ gate-level miss in the commits after them.
      - 0
      - pass
      - 7,246.7, 7,246.7, 7,096.8 (cells)
+   * - 39
+     - derivative, first synthesis at 32 entries and its outline
+     - 9687e49
+     - synthesis, floorplan
+     - +0 (estimate)
+     - 0
+     - n/a
+     - n/a
+     - n/a
+     - 4,348.8 (cells)
+   * - 40
+     - derivative, placement with 52 spare groups
+     - 5bf3f99
+     - detailed placement
+     - +163.2
+     - 0
+     - -8.2
+     - none estimated
+     - n/a
+     - 7,089
+   * - 41
+     - derivative, bench at 32 entries before and after its patch, coverage and mutants, the patch at 48
+     - 100a0ef
+     - bench, coverage, mutants
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - 42
+     - A0 and release 1.1 with the spare stage reading the regions
+     - 5bf3f99
+     - final DEF, unchanged
+     - +31.8, +130.7
+     - 0
+     - +6.0, +5.9
+     - n/a
+     - n/a
+     - n/a
+   * - 43
+     - derivative, global route and congestion map beside release 1.1
+     - 6898466
+     - global route
+     - +132.8
+     - 0
+     - +5.0
+     - 4 edges, 1 track each
+     - n/a
+     - 7,463
+   * - 44
+     - derivative, first routed layout, sign-off, views and drc seeds
+     - 959ab97
+     - sign-off, failed bench, goals, crossings and record; views and trial fixed
+     - +166.9
+     - 0
+     - +4.8
+     - 0
+     - pass, 0
+     - 5,520.6 (cells)
+   * - 45
+     - derivative, sign-off with the bench patch and its record
+     - 100a0ef
+     - sign-off
+     - +166.9
+     - 0
+     - +4.8
+     - 0
+     - pass
+     - 5,520.6 (cells)

@@ -50,6 +50,24 @@ kvsq_1ghz_a1,setup_slack_ns,0.031826
 kvsq_1ghz_a1,synth_cells,40497
 kvsq_1ghz_a1,timed_endpoints,52611
 kvsq_1ghz_a1,wire_length_um,353183
+kvsq_e32,bench_config_entries,32
+kvsq_e32,bench_drain_rate_pct,100
+kvsq_e32,bench_enq_rate_pct,100
+kvsq_e32,bench_fwd_latency_cycles,5
+kvsq_e32,bench_search_rate_pct,100
+kvsq_e32,cell_area_um2,5520.59
+kvsq_e32,core_area_um2,12960.8
+kvsq_e32,die_area_um2,13579.9
+kvsq_e32,excepted_endpoints,348
+kvsq_e32,exceptions,14
+kvsq_e32,hold_slack_ns,0.004838
+kvsq_e32,max_delays_ns,1.25
+kvsq_e32,period_ns,1.25
+kvsq_e32,power_mw,63.0717
+kvsq_e32,setup_slack_ns,0.166933
+kvsq_e32,synth_cells,29984
+kvsq_e32,timed_endpoints,42634
+kvsq_e32,wire_length_um,256507
 kvsq_forward_off,bench_drain_rate_pct,100
 kvsq_forward_off,bench_enq_rate_pct,100
 kvsq_forward_off,bench_fwd_latency_cycles,5
