@@ -1,9 +1,10 @@
 Known limitations
 =================
 
-Kirtle-VSQ is signed off on four levels: ``kvsq`` (release 1.1),
-``kvsq_forward_off`` (release 1.2) and the two steppings of the 1 GHz
-grade, ``kvsq_1ghz`` (A0) and ``kvsq_1ghz_a1`` (A1). No level has anything
+Kirtle-VSQ is signed off on five levels: ``kvsq`` (release 1.1),
+``kvsq_forward_off`` (release 1.2), the two steppings of the 1 GHz grade,
+``kvsq_1ghz`` (A0) and ``kvsq_1ghz_a1`` (A1), and the 32-entry derivative
+``kvsq_e32`` (release 1.5). No level has anything
 open in its sign-off. This chapter lists what stays estimated, held by a
 rule of the flow, or unchecked on those levels. Runs are numbered as in the
 run records.
@@ -13,12 +14,13 @@ Every level
 
 The bank macro ``fakeregfile_64x64`` has a typical view only. The timing of
 paths through a bank, the banks' power and the static IR drop are therefore
-estimates in both grades.
+estimates in both grades and in the derivative.
 
 The drc check of the sign-off reads 37 of the die's 182 windows in a run,
-drawn by its seed. Further seeds read the GDS of release 1.2, A0 and A1
-with no marker, and the table gives the windows that no run read. Windows
-are 9.784 x 9.334 um and are named by column and row from the south-west.
+drawn by its seed, and 36 of the derivative's 138. Further seeds read the
+GDS of release 1.2, A0, A1 and the derivative with no marker, and the table
+gives the windows that no run read. Windows are about 9.8 x 9.3 um and are
+named by column and row from the south-west.
 Most of the unread ones lie over a bank, which the check reads as a black
 box, and the draw seldom picks such windows. The windows each run read are
 listed in ``runs/drc_windows.tsv``.
@@ -29,12 +31,15 @@ level          windows read  seed runs      windows never read
 release 1.2    176 of 182    52, run 31     4,4 9,3 25,2 25,3 25,4 25,6
 A0             175 of 182    19, run 36     those of release 1.2, and 9,2
 A1             175 of 182    19, run 36     those of release 1.2, and 9,2
+derivative     132 of 138    22, run 44     6,2 6,3 15,2 17,2 17,3 22,4
 =============  ============  =============  ===================================
 
 Two mutants of the lower removal scan survive in every level, so 29 of 30
 and 19 of 20 mutants are caught. Each changes ``removed`` only when at least
 42 uncommitted chunks carry the tag committed at the recovery edge. The
-limit of 32 chunks a checkpoint rules that case out.
+limit of 32 chunks a checkpoint rules that case out. At 32 entries the
+draw differs, and all 30 and 20 of the derivative's mutants are caught
+(run 41).
 
 The scan enables of the ``apb_clk`` domain are held high in the shift mode,
 because a path from ``clk`` into them would be a crossing longer than the
@@ -50,10 +55,12 @@ layout                hold cells  for input delay  for bank hold    run
 releases 1.1 and 1.2  2,175       1,210            413              19 and 23
 release 1.3's grade   2,031       1,186            455              32
 A0 and A1             2,193       1,320            448              34
+derivative            1,997       1,158            429              45
 ====================  ==========  ===============  ===============  =========
 
-The netlists of both grades were simulated without delays. The FWD_OFF
-window of release 1.2 and the grade was run in the bench at RTL only.
+The netlists of both grades and of the derivative were simulated without
+delays. The FWD_OFF window of release 1.2, the grade and the derivative was
+run in the bench at RTL only.
 
 Release 1.2
 -----------
@@ -120,6 +127,36 @@ not exercised.
 The A1 message model adds to release 1.2's only the register reset and its
 variant where the core ignores it. It leaves out runahead and the store mask
 of column 1 to stay under five minutes (``make model-a1``).
+
+32-entry derivative
+-------------------
+
+At 32 entries an ``ld_age`` whose index lies from 32 to 63 is not a
+position of the queue. The interface specification gives the block's
+answer to such an age from the RTL's compare, and the core never presents
+one, so the bench does not present one either and that answer is not
+exercised.
+
+The derivative's bench patch bounds the wrapped commit runs of the recovery
+run to 26 chunks at 32 entries, so that blocking and squashed chunks fit.
+Longer wrapped runs at 32 entries are built only by the sweep that the
+patch adds below 34 entries, with at most one blocking and one squashed
+chunk behind the run (run 41).
+
+The crossing check passes the derivative's shift mode with no entry for the
+held request word. The check spreads the case-analysis values over the
+``scan_en`` nets as in the grade, so that clean result is no evidence that
+the word is qualified in the shift mode. The functional mode verifies it.
+
+The congestion map that judged the south edge and the bank row before
+detailed routing comes from the open router's global route of the placed
+DEF, with the flow's layers and adjustments, since the flow's own database
+cannot be read there. The flow's own global route gives only the edges over
+capacity, 4 after its repair (run 43).
+
+The message models were not run for the derivative, because they run at the
+smallest size at which requests collide, which the entry count does not
+set.
 
 Views and integration
 ---------------------
