@@ -484,7 +484,7 @@ was reviewed once by the same method as release 1.4. It gave DV-1 to DV-5.
 Run 39 is the derivative's first synthesis and floorplan, run 40 its
 placement with spare cells, run 41 its testbench, coverage and mutants at
 32 entries with the comparisons at 48, run 42 A0's rebuild against release
-1.4, run 43 the derivative's global route and run 44 its sign-off.
+1.4, run 43 the derivative's global route and run 45 its sign-off.
 
 .. list-table::
    :header-rows: 1
@@ -508,7 +508,7 @@ placement with spare cells, run 41 its testbench, coverage and mutants at
        the copy, in the top module and the testbench. The workload run
        prints ``FIGURE config_entries N`` from CONFIG, and the locked goal
        ``bench_config_entries`` holds N to exactly 32.
-     - The sign-off of ``kvsq_e32`` with the goal (run 44); the same
+     - The sign-off of ``kvsq_e32`` with the goal (run 45); the same
        configuration pointed once at the 48-entry copy, which fails the
        goal (run 41)
    * - DV-2
@@ -559,4 +559,4 @@ placement with spare cells, run 41 its testbench, coverage and mutants at
        share, sets the count.
      - The spare report (run 40, 52 groups, 472 spare cells and 52 ties);
        the spare items of the floorplan and scan check on the derivative
-       (run 44)
+       (run 45)
