@@ -218,7 +218,7 @@ DRC_SEED_CORES ?= 3
 DRC_SEED_RUNS := $(addprefix build/signoff/drc-seed-,$(DRC_SEEDS))
 DRC_GRADE_RUNS := $(addprefix build/signoff/grade-drc-seed-,$(DRC_GRADE_SEEDS))
 DRC_A1_RUNS := $(addprefix build/signoff/a1-drc-seed-,$(DRC_GRADE_SEEDS))
-DRC_E32_SEEDS := $(DRC_GRADE_SEEDS)
+DRC_E32_SEEDS := $(DRC_GRADE_SEEDS) 4 6 7
 DRC_E32_RUNS := $(addprefix build/signoff/e32-drc-seed-,$(DRC_E32_SEEDS))
 
 .PHONY: drc-seeds drc-windows-bad
@@ -246,7 +246,7 @@ drc-seeds: $(DRC_SEED_RUNS) $(DRC_GRADE_RUNS) $(DRC_A1_RUNS) $(DRC_E32_RUNS)
 		full=build/signoff/$(basename $(notdir $(GRADE_CONFIG))) $(foreach seed,$(DRC_GRADE_SEEDS),seed$(seed)=build/signoff/grade-drc-seed-$(seed)) || status=1; \
 	$(KLAYOUT_PYTHON) checks/drc_windows.py --layout grade_1ghz_a1 --append --def $(A1_PNR)/final.def --out runs/drc_windows.tsv \
 		full=build/signoff/$(basename $(notdir $(A1_CONFIG))) $(foreach seed,$(DRC_GRADE_SEEDS),seed$(seed)=build/signoff/a1-drc-seed-$(seed)) || status=1; \
-	$(KLAYOUT_PYTHON) checks/drc_windows.py --layout e32 --append --def $(E32_PNR)/final.def --out runs/drc_windows.tsv \
+	$(KLAYOUT_PYTHON) checks/drc_windows.py --layout derivative_e32 --append --def $(E32_PNR)/final.def --out runs/drc_windows.tsv \
 		full=build/signoff/$(basename $(notdir $(E32_CONFIG))) $(foreach seed,$(DRC_E32_SEEDS),seed$(seed)=build/signoff/e32-drc-seed-$(seed)) || status=1; \
 	exit $$status
 
