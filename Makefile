@@ -85,9 +85,11 @@ ci-grade: grade-pnr
 	$(MAKE) floorplan-check floorplan-check-bad $(GRADE_PNR_VARS) PNR_BAD=$(GRADE_TESTS)/floorplan_bad
 	signoff run $(GRADE_CONFIG) --early $(GRADE_PNR)/7_detail_place.def -j $(SIGNOFF_CORES) --out build/signoff/ci-early-grade
 
-# the derivative through placement with its spare cells, its floorplan and
-# scan check with the wrong copies, and its early sign-off on the placed DEF
+# the derivative through placement with its spare cells, its placed netlist
+# against its RTL, its floorplan and scan check with the wrong copies, and
+# its early sign-off on the placed DEF
 ci-e32: e32-pnr
+	$(MAKE) e32-equiv
 	$(MAKE) floorplan-check floorplan-check-bad $(E32_PNR_VARS) PNR_BAD=$(E32_TESTS)/floorplan_bad
 	signoff run $(E32_CONFIG) --early $(E32_PNR)/7_detail_place.def -j $(SIGNOFF_CORES) --out build/signoff/ci-early-e32
 

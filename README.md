@@ -105,7 +105,7 @@ and the run records in `runs/`.
 | `kvsq_forward_off`, release 1.2 | lock, design, bench, coverage and mutants on the patched copy; `--early` on its synthesized netlist |
 | `kvsq_1ghz`, A0 | lock, design and bench at 1.000 ns; synthesis and the flow through placement with the spare stage; the placed netlist proved equal to the grade's RTL, the unused spare cells taken out and listed; the floorplan and scan check with its wrong inputs; `--early` on the placed DEF |
 | `kvsq_1ghz_a1`, A1 | lock, design, bench, coverage and mutants on its patched copy at 1.000 ns; `--early` on its synthesized netlist |
-| `kvsq_e32`, the derivative | lock, design, bench, coverage and mutants on its copy at 32 entries; synthesis and the flow through placement with the spare stage; the floorplan and scan check with its wrong inputs; `--early` on the placed DEF |
+| `kvsq_e32`, the derivative | lock, design, bench, coverage and mutants on its copy at 32 entries; synthesis and the flow through placement with the spare stage; the placed netlist proved equal to its RTL, the unused spare cells taken out and listed; the floorplan and scan check with its wrong inputs; `--early` on the placed DEF |
 
 A0's RTL is release 1.2's, so its coverage and mutants are those of
 `kvsq_forward_off`. The five function runs go side by side on three cores
