@@ -190,3 +190,21 @@ Release 1.4 was checked by these runs:
 - run 36, the drc seed runs on A0's and A1's GDS
 - ``make model-a1``, whose A1 model reached 269,367 states and whose variant
   failed on the livelock, as it must
+
+Release 1.5 runs
+----------------
+
+Release 1.5 was checked by these runs:
+
+- run 46, ``make signoff`` from a clean checkout: the whole sign-off of the
+  five levels, the project's own scan shift, four-state, GDS layer,
+  floorplan and SLVT checks on the five layouts, the views of release 1.2,
+  A0, A1 and the derivative with their checks and their trials in a parent,
+  each with its wrong inputs, and A1's final proof
+- run 47, the derivative's release bars
+- run 44, the drc seed runs on the derivative's GDS
+- run 41, the derivative's bench at 32 entries before and after its patch,
+  and ``make e32-bench-compare`` at 48 entries
+
+The message models were not run for release 1.5.
+

@@ -6,8 +6,9 @@ with A1's function in an outline of its own. This record covers its first
 synthesis and outline (run 39), its placement with spare cells (run 40), its
 testbench, coverage and mutants at 32 entries (run 41), the rebuild of A0
 and release 1.1 with the changed spare stage (run 42), its global route and
-congestion map (run 43), its first routed layout and sign-off (run 44) and
-the sign-off after the bench patch (run 45).
+congestion map (run 43), its first routed layout and sign-off (run 44), the
+sign-off after the bench patch (run 45), ``make signoff`` of the five levels
+from a clean checkout (run 46) and the derivative's release bars (run 47).
 
 Run 39, first synthesis and outline
 -----------------------------------
@@ -454,3 +455,48 @@ its wrong input: scan shift through all 17 chains, the four-state run after
 reset, the GDS layer check (12,200,040 shapes, none above M7), the
 floorplan and scan check with its eight wrong copies, and the SLVT share.
 Its views passed their check and their trial in a parent.
+
+CI
+~~
+
+``.ci/run`` on a clean clone of b774248 with an empty HOME passed in
+16 min 50 s. The five function runs go side by side on three cores each,
+15 threads in all, and the longest of them, release 1.1's mutants, took
+488 s. The derivative's placement, floorplan and scan check and early
+sign-off, and the early sign-off of the ECO's and A1's synthesized netlists,
+two at a time on four cores each, follow the release's and the grade's
+steps. The proof of the derivative's placed netlist, which took 11 s, was
+added to CI after that run.
+
+Run 46, make signoff from a clean checkout
+------------------------------------------
+
+``make signoff`` in a clean checkout of b774248 built the five levels from
+RTL to GDS and signed off each:
+
+.. code-block:: text
+
+   SIGNOFF PASS kvsq: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS kvsq_forward_off: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS kvsq_1ghz: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS kvsq_1ghz_a1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS kvsq_e32: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The final DEFs of release 1.1 (d32135bb...), release 1.2 (9565e901...), A0
+(50922864...) and A1 (c329d686...) are those of release 1.4's build, and
+the derivative's (3793012b...) is that of runs 44 and 45. Every figure of
+the four released levels equals that of run 37's build, but the bench's
+own run time, and the derivative's equal run 45's.
+
+Run 47, release bars
+--------------------
+
+``signoff run signoff/kvsq_e32.toml --release`` on the working build of the
+derivative, whose final DEF run 46 reproduced, passed with its record:
+
+.. code-block:: text
+
+   SIGNOFF PASS kvsq_e32: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The release bars of the four released levels were not run again, since
+their layouts and configurations are unchanged.

@@ -483,3 +483,23 @@ c3f6d47.
      - 0
      - pass
      - 5,520.6 (cells)
+   * - 46
+     - release 1.5, ``make signoff`` from a clean checkout, five levels
+     - b774248
+     - sign-off, own checks, views and their trials
+     - +166.9 (derivative), +31.8 (A0, A1), +130.7 (release 1.2)
+     - 0
+     - +4.8, +6.0, +6.0, +5.9
+     - 0
+     - pass
+     - 5,520.6, 7,246.7, 7,246.7, 7,096.8 (cells)
+   * - 47
+     - release bars (``--release``) of the derivative
+     - b57e9e8
+     - sign-off
+     - +166.9
+     - 0
+     - +4.8
+     - 0
+     - pass
+     - 5,520.6 (cells)

@@ -24,36 +24,36 @@ groups of spare cells (the plan, Release 1.5).
 
 The signed-off release is 1.5. The sign-off is the machine's `signoff`
 command, which the project needs beside the tools listed in
-[Tools](tools/README.rst). For releases 1.1, 1.2 and 1.4, `make signoff` in
-a clean checkout of commit `ffedaac` gave SIGNOFF PASS for `kvsq` (release
-1.1, 29 checks), `kvsq_forward_off` (release 1.2, 30 checks), `kvsq_1ghz`
-(A0, 30 checks) and `kvsq_1ghz_a1` (A1, 30 checks), with every own check,
-the views and their trials (run 37 of the [run records](runs/runs.rst)), and
-`--release` passed on that build (run 38). Release 1.5 leaves their final
-DEFs byte for byte as they were (run 42). The derivative `kvsq_e32` gave
-SIGNOFF PASS with 28 checks, and its own checks, views and trial passed, on
-the working copy of commit `100a0ef` (runs 44 and 45,
-[Release 1.5](runs/15_release_1_5.rst)). The figures below are from run 37
-for releases 1.2 and 1.4 and from run 45 for the derivative, unless the row
-names another run.
+[Tools](tools/README.rst). `make signoff` in a clean checkout of commit
+`b774248` built the five levels to GDS and gave SIGNOFF PASS for `kvsq`
+(release 1.1, 29 checks), `kvsq_forward_off` (release 1.2, 30 checks),
+`kvsq_1ghz` (A0, 30 checks), `kvsq_1ghz_a1` (A1, 30 checks) and `kvsq_e32`
+(the derivative, 29 checks), and every own check, view and trial in a
+parent passed (run 46 of the [run records](runs/runs.rst)). The final DEFs
+of releases 1.1 and 1.2, A0 and A1 came out byte for byte as in release
+1.4, and every figure of those levels as in run 37. `--release` passed on
+the derivative (run 47) and on the four other levels in release 1.4 (run
+38). The figures below are from run 46 unless the row names another run;
+the record of [Release 1.5](runs/15_release_1_5.rst) sets the derivative
+beside release 1.2.
 
 | target | requirement | release 1.2, 800 MHz | A0, 1 GHz | A1, 1 GHz | derivative, 800 MHz | run |
 | --- | --- | --- | --- | --- | --- | --- |
-| core clock, setup at SS 0.63 V 100 C | 40 ps uncertainty, 5% OCV; 1.25 ns or 1.000 ns | +130.7 ps | +31.8 ps | +31.8 ps | +166.9 ps | sign-off, run 37 |
-| hold at FF | 8 ps uncertainty | +5.9 ps | +6.0 ps | +6.0 ps | +4.8 ps | sign-off, run 37 |
-| setup after placement | within 5% of the period (-62 ps, -50 ps) | +100.8 ps (release 1.1) | +48.2 ps | A0's placement | +163.2 ps (run 40) | placement, runs 19 and 34 |
-| port budgets | the specification's, by grade | met, worst port slack +136.4 ps (commit and recovery) | met, worst +73.5 ps (commit and recovery) | met, worst +73.5 ps (commit and recovery) | met, worst +172.4 ps (commit and recovery) | sign-off and views, runs 34 and 35 |
-| forwarding latency | at most 6 cycles; exactly 5 in the grade | 5 cycles | 5 cycles | 5 cycles | 5 cycles | bench `workload`, run 37 |
-| enqueue, search and drain rates | 100% each | 100%, 100%, 100% | 100%, 100%, 100% | 100%, 100%, 100%, with FWD_OFF cleared | 100%, 100%, 100%, with FWD_OFF cleared | bench `workload`, run 37 |
-| outline | about 4:1, 48% at the floorplan | 3.99:1, 48.0% | 3.99:1, 48.24%, release 1.1's die and pins | A0's | 3.99:1, 48.00%, its own die of 229.662 x 59.130 um | floorplan check and sign-off frozen, run 37 |
-| layers | signals and grid on M1 to M7, no shape above M7 | no wire above M7, no shape on M8, M9, V7, V8, V9 or Pad | the same | the same | the same | sign-off routing, GDS layer check, run 37 |
-| DRC | no class of error beyond a stock block's | router 0 markers; deck passes in all 176 of 182 windows read | the same, 0 markers in 175 of 182 windows read | the same, 0 markers in 175 of 182 windows read | the same, 0 markers in 132 of 138 windows read (run 44) | sign-off drc, runs 37, 31 and 36 |
-| static IR drop | 3% per rail; 2 mW per bank, 2.5 mW in the grade | 1.01% (7.07 mV) | 1.07% (7.51 mV) | 1.07% (7.50 mV) | 0.93% (6.52 mV) | sign-off ir, run 37 |
-| SLVT share | at most 35% of cells | 2.5% of 49,442 cells | 2.3% of 50,649 cells | 2.3% of 50,649 cells | 2.0% of 38,505 cells | SLVT check of the final netlist, run 37 |
-| size | 32 to 48 entries; the grade at most 80,000 synthesized cells | 48 entries, 40,171 cells | 40,532 cells | 40,497 cells | 32 entries, 29,984 cells (ceiling 60,800), CONFIG reads 32 | sign-off size, run 37 |
-| spare cells | about 1% of the final cells, every register within about 20 um of a group | n/a | 499 and 55 ties (1.15%), 17.2 um at most after placement | 2 used | 472 and 52 ties (1.36%), 16.3 um at most after placement | floorplan and scan check, run 37 |
-| ECO change | goals fixed before the first routed ECO run | 65 added (480), 4 removed (340), 229 nets (1,050) | n/a | 0 cells added, removed, moved or resized, 8 nets (40), base layers kept | n/a | sign-off frozen and goals, run 37 |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks (release 1.1: 29) | SIGNOFF PASS, 30 checks | SIGNOFF PASS, 30 checks | SIGNOFF PASS, 28 checks | sign-off, runs 37 and 38 |
+| core clock, setup at SS 0.63 V 100 C | 40 ps uncertainty, 5% OCV; 1.25 ns or 1.000 ns | +130.7 ps | +31.8 ps | +31.8 ps | +166.9 ps | sign-off, run 46 |
+| hold at FF | 8 ps uncertainty | +5.9 ps | +6.0 ps | +6.0 ps | +4.8 ps | sign-off, run 46 |
+| setup after placement | within 5% of the period (-62 ps, -50 ps) | +100.8 ps (release 1.1) | +48.2 ps | A0's placement | +163.2 ps (run 40) | placement, runs 19, 34 and 40 |
+| port budgets | the specification's, by grade | met, worst port slack +136.4 ps (commit and recovery) | met, worst +73.5 ps (commit and recovery) | met, worst +73.5 ps (commit and recovery) | met, worst +172.4 ps (commit and recovery) | sign-off and views, runs 34, 35 and 45 |
+| forwarding latency | at most 6 cycles; exactly 5 in the grade | 5 cycles | 5 cycles | 5 cycles | 5 cycles | bench `workload`, run 46 |
+| enqueue, search and drain rates | 100% each | 100%, 100%, 100% | 100%, 100%, 100% | 100%, 100%, 100%, with FWD_OFF cleared | 100%, 100%, 100%, with FWD_OFF cleared | bench `workload`, run 46 |
+| outline | about 4:1, 48% at the floorplan | 3.99:1, 48.0% | 3.99:1, 48.24%, release 1.1's die and pins | A0's | 3.99:1, 48.00%, its own die of 229.662 x 59.130 um | floorplan check and sign-off frozen, run 46 |
+| layers | signals and grid on M1 to M7, no shape above M7 | no wire above M7, no shape on M8, M9, V7, V8, V9 or Pad | the same | the same | the same | sign-off routing, GDS layer check, run 46 |
+| DRC | no class of error beyond a stock block's | router 0 markers; deck passes in all 176 of 182 windows read | the same, 0 markers in 175 of 182 windows read | the same, 0 markers in 175 of 182 windows read | the same, 0 markers in 132 of 138 windows read (run 44) | sign-off drc, runs 46, 31, 36 and 44 |
+| static IR drop | 3% per rail; 2 mW per bank, 2.5 mW in the grade | 1.01% (7.07 mV) | 1.07% (7.51 mV) | 1.07% (7.50 mV) | 0.93% (6.52 mV) | sign-off ir, run 46 |
+| SLVT share | at most 35% of cells | 2.5% of 49,442 cells | 2.3% of 50,649 cells | 2.3% of 50,649 cells | 2.0% of 38,505 cells | SLVT check of the final netlist, run 46 |
+| size | 32 to 48 entries; the grade at most 80,000 synthesized cells | 48 entries, 40,171 cells | 40,532 cells | 40,497 cells | 32 entries, 29,984 cells (ceiling 60,800), CONFIG reads 32 | sign-off size, run 46 |
+| spare cells | about 1% of the final cells, every register within about 20 um of a group | n/a | 499 and 55 ties (1.15%), 17.2 um at most after placement | 2 used | 472 and 52 ties (1.36%), 16.3 um at most after placement | floorplan and scan check, run 46 |
+| ECO change | goals fixed before the first routed ECO run | 65 added (480), 4 removed (340), 229 nets (1,050) | n/a | 0 cells added, removed, moved or resized, 8 nets (40), base layers kept | n/a | sign-off frozen and goals, run 46 |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks (release 1.1: 29) | SIGNOFF PASS, 30 checks | SIGNOFF PASS, 30 checks | SIGNOFF PASS, 29 checks | sign-off, runs 46, 47 and 38 |
 
 ## Building
 
