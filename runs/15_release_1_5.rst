@@ -465,8 +465,9 @@ CI
 488 s. The derivative's placement, floorplan and scan check and early
 sign-off, and the early sign-off of the ECO's and A1's synthesized netlists,
 two at a time on four cores each, follow the release's and the grade's
-steps. The proof of the derivative's placed netlist, which took 11 s, was
-added to CI after that run.
+steps. The proof of the derivative's placed netlist, which takes 11 s, was
+added to CI after that run, and ``.ci/run`` on a clean clone of 3488480
+passed in 17 min 2 s.
 
 Run 46, make signoff from a clean checkout
 ------------------------------------------
