@@ -121,6 +121,11 @@ min = 100
 figure = "bench_drain_rate_pct"
 min = 100
 
+# outline fixed from the first synthesis at 32 entries, a die of 229.662 x 59.130 um
+[[goal]]
+figure = "die_area_um2"
+max = 13581
+
 # the queue's own entry count, read from CONFIG by the workload run
 [[goal]]
 figure = "bench_config_entries"
