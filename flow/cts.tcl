@@ -101,9 +101,26 @@ foreach inst [$block getInsts] {
         }
     }
 }
-dict for {name pins} $bank_clock_pins {
-    foreach iterm $pins {
-        $iterm disconnect
+# Where each bank pin has a clock gate of its own, the gates keep their
+# pins and leave the clock net instead, and are hung on the tree in the
+# bank buffer's place.
+set bank_gates_on [expr {[info exists BANK_CLOCK_GATES] && $BANK_CLOCK_GATES}]
+set bank_clock_names {}
+if {$bank_gates_on} {
+    source [file join [file dirname [info script]] bank_gates.tcl]
+    bank_gate_latency_clear
+    set bank_gates [bank_gate_list]
+    foreach entry $bank_gates {
+        lassign $entry bank gate pin
+        $gate setDoNotTouch 0
+        [$gate findITerm CLK] disconnect
+        lappend bank_clock_names [[$pin getMTerm] getName]
+    }
+} else {
+    dict for {name pins} $bank_clock_pins {
+        foreach iterm $pins {
+            $iterm disconnect
+        }
     }
 }
 
@@ -246,11 +263,14 @@ proc ungated_tree {net} {
 }
 
 # registers in the fan-in of a bank
-proc bank_drivers {bank} {
+proc bank_drivers {bank {clock_names {}}} {
     set drivers [dict create]
     set seen [dict create]
     set queue {}
     foreach iterm [$bank getITerms] {
+        if {[[$iterm getMTerm] getName] in $clock_names} {
+            continue
+        }
         if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial]} {
             lappend queue [list [$iterm getNet] 0]
         }
@@ -408,62 +428,116 @@ set bank_radius [expr {round($CTS_BANK_RADIUS * [$block getDbUnitsPerMicron])}]
 # A bank's two clock pins load a leaf net far more than a register does, so
 # each bank gets a buffer of its own beside its pins. The buffer goes onto
 # the tree net near it whose arrival, with the buffer's own delay, comes
-# closest to CTS_BANK_EARLY before the registers that drive the bank.
-set bank_master [$db findMaster $CTS_BANK_BUFFER]
+# closest to CTS_BANK_EARLY before the registers that drive the bank. Where
+# the banks have clock gates, each gate takes the buffer's place for its
+# own pin, and the gate's delay counts in the lead.
 set bank_lines {}
-set index 0
-foreach bank $banks {
-    set drivers [bank_drivers $bank]
-    if {![llength $drivers]} {
-        error "no register drives [plain_name $bank]"
-    }
-    set sum 0.0
-    foreach pin $drivers {
-        set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
-    }
-    set target [expr {$sum / [llength $drivers] - $CTS_BANK_EARLY}]
+set bank_buffers 0
+set drivers_of [dict create]
+if {$bank_gates_on} {
+    foreach bank $banks {
+        set drivers [bank_drivers $bank $bank_clock_names]
+        if {![llength $drivers]} {
+            error "no register drives [plain_name $bank]"
+        }
+        dict set drivers_of [$bank getName] $drivers
+        set sum 0.0
+        foreach pin $drivers {
+            set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+        }
+        set target [expr {$sum / [llength $drivers] - $CTS_BANK_EARLY}]
 
-    set pins [dict get $bank_clock_pins [$bank getName]]
-    set pin_box [[lindex $pins 0] getBBox]
-    set pin_x [$pin_box xMin]
-    set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
-    set buffer [odb::dbInst_create $block $bank_master bank_clock_$index]
-    set bank_net [odb::dbNet_create $block bank_clock_${index}_clk]
-    $bank_net setSigType CLOCK
-    [$buffer findITerm Y] connect $bank_net
-    foreach pin $pins {
-        $pin connect $bank_net
+        foreach entry $bank_gates {
+            lassign $entry gate_bank gate pin
+            if {[$gate_bank getName] ne [$bank getName]} {
+                continue
+            }
+            set pin_box [$pin getBBox]
+            set pin_x [$pin_box xMin]
+            set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+            set input [$gate findITerm CLK]
+            set bank_pin [get_pins [plain_name $bank]/[[$pin getMTerm] getName]]
+            set delay 0.0
+            set chosen ""
+            for {set pass 0} {$pass < 4} {incr pass} {
+                set choice [nearest_tree_net $pin_x $pin_y $target $delay [list $chosen]]
+                if {$chosen ne "" && (![llength $choice] || abs([lindex $choice 1] + $delay - $target) >= abs($bank_arrival - $target))} {
+                    break
+                }
+                if {![llength $choice]} {
+                    error "no clock tree net within $CTS_BANK_RADIUS um of [plain_name $bank]"
+                }
+                if {$chosen ne ""} {
+                    $input disconnect
+                }
+                set chosen [lindex $choice 0]
+                $input connect $chosen
+                set bank_arrival [get_property $bank_pin arrival_max_rise]
+                set delay [expr {$bank_arrival - [get_property [get_pins [plain_name $gate]/CLK] arrival_max_rise]}]
+            }
+            set_dont_touch [get_cells [plain_name $gate]]
+            lappend bank_lines [format "  %-44s %-6s %-40s drivers %5d  target %6.1f  bank %6.1f  gate delay %5.1f" \
+                [plain_name $bank] [[$pin getMTerm] getName] [plain_name $chosen] [llength $drivers] $target $bank_arrival $delay]
+        }
     }
-    set row [expr {($pin_y - [$core_box yMin]) / $row_height}]
-    $buffer setLocation [expr {[$core_box xMin] + ($pin_x - $halo_x - [$bank_master getWidth] - [$core_box xMin]) / $site_width * $site_width}] \
-        [expr {[$core_box yMin] + $row * $row_height}]
-    $buffer setPlacementStatus PLACED
-    set input [$buffer findITerm A]
+} else {
+    set bank_buffers [llength $banks]
+    set bank_master [$db findMaster $CTS_BANK_BUFFER]
+    set bank_lines {}
+    set index 0
+    foreach bank $banks {
+        set drivers [bank_drivers $bank]
+        if {![llength $drivers]} {
+            error "no register drives [plain_name $bank]"
+        }
+        set sum 0.0
+        foreach pin $drivers {
+            set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+        }
+        set target [expr {$sum / [llength $drivers] - $CTS_BANK_EARLY}]
 
-    # the buffer's delay is known only once it drives its bank
-    set bank_pin [get_pins [plain_name $bank]/[[[lindex $pins 0] getMTerm] getName]]
-    set delay 0.0
-    set chosen ""
-    for {set pass 0} {$pass < 4} {incr pass} {
-        set choice [nearest_tree_net $pin_x $pin_y $target $delay [list $chosen]]
-        if {$chosen ne "" && (![llength $choice] || abs([lindex $choice 1] + $delay - $target) >= abs($bank_arrival - $target))} {
-            break
+        set pins [dict get $bank_clock_pins [$bank getName]]
+        set pin_box [[lindex $pins 0] getBBox]
+        set pin_x [$pin_box xMin]
+        set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+        set buffer [odb::dbInst_create $block $bank_master bank_clock_$index]
+        set bank_net [odb::dbNet_create $block bank_clock_${index}_clk]
+        $bank_net setSigType CLOCK
+        [$buffer findITerm Y] connect $bank_net
+        foreach pin $pins {
+            $pin connect $bank_net
         }
-        if {![llength $choice]} {
-            error "no clock tree net within $CTS_BANK_RADIUS um of [plain_name $bank]"
+        set row [expr {($pin_y - [$core_box yMin]) / $row_height}]
+        $buffer setLocation [expr {[$core_box xMin] + ($pin_x - $halo_x - [$bank_master getWidth] - [$core_box xMin]) / $site_width * $site_width}] \
+            [expr {[$core_box yMin] + $row * $row_height}]
+        $buffer setPlacementStatus PLACED
+        set input [$buffer findITerm A]
+
+        # the buffer's delay is known only once it drives its bank
+        set bank_pin [get_pins [plain_name $bank]/[[[lindex $pins 0] getMTerm] getName]]
+        set delay 0.0
+        set chosen ""
+        for {set pass 0} {$pass < 4} {incr pass} {
+            set choice [nearest_tree_net $pin_x $pin_y $target $delay [list $chosen]]
+            if {$chosen ne "" && (![llength $choice] || abs([lindex $choice 1] + $delay - $target) >= abs($bank_arrival - $target))} {
+                break
+            }
+            if {![llength $choice]} {
+                error "no clock tree net within $CTS_BANK_RADIUS um of [plain_name $bank]"
+            }
+            if {$chosen ne ""} {
+                $input disconnect
+            }
+            set chosen [lindex $choice 0]
+            $input connect $chosen
+            set bank_arrival [get_property $bank_pin arrival_max_rise]
+            set delay [expr {$bank_arrival - [get_property [get_pins [plain_name $buffer]/A] arrival_max_rise]}]
         }
-        if {$chosen ne ""} {
-            $input disconnect
-        }
-        set chosen [lindex $choice 0]
-        $input connect $chosen
-        set bank_arrival [get_property $bank_pin arrival_max_rise]
-        set delay [expr {$bank_arrival - [get_property [get_pins [plain_name $buffer]/A] arrival_max_rise]}]
+        set_dont_touch [get_cells [plain_name $buffer]]
+        lappend bank_lines [format "  %-44s %-40s drivers %5d  target %6.1f  bank %6.1f" \
+            [plain_name $bank] [plain_name $chosen] [llength $drivers] $target $bank_arrival]
+        incr index
     }
-    set_dont_touch [get_cells [plain_name $buffer]]
-    lappend bank_lines [format "  %-44s %-40s drivers %5d  target %6.1f  bank %6.1f" \
-        [plain_name $bank] [plain_name $chosen] [llength $drivers] $target $bank_arrival]
-    incr index
 }
 estimate_parasitics -placement
 set before_repair [clock_latency_summary]
@@ -486,8 +560,8 @@ write_def $PNR_DIR/8_cts.def
 set report [open $REPORTS_DIR/8_cts_clocks.rpt w]
 puts $report "clock tree of $DESIGN_NAME"
 puts $report [format "cells %d before the stage, %+d port buffers, %+d tree, tap and bank buffers, %+d setup repair, %+d hold repair" \
-    $cells_before $port_buffers [expr {$cells_tree - $cells_before - $port_buffers + $tap_buffers + [llength $banks]}] \
-    [expr {$cells_setup - $cells_tree - $tap_buffers - [llength $banks]}] [expr {$cells_hold - $cells_setup}]]
+    $cells_before $port_buffers [expr {$cells_tree - $cells_before - $port_buffers + $tap_buffers + $bank_buffers}] \
+    [expr {$cells_setup - $cells_tree - $tap_buffers - $bank_buffers}] [expr {$cells_hold - $cells_setup}]]
 puts $report "trunk: [llength $trunk_cells] x $CTS_TRUNK_BUFFER, [llength $taps] taps at y [expr {double($trunk_y) / [$block getDbUnitsPerMicron]}] um"
 puts $report "tap delay buffers $tap_buffers"
 puts $report [join $tap_lines \n]
@@ -497,5 +571,9 @@ puts $report "latency before repair"
 puts $report $before_repair
 puts $report "latency after repair"
 puts $report [clock_latency_summary]
+if {$bank_gates_on} {
+    puts $report "bank clock gates after repair, target and arrival"
+    puts $report [bank_gate_table $drivers_of]
+}
 close $report
 stage_report 8_cts 1 10

@@ -78,6 +78,15 @@ proc vote {inst fanout} {
     return $best
 }
 
+# bank clock gates beside their pins, where the settings gate the banks
+if {[info exists BANK_CLOCK_GATES] && $BANK_CLOCK_GATES} {
+    source [file join [file dirname [info script]] bank_gates.tcl]
+    set report [open $REPORTS_DIR/4_bank_gates.rpt w]
+    puts $report "bank clock gates, held west of each halo in the row of their pin"
+    puts $report [join [place_bank_gates] \n]
+    close $report
+}
+
 set movable [lmap inst [$block getInsts] {expr {[$inst isFixed] || [[$inst getMaster] isBlock] ? [continue] : $inst}}]
 for {set pass 0} {$pass < 20} {incr pass} {
     set found {}

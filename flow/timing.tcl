@@ -19,3 +19,9 @@ source $platform(fastroute_tcl)
 # builds its tree to every SE pin and clock-gate test enable, and the shift
 # paths get hold repair.
 unset_case_analysis [get_ports $SCAN_ENABLE]
+
+# bank clock gates, early until the tree stands
+if {[info exists BANK_CLOCK_GATES] && $BANK_CLOCK_GATES && !([info exists ::clock_tree_built] && $::clock_tree_built)} {
+    source [file join [file dirname [info script]] bank_gates.tcl]
+    bank_gate_latency
+}
