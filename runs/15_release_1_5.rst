@@ -428,27 +428,49 @@ derivative's rows of ``runs/signoff.csv``:
    PASS  goals        9 of 9 items passed
    figures: bench_fwd_latency_cycles=5 bench_enq_rate_pct=100 bench_search_rate_pct=100 bench_drain_rate_pct=100 synth_cells=29984 die_area_um2=13580 core_area_um2=12961 cell_area_um2=5520.6 power_mw=63.07 period_ns=1.25 setup_slack_ns=0.16693 hold_slack_ns=0.004838
 
-=========================================  ================  ================
-figure                                     release 1.2       derivative
-=========================================  ================  ================
-entries                                    48                32
-synthesized cells (sign-off)               40,171            29,984
-die                                        16,622.1 um2      13,579.9 um2
-cell area                                  7,096.8 um2       5,520.6 um2
-utilization of the core (sign-off)         56.77%            57.58%
-setup slack, func, SS                      +130.7 ps         +166.9 ps
-hold slack, func, FF                       +5.9 ps           +4.8 ps
-power, TT workload                         64.86 mW          63.07 mW
-static IR drop                             1.01% (7.07 mV)   0.93% (6.52 mV)
-``clk`` insertion (sign-off)               241.1 ps          242.8 ps
-clock skew (sign-off)                      45.0 ps           40.0 ps
-spare cells and ties                       none              472 and 52
-SLVT share of the final cells              2.5%              2.0% of 38,505
-=========================================  ================  ================
+=========================================  ==============================  ==============================  ======
+figure                                     release 1.2                     derivative                      runs
+=========================================  ==============================  ==============================  ======
+entries                                    48                              32                              37, 45
+synthesized cells (sign-off)               40,171                          29,984                          37, 45
+die                                        16,622.1 um2                    13,579.9 um2                    37, 45
+cell area                                  7,096.8 um2                     5,520.6 um2                     37, 45
+utilization of the core (sign-off)         56.77%                          57.58%                          37, 45
+south pins per um of edge, in a slice      6.77 (152 on 22.462 um)         7.26 (152 on 20.950 um)         19, 39
+setup slack, func, SS                      +130.7 ps                       +166.9 ps                       37, 45
+hold slack, func, FF                       +5.9 ps                         +4.8 ps                         37, 45
+worst port slack, SS                       +136.4 ps, commit and recovery  +172.4 ps, commit and recovery  24, 45
+hold delay cells                           2,175                           1,997                           23, 45
+power, TT workload                         64.86 mW                        63.07 mW                        37, 45
+static IR drop                             1.01% (7.07 mV)                 0.93% (6.52 mV)                 37, 45
+``clk`` insertion (sign-off)               241.1 ps                        242.8 ps                        37, 45
+clock skew (sign-off)                      45.0 ps                         40.0 ps                         37, 45
+overflow at global route, gcell edges      not measured for the ECO        4 after repair, 13 at first     n/a, 43
+drc windows read, sign-off and seeds       176 of 182 in 52 runs           132 of 138 in 22 runs           31, 44
+spare cells and ties                       none                            472 and 52                      37, 45
+SLVT share of the final cells              2.5%                            2.0% of 38,505                  37, 45
+=========================================  ==============================  ==============================  ======
 
-Release 1.2's figures are those of run 37. The banks keep their power
-while the logic shrinks, so the derivative's power falls by only 2.8%, and
-the workload's energy from 1,661 to 1,618 nJ over about the same 25.6 us.
+The last column names the run of release 1.2's figure and that of the
+derivative's, in this order. Release 1.2 keeps release 1.1's pins, and its
+pin figure is that of release 1.1's floorplan. A slice's 152 south pins are
+counted over the span that they take. Over the whole south edge, with the
+80 pins of the central region, release 1.2 carries 5.09 pins per um and the
+derivative 5.64 (1,296 pins on 254.394 and 229.662 um, runs 19 and 39). The
+worst port slack is the lower of the sign-off's and the views' at SS, and in
+both layouts it lies at the commit and recovery inputs. Hold delay cells are
+counted in each final database by ``make pnr-hold-cells``, 1,210 and 1,158
+of them on paths from input ports and 413 and 429 at the bank inputs.
+
+The ECO of release 1.2 routes its own nets incrementally in release 1.1's
+routed database, and that route gives no overflow figure. Release 1.1's
+global route left 24 gcell edges one track over at first and 8 after repair
+(run 43). The drc windows are those that the sign-off's own draw and every
+further seed read, as ``runs/drc_windows.tsv`` lists them.
+
+The banks keep their power while the logic shrinks, so the derivative's
+power falls by only 2.8%, and the workload's energy from 1,661 to 1,618 nJ
+over about the same 25.6 us.
 
 The project's own checks passed on the derivative's layout, each failing on
 its wrong input: scan shift through all 17 chains, the four-state run after

@@ -71,43 +71,27 @@ and the run records in `runs/`.
 | command | what it does |
 | --- | --- |
 | `make ci` | the test command, below |
-| `make` | the five levels from RTL to GDS (release 1.1, its ECO, the 1 GHz grade's A0, its metal-only A1 and the 32-entry derivative), the whole sign-off of each, the project's own checks on the five layouts, and the views of release 1.2, A0, A1 and the derivative with their trials in a parent |
-| `make stack` | the reduced stack under `build/platform` |
-| `make synth`, `make pnr` | synthesis; placement |
-| `make pnr-final pnr-gds gds-check` | clock tree, routing, ECO, final views, GDS and its layer check |
+| `make`, `make signoff` | the five levels from RTL to GDS (release 1.1, its ECO, the 1 GHz grade's A0, its metal-only A1 and the 32-entry derivative), the whole sign-off of each, the project's own checks on the five layouts, and the views of release 1.2, A0, A1 and the derivative with their trials in a parent |
 | `make views` | the views for chip integration in `build/views` (release 1.2), `build/grade/1ghz/views` (A0), `build/grade/1ghz_a1/views` (A1) and `build/derivative/e32/views` (the derivative), and their checks |
-| `make views-top views-top-bad` | the views placed, routed and timed in a small parent, the trial's check, and its wrong inputs |
-| `make model` | the Murphi models of the queue protocol and the search pipeline, release 1.1's and, by `make model-eco` and `make model-a1`, release 1.2's with FWD_OFF and A1's with the register reset that the core does not see (needs the `rumur` package) |
-| `make drc-seeds` | the drc check with further seeds on release 1.2's, A0's, A1's and the derivative's GDS, and the table of the windows each read in `runs/drc_windows.tsv` |
-| `make eco-src` | the release 1.1 sources copied to `build/eco/forward_off/src` with the patches of `eco/forward_off/` applied |
-| `make eco-layout` | the functional ECO of release 1.2 on the routed release 1.1 database, through GDS |
-| `make grade-layout` | A0, the 1 GHz grade with its spare cells, from release 1.2's patched sources through GDS, in `build/grade/1ghz` |
-| `make grade-r13-layout` | release 1.3's grade without spare cells, in `build/grade/1ghz_r13` |
-| `make a1-layout` | A1's metal-only change on A0's routed database, its proof before routing, and its GDS, in `build/grade/1ghz_a1` |
-| `make signoff-own-a1 a1-views a1-equiv-final` | the project's own checks, the hand-off views and the final proof of A1 |
-| `make spare-maps` | pictures of A0's and A1's spare groups (`spare_map.png` in each layout folder) |
-| `make e32-src`, `make e32-src-48` | the derivative's sources in `build/derivative/e32/src` (A1's patched copy with `derivative/e32/`'s bench patch and entry count), and the same copy left at 48 entries |
-| `make e32-layout` | the derivative from synthesis through GDS, in `build/derivative/e32` |
-| `make signoff-own-e32 e32-views e32-clock-table e32-spare-map` | the derivative's own checks, hand-off views, clock table and spare map |
-| `make e32-bench-compare` | the derivative's bench patch at 48 entries against A1's locked bench, every run and seed |
-| `make e32-congestion-map` | the routing congestion maps of the derivative's and release 1.1's placed layouts |
-| `make readme-image` | the small layout picture above, from a full-size routed picture in `runs/` |
-| `make signoff-own-grade grade-views` | the project's own checks and the hand-off views on the grade's layout |
-| `make grade-clock-table` | the grade's clock latency and spread at SS and FF (`make pnr-clock-table` for release 1.1) |
-| `make bench-sizes` | the full-queue bench case at 32 and 48 entries |
-| `make bench-apb-bad` | the registers bench run against two wrong register slaves, which its back-to-back transfers must catch |
+| `make model` | the Murphi models of the queue protocol and the search pipeline, with release 1.2's and A1's (needs the `rumur` package) |
+| `make stack`, `make synth`, `make pnr` | the reduced stack under `build/platform`, synthesis of release 1.1, and its flow through placement |
+
+Every other target is described, level by level, in
+[Make targets](doc/targets.rst).
 
 `make ci` runs, for each level:
 
 | level | what CI runs |
 | --- | --- |
-| `kvsq`, release 1.1 | lock, design, bench, coverage and mutants; synthesis and the flow through placement; the placed netlist proved equal to the RTL; `--early` on the placed DEF; the floorplan and scan check with its wrong inputs; the four-state run with its wrong input |
-| `kvsq_forward_off`, release 1.2 | lock, design, bench, coverage and mutants on the patched copy; `--early` on its synthesized netlist |
-| `kvsq_1ghz`, A0 | lock, design and bench at 1.000 ns; synthesis and the flow through placement with the spare stage; the placed netlist proved equal to the grade's RTL, the unused spare cells taken out and listed; the floorplan and scan check with its wrong inputs; `--early` on the placed DEF |
-| `kvsq_1ghz_a1`, A1 | lock, design, bench, coverage and mutants on its patched copy at 1.000 ns; `--early` on its synthesized netlist |
-| `kvsq_e32`, the derivative | lock, design, bench, coverage and mutants on its copy at 32 entries; synthesis and the flow through placement with the spare stage; the placed netlist proved equal to its RTL, the unused spare cells taken out and listed; the floorplan and scan check with its wrong inputs; `--early` on the placed DEF |
+| `kvsq`, release 1.1 | the function runs, placement, the placed netlist's proof, `--early` on the placed DEF, the floorplan and scan check and the four-state run |
+| `kvsq_forward_off`, release 1.2 | the function runs on the patched copy, `--early` on its synthesized netlist |
+| `kvsq_1ghz`, A0 | lock, design and bench at 1.000 ns, placement with the spare stage, the placed netlist's proof, the floorplan and scan check, `--early` on the placed DEF |
+| `kvsq_1ghz_a1`, A1 | the function runs on its patched copy at 1.000 ns, `--early` on its synthesized netlist |
+| `kvsq_e32`, the derivative | the function runs at 32 entries, placement with the spare stage, the placed netlist's proof, the floorplan and scan check, `--early` on the placed DEF |
 
-A0's RTL is release 1.2's, so its coverage and mutants are those of
+The function runs are lock, design, bench, coverage and mutants. The
+floorplan and scan check and the four-state run come with their wrong
+inputs. A0's RTL is release 1.2's, so its coverage and mutants are those of
 `kvsq_forward_off`. The five function runs go side by side on three cores
 each, and the two early runs of synthesized netlists on four each.
 
