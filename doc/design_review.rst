@@ -560,3 +560,66 @@ placement with spare cells, run 41 its testbench, coverage and mutants at
      - The spare report (run 40, 52 groups, 472 spare cells and 52 ties);
        the spare items of the floorplan and scan check on the derivative
        (run 45)
+
+Release 1.6 review
+------------------
+
+The release 1.6 section of the plan, the low-power revision ``kvsq_lp``
+with gated bank clocks, was reviewed once by the same method, against the
+timing and power budgets as well. It gave LP-1 to LP-3. Run 48 is the
+revision's first synthesis, its enable duty and its placement, run 49 its
+first routed layout and power, and run 50 its sign-off.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 30 9 27 27
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - LP-1
+     - The draft put the bank gates behind ``kvsq_clock_gate``'s
+       ``ICGx1``, which the repairs may not resize. Into one 25 fF clock
+       pin it takes 144 to 153 ps with about 300 ps of slew at SS, so its
+       clock pin must arrive about 210 ps ahead of the bank's drivers,
+       against about 105 ps with release 1.1's bank buffer. Banks 2, 3 and 5
+       already arrived 10 to 15 ps late in release 1.1, and through ``ICGx1``
+       they would arrive about 55 ps after their drivers at SS, about 45 ps
+       worse for hold at each of their 78 inputs, with +5.9 ps of hold slack
+       today.
+     - serious
+     - The bank gates have a wrapper of their own around ``ICGx8DC``, about
+       40 ps into one pin at SS. Each is placed where the bank buffer sits
+       and hung on the tree in its place. The enable budget counts the
+       gate's delay and its setup, placement sets the early latency on the
+       gate clock pins, and the tree stage reports target and arrival of
+       every gate and bank pin at SS and FF.
+     - The tree stage's bank table at SS and FF (run 49); hold at FF and the
+       hold cells at bank inputs, 346 against release 1.1's 413 (runs 49 and
+       50); the setup of the gate enables at placement (run 48) and at
+       sign-off (run 50)
+   * - LP-2
+     - The draft's fallback enable, the found bit with the drain read,
+       still holds the decision across the strip, because ``drain_read =
+       pending & room & ~take``. Write gating alone gives 54.4 mW, above the
+       52.0 mW target.
+     - minor
+     - The fallback is ``found | (pending & room)``, to be used only if the
+       exact enable misses at placement, with its duty measured on the RTL
+       workload first. The read gates must stay closed in more than 14.2% of
+       cycles.
+     - The enable duty table from the RTL workload (run 48): the fallback is
+       high in 86.6% of cycles and would give 52.14 mW, so the exact enable,
+       with +181.6 ps at placement, is used; power at the first routed
+       layout, 47.39 mW (run 49)
+   * - LP-3
+     - The draft put the gates in the bank halo, but the rows are cut
+       around each halo, so no cell can stand there.
+     - minor
+     - Each gate sits in the row of its clock pin just west of the halo,
+       where the bank buffer sits in release 1.1.
+     - The bank clock gate item of the floorplan and scan check with its
+       wrong copy (runs 48 and 50); the picture of bank 0's west edge in the
+       run record

@@ -36,9 +36,15 @@ at 32 entries and runs ``clk`` at 1.25 ns. Its ports and registers are those
 of A1, and its port timing is that of releases 1.1 and 1.2. Every rule that
 this chapter gives for A1 holds for the derivative.
 
+Release 1.6 adds the low-power revision ``kvsq_lp``, which gates the clock
+of each bank port by that port's enable. It behaves exactly as release 1.2
+at its ports and registers: the same answers in the same cycles, the same
+register values and the same reset behaviour, at 48 entries and 1.25 ns.
+Every rule that this chapter gives for release 1.2 holds for the revision.
+
 ``NUM_ENTRIES`` (N below) is the number of entries. It is a parameter of the
-top level and may lie from 32 to 48. N is 48 in releases 1.1 and 1.2 and in
-the 1 GHz grade, and 32 in the derivative.
+top level and may lie from 32 to 48. N is 48 in releases 1.1 and 1.2, in
+the 1 GHz grade and in the low-power revision, and 32 in the derivative.
 
 Queue positions
 ~~~~~~~~~~~~~~~

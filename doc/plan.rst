@@ -1133,3 +1133,222 @@ patch, and the patched testbench's logs at 48 entries against the locked
 testbench's, are recorded. ``make signoff`` signs off ``kvsq``,
 ``kvsq_forward_off``, ``kvsq_1ghz`` (A0), ``kvsq_1ghz_a1`` and ``kvsq_e32``,
 with the project's own checks on each layout.
+
+Release 1.6: gated bank clocks, a low-power revision
+----------------------------------------------------
+
+The eight banks take most of the block's power, and most of theirs is
+clock. Release 1.6 adds the low-power revision ``kvsq_lp``, whose level and
+sign-off configuration have that name. It is release 1.2's function at 48
+entries and 800 MHz with each bank clock pin gated by its own enable, and it
+takes release 1.1's slot with the same die, pins, pin order and port
+budgets. Releases 1.1 and 1.2, steppings A0 and A1 and the derivative are
+not changed, and ``make`` still rebuilds each of their final DEFs byte for
+byte.
+
+Targets
+~~~~~~~
+
+Every target of release 1.2 holds for the revision, except where the table
+below gives another figure.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 30 42
+
+   * - target
+     - release 1.2
+     - low-power revision
+   * - power at the workload, TT
+     - 64.86 mW (run 37)
+     - at most 52.0 mW, at least 19.8% less, with about 47.4 mW expected
+   * - forwarding latency
+     - 5 cycles, limit 6
+     - exactly 5 cycles, as the core's load pipe expects
+   * - synthesized cells
+     - 40,171, with 94,000 set for the size check
+     - about 40,200 (sixteen gates and their enables), with 94,000 set for
+       the size check and the check's ratio at 1.0
+   * - outline, pins
+     - 254.394 x 65.340 um die
+     - release 1.1's die, pin shapes and pin order
+
+The 1.25 ns clock, the clock uncertainty, the 5% OCV derate, the port
+budgets, the crossing bound, the static drop of at most 3% a rail with 2 mW
+a bank, the SLVT share, the layer rules, DRC and LVS are release 1.1's. The
+enqueue, search and drain rates stay at 100%.
+
+Bank clock power
+~~~~~~~~~~~~~~~~
+
+In release 1.2's sign-off the workload draws 64.86 mW (run 37). The banks
+take 51.67 mW of it: 34.49 mW internal power on their clock pins, 1.03 mW
+of leakage, 0.15 mW of switching at their pins, and the 2 mW a bank that
+the limits add for the IR analysis. The bank's Liberty model charges
+1.345 pJ on every rise and every fall of ``rclk`` and of ``wclk``, whatever
+``ren_in`` and ``wen_in`` say, so each clock pin costs 2.152 mW at 800 MHz
+and the sixteen cost 34.4 mW. A clock pin gated by its port's enable is
+charged only in the cycles in which that port is used.
+
+The duty of each enable was measured on release 1.2's copy in the
+workload run (seed 1), by a counter bound into each slice that counts the
+core cycles in which the enable is high (``make lp-duty``, run 48). Of the
+20,415 cycles out of core reset, the write enable of every bank is high in
+8,068 (39.5%), because every accepted chunk writes all eight banks. The
+read enables differ by bank, because a search reads only the banks of the
+columns that it forwards.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - enable
+     - least
+     - most
+     - mean
+     - clock pin power saved
+   * - write, ``write_valid``
+     - 39.5%
+     - 39.5%
+     - 39.5%
+     - 10.41 mW
+   * - read, ``(take & found) | drain_read``
+     - 56.0% (bank 0)
+     - 61.1% (bank 3)
+     - 59.1%
+     - 7.04 mW
+   * - read fallback, ``found | (pending & room)``
+     - 85.5% (bank 0)
+     - 87.1% (bank 4)
+     - 86.6%
+     - 2.31 mW
+
+The saving of a pin is 2.152 mW times the share of cycles in which its
+enable is low. With both gates on their exact enables the revision should
+draw 64.86 - 10.41 - 7.04 = 47.41 mW, 26.9% below release 1.2. Write gating
+alone gives 54.45 mW, so the read gates must stay closed in more than 14.2%
+of cycles for the 52.0 mW target. The exact read enable closes them in
+40.9%. The fallback closes them in only 13.4% and gives 52.14 mW, which
+misses the target, so it serves only if the exact enable cannot meet
+timing. The bank model is typical-only and has no enable condition on its
+clock energy, so these figures and the saving are estimates.
+
+Bank clock gates
+~~~~~~~~~~~~~~~~
+
+``kvsq_bank`` gets two clock gates behind a wrapper of their own,
+``kvsq_bank_clock_gate``. The write gate drives ``wclk`` and is enabled by
+the bank's write enable. The read gate drives ``rclk`` and is enabled by its
+read enable. ``scan_en`` drives their test enables, as on every other gate.
+Each gate drives one 25 fF macro clock pin. The data registers' gate
+``ICGx1_ASAP7_75t_L`` of ``kvsq_clock_gate`` takes about 150 ps into such a
+pin at SS with about 300 ps of slew, and the repairs may not resize it, so
+the bank gates use ``ICGx8DC_ASAP7_75t_L``, about 40 ps into one pin at SS
+on the built tree (run 49).
+
+The macro keeps its own ``ren_in`` and ``wen_in`` exactly as in release
+1.2, and its read port holds its output when it is not enabled, as a bank
+whose read clock is stopped does. Each gate's enable is exactly the macro's
+enable of that port, so no gate enable is a superset and no power is spent
+on a clock edge that the macro does not use. Nothing changes at the ports:
+the revision gives the same answers, in the same cycles, with the same
+registers as release 1.2 (the interface specification).
+
+The write enable comes from the enqueue input register, one register away
+from the gate. The read enable is stage A's ``(take & found) |
+drain_read``, where ``take`` is decided in the central region from every
+slice's conflict. The only superset of it that is free of that decision is
+``found | (pending & room)``, because ``drain_read`` itself contains
+``~take``, and the table above shows that it misses the power target.
+
+Timing of the enables
+~~~~~~~~~~~~~~~~~~~~~
+
+A gate's enable is checked at the gate's own clock pin, which the tree
+clocks one gate delay before the bank pin, and the bank pin CTS_BANK_EARLY
+(60 ps) before the registers that drive it. Placement times with ideal
+clocks, which reads every bank input 60 ps too well and a gate enable about
+100 ps too well. From placement to the clock tree the flow therefore sets a
+clock latency of -60 ps on every bank clock pin and of -96 ps (the early
+lead and 36 ps of gate delay) on every gate clock pin, and the tree stage
+takes both off before it times the built tree.
+
+At placement, with scan, clock gates, OCV, uncertainty and these
+latencies, the worst read-gate enable has +181.6 ps (bank 7) and the worst
+write-gate enable +590.6 ps (bank 0), and the worst bank ``ren_in``, now
+read 60 ps earlier, +252.5 ps (run 48). Release 1.1's bank read address and
+enable had +289.1 ps at placement with ideal clocks (the 1 GHz grade's
+search path above). The exact enable therefore makes it with room, and the
+fallback is not used. Setup at SS
+after detailed placement is +74.7 ps, on the youngest-older search into
+``combined`` of slice 3, within 5% of the period (-62.5 ps).
+
+Tree
+~~~~
+
+The rows are cut around each bank's halo, so no cell can stand in it. The
+placement stage puts each gate in the row of the clock pin that it drives,
+just west of the halo, where release 1.1's bank buffer sits, and holds it
+there. ``wclk`` and ``rclk`` lie 0.096 um apart on the bank's west edge, in
+two adjacent rows, so the two gates of a bank stand one above the other.
+
+The tree stage takes the gates off the clock net while the tree is built,
+as release 1.1 takes the banks off. It then hangs each gate, in place of
+the bank buffer, on the tree net near its pin whose arrival, with the
+gate's delay into the pin, comes closest to CTS_BANK_EARLY before the mean
+arrival of the registers that drive the bank. The stage reports target and
+arrival of every gate and bank pin at SS and FF, and the bank's lead over
+its drivers, which the hold at the bank's inputs rests on.
+
+Layout and settings
+~~~~~~~~~~~~~~~~~~~
+
+``make`` builds the revision in ``build/lowpower`` (``lowpower/lp.mk``):
+synthesis at 1.25 ns with release 1.1's constraints, scan, the floorplan,
+placement, the clock tree, routing, the ECO stages and GDS, with release
+1.1's scripts. The settings in which it differs are in
+``flow/grade_lp.tcl``, which is read over ``flow/settings.tcl``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 22 24 32
+
+   * - setting
+     - release 1.1
+     - low-power revision
+     - reason
+   * - slice width (``GRADE_FROZEN_SLICE_WIDTH``)
+     - derived, 24.462 um
+     - 24.462 um
+     - The slice columns, and so the banks, keep-outs and pins, are release
+       1.1's whatever the revision's cell area, as in the 1 GHz grade.
+   * - bank clock gates (``BANK_CLOCK_GATES``)
+     - not set
+     - 1
+     - Each gate is placed beside its pin, the gate clock pins and bank pins
+       carry their early latency until the tree stands, and the tree hangs
+       the gates where release 1.1 has the bank buffer.
+   * - gate delay (``BANK_GATE_DELAY``)
+     - not set
+     - 36 ps
+     - The delay of ``ICGx8DC`` into one macro clock pin at SS, counted in
+       the placement latency of the gate clock pins.
+
+Every other setting is release 1.1's. The configuration,
+``signoff/kvsq_lp.toml``, has a frozen table against release 1.1's routed
+layout that keeps ports, pins, pin order and outline.
+
+Verification
+~~~~~~~~~~~~
+
+The locked testbench with the release 1.2 patches, unchanged, runs at 48
+entries and 1.25 ns on the revision's RTL and netlists: every case, the
+workload's latency and rate goals, and the workload's power. Coverage and
+mutants run on the revision's copy, so a gate enable that misses a write or
+a drain read must be caught by the testbench. A gate enable held at 1 only
+spends power, because the macro's own enable still qualifies every access,
+and no port shows it. The equivalence checker proves the revision's
+netlists equal to its own RTL, with the gates compared as cells. The
+message models do not change. ``make signoff`` signs off ``kvsq``,
+``kvsq_forward_off``, ``kvsq_1ghz`` (A0), ``kvsq_1ghz_a1``, ``kvsq_e32``
+and ``kvsq_lp``, with the project's own checks on each layout.
