@@ -34,27 +34,28 @@ SIGNOFF_CONFIG := signoff/kvsq.toml
 SIGNOFF_CORES ?= 8
 
 
-.PHONY: all ci ci-function ci-flow ci-equiv ci-early ci-floorplan ci-sim ci-grade ci-e32 ci-early-synth model signoff signoff-own v1-pattern
+.PHONY: all ci ci-function ci-flow ci-equiv ci-early ci-floorplan ci-sim ci-grade ci-e32 ci-lp ci-early-synth model signoff signoff-own v1-pattern
 
 all: signoff
 
 # checks of every landing
-ci: ci-function ci-flow ci-equiv ci-early ci-floorplan ci-sim ci-grade ci-e32 ci-early-synth
+ci: ci-function ci-flow ci-equiv ci-early ci-floorplan ci-sim ci-grade ci-e32 ci-lp ci-early-synth
 
 # every configuration runs, and any one failing fails the target
-# The grade's RTL is release 1.2's, whose coverage and mutants run above,
-# so the grade runs its bench at its own period. A1 and the derivative have
-# RTL of their own, so they take coverage and mutants as well.
-# The five run side by side on three cores each, so that they fill the
-# machine's 15 without asking for more, and their logs are printed in turn.
+# Release 1.1, the ECO, A1, the derivative and the low-power revision each
+# have RTL of their own, so each takes coverage and mutants. The five run
+# side by side on three cores each, so that they fill the machine's 15
+# without asking for more, and their logs are printed in turn. The grade's
+# RTL is release 1.2's, so it runs only its bench at its own period, after
+# its placement in ci-grade.
 CI_FUNCTION_CORES ?= 3
 CI_FUNCTION_RUNS := $(SIGNOFF_CONFIG):lock,design,bench,coverage,mutants:ci-function \
 	$(ECO_CONFIG):lock,design,bench,coverage,mutants:ci-function-eco \
-	$(GRADE_CONFIG):lock,design,bench:ci-function-grade \
 	$(A1_CONFIG):lock,design,bench,coverage,mutants:ci-function-a1 \
-	$(E32_CONFIG):lock,design,bench,coverage,mutants:ci-function-e32
+	$(E32_CONFIG):lock,design,bench,coverage,mutants:ci-function-e32 \
+	$(LP_CONFIG):lock,design,bench,coverage,mutants:ci-function-lp
 
-ci-function: eco-src grade-src a1-src e32-src
+ci-function: eco-src grade-src a1-src e32-src lp-src
 	mkdir -p build/signoff
 	for run in $(CI_FUNCTION_RUNS); do \
 		IFS=: read -r config checks out <<< "$$run"; rm -f build/signoff/$$out.status; \
@@ -80,9 +81,11 @@ ci-floorplan: ci-flow
 
 ci-sim: xcheck xcheck-bad
 
-# the grade through placement with its spare cells, its placed netlist
-# against its RTL, its floorplan and scan check, and its early sign-off
+# the grade's bench at 1.000 ns, the grade through placement with its spare
+# cells, its placed netlist against its RTL, its floorplan and scan check,
+# and its early sign-off
 ci-grade: grade-pnr
+	signoff run $(GRADE_CONFIG) --only lock,design,bench -j $(SIGNOFF_CORES) --out build/signoff/ci-function-grade
 	$(MAKE) grade-equiv
 	$(MAKE) floorplan-check floorplan-check-bad $(GRADE_PNR_VARS) PNR_BAD=$(GRADE_TESTS)/floorplan_bad
 	signoff run $(GRADE_CONFIG) --early $(GRADE_PNR)/7_detail_place.def -j $(SIGNOFF_CORES) --out build/signoff/ci-early-grade
@@ -94,6 +97,14 @@ ci-e32: e32-pnr
 	$(MAKE) e32-equiv
 	$(MAKE) floorplan-check floorplan-check-bad $(E32_PNR_VARS) PNR_BAD=$(E32_TESTS)/floorplan_bad
 	signoff run $(E32_CONFIG) --early $(E32_PNR)/7_detail_place.def -j $(SIGNOFF_CORES) --out build/signoff/ci-early-e32
+
+# the low-power revision through placement with its bank clock gates, its
+# placed netlist against its RTL, its floorplan and scan check with the wrong
+# copies, and its early sign-off on the placed DEF
+ci-lp: lp-pnr
+	$(MAKE) lp-equiv
+	$(MAKE) floorplan-check floorplan-check-bad $(LP_PNR_VARS) PNR_BAD=$(LP_TESTS)/floorplan_bad
+	signoff run $(LP_CONFIG) --early $(LP_PNR)/7_detail_place.def -j $(SIGNOFF_CORES) --out build/signoff/ci-early-lp
 
 # The ECO and A1 are made on routed databases, which CI does not build, so
 # their early sign-off reads their synthesized netlists, side by side.
@@ -129,22 +140,25 @@ model: model-eco model-a1
 	$(MAKE) -C model/murphi
 
 # The whole sign-off of release 1.1, of the ECO, of the 1 GHz grade's A0,
-# of its metal-only A1 and of the 32-entry derivative from a clean checkout,
-# then the project's own checks on the five layouts and the views of the
-# ECO, of A0, of A1 and of the derivative. Every part runs, and any one
-# failing fails the target.
-signoff: pnr-final pnr-gds pnr-routed-image eco-layout grade-layout a1-layout e32-layout
+# of its metal-only A1, of the 32-entry derivative and of the low-power
+# revision from a clean checkout, then the project's own checks on the six
+# layouts and the views of the ECO, of A0, of A1, of the derivative and of
+# the low-power revision. Every part runs, and any one failing fails the
+# target.
+signoff: pnr-final pnr-gds pnr-routed-image eco-layout grade-layout a1-layout e32-layout lp-layout
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) || status=1; \
 	signoff run $(ECO_CONFIG) -j $(SIGNOFF_CORES) || status=1; \
 	signoff run $(GRADE_CONFIG) -j $(SIGNOFF_CORES) || status=1; \
 	signoff run $(A1_CONFIG) -j $(SIGNOFF_CORES) || status=1; \
 	signoff run $(E32_CONFIG) -j $(SIGNOFF_CORES) || status=1; \
+	signoff run $(LP_CONFIG) -j $(SIGNOFF_CORES) || status=1; \
 	$(MAKE) signoff-own || status=1; \
 	$(MAKE) signoff-own-eco VIEWS_ONLY_RELEASE=1 || status=1; \
 	$(MAKE) signoff-own-grade grade-views grade-clock-table || status=1; \
 	$(MAKE) signoff-own-a1 a1-views a1-equiv-final || status=1; \
 	$(MAKE) signoff-own-e32 e32-views e32-clock-table || status=1; \
+	$(MAKE) signoff-own-lp lp-views lp-clock-table || status=1; \
 	exit $$status
 
 signoff-own: pnr-final pnr-gds
@@ -182,11 +196,12 @@ eco-floorplan-check: eco-layout $(PNR_DIR)/1_floorplan.def
 
 $(PLATFORM_OUT)/platform.tcl: $(PLATFORM_OUT)/platform.mk
 
-# make views at the top builds the views of release 1.2, of A0, of A1 and of
-# the derivative; their own runs name their folder and build theirs alone
+# make views at the top builds the views of release 1.2, of A0, of A1, of the
+# derivative and of the low-power revision; their own runs name their folder
+# and build theirs alone
 ifneq ($(origin VIEWS_DIR),command line)
 ifndef VIEWS_ONLY_RELEASE
-views: grade-views a1-views e32-views
+views: grade-views a1-views e32-views lp-views
 endif
 endif
 
@@ -210,9 +225,10 @@ $(ECO_DESIGN): $(ECO_PATCHES) eco/design_paths.py design.json $(wildcard rtl/*.s
 	$(call patched_copy,$(ECO_SRC),$(ECO_PATCHES))
 
 # The deck reads 37 of the die's 182 windows a run. These seeds draw the
-# others, each run in its own folder, on release 1.2's GDS and on the GDS of
-# the grade's steppings A0 and A1, and the table lists the windows that each
-# read and those that none did. The draw follows the seed far more than the
+# others, each run in its own folder, on release 1.2's GDS, on the GDS of
+# the grade's steppings A0 and A1, of the derivative and of the low-power
+# revision, and the table lists the windows that each read and those that
+# none did. The draw follows the seed far more than the
 # layout, so the grade's seeds are the fewest that read every window that
 # release 1.3's grade showed, in the order in which each adds the most. A
 # window that no run read fails the table.
@@ -224,6 +240,7 @@ DRC_GRADE_RUNS := $(addprefix build/signoff/grade-drc-seed-,$(DRC_GRADE_SEEDS))
 DRC_A1_RUNS := $(addprefix build/signoff/a1-drc-seed-,$(DRC_GRADE_SEEDS))
 DRC_E32_SEEDS := $(DRC_GRADE_SEEDS) 4 6 7
 DRC_E32_RUNS := $(addprefix build/signoff/e32-drc-seed-,$(DRC_E32_SEEDS))
+DRC_LP_RUNS := $(addprefix build/signoff/lp-drc-seed-,$(DRC_GRADE_SEEDS))
 
 .PHONY: drc-seeds drc-windows-bad
 $(DRC_SEED_RUNS): build/signoff/drc-seed-%: $(ECO_DIR)/pnr/final.gds
@@ -242,7 +259,11 @@ $(DRC_E32_RUNS): build/signoff/e32-drc-seed-%: $(E32_PNR)/final.gds
 	signoff run $(E32_CONFIG) --only drc --seed $* -j $(DRC_SEED_CORES) --out $@ > $@.log 2>&1 || { tail -5 $@.log; exit 1; }
 	tail -n 1 $@.log
 
-drc-seeds: $(DRC_SEED_RUNS) $(DRC_GRADE_RUNS) $(DRC_A1_RUNS) $(DRC_E32_RUNS)
+$(DRC_LP_RUNS): build/signoff/lp-drc-seed-%: $(LP_PNR)/final.gds
+	signoff run $(LP_CONFIG) --only drc --seed $* -j $(DRC_SEED_CORES) --out $@ > $@.log 2>&1 || { tail -5 $@.log; exit 1; }
+	tail -n 1 $@.log
+
+drc-seeds: $(DRC_SEED_RUNS) $(DRC_GRADE_RUNS) $(DRC_A1_RUNS) $(DRC_E32_RUNS) $(DRC_LP_RUNS)
 	status=0; \
 	$(KLAYOUT_PYTHON) checks/drc_windows.py --layout release_1.2 --def $(ECO_DIR)/pnr/final.def --out runs/drc_windows.tsv \
 		full=build/signoff/$(basename $(notdir $(ECO_CONFIG))) $(foreach seed,$(DRC_SEEDS),seed$(seed)=build/signoff/drc-seed-$(seed)) || status=1; \
@@ -252,6 +273,8 @@ drc-seeds: $(DRC_SEED_RUNS) $(DRC_GRADE_RUNS) $(DRC_A1_RUNS) $(DRC_E32_RUNS)
 		full=build/signoff/$(basename $(notdir $(A1_CONFIG))) $(foreach seed,$(DRC_GRADE_SEEDS),seed$(seed)=build/signoff/a1-drc-seed-$(seed)) || status=1; \
 	$(KLAYOUT_PYTHON) checks/drc_windows.py --layout derivative_e32 --append --def $(E32_PNR)/final.def --out runs/drc_windows.tsv \
 		full=build/signoff/$(basename $(notdir $(E32_CONFIG))) $(foreach seed,$(DRC_E32_SEEDS),seed$(seed)=build/signoff/e32-drc-seed-$(seed)) || status=1; \
+	$(KLAYOUT_PYTHON) checks/drc_windows.py --layout lowpower_lp --append --def $(LP_PNR)/final.def --out runs/drc_windows.tsv \
+		full=build/signoff/$(basename $(notdir $(LP_CONFIG))) $(foreach seed,$(DRC_GRADE_SEEDS),seed$(seed)=build/signoff/lp-drc-seed-$(seed)) || status=1; \
 	exit $$status
 
 # a run folder without window files fails the table

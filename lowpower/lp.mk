@@ -12,6 +12,7 @@ LP_TESTS := $(LP_DIR)/tests
 LP_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(LP_DESIGN)"))["files"]))')
 LP_SYNTH_VARS := DESIGN_JSON=$(LP_DESIGN) SYNTH_OUT=$(LP_SYNTH) SYNTH_SDC=$(LP_SDC)
 LP_PNR_VARS := PNR_DIR=$(LP_PNR) PNR_NETLIST=$(LP_SYNTH)/$(DESIGN_TOP).v PNR_SDC=$(LP_SDC) PNR_GRADE=lp
+LP_XCHECK_CELLS := ICGx1_ASAP7_75t_L ICGx8DC_ASAP7_75t_L
 LP_SOURCES := $(ECO_PATCHES) eco/design_paths.py design.json $(wildcard rtl/*.sv model/*.sv tb/*)
 
 .PHONY: lp-src lp-synth lp-pnr lp-layout lp-equiv
@@ -41,7 +42,7 @@ lp-equiv: lp-pnr
 signoff-own-lp: lp-layout
 	$(MAKE) scan-shift scan-shift-bad SCAN_NETLIST=$(LP_PNR)/final.v SCAN_CHAIN_LIST=$(LP_PNR)/scan_chains.txt \
 		SCAN_CHAIN_REPORT=$(LP_PNR)/reports/5_scan_chains.rpt SIM_DIR=$(LP_DIR)/sim
-	$(MAKE) xcheck xcheck-bad SIM_RTL="$(LP_RTL)" SIM_DIR=$(LP_DIR)/sim
+	$(MAKE) xcheck xcheck-bad SIM_RTL="$(LP_RTL)" SIM_DIR=$(LP_DIR)/sim XCHECK_CELLS="$(LP_XCHECK_CELLS)"
 	$(MAKE) gds-check gds-check-bad floorplan-check floorplan-check-bad $(LP_PNR_VARS) \
 		GDS_BAD=$(LP_TESTS)/gds_layers_bad PNR_BAD=$(LP_TESTS)/floorplan_bad
 	python3 checks/targets.py --netlist $(LP_PNR)/final.v
@@ -60,3 +61,11 @@ LP_VIEWS_VARS := $(LP_PNR_VARS) VIEWS_DIR=$(LP_DIR)/views VIEWS_PNR_DIR=$(LP_PNR
 
 lp-views: lp-layout
 	$(MAKE) --no-print-directory views views-check-bad views-top views-top-bad $(LP_VIEWS_VARS)
+
+# bank 0's west edge with its two clock gates, for the run records
+.PHONY: lp-bank-image
+lp-bank-image: $(LP_PNR)/final.def
+	@mkdir -p $(LP_PNR)/logs
+	PNR_DIR=$(LP_PNR) QT_QPA_PLATFORM=offscreen $(PNR_IMAGE_TOOL) -no_init -exit flow/bank_gate_image.tcl \
+		> $(LP_PNR)/logs/bank_gate_image.log 2>&1 || { tail -n 20 $(LP_PNR)/logs/bank_gate_image.log; exit 1; }
+	test -s $(LP_PNR)/bank_gates.png
