@@ -19,6 +19,8 @@ SLICE_SPILL_UM = 10.0
 SLICE_BUS_REGISTERS = re.compile(r"\.(input_data|input_mask|fwd_data|fwd_hit|drn_data|drn_mask|second_data|second_mask|third_data|third_mask)\[")
 SLICE_PATTERN = re.compile(r"slice\D{0,2}(\d+)")
 PIN_EDGE = {"N": "west", "FS": "west", "S": "east", "FN": "east"}
+BANK_CLOCK_PINS = ("wclk", "rclk")
+CLOCK_GATE = re.compile(r"^ICG")
 DEF_ORIENT = {"R0": "N", "R180": "S", "MX": "FS", "MY": "FN"}
 
 
@@ -92,6 +94,9 @@ def read_lef(paths):
                 macros[macro]["pins"][pin]["direction"] = words[1]
             elif pin and key == "USE":
                 macros[macro]["pins"][pin]["use"] = words[1]
+            elif pin and key == "RECT":
+                corners = [float(v) for v in words[1:] if v != ";"][-4:]
+                macros[macro]["pins"][pin].setdefault("rects", []).append(tuple(corners))
             elif pin and key == "END" and len(words) > 1 and words[1] == pin:
                 pin = None
             elif macro and key == "END" and len(words) > 1 and words[1] == macro:
@@ -396,6 +401,88 @@ def check_macros(report, design, macros, settings):
         if not inside or not towards:
             faults.append(f"bank {i} at {box[0]:.2f}..{box[2]:.2f}, slice pins {lo:.2f}..{hi:.2f}, pins {facing}")
     report.item("banks face their slice", not faults, "; ".join(faults) or "each bank inside its slice, pins towards its logic")
+
+
+def pin_centre(entry, macros, pin):
+    master = macros[entry["master"]]
+    rects = master["pins"].get(pin, {}).get("rects")
+    if not rects or entry["x"] is None:
+        return None
+    x = (min(r[0] for r in rects) + max(r[2] for r in rects)) / 2
+    y = (min(r[1] for r in rects) + max(r[3] for r in rects)) / 2
+    width, height = master["size"]
+    corners = [transform(cx, cy, entry["orient"]) for cx, cy in ((0.0, 0.0), (width, height))]
+    px, py = transform(x, y, entry["orient"])
+    return entry["x"] + px - min(c[0] for c in corners), entry["y"] + py - min(c[1] for c in corners)
+
+
+def check_bank_gates(report, design, macros, settings):
+    if settings.get("BANK_CLOCK_GATES") != "1":
+        return
+    master_name = settings.get("MACRO_MASTER", "fakeregfile_64x64")
+    components = design["components"]
+    banks = {n: e for n, e in components.items() if e["master"] == master_name}
+    net_of = {pair: net for net, pairs in design["nets"].items() for pair in pairs}
+    rows = row_boxes(design)
+    site = min(row[5] for row in design["rows"])
+    faults = [] if banks else [f"BANK_CLOCK_GATES is 1, but the layout has no {master_name}"]
+    gaps = []
+    reaches = set()
+    masters = set()
+    driven = defaultdict(list)
+    for bank, entry in sorted(banks.items()):
+        if entry["x"] is None or not entry["halo"]:
+            faults.append(f"{bank} unplaced or without a halo")
+            continue
+        box = component_box(entry, macros)
+        halo = entry["halo"]
+        keep_out = (box[0] - halo[0], box[1] - halo[1], box[2] + halo[2], box[3] + halo[3])
+        for pin in BANK_CLOCK_PINS:
+            label = f"{bank}/{pin}"
+            net = net_of.get((bank, pin))
+            drivers = [
+                (inst, name) for inst, name in design["nets"].get(net, [])
+                if inst == "PIN" or macros[components[inst]["master"]]["pins"].get(name, {}).get("direction") == "OUTPUT"
+            ]
+            if len(drivers) != 1 or drivers[0][0] == "PIN" or not CLOCK_GATE.match(components[drivers[0][0]]["master"]):
+                found = ", ".join(f"port {name}" if inst == "PIN" else f"{inst} ({components[inst]['master']})" for inst, name in drivers)
+                faults.append(f"{label} on {net or 'no net'}, driven by {found or 'nothing'}")
+                continue
+            gate = drivers[0][0]
+            driven[gate].append(label)
+            gate_entry = components[gate]
+            masters.add(gate_entry["master"])
+            centre_point = pin_centre(entry, macros, pin)
+            if gate_entry["x"] is None or centre_point is None:
+                faults.append(f"{gate} unplaced or {label} without a shape")
+                continue
+            gate_box = component_box(gate_entry, macros)
+            pin_rows = [r for r in rows if r[1] <= centre_point[1] < r[3]]
+            if not pin_rows:
+                faults.append(f"{label} at y {centre_point[1]:.3f} in no row")
+            elif not any(abs(r[1] - gate_box[1]) < 1e-6 for r in pin_rows):
+                faults.append(f"{gate} at y {gate_box[1]:.3f}, the row of {label} at y {pin_rows[0][1]:.3f}")
+            elif not any(r[0] - 1e-6 <= gate_box[0] and gate_box[2] <= r[2] + 1e-6 for r in pin_rows):
+                faults.append(f"{gate} at x {gate_box[0]:.3f} off the sites of its row")
+            # Placement steps a gate west past the row's end tap and snaps it
+            # to the site grid, so it may stand a gate width and a site off.
+            reach = macros[gate_entry["master"]]["size"][0] + site
+            reaches.add(round(reach, 3))
+            gap = keep_out[0] - gate_box[2]
+            if overlaps(gate_box, keep_out):
+                faults.append(f"{gate} inside the halo of {bank}")
+            elif not -1e-6 <= gap <= reach + 1e-6:
+                faults.append(f"{gate} east edge {gap:.3f} um from the halo of {bank}, at most {reach:.3f} west")
+            else:
+                gaps.append(gap)
+    faults += [f"{gate} drives {' and '.join(pins)}" for gate, pins in sorted(driven.items()) if len(pins) > 1]
+    count = len(banks) * len(BANK_CLOCK_PINS)
+    span = f"{min(gaps):.3f} to {max(gaps):.3f}" if gaps else "none"
+    report.item("bank clock gates", not faults and len(gaps) == count,
+                "; ".join(faults[:4]) + (f" and {len(faults) - 4} more" if len(faults) > 4 else "")
+                or f"{count} bank clock pins each on a gate of its own ({', '.join(sorted(masters))}), in the row of its pin, "
+                f"east edge {span} um west of the halo (at most {', '.join(f'{r:.3f}' for r in sorted(reaches))}, "
+                f"a gate width and a site)")
 
 
 def check_pins(report, design, layers):
@@ -1002,6 +1089,7 @@ def main():
             else:
                 check_outline(report, design, settings)
                 check_macros(report, design, macros, settings)
+                check_bank_gates(report, design, macros, settings)
                 check_pins(report, design, layers)
                 check_slice_registers(report, design, macros)
                 netlist, chains = check_chains(report, design, macros, settings)

@@ -340,6 +340,36 @@ proc nearest_tree_net {x y target delay skip} {
     return $best
 }
 
+# tree nets near a point that can take one more load, as {net arrival}
+# with the arrival at each net's nearest load, closest to a time first
+proc tree_nets_near {x y target delay} {
+    set found {}
+    foreach entry $::tree {
+        lassign $entry driver net output
+        if {[$net isDoNotTouch]} {
+            continue
+        }
+        set nearest ""
+        set nearest_distance inf
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal]} {
+                set box [[$iterm getInst] getBBox]
+                set distance [expr {abs([$box xMin] - $x) + abs([$box yMin] - $y)}]
+                if {$distance < $nearest_distance} {
+                    set nearest $iterm
+                    set nearest_distance $distance
+                }
+            }
+        }
+        if {$nearest_distance > $::bank_radius} {
+            continue
+        }
+        set arrival [get_property [get_pins [plain_name [$nearest getInst]]/[[$nearest getMTerm] getName]] arrival_max_rise]
+        lappend found [list $net $arrival [expr {abs($arrival + $delay - $target)}]]
+    }
+    lmap entry [lsort -real -index 2 $found] {lrange $entry 0 1}
+}
+
 # register clock pins below a net, through buffers and clock gates
 proc clock_pins_below {net} {
     set found {}
@@ -457,24 +487,30 @@ if {$bank_gates_on} {
             set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
             set input [$gate findITerm CLK]
             set bank_pin [get_pins [plain_name $bank]/[[$pin getMTerm] getName]]
-            set delay 0.0
-            set chosen ""
-            for {set pass 0} {$pass < 4} {incr pass} {
-                set choice [nearest_tree_net $pin_x $pin_y $target $delay [list $chosen]]
-                if {$chosen ne "" && (![llength $choice] || abs([lindex $choice 1] + $delay - $target) >= abs($bank_arrival - $target))} {
-                    break
-                }
-                if {![llength $choice]} {
-                    error "no clock tree net within $CTS_BANK_RADIUS um of [plain_name $bank]"
-                }
-                if {$chosen ne ""} {
-                    $input disconnect
-                }
-                set chosen [lindex $choice 0]
-                $input connect $chosen
-                set bank_arrival [get_property $bank_pin arrival_max_rise]
-                set delay [expr {$bank_arrival - [get_property [get_pins [plain_name $gate]/CLK] arrival_max_rise]}]
+
+            # The wire from a tree net to the gate adds to the net's own
+            # arrival, so the nets nearest the target are tried on the gate
+            # in turn, and the one that clocks the bank pin closest to it is
+            # kept.
+            set candidates [lrange [tree_nets_near $pin_x $pin_y $target $BANK_GATE_DELAY] 0 [expr {$CTS_BANK_GATE_TRIALS - 1}]]
+            if {![llength $candidates]} {
+                error "no clock tree net within $CTS_BANK_RADIUS um of [plain_name $bank]"
             }
+            set chosen ""
+            set best_gap inf
+            foreach candidate $candidates {
+                set net [lindex $candidate 0]
+                $input connect $net
+                set arrival [get_property $bank_pin arrival_max_rise]
+                if {abs($arrival - $target) < $best_gap} {
+                    set chosen $net
+                    set best_gap [expr {abs($arrival - $target)}]
+                }
+                $input disconnect
+            }
+            $input connect $chosen
+            set bank_arrival [get_property $bank_pin arrival_max_rise]
+            set delay [expr {$bank_arrival - [get_property [get_pins [plain_name $gate]/CLK] arrival_max_rise]}]
             set_dont_touch [get_cells [plain_name $gate]]
             lappend bank_lines [format "  %-44s %-6s %-40s drivers %5d  target %6.1f  bank %6.1f  gate delay %5.1f" \
                 [plain_name $bank] [[$pin getMTerm] getName] [plain_name $chosen] [llength $drivers] $target $bank_arrival $delay]

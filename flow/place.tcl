@@ -119,7 +119,12 @@ dict for {id name} $label {
 puts "region members: $members"
 
 global_placement -density $PLACE_DENSITY
+set columns [dict create]
 foreach region [$block getRegions] {
+    if {[regexp {^slice_(\d+)$} [$region getName] -> index]} {
+        set box [lindex [$region getBoundaries] 0]
+        dict set columns $index [list [$box xMin] [$box xMax]]
+    }
     odb::dbRegion_destroy $region
 }
 
@@ -129,6 +134,34 @@ if {$GPL_TIMING_DRIVEN} {
     lappend options -timing_driven
 }
 global_placement {*}$options
+
+# slice registers back towards their columns
+# Where the settings ask for it, a register of a slice whose centre the
+# timed pass took more than half a column out of its column is moved back to
+# that distance, so that no slice register lies beyond the middle of the
+# next column. The cells it drives stay where the timed pass put them.
+if {[info exists PLACE_HOLD_SLICE_REGISTERS] && $PLACE_HOLD_SLICE_REGISTERS} {
+    set held {}
+    foreach inst [$block getInsts] {
+        if {![regexp $SLICE_PATTERN [$inst getName] -> index] || [$inst findITerm SI] eq "NULL" || [$inst isFixed]} {
+            continue
+        }
+        lassign [dict get $columns [scan $index %d]] left right
+        set reach [expr {($right - $left) / 2}]
+        set half [expr {[[$inst getMaster] getWidth] / 2}]
+        lassign [$inst getLocation] x y
+        set inside [expr {min(max($x + $half, $left - $reach), $right + $reach) - $half}]
+        if {$inside != $x} {
+            $inst setLocation $inside $y
+            lappend held [format "%s from x %.3f to %.3f um" [string map {\\ {}} [$inst getName]] \
+                [expr {double($x) / [$block getDbUnitsPerMicron]}] [expr {double($inside) / [$block getDbUnitsPerMicron]}]]
+        }
+    }
+    puts "slice registers moved back towards their columns: [llength $held]"
+    foreach line $held {
+        puts "  $line"
+    }
+}
 
 write_db $PNR_DIR/4_place.odb
 stage_report 4_place 1

@@ -46,6 +46,21 @@ scheme = "synchroniser"
 from = ["u_apb.u_cdc.request_toggle", "u_apb.u_cdc.acknowledge_toggle"]
 reason = "toggles of the request and acknowledge handshake between apb_clk and clk"
 
+# The shift constraints hold SE of the register-domain flops and of the
+# request clock gate high by case analysis on those pins. The crossing check
+# holds each such pin's whole net instead, and carries the value on through
+# the scan_en buffers behind it, so in the revision's layout, as in the 1 GHz
+# grade's, it takes the first stages of the synchronizers as held and finds
+# the held request word's paths into the response word with no qualifier.
+# Which flops it takes follows the scan_en buffer tree of the layout. The
+# word is loaded only while the handshake is idle in both modes, and the
+# functional mode proves its qualifier.
+[[crossing]]
+scheme = "other"
+from = ["u_apb.u_cdc.request_held"]
+modes = ["shift"]
+reason = "held request word in the shift mode, where the check holds the scan_en nets behind the case-analysis pins, and so the synchronizers' first stages, and cannot follow the qualifier that the functional mode proves"
+
 [[crossing]]
 scheme = "qualified"
 from = ["u_apb.u_cdc.request_held", "u_apb.u_cdc.response_held"]

@@ -175,3 +175,32 @@ changed[tie_net] = net_text(tie_net, [pair for pair in connections(nets[tie_net]
 write("spare_gate.def", components, list(changed.values()))
 PY
 fi
+
+# bank clock gates, only where the layout has them
+# The write gate of slice 4 goes about 10 um west in its own row and the
+# read gate of slice 0 two rows south. Each stays on the sites of a row of
+# its orientation, so that only the gate rule is broken.
+if grep -q '^ *- \S*u_bank\.u_\(write\|read\)_gate\.u_icg ICG' "$placed"; then
+python3 - "$placed" "$out" <<'PY'
+import re
+import sys
+
+placed, out = sys.argv[1:3]
+text = open(placed).read()
+row = re.search(r"^ROW \S+ \S+ -?\d+ -?\d+ \S+ DO \d+ BY \d+ STEP (\d+) \d+", text, re.M)
+if not row:
+    sys.exit(f"no rows in {placed}")
+site = int(row.group(1))
+heights = sorted({int(y) for y in re.findall(r"^ROW \S+ \S+ -?\d+ (-?\d+) ", text, re.M)})
+height = heights[1] - heights[0]
+
+for name, slice_index, kind, dx, dy in (("bank_gate_far.def", 4, "write", -round(10000 / site) * site, 0),
+                                        ("bank_gate_row.def", 0, "read", 0, -2 * height)):
+    pattern = re.compile(rf"(^ *- \S*slice\D{{0,3}}{slice_index}\D\S*u_bank\.u_{kind}_gate\.u_icg ICG\S+ .*?\+ (?:FIXED|PLACED) \( )(-?\d+) (-?\d+)( \))", re.M)
+    match = pattern.search(text)
+    if not match:
+        sys.exit(f"no placed {kind} gate of bank {slice_index}")
+    moved = f"{match.group(1)}{int(match.group(2)) + dx} {int(match.group(3)) + dy}{match.group(4)}"
+    open(f"{out}/{name}", "w").write(text[: match.start()] + moved + text[match.end():])
+PY
+fi
