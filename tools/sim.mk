@@ -20,6 +20,8 @@ SCAN_RUN = timeout $(SIM_TIMEOUT) $(SIM_TOOL) sim -nospecify --threads $(SIM_THR
 
 XCHECK_DIR = $(SIM_DIR)/xcheck
 XCHECK_PLUSARGS ?=
+# kit cells that the RTL instantiates by name
+XCHECK_CELLS ?= ICGx1_ASAP7_75t_L
 XCHECK_RUN = timeout $(SIM_TIMEOUT) $(SIM_TOOL) sim --threads $(SIM_THREADS) --seed $(SIM_SEED) \
   --top xcheck_tb tests/cases/xcheck/xcheck_tb.sv $(filter-out $(SIM_MACROS),$(SIM_RTL)) $(SIM_MACROS) $(XCHECK_DIR)/cells.v \
   $(XCHECK_PLUSARGS)
@@ -62,7 +64,7 @@ scan-shift-bad: scan-inputs
 
 xcheck-inputs:
 	mkdir -p $(XCHECK_DIR)
-	python3 $(SCAN_CASES)/cells.py --kit $(SIM_KIT_VERILOG) --cell ICGx1_ASAP7_75t_L --output $(XCHECK_DIR)/cells.v
+	python3 $(SCAN_CASES)/cells.py --kit $(SIM_KIT_VERILOG) $(addprefix --cell ,$(XCHECK_CELLS)) --output $(XCHECK_DIR)/cells.v
 
 xcheck: xcheck-inputs
 	$(XCHECK_RUN) > $(XCHECK_DIR)/xcheck.log 2>&1 || { tail -20 $(XCHECK_DIR)/xcheck.log; exit 1; }
