@@ -344,6 +344,14 @@ views-check-bad: $(VIEWS_FILES) $(VIEWS_SLACKS)
 .DEFAULT_GOAL := $(pnr_default_goal)
 
 # hold delay cells by what they feed, a diagnostic for the run records
+# setup of the bank clock gate enables on one stage's database, where the
+# settings gate the banks
+PNR_GATE_STAGE ?= 7_detail_place
+.PHONY: pnr-gate-paths
+pnr-gate-paths: $(PNR_DIR)/$(PNR_GATE_STAGE).odb
+	$(call pnr_run,flow/bank_gate_paths.tcl,bank_gate_paths_$(PNR_GATE_STAGE),BANK_GATE_STAGE=$(PNR_GATE_STAGE))
+	@cat $(PNR_DIR)/reports/bank_gate_paths_$(PNR_GATE_STAGE).rpt
+
 .PHONY: pnr-hold-cells
 pnr-hold-cells: $(PNR_DIR)/final.odb
 	$(call pnr_run,flow/hold_cells.tcl,hold_cells)
