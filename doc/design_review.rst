@@ -612,7 +612,7 @@ first routed layout and power, and run 50 its sign-off.
        cycles.
      - The enable duty table from the RTL workload (run 48): the fallback is
        high in 86.6% of cycles and would give 52.14 mW, so the exact enable,
-       with +181.6 ps at placement, is used; power at the first routed
+       with +176.6 ps at placement, is used; power at the first routed
        layout, 47.39 mW (run 49)
    * - LP-3
      - The draft put the gates in the bank halo, but the rows are cut

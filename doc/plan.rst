@@ -1274,14 +1274,13 @@ lead and 36 ps of gate delay) on every gate clock pin, and the tree stage
 takes both off before it times the built tree.
 
 At placement, with scan, clock gates, OCV, uncertainty and these
-latencies, the worst read-gate enable has +181.6 ps (bank 7) and the worst
-write-gate enable +590.6 ps (bank 0), and the worst bank ``ren_in``, now
-read 60 ps earlier, +252.5 ps (run 48). Release 1.1's bank read address and
+latencies, the worst read-gate enable has +176.6 ps (bank 7) and the worst
+write-gate enable +585.9 ps (bank 0), and the worst bank ``ren_in``, now
+read 60 ps earlier, +246.8 ps (run 48). Release 1.1's bank read address and
 enable had +289.1 ps at placement with ideal clocks (the 1 GHz grade's
 search path above). The exact enable therefore makes it with room, and the
 fallback is not used. Setup at SS
-after detailed placement is +74.7 ps, on the youngest-older search into
-``combined`` of slice 3, within 5% of the period (-62.5 ps).
+after detailed placement is +86.9 ps, within 5% of the period (-62.5 ps).
 
 Tree
 ~~~~

@@ -69,3 +69,9 @@ lp-bank-image: $(LP_PNR)/final.def
 	PNR_DIR=$(LP_PNR) QT_QPA_PLATFORM=offscreen $(PNR_IMAGE_TOOL) -no_init -exit flow/bank_gate_image.tcl \
 		> $(LP_PNR)/logs/bank_gate_image.log 2>&1 || { tail -n 20 $(LP_PNR)/logs/bank_gate_image.log; exit 1; }
 	test -s $(LP_PNR)/bank_gates.png
+
+# setup of the bank gate enables at placement and in the final layout
+.PHONY: lp-gate-paths
+lp-gate-paths: lp-layout
+	$(MAKE) --no-print-directory pnr-gate-paths $(LP_PNR_VARS) PNR_GATE_STAGE=7_detail_place
+	$(MAKE) --no-print-directory pnr-gate-paths $(LP_PNR_VARS) PNR_GATE_STAGE=final
