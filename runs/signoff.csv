@@ -85,3 +85,20 @@ kvsq_forward_off,setup_slack_ns,0.130676
 kvsq_forward_off,synth_cells,40171
 kvsq_forward_off,timed_endpoints,52438
 kvsq_forward_off,wire_length_um,352754
+kvsq_lp,bench_drain_rate_pct,100
+kvsq_lp,bench_enq_rate_pct,100
+kvsq_lp,bench_fwd_latency_cycles,5
+kvsq_lp,bench_search_rate_pct,100
+kvsq_lp,cell_area_um2,7118.23
+kvsq_lp,core_area_um2,15936.1
+kvsq_lp,die_area_um2,16622.1
+kvsq_lp,excepted_endpoints,348
+kvsq_lp,exceptions,14
+kvsq_lp,hold_slack_ns,0.006
+kvsq_lp,max_delays_ns,1.25
+kvsq_lp,period_ns,1.25
+kvsq_lp,power_mw,47.6316
+kvsq_lp,setup_slack_ns,0.130929
+kvsq_lp,synth_cells,40263
+kvsq_lp,timed_endpoints,52486
+kvsq_lp,wire_length_um,346938

@@ -41,6 +41,16 @@ from = ["rst_n", "apb_rst_n"]
 modes = ["func"]
 reason = "each raw reset goes only to two-flop synchronizers, one in each domain"
 
+# In the shift mode the check takes a raw reset's path to a synchronizer's
+# first stage wherever the case analysis leaves that flop's scan_en net free,
+# which follows the layout's scan_en buffers, and in the revision's layout it
+# finds the register reset's path into the core domain's copy of it.
+[[crossing]]
+scheme = "reset"
+from = ["apb_rst_n"]
+modes = ["shift"]
+reason = "the register reset goes only to two-flop synchronizers, one in each domain, in the shift mode as in the functional mode"
+
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_apb.u_cdc.request_toggle", "u_apb.u_cdc.acknowledge_toggle"]
