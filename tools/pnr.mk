@@ -231,7 +231,11 @@ VIEWS_FILES := $(VIEWS_DIR)/$(DESIGN_TOP).gds $(VIEWS_DIR)/$(DESIGN_TOP).lef \
 	$(VIEWS_DIR)/$(DESIGN_TOP).v $(VIEWS_DIR)/$(DESIGN_TOP)_pg.v $(VIEWS_SPEFS) \
 	$(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/$(DESIGN_TOP)_$(corner).lib) \
 	$(foreach mode,$(VIEWS_MODES),$(VIEWS_DIR)/$(DESIGN_TOP)_$(mode).sdc)
-VIEWS_CHECK = python3 checks/views_check.py --platform $(PNR_PLATFORM) --design $(VIEWS_DESIGN) --corners $(VIEWS_CORNERS) --modes $(VIEWS_MODES)
+# where VIEWS_POWER names a sign-off power table, each model carries its power
+VIEWS_POWER ?=
+VIEWS_POWER_LIMITS ?=
+VIEWS_POWER_ARGS := $(if $(VIEWS_POWER),--power $(VIEWS_POWER) --limits $(VIEWS_POWER_LIMITS))
+VIEWS_CHECK = python3 checks/views_check.py --platform $(PNR_PLATFORM) --design $(VIEWS_DESIGN) --corners $(VIEWS_CORNERS) --modes $(VIEWS_MODES)$(if $(VIEWS_POWER), $(VIEWS_POWER_ARGS))
 VIEWS_SLACKS := $(foreach mode,$(VIEWS_MODES),$(VIEWS_WORK)/slack_committed_$(mode).json \
 	$(foreach corner,$(VIEWS_CORNERS),$(VIEWS_WORK)/slack_handoff_$(mode)_$(corner).json $(VIEWS_WORK)/slack_single_$(mode)_$(corner).json))
 # the hand-off slacks of mode $(1) from folder $(2) against the committed ones
@@ -264,8 +268,10 @@ define views_corner
 $(VIEWS_DIR)/$(DESIGN_TOP)_$(1).spef: $(VIEWS_WORK)/inputs.md5
 	$$(call views_run,flow/view_extract.tcl,extract_$(1),VIEWS_CORNER=$(1) VIEWS_OUT=$$@)
 
-$(VIEWS_DIR)/$(DESIGN_TOP)_$(1).lib: $(VIEWS_DIR)/$(DESIGN_TOP)_$(1).spef $(VIEWS_WORK)/model.sdc
+$(VIEWS_DIR)/$(DESIGN_TOP)_$(1).lib: $(VIEWS_DIR)/$(DESIGN_TOP)_$(1).spef $(VIEWS_WORK)/model.sdc \
+		$(if $(VIEWS_POWER),flow/view_power.py $(VIEWS_POWER) $(VIEWS_POWER_LIMITS))
 	$$(call views_run,flow/view_model.tcl,model_$(1),VIEWS_CORNER=$(1) VIEWS_SPEF=$$< VIEWS_SDC=$$(word 2,$$^) VIEWS_OUT=$$@)
+	$(if $(VIEWS_POWER),python3 flow/view_power.py $$@ $(VIEWS_POWER_ARGS) || { rm -f $$@; exit 1; })
 endef
 
 # The register that each mode's budgets count from, chosen with every corner
