@@ -1,9 +1,11 @@
 #!/usr/bin/env python3
 import argparse
+import csv
 import json
 import os
 import re
 import sys
+import tomllib
 from collections import defaultdict
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
@@ -22,6 +24,10 @@ STRAP_SHARE = 0.9
 # column, which the abstract may leave open up to this far beside the strap, in um
 TOP_LAYER = "M7"
 STRAP_CLEARANCE = 0.1
+# the block's power in each model against the power table
+POWER_TOLERANCE = 0.001
+POWER_MODE = "func"
+UNIT_PREFIX = {"f": 1e-15, "p": 1e-12, "n": 1e-9, "u": 1e-6, "m": 1e-3, "": 1.0}
 
 
 class Unreadable(Exception):
@@ -531,6 +537,17 @@ def liberty_view(path, top):
                     arcs[key] = table_value(table, templates, (COMPARE_TRANSITION_PS, COMPARE_LOAD_FF))
     view["arcs"] = arcs
     view["checks"] = dict(checks)
+    view["units"] = {"capacitance": " ".join(library.complex.get("capacitive_load_unit", [[]])[0]),
+                     "voltage": library.attrs.get("voltage_unit"), "leakage": library.attrs.get("leakage_power_unit")}
+    view["leakage"] = cell.attrs.get("cell_leakage_power")
+    energy = {}
+    for pin in pins:
+        for power in pin.children("internal_power"):
+            edges = energy.setdefault(pin.args[0], {})
+            for table in power.groups:
+                if table.kind in ("rise_power", "fall_power"):
+                    edges[table.kind] = edges.get(table.kind, 0.0) + table_value(table, templates, (0.0, 0.0))
+    view["energy"] = energy
     return view
 
 
@@ -559,6 +576,71 @@ def check_corner(report, corner, view, top, clocks):
     report.item(f"liberty {corner} corner", not faults,
                 "; ".join(faults) or f"{view['name']}: {voltage} V, {temperature:g} C, clocks {', '.join(sorted(clocks))}, "
                 f"{len(view['arcs'])} clock-to-output tables, {sum(view['checks'].values())} setup and hold arcs")
+
+
+# power
+
+def unit_scale(text, base):
+    match = re.fullmatch(rf"([\d.]+)\s*([a-zA-Z]?){base}", (text or "").replace(" ", ""), re.I)
+    if not match or match.group(2).lower() not in UNIT_PREFIX:
+        raise Unreadable(f"unit {text!r} is not read")
+    return float(match.group(1)) * UNIT_PREFIX[match.group(2).lower()]
+
+
+# leakage and dynamic power in W of the table, with the banks' share of the
+# limits in the dynamic power, and the clock period in s
+def table_power(path, limits_path, clock):
+    try:
+        with open(limits_path, "rb") as stream:
+            limits = tomllib.load(stream)
+    except (OSError, tomllib.TOMLDecodeError) as error:
+        raise Unreadable(f"{limits_path}: {error}")
+    macro_mw = limits.get("power", {}).get("macro_mw", {})
+    periods = [entry["period_ns"] for entry in limits.get("timing", {}).get("clock", [])
+               if clock in entry.get("name", []) and POWER_MODE in entry.get("modes", [])]
+    if len(periods) != 1:
+        raise Unreadable(f"{limits_path}: {len(periods)} periods of {clock} in mode {POWER_MODE}")
+    leakage = dynamic = 0.0
+    rows = 0
+    try:
+        with open(path) as stream:
+            for row in csv.DictReader(stream, delimiter="\t"):
+                leakage += float(row["leakage_w"])
+                dynamic += float(row["internal_w"]) + float(row["switching_w"]) + macro_mw.get(row["cell"], 0.0) * 1e-3
+                rows += 1
+    except (OSError, KeyError, TypeError) as error:
+        raise Unreadable(f"{path}: {error!r}")
+    if not rows:
+        raise Unreadable(f"{path}: no instances")
+    return leakage, dynamic, periods[0] * 1e-9
+
+
+# Each clock cycle has one rising and one falling edge, so the energy of a
+# cycle is the sum of the two.
+def check_power(report, corner, view, expected, clock):
+    leakage, dynamic, period = expected
+    units = view["units"]
+    faults = []
+    found = {}
+    if view["leakage"] is None:
+        faults.append("no cell_leakage_power")
+    else:
+        found["leakage"] = float(view["leakage"]) * unit_scale(units["leakage"], "W")
+    others = sorted(set(view["energy"]) - {clock})
+    if others:
+        faults.append(f"internal power on {', '.join(others[:4])}")
+    edges = view["energy"].get(clock, {})
+    if set(edges) != {"rise_power", "fall_power"}:
+        faults.append(f"no rise and fall internal power on {clock}")
+    else:
+        energy = unit_scale(units["capacitance"], "F") * unit_scale(units["voltage"], "V") ** 2
+        found["dynamic"] = (edges["rise_power"] + edges["fall_power"]) * energy / period
+    for name, want in (("leakage", leakage), ("dynamic", dynamic)):
+        if name in found and abs(found[name] - want) > POWER_TOLERANCE * want:
+            faults.append(f"{name} {found[name] * 1e3:.3f} mW against the table's {want * 1e3:.3f} mW")
+    report.item(f"liberty {corner} power", not faults, "; ".join(faults) or
+                f"leakage {found['leakage'] * 1e3:.3f} mW, {clock} {found['dynamic'] * 1e3:.3f} mW at {period * 1e9:g} ns,"
+                f" within {POWER_TOLERANCE:.1%} of the table")
 
 
 def check_clock_to_output(report, views):
@@ -903,7 +985,12 @@ def main():
     parser.add_argument("--settings", default="flow/settings.tcl")
     parser.add_argument("--corners", nargs="+", default=["slow", "typical", "fast"])
     parser.add_argument("--modes", nargs="+", default=["func", "shift"])
+    parser.add_argument("--power", help="a sign-off power table that each model must carry")
+    parser.add_argument("--limits", help="the sign-off limits, for the banks' share and the clock period")
+    parser.add_argument("--power-clock", default="clk")
     args = parser.parse_args()
+    if args.power and not args.limits:
+        parser.error("--power needs --limits")
     report = Report()
 
     try:
@@ -949,6 +1036,9 @@ def main():
                         if gds[1] != pins else f"a label for each of the {len(pins)} LEF pins")
             attempt("gds strap columns", check_open_columns, report, macro, gds[2], platform["klayout_tech_file"][0])
 
+    power = None
+    if args.power:
+        power = attempt("liberty power", table_power, args.power, args.limits, args.power_clock)
     views = {}
     for corner in args.corners:
         view = attempt(f"liberty {corner}", liberty_view, paths[f"lib_{corner}"], top)
@@ -958,6 +1048,8 @@ def main():
         compare_ports(report, f"liberty {corner} ports", ports, view["ports"])
         if corner in CORNER_PVT:
             check_corner(report, corner, view, top, clocks)
+        if power:
+            attempt(f"liberty {corner} power", check_power, report, corner, view, power, args.power_clock)
     check_clock_to_output(report, views)
 
     plain = attempt("netlist", read_netlist, paths["netlist"], top)

@@ -674,6 +674,21 @@ The corners are SS at 0.63 V and 100 C, TT at 0.70 V and 25 C, and FF at
 0.77 V and 0 C. ASAP7 has one set of extraction rules, so the three
 parasitics files hold the same extraction.
 
+The timing models of the low-power revision ``kvsq_lp``, which ``make
+lp-views`` writes to ``build/lowpower/views``, also carry the block's power
+from the power run of the revision's sign-off, part of run 50 in the run
+records. That run takes the sustained workload (``+test=workload``) at TT,
+0.70 V and 25 C, with ``clk`` at 1.25 ns, and all three models carry its
+figures. Each model gives the leakage as ``cell_leakage_power`` and the
+dynamic power as ``internal_power`` on ``clk``, the energy of one cycle in
+fJ split over its two edges. The dynamic power includes the 2 mW that the
+limits add for each of the eight banks, 16 mW in all, because the banks'
+Liberty carries only their clock pins' energy and a chip that sees the block
+alone has nowhere else to add it. A chip that sums its blocks' Liberty power
+therefore counts the sign-off's power figure for the block, with the banks'
+share an estimate as below. The views check holds each model's power to the
+power table within 0.1%.
+
 Trial in a parent
 ~~~~~~~~~~~~~~~~~
 

@@ -461,7 +461,9 @@ release 1.1. The layout targets follow those of the derivative.
      - The register skew and insertion delay at SS and FF.
    * - ``lp-views``
      - The views in ``build/lowpower/views`` with their check, their trial
-       and the wrong inputs of both.
+       and the wrong inputs of both. The timing models carry the power of
+       the sign-off's power table, which ``LP_POWER`` names
+       (``build/signoff/kvsq_lp/power/instances.tsv`` unless set).
    * - ``lp-bench``
      - The runs of the revision's run list on a bench built from its copy,
        with the models of both clock gate cells, at 1.25 ns. Any run that

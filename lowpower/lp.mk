@@ -53,14 +53,23 @@ signoff-own-lp: lp-layout
 lp-clock-table: lp-layout
 	$(MAKE) --no-print-directory pnr-clock-table $(LP_PNR_VARS)
 
-# hand-off views of the revision, their check and their trial in a parent,
-# each with its wrong inputs
+# Hand-off views of the revision, their check and their trial in a parent,
+# each with its wrong inputs. The models carry the power of the sign-off's
+# power table, which make signoff writes before it builds the views.
+LP_POWER ?= build/signoff/kvsq_lp/power/instances.tsv
+LP_LIMITS := signoff/kvsq_lp.limits.toml
 LP_VIEWS_VARS := $(LP_PNR_VARS) VIEWS_DIR=$(LP_DIR)/views VIEWS_PNR_DIR=$(LP_PNR) \
 	VIEWS_SDC_STEM=kvsq VIEWS_DESIGN=$(LP_DESIGN) VIEWS_BAD=$(LP_TESTS)/views_bad \
-	SDC_COMPARE_BAD=$(LP_TESTS)/sdc_compare_bad TRIAL_BAD=$(LP_TESTS)/trial_top_bad
+	SDC_COMPARE_BAD=$(LP_TESTS)/sdc_compare_bad TRIAL_BAD=$(LP_TESTS)/trial_top_bad \
+	VIEWS_POWER=$(LP_POWER) VIEWS_POWER_LIMITS=$(LP_LIMITS)
 
-lp-views: lp-layout
+lp-views: lp-layout $(LP_POWER)
 	$(MAKE) --no-print-directory views views-check-bad views-top views-top-bad $(LP_VIEWS_VARS)
+
+# without a whole sign-off, the views take the power of a power run alone
+$(LP_POWER):
+	signoff run $(LP_CONFIG) --only power -j $(SIGNOFF_CORES) --out $(patsubst %/power/instances.tsv,%,$@)
+	test -s $@
 
 # bank 0's west edge with its two clock gates, for the run records
 .PHONY: lp-bank-image

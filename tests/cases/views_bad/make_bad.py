@@ -77,6 +77,16 @@ shift = read(f"{top}_shift.sdc")
 case("sdc_reason", "sdc shift",
      {f"{top}_shift.sdc": substitute(r"^# clk and apb_clk are unrelated.*?(?=^set_max_delay)", "", shift, "crossing reason")})
 
+# the clock's energy 10% above the power table, where the models carry the
+# block's power
+typical = read(f"{top}_typical.lib")
+if "cell_leakage_power" in typical:
+    raised, count = re.subn(r'((?:rise|fall)_power\(scalar\) \{\s*values\(")([\d.]+)',
+                            lambda match: f"{match.group(1)}{float(match.group(2)) * 1.1:.3f}", typical)
+    if count != 2:
+        sys.exit(f"make_bad.py: {count} clock energies found, 2 expected")
+    case("power_off", "liberty typical power", {f"{top}_typical.lib": raised})
+
 # one corner's parasitics missing
 case("spef_missing", "files", {f"{top}_fast.spef": None})
 
