@@ -34,12 +34,34 @@ SIGNOFF_CONFIG := signoff/kvsq.toml
 SIGNOFF_CORES ?= 8
 
 
-.PHONY: all ci ci-function ci-flow ci-equiv ci-early ci-floorplan ci-sim ci-grade ci-e32 ci-lp ci-early-synth model signoff signoff-own v1-pattern
+.PHONY: all ci ci-function ci-layouts ci-flow ci-equiv ci-early ci-floorplan ci-sim ci-grade ci-e32 ci-lp ci-early-synth model signoff signoff-own v1-pattern
 
 all: signoff
 
 # checks of every landing
-ci: ci-function ci-flow ci-equiv ci-early ci-floorplan ci-sim ci-grade ci-e32 ci-lp ci-early-synth
+ci: ci-function ci-layouts
+
+# The layout checks run in two lanes side by side once the function runs
+# are done, release 1.1 and the grade in one and the derivative, the
+# low-power revision and the two early runs of synthesized netlists in the
+# other, each with seven cores for its sign-off runs. Their logs are
+# printed in turn.
+CI_LANE_CORES ?= 7
+CI_LANES := ci-flow,ci-equiv,ci-early,ci-floorplan,ci-sim,ci-grade:ci-lane-a ci-e32,ci-lp,ci-early-synth:ci-lane-b
+
+.PHONY: ci-layouts
+ci-layouts: $(PLATFORM_OUT)/platform.mk
+	mkdir -p build/signoff
+	for lane in $(CI_LANES); do \
+		IFS=: read -r targets out <<< "$$lane"; rm -f build/signoff/$$out.status; \
+		{ $(MAKE) --no-print-directory $${targets//,/ } SIGNOFF_CORES=$(CI_LANE_CORES) > build/signoff/$$out.log 2>&1; \
+			echo $$? > build/signoff/$$out.status; } & \
+	done; wait
+	status=0; \
+	for lane in $(CI_LANES); do \
+		out=$${lane##*:}; cat build/signoff/$$out.log; \
+		[ "$$(cat build/signoff/$$out.status)" = 0 ] || status=1; \
+	done; exit $$status
 
 # every configuration runs, and any one failing fails the target
 # Release 1.1, the ECO, A1, the derivative and the low-power revision each
