@@ -17,7 +17,8 @@ copies that 2517f4e to 67f153f took in, and run 30 on those that led to
 and run 35 on those of f7329f5 to 743a8ed, with the bench fix of its
 gate-level miss in the commits after them. Runs 39 to 45 ran on the working
 copies that the named commits took in, run 44's layout fixes in 3cf264c and
-c3f6d47.
+c3f6d47. Runs 48 to 50 ran on the working copies that the named commits
+took in, run 48's first placement on that of 93f8d30.
 
 .. list-table::
    :header-rows: 1
@@ -503,3 +504,33 @@ c3f6d47.
      - 0
      - pass
      - 5,520.6 (cells)
+   * - 48
+     - low-power revision, synthesis, enable duty and placement with the gate latencies
+     - f61d259
+     - detailed placement
+     - +86.9
+     - 0
+     - -8.2
+     - none estimated
+     - n/a
+     - 8,666
+   * - 49
+     - low-power revision, first routed layout, power and sign-off
+     - 93f8d30
+     - sign-off
+     - +128.6
+     - 0
+     - +6.1
+     - not read
+     - pass
+     - 7,126.7 (cells)
+   * - 50
+     - low-power revision, held slice registers and tree trials, sign-off with its record
+     - e971d70
+     - sign-off
+     - +130.9
+     - 0
+     - +6.0
+     - 8 edges
+     - pass
+     - 7,118.2 (cells)
