@@ -32,6 +32,11 @@ register fields. CONTROL resets to 0x1, so a register reset sets FWD_OFF,
 and STATUS bit 25 reads FWD_OFF as the searches take it. Where this chapter
 names no stepping, A0 and A1 behave alike.
 
+Release 1.5 adds the 32-entry derivative ``kvsq_e32`` in an outline of its
+own, and release 1.6 the low-power revision ``kvsq_lp``, release 1.2's
+function with gated bank clocks in release 1.1's slot. Each has a section of
+its own at the end of this chapter.
+
 Outline
 -------
 
@@ -1329,3 +1334,166 @@ slices (two in each band beside the bank row and one beside the bank) and
 layout's cells. Every register lies within 16.3 um of a group after
 placement. The masters, the flops in the chains and the method of a
 metal-only change are those of A0 (the section Spare cells above).
+
+Low-power revision
+------------------
+
+The low-power revision ``kvsq_lp`` of release 1.6 has release 1.2's function
+and registers at 48 entries and runs ``clk`` at 1.25 ns and ``apb_clk`` at
+10 ns, with the port budgets of release 1.1. It takes release 1.1's slot:
+the outline, pins, pin order, abstract pins, supply straps and keep-outs are
+those of release 1.1 (the sign-off's frozen table holds ports, pins, pin
+order and outline to release 1.1's layout). The figures below are from its
+final layout and its sign-off, run 50 in the run records. Its views are
+written by ``make lp-views`` to ``build/lowpower/views``, with the file names
+of the Views section. The core sees no difference from release 1.2 at any
+port or register.
+
+Bank clocks
+~~~~~~~~~~~
+
+Each bank's ``wclk`` and ``rclk`` are driven by a clock gate of their own,
+``ICGx8DC_ASAP7_75t_L`` behind ``kvsq_bank_clock_gate``, enabled by the
+bank's write and read enables, with ``scan_en`` on the test enable, so both
+pins run in every shift cycle. The gates stand in the rows of their pins just
+west of each bank's halo and hang on the register tree, 37 to 41 ps ahead
+of their pins at SS. The banks are clocked 56.0 ps before the register mean
+at SS and 32.4 ps at FF (``make lp-clock-table``), as in the releases with
+bank buffers. The chip's clock need not change: the block still takes
+``clk`` at its one pin, and the gates lie inside its tree.
+
+Port budgets and accepted delays
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The budgets are release 1.1's. The accepted delay is the budget plus the
+lower of the sign-off's and the views' worst setup slack of the interface
+at SS, as ``flow/port_slack.py`` gives it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 14 16 16 20
+
+   * - interface
+     - budget
+     - slack, sign-off
+     - slack, views
+     - accepted delay
+   * - enqueue inputs (north)
+     - 500 ps
+     - 365.6 ps
+     - 313.2 ps
+     - 813 ps
+   * - ``enq_ready`` (north)
+     - 500 ps
+     - 576.0 ps
+     - 538.7 ps
+     - 1,038 ps
+   * - search inputs (south)
+     - 560 ps
+     - 449.8 ps
+     - 446.0 ps
+     - 1,006 ps
+   * - forward outputs (south)
+     - 625 ps
+     - 426.4 ps
+     - 388.5 ps
+     - 1,013 ps
+   * - ``drn_ready`` (south)
+     - 500 ps
+     - 360.3 ps
+     - 240.0 ps
+     - 740 ps
+   * - drain outputs (south)
+     - 500 ps
+     - 526.3 ps
+     - 509.8 ps
+     - 1,009 ps
+   * - commit and recovery inputs (west)
+     - 680 ps
+     - 168.7 ps
+     - 155.2 ps
+     - 835 ps
+   * - ``cmt_drained`` (west)
+     - 680 ps
+     - 272.5 ps
+     - 238.6 ps
+     - 918 ps
+   * - register port inputs (west)
+     - 4.0 ns
+     - 5,555.1 ps
+     - 5,544.1 ps
+     - 9.5 ns
+   * - register port outputs (west)
+     - 4.0 ns
+     - 5,678.5 ps
+     - 5,648.9 ps
+     - 9.6 ns
+
+Slack, power and drop
+~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 25 25 25
+
+   * - mode
+     - corner
+     - setup
+     - hold
+   * - functional
+     - slow
+     - 130.9 ps
+     - 16.8 ps
+   * - functional
+     - typical
+     - 268.9 ps
+     - 11.4 ps
+   * - functional
+     - fast
+     - 322.5 ps
+     - 6.0 ps
+   * - shift
+     - slow
+     - 785.9 ps
+     - 16.8 ps
+   * - shift
+     - typical
+     - 917.4 ps
+     - 11.4 ps
+   * - shift
+     - fast
+     - 989.4 ps
+     - 6.0 ps
+
+The ``clk`` tree reaches the registers in 227 to 284 ps at SS (mean
+253.5 ps) and 136 to 169 ps at FF. The sustained workload runs 25.6 us at
+1.25 ns for 1,219 nJ at the typical corner, against release 1.2's
+1,661 nJ. Each bank is taken at its Liberty power plus 2 mW, so the bank
+figure and the total are estimates, and the bank model has no enable
+condition on its clock energy.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - group
+     - power
+     - share
+   * - banks (estimate)
+     - 34.16 mW
+     - 71.7%
+   * - registers
+     - 5.69 mW
+     - 11.9%
+   * - logic
+     - 3.95 mW
+     - 8.3%
+   * - clock tree and gates, the bank gates' 0.12 mW included
+     - 3.83 mW
+     - 8.0%
+   * - total
+     - 47.63 mW
+     -
+
+Leakage is 1.11 mW of the total. The static drop is 0.72% of the supply
+(5.01 mV), within the 3% a rail, against release 1.2's 1.01%.
