@@ -32,29 +32,30 @@ Main commands
      - The test command, run on each landing. Its parts are given under CI
        below.
    * - ``make``, ``make signoff``
-     - The five signed-off levels from RTL to GDS, the whole sign-off of
-       each, the project's own checks on the five layouts, and the views of
-       release 1.2, A0, A1 and the derivative with their trials in a parent.
-       Every part runs, and any one that fails fails the target.
+     - The six signed-off levels from RTL to GDS, the whole sign-off of
+       each, the project's own checks on the six layouts, and the views of
+       release 1.2, A0, A1, the derivative and the low-power revision with
+       their trials in a parent. Every part runs, and any one that fails
+       fails the target.
    * - ``make views``
      - The views for chip integration of release 1.2 in ``build/views``, of
        A0 in ``build/grade/1ghz/views``, of A1 in
-       ``build/grade/1ghz_a1/views`` and of the derivative in
-       ``build/derivative/e32/views``, with their checks.
+       ``build/grade/1ghz_a1/views``, of the derivative in
+       ``build/derivative/e32/views`` and of the low-power revision in
+       ``build/lowpower/views``, with their checks.
    * - ``make model``
      - The Murphi models of the queue protocol and the search pipeline with
        their broken variants, and release 1.2's and A1's models
        (``model-eco`` and ``model-a1``). The ``rumur`` package is needed.
 
-The low-power revision is built by the targets of its section alone, and
-neither ``make``, ``make signoff`` nor ``make ci`` runs them.
-
 CI
 --
 
-``make ci`` runs the parts below. The function runs of the five levels go
-side by side on three cores each, and the early runs of the ECO's and A1's
-synthesized netlists on four each.
+``make ci`` runs the parts below. The function runs of five levels go side
+by side on three cores each. The layout parts then run in two lanes side by
+side (``ci-layouts``), release 1.1 and A0 in one and the derivative, the
+low-power revision and the early runs of the ECO's and A1's synthesized
+netlists in the other, with seven cores for the sign-off runs of each lane.
 
 .. list-table::
    :header-rows: 1
@@ -64,9 +65,8 @@ synthesized netlists on four each.
      - what it does
    * - ``ci-function``
      - Lock, design, bench, coverage and mutants of release 1.1, release 1.2,
-       A1 and the derivative, each on its copy of the sources, and lock, design
-       and bench of A0 at 1.000 ns. A0's RTL is release 1.2's, so its coverage
-       and mutants are those of ``kvsq_forward_off``.
+       A1, the derivative and the low-power revision, each on its copy of the
+       sources.
    * - ``ci-flow``
      - Release 1.1's synthesis and flow through detailed placement
        (``pnr``).
@@ -80,12 +80,18 @@ synthesized netlists on four each.
      - The four-state run of the RTL after reset, and the same run without
        ``rst_n``, which must fail.
    * - ``ci-grade``
-     - A0 through placement with the spare stage, its placed netlist proved
+     - Lock, design and bench of A0 at 1.000 ns (its RTL is release 1.2's, so
+       its coverage and mutants are those of ``kvsq_forward_off``), A0
+       through placement with the spare stage, its placed netlist proved
        equal to the grade's RTL with the unused spare cells taken out and
        listed, its floorplan and scan check with the wrong inputs, and the
        early sign-off of its placed DEF.
    * - ``ci-e32``
      - The same steps on the derivative at 32 entries.
+   * - ``ci-lp``
+     - The low-power revision through placement with its bank clock gates,
+       its placed netlist proved equal to its RTL, its floorplan and scan
+       check with the wrong inputs, and the early sign-off of its placed DEF.
    * - ``ci-early-synth``
      - The early sign-off of the ECO's and A1's synthesized netlists, since
        both levels are made on routed databases that CI does not build.
@@ -187,7 +193,8 @@ fail it.
        layer check.
    * - ``floorplan-check``
      - The placed DEF against the floorplan and the settings: outline, pins,
-       banks, spare cells and their spread, and the scan chains.
+       banks, bank clock gates where the settings have them, spare cells and
+       their spread, and the scan chains.
    * - ``floorplan-check-bad``
      - The wrong copies of the placed DEF and a wrong settings file, each of
        which must fail the floorplan and scan check.
@@ -473,6 +480,13 @@ release 1.1. The layout targets follow those of the derivative.
        slice, and the table of each bank's write, read and fallback enable
        duty in ``build/lowpower/duty/duty.txt``. The power estimate and the
        choice of the read gate's enable rest on it.
+   * - ``lp-gate-paths``
+     - Setup at every bank gate's enable and at the bank's own enable pin,
+       after detailed placement and in the final database, timed by the
+       flow's placement estimate.
+   * - ``lp-bank-image``
+     - A picture of bank 0's west edge with its two gates,
+       ``build/lowpower/pnr/bank_gates.png``.
 
 Diagnostics for the run records
 -------------------------------
@@ -484,8 +498,8 @@ Diagnostics for the run records
    * - target
      - what it does
    * - ``drc-seeds``
-     - The drc check with further seeds on the GDS of release 1.2, A0, A1
-       and the derivative, each run in a separate folder, and the table of
+     - The drc check with further seeds on the GDS of release 1.2, A0, A1,
+       the derivative and the low-power revision, each run in a separate folder, and the table of
        the windows that each run read in ``runs/drc_windows.tsv``.
    * - ``drc-windows-bad``
      - The table's script on a run folder without window files, which must
