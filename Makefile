@@ -262,7 +262,10 @@ DRC_GRADE_RUNS := $(addprefix build/signoff/grade-drc-seed-,$(DRC_GRADE_SEEDS))
 DRC_A1_RUNS := $(addprefix build/signoff/a1-drc-seed-,$(DRC_GRADE_SEEDS))
 DRC_E32_SEEDS := $(DRC_GRADE_SEEDS) 4 6 7
 DRC_E32_RUNS := $(addprefix build/signoff/e32-drc-seed-,$(DRC_E32_SEEDS))
-DRC_LP_RUNS := $(addprefix build/signoff/lp-drc-seed-,$(DRC_GRADE_SEEDS))
+# the grade's seeds left window 10,0 of the revision unread, which these
+# four read in release 1.2
+DRC_LP_SEEDS := $(DRC_GRADE_SEEDS) 11 14 15 17
+DRC_LP_RUNS := $(addprefix build/signoff/lp-drc-seed-,$(DRC_LP_SEEDS))
 
 .PHONY: drc-seeds drc-windows-bad
 $(DRC_SEED_RUNS): build/signoff/drc-seed-%: $(ECO_DIR)/pnr/final.gds
@@ -296,7 +299,7 @@ drc-seeds: $(DRC_SEED_RUNS) $(DRC_GRADE_RUNS) $(DRC_A1_RUNS) $(DRC_E32_RUNS) $(D
 	$(KLAYOUT_PYTHON) checks/drc_windows.py --layout derivative_e32 --append --def $(E32_PNR)/final.def --out runs/drc_windows.tsv \
 		full=build/signoff/$(basename $(notdir $(E32_CONFIG))) $(foreach seed,$(DRC_E32_SEEDS),seed$(seed)=build/signoff/e32-drc-seed-$(seed)) || status=1; \
 	$(KLAYOUT_PYTHON) checks/drc_windows.py --layout lowpower_lp --append --def $(LP_PNR)/final.def --out runs/drc_windows.tsv \
-		full=build/signoff/$(basename $(notdir $(LP_CONFIG))) $(foreach seed,$(DRC_GRADE_SEEDS),seed$(seed)=build/signoff/lp-drc-seed-$(seed)) || status=1; \
+		full=build/signoff/$(basename $(notdir $(LP_CONFIG))) $(foreach seed,$(DRC_LP_SEEDS),seed$(seed)=build/signoff/lp-drc-seed-$(seed)) || status=1; \
 	exit $$status
 
 # a run folder without window files fails the table

@@ -163,7 +163,7 @@ hold cells, at bank inputs                 2,175, 413        1,765, 171
 ``clk`` insertion (sign-off)               241.1 ps          252.3 ps
 clock skew (sign-off)                      45.0 ps           55.6 ps
 static IR drop                             1.01% (7.07 mV)   0.72% (5.01 mV)
-drc windows read                           176 of 182        in run 51
+drc windows read                           176 of 182        176 of 182 (run 51)
 =========================================  ================  ================
 
 Release 1.2's figures are those of run 46, its hold cells release 1.1's
@@ -207,4 +207,16 @@ Run 51, drc seeds
 -----------------
 
 The drc check reads 37 of the die's 182 windows a run. The grade's 18 seeds
-were run on the revision's GDS (``make drc-seeds``).
+on the revision's GDS read 175 windows with the sign-off's own run, and left
+window 10,0 at the south edge of the central region unread beside release
+1.2's six. Seeds 11, 14, 15 and 17, which read that window in release 1.2,
+read it here too, and ``make drc-seeds`` now runs all 22:
+
+.. code-block:: text
+
+   drc_windows.py: lowpower_lp: 176 of 182 windows read, 6 never
+   lowpower_lp	unread	4,4 9,3 25,2 25,3 25,4 25,6
+
+Every run passed with no marker beyond the stock block's classes. The six
+windows never read are release 1.2's, five of them over a bank, which the
+check takes as a black box.
