@@ -1,6 +1,6 @@
 diff -ruN a/tb/kvsq_tb.sv b/tb/kvsq_tb.sv
---- a/tb/kvsq_tb.sv	2026-12-25 07:40:09.577345842 +0000
-+++ b/tb/kvsq_tb.sv	2026-12-25 07:44:46.678051148 +0000
+--- a/tb/kvsq_tb.sv	2026-12-25 19:53:48.054966417 +0000
++++ b/tb/kvsq_tb.sv	2026-12-25 20:20:33.589002901 +0000
 @@ -305,7 +305,7 @@
      if (register_in_reset)
        register_judged = 1;
@@ -42,8 +42,8 @@ diff -ruN a/tb/kvsq_tb.sv b/tb/kvsq_tb.sv
  
    task automatic finish_run();
 diff -ruN a/tb/kvsq_tb_tests.svh b/tb/kvsq_tb_tests.svh
---- a/tb/kvsq_tb_tests.svh	2026-12-25 07:40:09.578195407 +0000
-+++ b/tb/kvsq_tb_tests.svh	2026-12-25 07:44:30.729473747 +0000
+--- a/tb/kvsq_tb_tests.svh	2026-12-25 19:53:48.054785206 +0000
++++ b/tb/kvsq_tb_tests.svh	2026-12-25 20:20:33.589102556 +0000
 @@ -1168,7 +1168,7 @@
      bit [11:0] unmapped[9] = '{12'h044, 12'h018, 12'h01C, 12'h03C, 12'h040, 12'h0FC, 12'h108, 12'h800, 12'hFFC};
      bit [11:0] read_only[9] = '{REG_ID, REG_CONFIG, REG_STATUS, REG_ENQ_COUNT, REG_SEARCH_COUNT, REG_HIT_COUNT,
@@ -88,7 +88,77 @@ diff -ruN a/tb/kvsq_tb_tests.svh b/tb/kvsq_tb_tests.svh
      register_write(REG_CONTROL, 32'h0);
      expect_register(REG_GUARD, 64);
      expect_register(REG_ERROR, 0);
-@@ -1588,6 +1601,28 @@
+@@ -1342,6 +1355,69 @@
+     expect_register(REG_STATUS, 32'h0100_0000);
+ 
+     registers_back_to_back();
++
++    // STATUS read straight after a write of FWD_OFF, with its sample inside the window
++    status_forwarding_window();
++  endtask
++
++  // A write of FWD_OFF with two STATUS reads straight behind it. clk runs at an odd multiple of its period
++  // just under 40 ns here, because at its own period the first read reaches the core domain two apb_clk
++  // cycles after W, long after the window has closed. Under 40 ns the reads stay within 16 apb_clk cycles,
++  // and the odd multiple leaves every later clk edge where the normal clock would have put it.
++  task automatic status_forwarding_window();
++    realtime normal;
++    int windowed;
++    int window_only;
++    int exact_reads;
++    windowed = 0;
++    window_only = 0;
++    exact_reads = 0;
++    normal = period;
++    tick();
++    period = normal * (2 * $floor(20.0 / normal) - 1);
++    for (int round = 0; round < 20; round++) begin
++      bit old;
++      bit value;
++      old = model.control;
++      value = round % 5 == 4 ? old : !old;
++      repeat (round % 3)
++        @(negedge apb_clk);
++      plan.delete();
++      plan_write(REG_CONTROL | 12'(round % 4), control_value(value));
++      plan_read(REG_STATUS);
++      plan_read(REG_STATUS | 12'(round % 4));
++      apb_burst(plan);
++
++      // either value of bit 25 only for a read that spans a cycle of the window
++      for (int i = 1; i < 3; i++) begin
++        bit [1:0] exact;
++        bit window;
++        bit seen;
++        exact = model.status_fwd_off_between(plan[i].started, plan[i].ended, window);
++        seen = plan[i].rdata[25];
++        if (window) begin
++          windowed++;
++          if (!exact[seen])
++            window_only++;
++        end else begin
++          exact_reads++;
++          if (seen !== value)
++            fail($sformatf("STATUS %h read after the window of a write of %0d: bit 25 must read %0d",
++                           plan[i].rdata, value, value));
++        end
++        if (i == 1)
++          scenario(window == (value != old), $sformatf("the first STATUS read after a write of %0d over %0d %s",
++                                                       value, old, value != old ? "spans the window" : "sees no window"));
++        else
++          scenario(!window, "the second STATUS read after the write lies after the window");
++      end
++    end
++    tick();
++    period = normal;
++    tick();
++    scenario(window_only > 0, "a STATUS read whose bit 25 only the window allows");
++    $display("STATUS behind a write of FWD_OFF: %0d reads in the window, %0d of them on a value only the window allows, %0d after it",
++             windowed, window_only, exact_reads);
+   endtask
+ 
+   // transfer plans for back-to-back bursts
+@@ -1588,6 +1664,28 @@
      expect_step(10, 0, 32'h0);
      expect_step(11, 0, ID_VALUE);
  
@@ -117,7 +187,7 @@ diff -ruN a/tb/kvsq_tb_tests.svh b/tb/kvsq_tb_tests.svh
      // random bursts in a quiet queue, with new flags between them
      for (int round = 0; round < 24; round++) begin
        if (random.chance(400)) begin
-@@ -1630,7 +1665,7 @@
+@@ -1630,7 +1728,7 @@
      bit [31:0] data;
      bit [33:0] stale_line;
      kvsq_answer answer;
@@ -126,7 +196,7 @@ diff -ruN a/tb/kvsq_tb_tests.svh b/tb/kvsq_tb_tests.svh
      core.commit_rate = 150;
      for (int offset = 0; offset < 64; offset++) begin
        bit reset_done;
-@@ -1695,6 +1730,11 @@
+@@ -1695,6 +1793,11 @@
      end
      settle();
  
@@ -138,7 +208,7 @@ diff -ruN a/tb/kvsq_tb_tests.svh b/tb/kvsq_tb_tests.svh
      // FWD_OFF written in the core reset or kept through it
      reset_core_forwarding_off();
      settle();
-@@ -1704,14 +1744,14 @@
+@@ -1704,14 +1807,14 @@
    task automatic test_reset_register();
      bit [11:0] address;
      bit [31:0] data;
@@ -155,7 +225,7 @@ diff -ruN a/tb/kvsq_tb_tests.svh b/tb/kvsq_tb_tests.svh
        access_done = 0;
        register_pulse_active = 0;
        case (offset % 8)
-@@ -1760,26 +1800,33 @@
+@@ -1760,26 +1863,33 @@
        register_read(REG_GUARD, data);
        register_read(REG_ENQ_COUNT, data);
        register_read(REG_ERROR, data);
@@ -193,7 +263,7 @@ diff -ruN a/tb/kvsq_tb_tests.svh b/tb/kvsq_tb_tests.svh
        core_over = 0;
        case (offset % 6)
          0: address = REG_STATUS;
-@@ -1830,8 +1877,8 @@
+@@ -1830,8 +1940,8 @@
        scenario(model.now.guard == 64 || address == REG_GUARD, "GUARD changed only by a waiting write");
        expect_register(REG_GUARD, 32'(model.now.guard));
        expect_register(REG_ERROR, 0);
@@ -204,7 +274,7 @@ diff -ruN a/tb/kvsq_tb_tests.svh b/tb/kvsq_tb_tests.svh
        for (bit [11:0] counter = REG_ENQ_COUNT; counter <= REG_SQUASH_COUNT; counter += 4)
          expect_register(counter, 0);
        if (model.now.guard != 64)
-@@ -1844,6 +1891,10 @@
+@@ -1844,6 +1954,10 @@
      reset_both_bring_up();
      settle();
  
@@ -215,7 +285,32 @@ diff -ruN a/tb/kvsq_tb_tests.svh b/tb/kvsq_tb_tests.svh
      // FWD_OFF written around searches, at every phase of apb_clk against clk
      forwarding_off_window(48, 500);
      register_write(REG_CONTROL, 32'h0);
-@@ -2046,7 +2097,7 @@
+@@ -1918,8 +2032,11 @@
+         result = model.results[i];
+         offset = result.search_edge - p;
+         scenario(result.forwards, $sformatf("the search at edge %0d has one winner", result.search_edge));
+-        if (offset <= -2)
++        if (offset <= -3)
+           scenario(result.fwd_off == int'(old), $sformatf("the search at p%0d takes the old value", offset));
++        if (offset >= -2 && offset <= 0)
++          scenario(result.fwd_off == (old == value ? int'(old) : FWD_EITHER),
++                   $sformatf("the search at p%s may take either value", offset < 0 ? $sformatf("%0d", offset) : ""));
+         if (offset >= 1)
+           scenario(result.fwd_off == int'(value), $sformatf("the search at p+%0d takes the new value", offset));
+         if (offset >= -2 && offset <= 2) begin
+@@ -1941,9 +2058,9 @@
+     register_read(REG_HIT_COUNT, data);
+     register_read(REG_REPLAY_COUNT, data);
+     register_read(REG_GUARD_COUNT, data);
+-    $display("FWD_OFF window, %0d rounds: forwarding searches at p-2..p+2 %0d %0d %0d %0d %0d, new value taken at p-1 %0d, at p %0d",
++    $display("FWD_OFF window, %0d rounds: forwarding searches at p-2..p+2 %0d %0d %0d %0d %0d, new value taken at p-2 %0d, at p-1 %0d, at p %0d",
+              window_rounds, window_covered[0], window_covered[1], window_covered[2], window_covered[3],
+-             window_covered[4], window_new[1], window_new[2]);
++             window_covered[4], window_new[0], window_new[1], window_new[2]);
+   endtask
+ 
+   // FWD_OFF across a core reset: written at each apb_clk cycle of the reset, or kept from before it
+@@ -2046,7 +2163,7 @@
      register_read(REG_REPLAY_COUNT, data);
    endtask
  
@@ -224,7 +319,7 @@ diff -ruN a/tb/kvsq_tb_tests.svh b/tb/kvsq_tb_tests.svh
    task automatic reset_register_forwarding_off();
      bit [33:0] line;
      bit [31:0] data;
-@@ -2055,10 +2106,10 @@
+@@ -2055,10 +2172,10 @@
        bit set;
        bit pulse_done;
        int covered[5];
@@ -238,9 +333,16 @@ diff -ruN a/tb/kvsq_tb_tests.svh b/tb/kvsq_tb_tests.svh
        for (int i = 0; i < 3; i++)
          enqueue(34'(random.next()), '1, 0);
        enqueue(line, random.store_mask(), 1);
-@@ -2089,13 +2140,17 @@
-         if (offset <= -2)
+@@ -2086,16 +2203,23 @@
+         longint offset;
+         result = model.results[i];
+         offset = result.search_edge - model.last_change_p;
+-        if (offset <= -2)
++        if (offset <= -3)
            scenario(result.fwd_off == int'(set), "a search before the register reset takes the old value");
++        if (offset >= -2 && offset <= 0)
++          scenario(result.fwd_off == (set ? FWD_SET : FWD_EITHER),
++                   "a search in the window of the register reset may take either value");
          if (offset >= 1)
 -          scenario(result.fwd_off == FWD_CLEAR, "a search after the register reset takes FWD_OFF clear");
 +          scenario(result.fwd_off == FWD_SET, "a search after the register reset takes FWD_OFF set");
@@ -258,7 +360,7 @@ diff -ruN a/tb/kvsq_tb_tests.svh b/tb/kvsq_tb_tests.svh
        commit(1);
      end
      drain_all();
-@@ -2329,14 +2384,19 @@
+@@ -2329,14 +2453,19 @@
      register_read(REG_HIT_COUNT, data);
    endtask
  
@@ -280,7 +382,7 @@ diff -ruN a/tb/kvsq_tb_tests.svh b/tb/kvsq_tb_tests.svh
        line = 34'(random.next());
        run_traffic(20);
        idle_inputs();
-@@ -2368,8 +2428,9 @@
+@@ -2368,8 +2497,9 @@
            repeat (round % 3)
              @(negedge apb_clk);
            scenario(rst_n === 1'b0, "CONTROL written while the core is in reset");
@@ -292,7 +394,7 @@ diff -ruN a/tb/kvsq_tb_tests.svh b/tb/kvsq_tb_tests.svh
            write_done = 1;
          end
          begin
-@@ -2394,16 +2455,246 @@
+@@ -2394,16 +2524,246 @@
        scenario(write_done, "the CONTROL write completed");
        if (!result_at(first_edge, result))
          fail("scenario: no answer recorded for the first search with a winner after the bring-up resets");
