@@ -119,10 +119,23 @@ seen at 10.01 and 9.99 ns, the same before and after A1's patch. The runs of
 the configuration, at 10.0, 9.97 and 10.03 ns, are not affected, and A1's
 own code steps to a ``clk`` edge after every register access.
 
-The A1 reference model takes FWD_OFF's window as release 1.2's does, one
-edge narrower than the specification allows. No STATUS read of the runs
-falls inside a window, so the path where bit 25 may read either value is
-not exercised.
+The A1 reference model, which the derivative shares, takes FWD_OFF's
+window as the interface specification gives it, from edge p-2 to edge p.
+In the bench's window rounds at RTL every search at edge p-1 takes the new
+value and none at p-2 does. The outer edges of the window allow for the two
+clock trees, which the RTL does not have.
+
+At the specified clocks no STATUS read can sample inside a window. A read
+set up straight after a CONTROL write reaches the core domain two
+``apb_clk`` cycles after W, and a register reset clears the crossing before
+W. The registers run therefore slows ``clk`` to just under 40 ns (39 ns in
+A1, 38.75 ns in the derivative) for 20 writes of FWD_OFF, each with two
+STATUS reads straight behind it. The first read after each of the 16 writes
+that change FWD_OFF spans the window, and in 6 of them in A1 and 10 in the
+derivative bit 25 reads a value that only the window allows. The second
+read lies after the window and must read the new value. A STATUS read never
+shows the value of edge p-2, because its request reaches the core domain
+after W, so that edge is exercised by searches alone.
 
 The A1 message model adds to release 1.2's only the register reset and its
 variant where the core ignores it. It leaves out runahead and the store mask
