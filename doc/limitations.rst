@@ -1,11 +1,11 @@
 Known limitations
 =================
 
-Kirtle-VSQ is signed off on five levels: ``kvsq`` (release 1.1),
+Kirtle-VSQ is signed off on six levels: ``kvsq`` (release 1.1),
 ``kvsq_forward_off`` (release 1.2), the two steppings of the 1 GHz grade,
-``kvsq_1ghz`` (A0) and ``kvsq_1ghz_a1`` (A1), and the 32-entry derivative
-``kvsq_e32`` (release 1.5). No level has anything
-open in its sign-off. This chapter lists what stays estimated, held by a
+``kvsq_1ghz`` (A0) and ``kvsq_1ghz_a1`` (A1), the 32-entry derivative
+``kvsq_e32`` (release 1.5) and the low-power revision ``kvsq_lp`` (release
+1.6). No level has anything open in its sign-off. This chapter lists what stays estimated, held by a
 rule of the flow, or unchecked on those levels. Runs are numbered as in the
 run records.
 
@@ -14,11 +14,12 @@ Every level
 
 The bank macro ``fakeregfile_64x64`` has a typical view only. The timing of
 paths through a bank, the banks' power and the static IR drop are therefore
-estimates in both grades and in the derivative.
+estimates in both grades, in the derivative and in the low-power revision.
 
 The drc check of the sign-off reads 37 of the die's 182 windows in a run,
 drawn by its seed, and 36 of the derivative's 138. Further seeds read the
-GDS of release 1.2, A0, A1 and the derivative with no marker, and the table
+GDS of release 1.2, A0, A1, the derivative and the low-power revision with
+no marker, and the table
 gives the windows that no run read. Windows are about 9.8 x 9.3 um and are
 named by column and row from the south-west.
 Most of the unread ones lie over a bank, which the check reads as a black
@@ -32,14 +33,15 @@ release 1.2    176 of 182    52, run 31     4,4 9,3 25,2 25,3 25,4 25,6
 A0             175 of 182    19, run 36     those of release 1.2, and 9,2
 A1             175 of 182    19, run 36     those of release 1.2, and 9,2
 derivative     132 of 138    22, run 44     6,2 6,3 15,2 17,2 17,3 22,4
+low-power      176 of 182    22, run 51     those of release 1.2
 =============  ============  =============  ===================================
 
 Two mutants of the lower removal scan survive in every level, so 29 of 30
-and 19 of 20 mutants are caught. Each changes ``removed`` only when at least
-42 uncommitted chunks carry the tag committed at the recovery edge. The
-limit of 32 chunks a checkpoint rules that case out. At 32 entries the
-draw differs, and all 30 and 20 of the derivative's mutants are caught
-(run 41).
+and 19 of 20 mutants are caught (28 of 30 in the low-power revision, below).
+Each changes ``removed`` only when at least 42 uncommitted chunks carry the
+tag committed at the recovery edge. The limit of 32 chunks a checkpoint
+rules that case out. At 32 entries the draw differs, and all 30 and 20 of
+the derivative's mutants are caught (run 41).
 
 The scan enables of the ``apb_clk`` domain are held high in the shift mode,
 because a path from ``clk`` into them would be a crossing longer than the
@@ -56,6 +58,7 @@ releases 1.1 and 1.2  2,175       1,210            413              19 and 23
 release 1.3's grade   2,031       1,186            455              32
 A0 and A1             2,193       1,320            448              34
 derivative            1,997       1,158            429              45
+low-power revision    1,765       1,237            171              50
 ====================  ==========  ===============  ===============  =========
 
 The netlists of both grades and of the derivative were simulated without
@@ -170,6 +173,50 @@ capacity, 4 after its repair (run 43).
 The message models were not run for the derivative, because they run at the
 smallest size at which requests collide, which the entry count does not
 set.
+
+Low-power revision
+------------------
+
+The bank model charges its clock energy on every edge of ``rclk`` and
+``wclk`` and has no enable condition on it, so the revision's saving, its
+power of 47.63 mW and the banks' 18.16 mW by their model are estimates from
+the typical-only view. A bank whose own clocks are gated inside would save
+less.
+
+The mutant that holds the enable of bank 2's write gate at 1 survives, so
+28 of 30 and 19 of 20 mutants are caught, the removal-scan pair included. It
+lets ``wclk`` run in every cycle while the macro's own ``wen_in`` still
+qualifies every write, so no port or register shows it, and only the power
+does. No testbench that watches the ports can catch it, and the design is
+not changed for it. The sign-off's proof that sets such mutants aside did
+not decide on this design within its time (run 50).
+
+The crossing check needs two shift-mode entries in the revision's layout,
+where the case analysis leaves some synchronizers' ``scan_en`` nets free:
+the held request word, taken as scheme "other" as in the 1 GHz grade, and
+the register reset's path into the core domain's synchronizer, taken as a
+reset. The shift mode therefore does not verify the held request word's
+crossing, and the functional mode does.
+
+The placement moves a slice register back towards its column where the
+timed pass took it more than half a column out. In run 50 that was one
+register, and its 48 loads stay where the timed pass put them. The other
+levels do not use the setting.
+
+The gate enables are timed in the final database by the flow's placement
+estimate (+219.4 ps on the read gates). The sign-off times every path with
+extracted parasitics and reads its worst setup elsewhere, so the enables
+have at least its +130.9 ps, but it reports no figure of their own.
+
+The revision's timing models carry the TT power of the sign-off's workload
+run at every corner, since the power run is made at TT alone.
+
+The netlists were simulated without delays, so the bank gates' latches and
+the glitches on the gated clocks were not simulated with their timing, and
+the power run leaves glitch power out.
+
+The message models were not run for release 1.6, because the revision's
+function is release 1.2's.
 
 Views and integration
 ---------------------
