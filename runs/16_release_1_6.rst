@@ -136,6 +136,14 @@ shift-mode entries:
    PASS  crossings    10 of 10 items passed, 50 s
    figures: ... synth_cells=40263 ... cell_area_um2=7118.2 ... power_mw=47.632 period_ns=1.25 setup_slack_ns=0.13093 hold_slack_ns=0.006 ...
 
+The sign-off's worst paths at SS and FF:
+
+.. code-block:: text
+
+   setup/func/SS   0.13093 ns (at least 0), u_cam.high[39]$_DFF_P_/QN to gen_slice[1].u_slice.combined[6]$_DFF_P_/D
+   hold/func/FF    0.006 ns (at least 0), apb_wdata[2] to u_apb.u_cdc.request_held[2]$_DFF_P_/D
+   min_period/func/SS  1.093 ns (at least 0), gen_slice[0].u_slice.u_bank.u_macro/rclk
+
 The power by group below is the sign-off's, and the banks' own power that
 of their Liberty model. The limits add 2 mW for each bank to both columns.
 
@@ -190,7 +198,9 @@ target (LP-3, ``runs/bank_gates_lp.png``).
 
 The locked testbench with the release 1.2 patches, unchanged, passed its
 twelve runs on the revision's RTL in the sign-off, and gatesim its 24 runs
-on the synthesized and final netlists. Coverage reached 100% of lines and
+on the synthesized and final netlists. The project's own bench build, with
+the models of both gate cells made from their RVT twins (``make lp-bench``),
+passed the same twelve runs. Coverage reached 100% of lines and
 branches. The mutants caught 28 of 30 and 19 of 20. The two that survived
 in the draw over all modules and one in control logic are the removal-scan
 mutants that survive in release 1.2 too, and one new: ``u_enq.write_valid``
