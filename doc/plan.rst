@@ -1254,8 +1254,8 @@ on a clock edge that the macro does not use. Nothing changes at the ports:
 the revision gives the same answers, in the same cycles, with the same
 registers as release 1.2 (the interface specification).
 
-The write enable comes from the enqueue input register, one register away
-from the gate. The read enable is stage A's ``(take & found) |
+The write enable comes straight from a register of the enqueue input
+stage (``write_valid``). The read enable is stage A's ``(take & found) |
 drain_read``, where ``take`` is decided in the central region from every
 slice's conflict. The only superset of it that is free of that decision is
 ``found | (pending & room)``, because ``drain_read`` itself contains
