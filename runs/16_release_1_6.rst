@@ -6,9 +6,10 @@ at 800 MHz with each bank clock pin gated by its own enable, in release
 1.1's slot. This record covers its first synthesis, enable duty and
 placement (run 48), its first routed layout and power (run 49), the layout
 that holds slice registers to their columns and the tree's trial of nets on
-each gate, with its sign-off (run 50), and its drc seed runs (run 51). The
-power figures rest on the bank's typical-only model, which has no enable
-condition on its clock energy, and are estimates.
+each gate, with its sign-off (run 50), its drc seed runs (run 51), ``make
+signoff`` of the six levels from a clean checkout (run 52) and the release
+bars (run 53). The power figures rest on the bank's typical-only model,
+which has no enable condition on its clock energy, and are estimates.
 
 Run 48, synthesis, enable duty and placement
 --------------------------------------------
@@ -230,3 +231,58 @@ read it here too, and ``make drc-seeds`` now runs all 22:
 Every run passed with no marker beyond the stock block's classes. The six
 windows never read are release 1.2's, five of them over a bank, which the
 check takes as a black box.
+
+Run 52, make signoff from a clean checkout
+------------------------------------------
+
+``make signoff`` in a clean checkout of 354f7c9 built the six levels to
+GDS, signed each off, ran the project's own checks on the six layouts and
+built the views of release 1.2, A0, A1, the derivative and the revision
+with their trials in a parent, in 108 minutes on 8 cores:
+
+.. code-block:: text
+
+   SIGNOFF PASS kvsq: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS kvsq_forward_off: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS kvsq_1ghz: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS kvsq_1ghz_a1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS kvsq_e32: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS kvsq_lp: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   PASS  SLVT share                   2.5 % of 49174 cells (LVT 47959, SLVT 1215, RVT 0; at most 35 %)
+   PASS  liberty typical power        leakage 1.113 mW, clk 46.519 mW at 1.25 ns, within 0.1% of the table
+
+Every own check passed, and each of their wrong inputs failed as it must.
+The final DEFs of the five released levels came out byte for byte as in
+run 46, and the revision's as in run 50:
+
+.. code-block:: text
+
+   d32135bbd164e1f7c109da39ef7f5b4d  build/pnr/final.def
+   9565e901c7b56376580086b971177ad6  build/eco/forward_off/pnr/final.def
+   5092286410a1c8c3e8786fcc43388b75  build/grade/1ghz/pnr/final.def
+   c329d686a73c0f1a7cc1cbaef85fce08  build/grade/1ghz_a1/pnr/final.def
+   3793012bc84489e5071311d50993f678  build/derivative/e32/pnr/final.def
+   6806fd01d91423afc274ea2daf5e9985  build/lowpower/pnr/final.def
+
+A1's and the derivative's sign-off ran with A1's new model and bench patch,
+whose STATUS reads in the FWD_OFF window passed on the RTL and, in gatesim,
+on both netlists of each level.
+
+Run 53, release bars
+--------------------
+
+``--release`` passed on the revision, on the derivative, whose locked
+limits gained the outline goal, and on A1, whose model and bench patch
+changed:
+
+.. code-block:: text
+
+   SIGNOFF PASS kvsq_lp: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS kvsq_e32: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS kvsq_1ghz_a1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+The other levels' layouts and configurations did not change, and their
+release bars stand from release 1.4 (run 38).
+
+Not run for release 1.6: the message models, whose protocol the revision
+does not change, and any simulation of the netlists with delays.

@@ -18,7 +18,8 @@ and run 35 on those of f7329f5 to 743a8ed, with the bench fix of its
 gate-level miss in the commits after them. Runs 39 to 45 ran on the working
 copies that the named commits took in, run 44's layout fixes in 3cf264c and
 c3f6d47. Runs 48 to 50 ran on the working copies that the named commits
-took in, run 48's first placement on that of 93f8d30.
+took in, run 48's first placement on that of 93f8d30. Run 53 ran on the
+working build of 354f7c9, whose final DEFs equal run 52's.
 
 .. list-table::
    :header-rows: 1
@@ -534,3 +535,33 @@ took in, run 48's first placement on that of 93f8d30.
      - 8 edges
      - pass
      - 7,118.2 (cells)
+   * - 51
+     - low-power revision, drc seed runs
+     - e2463d8
+     - sign-off drc
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - pass, 176 of 182 windows
+     - n/a
+   * - 52
+     - release 1.6, ``make signoff`` from a clean checkout, six levels
+     - 354f7c9
+     - sign-off, own checks, views and their trials
+     - +130.9 (low-power), +166.9 (derivative), +31.8 (A0, A1), +130.7 (release 1.2)
+     - 0
+     - +6.0, +4.8, +6.0, +6.0, +5.9
+     - 0
+     - pass
+     - 7,118.2, 5,520.6, 7,246.7, 7,246.7, 7,096.8 (cells)
+   * - 53
+     - release bars (``--release``) of the low-power revision, the derivative and A1
+     - 354f7c9
+     - sign-off
+     - +130.9, +166.9, +31.8
+     - 0
+     - +6.0, +4.8, +6.0
+     - 0
+     - pass
+     - 7,118.2, 5,520.6, 7,246.7 (cells)
