@@ -268,3 +268,21 @@ Release 1.5 was checked by these runs:
 
 The message models were not run for release 1.5.
 
+
+Release 1.6 runs
+----------------
+
+Release 1.6 was checked by these runs:
+
+- run 52, ``make signoff`` from a clean checkout: the whole sign-off of the
+  six levels, the project's own scan shift, four-state, GDS layer,
+  floorplan and SLVT checks on the six layouts, the views of release 1.2,
+  A0, A1, the derivative and the low-power revision with their checks and
+  their trials in a parent, each with its wrong inputs, and A1's final
+  proof
+- run 53, the release bars of the low-power revision, the derivative and A1
+- run 51, the drc seed runs on the low-power revision's GDS
+- run 48, the enable duty on release 1.2's copy and the gate enables at
+  placement, and ``make lp-bench`` on the revision's copy
+
+The message models were not run for release 1.6.
