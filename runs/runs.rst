@@ -565,3 +565,13 @@ working build of 354f7c9, whose final DEFs equal run 52's.
      - 0
      - pass
      - 7,118.2, 5,520.6, 7,246.7 (cells)
+   * - 54
+     - CI (``.ci/run``) on a clean clone with an empty HOME, 12 min 10 s
+     - 67fe013
+     - CI: function runs, placement, proofs, floorplan checks, early sign-off
+     - +86.9 (low-power, placed)
+     - 0
+     - n/a
+     - n/a
+     - n/a
+     - n/a
