@@ -95,9 +95,11 @@ set_max_delay 1250 -ignore_clock_latency -from [get_ports {rst_n apb_rst_n}]
 # the synchronizer settles what an asynchronous edge leaves, so hold does not apply
 set_false_path -hold -from [get_ports {rst_n apb_rst_n}]
 
-# clk and apb_clk are unrelated, and every value that crosses is held
-# by a request and acknowledge handshake, so each crossing path is bounded
-# by one core period rather than timed against the other clock.
+# clk and apb_clk are unrelated. Control words, status, errors and counters
+# cross by a request and acknowledge handshake, and from release 1.2 on
+# FWD_OFF crosses as a level into a two-flop synchronizer, so each crossing
+# path is bounded by one core period rather than timed against the other
+# clock.
 set_max_delay 1250 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks apb_clk]
 set_max_delay 1250 -ignore_clock_latency -from [get_clocks apb_clk] -to [get_clocks clk]
 # held data is stable while the far side samples it, so hold does not apply
