@@ -465,10 +465,10 @@ for at least their minimum length, the first search after the core leaves
 reset sees FWD_OFF set, and so does every later search until a write of 0
 to FWD_OFF takes effect by the window above.
 
-In A1, STATUS bit 25 reads the value of FWD_OFF that a search in stage A
-takes in the same core cycle in which the other STATUS fields are sampled.
-Software reads it to see which value the searches take, for example after
-its write of 0 has completed. It reads 0 in A0 and in release 1.2.
+In A1, STATUS bit 25 shows the value of FWD_OFF that the searches take, as
+given under Registers. Software reads it to see which value the searches take,
+for example after its write of 0 has completed. It reads 0 in A0 and in
+release 1.2.
 
 Commit
 ------
@@ -478,9 +478,9 @@ in queue order, including a chunk taken at the same edge. It commits the
 longest run of them, starting from the oldest, that are tagged T and are not
 runahead chunks. It sets error flag CMT_ORDER if a chunk tagged T remains
 uncommitted behind that run, and flag CMT_RUNAHEAD if a runahead chunk is
-tagged T. A commit of a tag that no uncommitted chunk carries does nothing.
-Chunks taken after edge c are never committed by it, so a tag can be reused
-from the next edge on.
+tagged T. A commit of a tag that no uncommitted chunk carries commits nothing
+and sets no flag. Chunks taken after edge c are never committed by it, so a
+tag can be reused from the next edge on.
 
 The core gives checkpoint tags in order and reuses a tag only after its
 checkpoint has been committed or squashed. A checkpoint holds at most 32
@@ -540,9 +540,10 @@ replay, and the drain reads in its slot. The limit lies from 1 to 255, and
 ~~~~~~~~~~~~~~~
 
 ``cmt_drained`` is a level. It is low in the cycles after the edge at which a
-commit is taken and after the edge that follows it. Otherwise it is high
-exactly when every committed line has been accepted by the L1D, counting a
-line accepted at the edge that starts the cycle. A fence may therefore
+commit is taken, whether or not it commits a chunk, and after the edge that
+follows it. Otherwise it is high exactly when every committed line has been
+accepted by the L1D, counting a line accepted at the edge that starts the
+cycle. A fence may therefore
 complete in the first cycle after its commit in which ``cmt_drained`` is
 high. It is high while the core domain is in reset.
 
@@ -610,7 +611,7 @@ Where requests meet
    * - reuse of a checkpoint tag
      - from the edge after its commit or recovery
    * - commit of a tag not in the queue
-     - nothing happens
+     - no chunk is committed
    * - APB access to a core register and core traffic
      - the order is free, the value is one that the register held during the
        access
@@ -681,8 +682,9 @@ same core edge, and the 16-cycle bound counts the setup cycle.
      - RO
      - see fields
      - 6:0 chunks in the queue, 14:8 committed lines not accepted, 17:16
-       drain buffer lines in use, 24 cmt_drained, 25 FWD_OFF as the
-       searches take it (A1 and the derivative, 0 in A0)
+       lines held in the drain buffer, the output register included, 24
+       cmt_drained, 25 FWD_OFF as the searches take it (A1 and the
+       derivative, 0 in A0)
    * - 0x014
      - CONTROL
      - RW
@@ -725,8 +727,13 @@ same core edge, and the 16-cycle bound counts the setup cycle.
      - 0
      - chunks removed by recoveries
 
-The counters are 32 bits and wrap. STATUS counts chunks in the queue from the
-head to the tail. "Chunks in the queue" after reset is 0, and cmt_drained is
+The counters are 32 bits and wrap. ENQ_COUNT, SEARCH_COUNT and DRAIN_COUNT
+count a transfer taken at edge e from edge e+1. HIT_COUNT, REPLAY_COUNT and
+GUARD_COUNT count the answer to a search taken at edge k from edge k+4.
+SQUASH_COUNT counts a recovery taken at edge r from edge r+2. STATUS counts
+chunks in the queue from the head to the tail. Bit 25 reads the value of
+FWD_OFF taken by a search taken at the edge that the other STATUS fields
+describe. "Chunks in the queue" after reset is 0, and cmt_drained is
 1. In A1, bit 25 after a register reset reads 1 once the new value has
 reached the core domain, within the window under Forwarding disable.
 
@@ -764,30 +771,32 @@ can be taken from edge R+2, and ``enq_ready`` is first high in the cycle after
 edge R+2, so the first chunk can be taken at edge R+3.
 
 A core reset clears the queue and the core-domain registers: GUARD to 64,
-ERROR and the counters to zero. The head, the tail and every other position
-of the queue start at {0, 0}. The register domain is not reset, and
-CONTROL keeps its value. An access
-to a core-domain register that the register domain starts while it sees the
-core in reset completes in its first access cycle with ``apb_slverr`` and
-read data zero. An access in progress when the core reset reaches it
-completes with ``apb_slverr`` within 8 ``apb_clk`` cycles. The register
-domain sees the core reset from about two ``apb_clk`` edges after ``rst_n``
-falls to about two after it rises; an access within three ``apb_clk`` cycles
-of either change may see either state. ID, CONFIG and CONTROL answer normally
-throughout.
+ERROR and the counters to zero. The head, the tail and every other position of
+the queue start at {0, 0}. The register domain is not reset, and CONTROL keeps
+its value. An access to a core-domain register that the register domain starts
+while it sees the core in reset completes in its first access cycle with
+``apb_slverr`` and read data zero. The register domain sees the core reset
+from the second ``apb_clk`` edge after the first that samples ``rst_n`` low to
+the second after the first that samples it high. An access whose setup cycle
+starts within three ``apb_clk`` cycles of a fall or rise of ``rst_n`` may see
+either state. An access in progress when the core reset reaches it completes
+with ``apb_slverr`` within 8 ``apb_clk`` cycles of the fall of ``rst_n``. ID,
+CONFIG and CONTROL answer normally throughout.
 
 Register reset
 ~~~~~~~~~~~~~~
 
-Let G be the first ``apb_clk`` edge at which ``apb_rst_n`` is sampled low.
-The register domain is in reset from edge G+2 on, and CONTROL holds its
-reset value from that edge (0, or 0x1 in A1). Let A be the first ``apb_clk`` edge at which ``apb_rst_n`` is
-sampled high. The register domain is out of reset from edge A+2 on. While it is in reset,
-``apb_ready``, ``apb_slverr`` and ``apb_rdata`` are low, so a transfer is
-never completed. A transfer that is waiting when the register domain leaves
-reset completes as usual. A register reset alone clears only the APB slave,
-CONTROL and both halves of the crossing. The queue runs on, and GUARD, ERROR and the
-counters keep their values.
+Let G be the first ``apb_clk`` edge at which ``apb_rst_n`` is sampled low. The
+register domain is in reset from edge G+2 on, and CONTROL holds its reset
+value from that edge (0, or 0x1 in A1). Let A be the first ``apb_clk`` edge at
+which ``apb_rst_n`` is sampled high. The register domain is out of reset from
+edge A+2 on. While it is in reset, ``apb_ready``, ``apb_slverr`` and
+``apb_rdata`` are low, so a transfer is never completed. A transfer that is
+waiting when the register domain leaves reset completes as usual. A write that
+waits through a register reset is taken at edge A+2, which is its W, and is
+applied. A register reset alone clears only the APB slave, CONTROL and both
+halves of the crossing. The queue runs on, and GUARD, ERROR and the counters
+keep their values.
 
 Both resets
 ~~~~~~~~~~~
