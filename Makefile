@@ -25,6 +25,7 @@ include grade/1ghz/grade.mk
 include eco/a1/a1.mk
 include derivative/e32/e32.mk
 include derivative/e32/bench.mk
+include eco/a1_reset/sources.mk
 include lowpower/lp.mk
 include lowpower/bench.mk
 include runs/images.mk

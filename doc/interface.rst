@@ -27,8 +27,9 @@ grades differ, this chapter gives the figure of each.
 
 The 1 GHz grade has two steppings. A0 is its layout with spare cells and has
 the function of release 1.2. A1 is a metal-only revision of A0 and differs
-from it in two register fields: CONTROL resets to 0x1, so a register reset
-sets FWD_OFF, and STATUS bit 25 reads FWD_OFF as the searches take it.
+from it in two register fields: a register reset that meets a core reset
+sets FWD_OFF, so that the block leaves power-on with forwarding off, and
+STATUS bit 25 reads FWD_OFF as the searches take it.
 Where this chapter names no stepping, A0 and A1 behave alike.
 
 Release 1.5 adds the derivative ``kvsq_e32``, which has the function of A1
@@ -453,17 +454,25 @@ old value, a search taken at edge p-2, p-1 or p may see either value, and a
 search taken at edge p+1 or later sees the new one. The edges are those at
 the ports, and the window holds one ``clk`` period on each side for the
 difference between the two clock trees and the synchronizer. Every search
-taken after the write completes therefore sees the new value. The same window applies
-when a register reset clears FWD_OFF, or in A1 sets it, with W the first
-``apb_clk`` edge at which the register domain is in reset.
+taken after the write completes therefore sees the new value. The same
+window applies when a register reset clears FWD_OFF, with W the first
+``apb_clk`` edge at which the register domain is in reset, and in A1 when
+resets set it, with W the first ``apb_clk`` edge at which the register domain
+is in reset and sees the core in reset.
 
 FWD_OFF is kept through a core reset, so a value whose write completed
 before the core left reset holds for the first search after it. Only the
-register reset changes it without a write: it clears FWD_OFF in release 1.2
-and in A0, and sets it in A1. In A1, when both resets are applied together
-for at least their minimum length, the first search after the core leaves
-reset sees FWD_OFF set, and so does every later search until a write of 0
-to FWD_OFF takes effect by the window above.
+register reset changes it without a write. In release 1.2 and in A0 it
+clears FWD_OFF. In A1 it sets FWD_OFF only where it meets a core reset:
+CONTROL takes 0x1 at each ``apb_clk`` edge at which the register domain is in
+reset and sees the core in reset, and keeps its value at every other edge of
+the register reset. Resets that overlap by two ``apb_clk`` cycles or more set
+FWD_OFF, resets that do not overlap leave it, and a shorter overlap may do
+either. A register reset alone therefore leaves FWD_OFF at the value that
+the core last wrote. When both resets are applied together for at least
+their minimum length, as at power-on, the first search after the core leaves
+reset sees FWD_OFF set, and so does every later search until a write of 0 to
+FWD_OFF takes effect by the window above.
 
 In A1, STATUS bit 25 shows the value of FWD_OFF that the searches take, as
 given under Registers. Software reads it to see which value the searches take,
@@ -565,12 +574,13 @@ checkpoint opened directly before it. A load replayed on runahead chunks is
 replayed until the runahead exit removes them, since runahead chunks never
 drain.
 
-In A1 a register reset sets FWD_OFF without any write by the core, so the
-core applies the widened rule from every register reset until its own write
-of 0 to FWD_OFF has completed. This holds for both resets applied together,
-as at power-on, and for a register reset alone in mid-traffic, which the core
-need not see. A core reset alone leaves FWD_OFF as it was, so the core
-follows the rule after it as before it.
+In A1 a register reset that meets a core reset sets FWD_OFF without any
+write by the core, as at power-on. The core therefore applies the widened
+rule from each of its own resets until its own write of 0 to FWD_OFF has
+completed, counting only a write whose setup cycle starts three ``apb_clk``
+cycles or more after ``rst_n`` rises. A register reset alone, which the core
+need not see, leaves FWD_OFF at the value that the core last wrote, so the
+core follows the rule after it as before it.
 
 Ages presented on ``ld_age`` are positions of the queue, with an index from
 0 to N-1, and lie at most 2N-1 positions ahead of the head.
@@ -626,9 +636,10 @@ Where requests meet
        completed before the core left reset holds for the first search
        after it
    * - register reset alone and searches in flight (A1)
+     - FWD_OFF keeps its value, and every search answers by it
+   * - register reset and core reset that meet, and searches in flight (A1)
      - each search answers by the old value or by FWD_OFF set, as the
-       window under Forwarding disable gives with W the first ``apb_clk``
-       edge of the reset, never by a mix
+       window under Forwarding disable gives, never by a mix
 
 Registers
 ---------
@@ -690,7 +701,8 @@ same core edge, and the 16-cycle bound counts the setup cycle.
      - RW
      - 0, 0x1 in A1
      - 0 FWD_OFF, forwarding off (from release 1.2); changed without a write
-       by the register reset alone, which clears it, or sets it in A1
+       only by the register reset, which clears it, or in A1 sets it where
+       it meets a core reset and otherwise keeps it
    * - 0x020
      - ENQ_COUNT
      - RO
@@ -734,8 +746,8 @@ SQUASH_COUNT counts a recovery taken at edge r from edge r+2. STATUS counts
 chunks in the queue from the head to the tail. Bit 25 reads the value of
 FWD_OFF taken by a search taken at the edge that the other STATUS fields
 describe. "Chunks in the queue" after reset is 0, and cmt_drained is
-1. In A1, bit 25 after a register reset reads 1 once the new value has
-reached the core domain, within the window under Forwarding disable.
+1. In A1, bit 25 after resets that set FWD_OFF reads 1 once the new value
+has reached the core domain, within the window under Forwarding disable.
 
 Resets
 ------
@@ -744,8 +756,9 @@ Each reset is asynchronous at the pin and passes a two-flop synchronizer in
 its own domain, then acts synchronously. Each half of the request and
 acknowledge crossing is also cleared by the other domain's reset, through a
 synchronized copy of it. FWD_OFF crosses as a level instead. Its source,
-CONTROL, is changed by the register reset alone (cleared, or set in A1),
-and its synchronizer in the core domain has no reset.
+CONTROL, is changed without a write only by the register reset (cleared, or
+in A1 set where it meets a core reset), and its synchronizer in the core
+domain has no reset.
 
 Minimum length
 ~~~~~~~~~~~~~~
@@ -787,16 +800,18 @@ Register reset
 ~~~~~~~~~~~~~~
 
 Let G be the first ``apb_clk`` edge at which ``apb_rst_n`` is sampled low. The
-register domain is in reset from edge G+2 on, and CONTROL holds its reset
-value from that edge (0, or 0x1 in A1). Let A be the first ``apb_clk`` edge at
-which ``apb_rst_n`` is sampled high. The register domain is out of reset from
-edge A+2 on. While it is in reset, ``apb_ready``, ``apb_slverr`` and
-``apb_rdata`` are low, so a transfer is never completed. A transfer that is
-waiting when the register domain leaves reset completes as usual. A write that
-waits through a register reset is taken at edge A+2, which is its W, and is
-applied. A register reset alone clears only the APB slave, CONTROL and both
-halves of the crossing. The queue runs on, and GUARD, ERROR and the counters
-keep their values.
+register domain is in reset from edge G+2 on. In release 1.2 and A0, CONTROL
+holds 0 from that edge. In A1, CONTROL takes 0x1 at each edge of the reset at
+which the register domain also sees the core in reset, and keeps its value at
+the others. Let A be the first ``apb_clk`` edge at which ``apb_rst_n`` is
+sampled high. The register domain is out of reset from edge A+2 on. While it
+is in reset, ``apb_ready``, ``apb_slverr`` and ``apb_rdata`` are low, so a
+transfer is never completed. A transfer that is waiting when the register
+domain leaves reset completes as usual. A write that waits through a register
+reset is taken at edge A+2, which is its W, and is applied. A register reset
+alone clears only the APB slave, CONTROL (which A1 keeps) and both halves of
+the crossing. The queue runs on, and GUARD, ERROR and the counters keep their
+values.
 
 Both resets
 ~~~~~~~~~~~
@@ -804,4 +819,5 @@ Both resets
 With both resets, each domain follows its own rule above. After both have
 ended, every register reads its reset value, except CONTROL where it was
 written after the register domain left reset. In A1 the first search after
-both resets sees FWD_OFF set, as given under Forwarding disable.
+both resets sees FWD_OFF set, since resets that overlap set it, as given under
+Forwarding disable.

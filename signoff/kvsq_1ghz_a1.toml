@@ -1,8 +1,11 @@
 include = "signoff/kvsq_1ghz_a1.limits.toml"
-design = "build/grade/1ghz_a1/src/design.json"
+design = "$src/design.json"
 
+# src may point at another copy of the sources, as at the copy without the
+# register reset mend that the bench must fail
 [vars]
-layout = "build/grade/1ghz_a1/pnr"
+src = "build/grade/1ghz_a1_reset/src"
+layout = "build/grade/1ghz_a1_reset/pnr"
 
 # The size check allows 1.5 times the cells of the limits by default. The
 # grade is held to the 80,000 synthesized cells themselves, twice the size
@@ -11,7 +14,7 @@ layout = "build/grade/1ghz_a1/pnr"
 size_ratio = 1.0
 
 [files]
-synth = "build/grade/1ghz_a1/synth/kvsq.v"
+synth = "build/grade/1ghz_a1_reset/synth/kvsq.v"
 def = "$layout/final.def"
 gds = "$layout/final.gds"
 
@@ -20,7 +23,7 @@ lef = ["build/platform/lef/asap7_tech_1x_201209.lef", "$FLOW_HOME/platforms/asap
 
 [[macro]]
 name = "fakeregfile_64x64"
-model = ["build/grade/1ghz_a1/src/model/fakeregfile_64x64.sv"]
+model = ["$src/model/fakeregfile_64x64.sv"]
 
 [[mode]]
 name = "func"

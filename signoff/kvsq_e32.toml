@@ -4,8 +4,8 @@ design = "$src/design.json"
 # src may point at another copy of the sources, as at the 48-entry copy
 # that the entry-count goal must fail
 [vars]
-src = "build/derivative/e32/src"
-layout = "build/derivative/e32/pnr"
+src = "build/derivative/e32_reset/src"
+layout = "build/derivative/e32_reset/pnr"
 
 # The size check allows 1.5 times the cells of the limits by default. The
 # derivative is held to the 60,800 synthesized cells themselves, twice its
@@ -14,7 +14,7 @@ layout = "build/derivative/e32/pnr"
 size_ratio = 1.0
 
 [files]
-synth = "build/derivative/e32/synth/kvsq.v"
+synth = "build/derivative/e32_reset/synth/kvsq.v"
 def = "$layout/final.def"
 gds = "$layout/final.gds"
 
