@@ -84,23 +84,27 @@ from = ["u_apb.control_fwd_off"]
 reason = "FWD_OFF of CONTROL, a level written in the register domain and taken by a two-flop synchronizer in the core domain"
 
 
-# A1 is a metal-only change of A0: the same cells in the same places, fill
-# included, and A0's ports, pins, pin order and outline, which are release
-# 1.1's
+# A1 is a metal-only change of A0, made in two steps on spare cells (the
+# register change, then the register reset mend): the same cells in the same
+# places, fill included, and A0's ports, pins, pin order and outline, which
+# are release 1.1's
 [frozen]
 start = "build/grade/1ghz/pnr/final.def"
 keep = ["base_layers", "ports", "pins", "pin_order", "outline"]
 reason = "A1 reuses the base layers of A0 and changes only metal and vias, by spare cells already placed in A0"
 
-# Fixed before the first routed A1 run. The patch touches 8 nets: the two
-# spare gates' outputs and inputs and the tie net they leave. The allowance
-# adds three moved neighbours for each touched net, where the router makes
-# room for the new wires (release 1.2 moved about a quarter more nets than
-# it touched, and a small change has more neighbours for each net), and one
-# pin-access repair for each of the 8 pins that the patch reconnects.
+# The register change touches 8 nets: the two spare gates' outputs and inputs
+# and the tie net they leave. Its allowance adds three moved neighbours for
+# each touched net, where the router makes room for the new wires (release
+# 1.2 moved about a quarter more nets than it touched, and a small change has
+# more neighbours for each net), and one pin-access repair for each of the 8
+# pins that it reconnects: 40. The register reset mend, fixed before its
+# first routed run, touches 9 nets (the three spare gates' outputs, the three
+# cuts they read, the old D of CONTROL and two tie nets) and reconnects 10
+# pins, so the same rule adds 9 + 27 + 10 = 46.
 [[goal]]
 figure = "nets_rerouted"
-max = 40
+max = 86
 
 [[goal]]
 figure = "cells_added"

@@ -71,3 +71,35 @@ reason = "FWD_OFF of CONTROL, a level written in the register domain and taken b
 figure = "die_area_um2"
 min = 13579.5
 max = 13580.5
+
+# The register reset mend is a metal-only change of the released layout, on
+# spare cells placed in it
+[frozen]
+start = "build/derivative/e32/pnr/final.def"
+keep = ["base_layers", "ports", "pins", "pin_order", "outline"]
+reason = "the mend reuses the base layers of the released derivative and changes only metal and vias, by spare cells already placed in it"
+
+# Fixed before the mend's first routed run. It touches 9 nets (the three
+# spare gates' outputs, the three cuts they read, the old D of CONTROL and two
+# tie nets) and reconnects 10 pins. The allowance is A1's rule: three moved
+# neighbours for each touched net and one pin-access repair for each
+# reconnected pin, 9 + 27 + 10 = 46.
+[[goal]]
+figure = "nets_rerouted"
+max = 46
+
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
