@@ -170,14 +170,34 @@ def find_function(netlist, support, table, near, places, depth=5):
     return [net for distance, net in sorted(found)]
 
 
-def main():
+def read_arguments():
     parser = argparse.ArgumentParser()
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--liberty", nargs="+", required=True)
     parser.add_argument("--tcl", required=True)
     parser.add_argument("--report", required=True)
-    arguments = parser.parse_args()
+    return parser.parse_args()
+
+
+def unused_spare(cells, name):
+    """A spare cell that no change has taken: an open output and every input tied."""
+    pins = cells[name]["pins"]
+    outputs = [net for pin, net in pins.items() if pin in OUTPUT_PINS and net]
+    return not outputs and all(re.match(r"spare_g\d+_tie_net$", net) for pin, net in pins.items() if pin not in OUTPUT_PINS)
+
+
+def nearest_spares(cells, places, kind, here, taken):
+    """Unused spare gates of one kind, nearest to a point first."""
+    return sorted(
+        (abs(places[name][0] - here[0]) + abs(places[name][1] - here[1]), name)
+        for name in cells
+        if name.startswith("spare_g") and re.match(rf"{kind}x", cells[name]["master"]) and name not in taken and unused_spare(cells, name)
+    )
+
+
+def main():
+    arguments = read_arguments()
 
     cells = read_netlist(arguments.netlist)
     netlist = Netlist(cells, read_functions(arguments.liberty))
@@ -202,12 +222,6 @@ def main():
         raise SystemExit("a1_map: no net of the A0 netlist decodes STATUS from the crossing's index")
     cuts["status_select_n"] = candidates[0]
 
-    # spare gates, unused ones only: an open output and every input tied
-    def unused(name):
-        pins = cells[name]["pins"]
-        outputs = [net for pin, net in pins.items() if pin in OUTPUT_PINS and net]
-        return not outputs and all(re.match(r"spare_g\d+_tie_net$", net) for pin, net in pins.items() if pin not in OUTPUT_PINS)
-
     taken = set()
     lines = []
     touched = set()
@@ -217,11 +231,7 @@ def main():
         old = cells[flop]["pins"][change["pin"]]
         here = places[flop]
         kind = change["gate"]
-        spares = sorted(
-            (abs(places[name][0] - here[0]) + abs(places[name][1] - here[1]), name)
-            for name in cells
-            if name.startswith("spare_g") and re.match(rf"{kind}x", cells[name]["master"]) and name not in taken and unused(name)
-        )
+        spares = nearest_spares(cells, places, kind, here, taken)
         if not spares:
             raise SystemExit(f"a1_map: no unused spare {kind} for {change['name']}")
         distance, spare = spares[0]

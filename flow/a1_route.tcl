@@ -60,7 +60,9 @@ foreach line [split [string trim [read $start_file]] \n] {
     dict set start [lindex $line 0] [lindex $line 1]
 }
 close $start_file
-set lengths [list [format "  %-32s %10s %10s %5s" net "A0 um" "A1 um" pins]]
+set start_label [expr {[info exists ::env(ROUTE_START)] ? $::env(ROUTE_START) : "A0"}]
+set end_label [expr {[info exists ::env(ROUTE_END)] ? $::env(ROUTE_END) : "A1"}]
+set lengths [list [format "  %-32s %10s %10s %5s" net "$start_label um" "$end_label um" pins]]
 foreach net $changed {
     set wire [$net getWire]
     set length [expr {$wire eq "NULL" ? 0.0 : double([$wire getLength]) / [$block getDbUnitsPerMicron]}]
