@@ -30,6 +30,7 @@ include lowpower/lp.mk
 include lowpower/bench.mk
 include runs/images.mk
 include tools/a1.mk
+include tools/a1_reset.mk
 
 SIGNOFF_CONFIG := signoff/kvsq.toml
 SIGNOFF_CORES ?= 8
