@@ -79,7 +79,7 @@ CI_FUNCTION_RUNS := $(SIGNOFF_CONFIG):lock,design,bench,coverage,mutants:ci-func
 	$(E32_CONFIG):lock,design,bench,coverage,mutants:ci-function-e32 \
 	$(LP_CONFIG):lock,design,bench,coverage,mutants:ci-function-lp
 
-ci-function: eco-src grade-src a1-src e32-src lp-src
+ci-function: eco-src grade-src a1r-src e32r-src lp-src
 	mkdir -p build/signoff
 	for run in $(CI_FUNCTION_RUNS); do \
 		IFS=: read -r config checks out <<< "$$run"; rm -f build/signoff/$$out.status; \
@@ -131,14 +131,15 @@ ci-lp: lp-pnr
 	signoff run $(LP_CONFIG) --early $(LP_PNR)/7_detail_place.def -j $(SIGNOFF_CORES) --out build/signoff/ci-early-lp
 
 # The ECO and A1 are made on routed databases, which CI does not build, so
-# their early sign-off reads their synthesized netlists, side by side.
+# their early sign-off reads their synthesized netlists, side by side. A1's
+# is the synthesis of its sources with the register reset mend.
 CI_EARLY_SYNTH_CORES ?= 4
-ci-early-synth: eco-synth a1-synth
+ci-early-synth: eco-synth a1r-synth
 	mkdir -p build/signoff
 	status=0; \
 	signoff run $(ECO_CONFIG) --early $(ECO_SYNTH)/$(DESIGN_TOP).v -j $(CI_EARLY_SYNTH_CORES) --out build/signoff/ci-early-eco \
 		> build/signoff/ci-early-eco.log 2>&1 & eco=$$!; \
-	signoff run $(A1_CONFIG) --early $(A1_SYNTH)/$(DESIGN_TOP).v -j $(CI_EARLY_SYNTH_CORES) --out build/signoff/ci-early-a1 \
+	signoff run $(A1_CONFIG) --early $(A1R_SYNTH)/$(DESIGN_TOP).v -j $(CI_EARLY_SYNTH_CORES) --out build/signoff/ci-early-a1 \
 		> build/signoff/ci-early-a1.log 2>&1 & a1=$$!; \
 	wait $$eco || status=1; wait $$a1 || status=1; \
 	cat build/signoff/ci-early-eco.log build/signoff/ci-early-a1.log; exit $$status
@@ -164,12 +165,13 @@ model: model-eco model-a1
 	$(MAKE) -C model/murphi
 
 # The whole sign-off of release 1.1, of the ECO, of the 1 GHz grade's A0,
-# of its metal-only A1, of the 32-entry derivative and of the low-power
-# revision from a clean checkout, then the project's own checks on the six
+# of its metal-only A1 and of the 32-entry derivative, each with the register
+# reset mend on its released database, and of the low-power revision from a
+# clean checkout, then the project's own checks on the six
 # layouts and the views of the ECO, of A0, of A1, of the derivative and of
 # the low-power revision. Every part runs, and any one failing fails the
 # target.
-signoff: pnr-final pnr-gds pnr-routed-image eco-layout grade-layout a1-layout e32-layout lp-layout
+signoff: pnr-final pnr-gds pnr-routed-image eco-layout grade-layout a1-layout a1r-layout e32-layout e32r-layout lp-layout
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) || status=1; \
 	signoff run $(ECO_CONFIG) -j $(SIGNOFF_CORES) || status=1; \
@@ -180,8 +182,8 @@ signoff: pnr-final pnr-gds pnr-routed-image eco-layout grade-layout a1-layout e3
 	$(MAKE) signoff-own || status=1; \
 	$(MAKE) signoff-own-eco VIEWS_ONLY_RELEASE=1 || status=1; \
 	$(MAKE) signoff-own-grade grade-views grade-clock-table || status=1; \
-	$(MAKE) signoff-own-a1 a1-views a1-equiv-final || status=1; \
-	$(MAKE) signoff-own-e32 e32-views e32-clock-table || status=1; \
+	$(MAKE) signoff-own-a1 a1-views a1r-equiv-final || status=1; \
+	$(MAKE) signoff-own-e32 e32-views e32-clock-table e32r-equiv-final || status=1; \
 	$(MAKE) signoff-own-lp lp-views lp-clock-table || status=1; \
 	exit $$status
 
@@ -278,11 +280,11 @@ $(DRC_GRADE_RUNS): build/signoff/grade-drc-seed-%: $(GRADE_PNR)/final.gds
 	signoff run $(GRADE_CONFIG) --only drc --seed $* -j $(DRC_SEED_CORES) --out $@ > $@.log 2>&1 || { tail -5 $@.log; exit 1; }
 	tail -n 1 $@.log
 
-$(DRC_A1_RUNS): build/signoff/a1-drc-seed-%: $(A1_PNR)/final.gds
+$(DRC_A1_RUNS): build/signoff/a1-drc-seed-%: $(A1R_PNR)/final.gds
 	signoff run $(A1_CONFIG) --only drc --seed $* -j $(DRC_SEED_CORES) --out $@ > $@.log 2>&1 || { tail -5 $@.log; exit 1; }
 	tail -n 1 $@.log
 
-$(DRC_E32_RUNS): build/signoff/e32-drc-seed-%: $(E32_PNR)/final.gds
+$(DRC_E32_RUNS): build/signoff/e32-drc-seed-%: $(E32R_PNR)/final.gds
 	signoff run $(E32_CONFIG) --only drc --seed $* -j $(DRC_SEED_CORES) --out $@ > $@.log 2>&1 || { tail -5 $@.log; exit 1; }
 	tail -n 1 $@.log
 
@@ -296,9 +298,9 @@ drc-seeds: $(DRC_SEED_RUNS) $(DRC_GRADE_RUNS) $(DRC_A1_RUNS) $(DRC_E32_RUNS) $(D
 		full=build/signoff/$(basename $(notdir $(ECO_CONFIG))) $(foreach seed,$(DRC_SEEDS),seed$(seed)=build/signoff/drc-seed-$(seed)) || status=1; \
 	$(KLAYOUT_PYTHON) checks/drc_windows.py --layout grade_1ghz_a0 --append --def $(GRADE_PNR)/final.def --out runs/drc_windows.tsv \
 		full=build/signoff/$(basename $(notdir $(GRADE_CONFIG))) $(foreach seed,$(DRC_GRADE_SEEDS),seed$(seed)=build/signoff/grade-drc-seed-$(seed)) || status=1; \
-	$(KLAYOUT_PYTHON) checks/drc_windows.py --layout grade_1ghz_a1 --append --def $(A1_PNR)/final.def --out runs/drc_windows.tsv \
+	$(KLAYOUT_PYTHON) checks/drc_windows.py --layout grade_1ghz_a1 --append --def $(A1R_PNR)/final.def --out runs/drc_windows.tsv \
 		full=build/signoff/$(basename $(notdir $(A1_CONFIG))) $(foreach seed,$(DRC_GRADE_SEEDS),seed$(seed)=build/signoff/a1-drc-seed-$(seed)) || status=1; \
-	$(KLAYOUT_PYTHON) checks/drc_windows.py --layout derivative_e32 --append --def $(E32_PNR)/final.def --out runs/drc_windows.tsv \
+	$(KLAYOUT_PYTHON) checks/drc_windows.py --layout derivative_e32 --append --def $(E32R_PNR)/final.def --out runs/drc_windows.tsv \
 		full=build/signoff/$(basename $(notdir $(E32_CONFIG))) $(foreach seed,$(DRC_E32_SEEDS),seed$(seed)=build/signoff/e32-drc-seed-$(seed)) || status=1; \
 	$(KLAYOUT_PYTHON) checks/drc_windows.py --layout lowpower_lp --append --def $(LP_PNR)/final.def --out runs/drc_windows.tsv \
 		full=build/signoff/$(basename $(notdir $(LP_CONFIG))) $(foreach seed,$(DRC_LP_SEEDS),seed$(seed)=build/signoff/lp-drc-seed-$(seed)) || status=1; \

@@ -63,32 +63,38 @@ e32-congestion-map: e32-pnr
 	$(MAKE) --no-print-directory pnr-congestion-map $(E32_PNR_VARS)
 	$(MAKE) --no-print-directory pnr-congestion-map
 
-# the project's own checks on the derivative's layout, each with its wrong input
+# the derivative's final layout is the register reset mend on its released database
+E32_FINAL_DIR = $(E32R_DIR)
+E32_FINAL_PNR = $(E32R_DIR)/pnr
+E32_FINAL_TESTS = $(E32R_DIR)/tests
+
+# the project's own checks on the derivative's layout, each with its wrong
+# input; the floorplan and the chains are those of the released layout
 .PHONY: signoff-own-e32 e32-views e32-clock-table
-signoff-own-e32: e32-layout
-	$(MAKE) scan-shift scan-shift-bad SCAN_NETLIST=$(E32_PNR)/final.v SCAN_CHAIN_LIST=$(E32_PNR)/scan_chains.txt \
-		SCAN_CHAIN_REPORT=$(E32_PNR)/reports/5_scan_chains.rpt SIM_DIR=$(E32_DIR)/sim
-	$(MAKE) xcheck xcheck-bad SIM_RTL="$(E32_RTL)" SIM_DIR=$(E32_DIR)/sim
-	$(MAKE) gds-check gds-check-bad floorplan-check floorplan-check-bad $(E32_PNR_VARS) \
-		GDS_BAD=$(E32_TESTS)/gds_layers_bad PNR_BAD=$(E32_TESTS)/floorplan_bad
-	python3 checks/targets.py --netlist $(E32_PNR)/final.v
-	tests/cases/targets_bad/make_bad.sh $(E32_PNR)/final.v $(E32_TESTS)/targets_bad/final.v
-	! python3 checks/targets.py --netlist $(E32_TESTS)/targets_bad/final.v
+signoff-own-e32: e32r-layout
+	$(MAKE) scan-shift scan-shift-bad SCAN_NETLIST=$(E32_FINAL_PNR)/final.v SCAN_CHAIN_LIST=$(E32_PNR)/scan_chains.txt \
+		SCAN_CHAIN_REPORT=$(E32_PNR)/reports/5_scan_chains.rpt SIM_DIR=$(E32_FINAL_DIR)/sim
+	$(MAKE) xcheck xcheck-bad SIM_RTL="$(E32R_RTL)" SIM_DIR=$(E32_FINAL_DIR)/sim
+	$(MAKE) gds-check gds-check-bad PNR_DIR=$(E32_FINAL_PNR) GDS_BAD=$(E32_FINAL_TESTS)/gds_layers_bad -o $(E32_FINAL_PNR)/final.gds
+	$(MAKE) floorplan-check floorplan-check-bad $(E32_PNR_VARS) PNR_BAD=$(E32_FINAL_TESTS)/floorplan_bad
+	python3 checks/targets.py --netlist $(E32_FINAL_PNR)/final.v
+	tests/cases/targets_bad/make_bad.sh $(E32_FINAL_PNR)/final.v $(E32_FINAL_TESTS)/targets_bad/final.v
+	! python3 checks/targets.py --netlist $(E32_FINAL_TESTS)/targets_bad/final.v
 
 # register skew and insertion delay at SS and FF
-e32-clock-table: e32-layout
-	$(MAKE) --no-print-directory pnr-clock-table $(E32_PNR_VARS)
+e32-clock-table: e32r-layout
+	$(MAKE) --no-print-directory pnr-clock-table $(E32R_PNR_VARS)
 
 # hand-off views of the derivative, their check and their trial in a parent,
 # each with its wrong inputs
-E32_VIEWS_VARS := $(E32_PNR_VARS) VIEWS_DIR=$(E32_DIR)/views VIEWS_PNR_DIR=$(E32_PNR) \
-	VIEWS_SDC_STEM=kvsq VIEWS_DESIGN=$(E32_DESIGN) VIEWS_BAD=$(E32_TESTS)/views_bad \
-	SDC_COMPARE_BAD=$(E32_TESTS)/sdc_compare_bad TRIAL_BAD=$(E32_TESTS)/trial_top_bad
+E32_VIEWS_VARS = $(E32R_PNR_VARS) VIEWS_DIR=$(E32_FINAL_DIR)/views VIEWS_PNR_DIR=$(E32_FINAL_PNR) \
+	VIEWS_SDC_STEM=kvsq VIEWS_DESIGN=$(E32R_DESIGN) VIEWS_BAD=$(E32_FINAL_TESTS)/views_bad \
+	SDC_COMPARE_BAD=$(E32_FINAL_TESTS)/sdc_compare_bad TRIAL_BAD=$(E32_FINAL_TESTS)/trial_top_bad
 
-e32-views: e32-layout
+e32-views: e32r-layout
 	$(MAKE) --no-print-directory views views-check-bad views-top views-top-bad $(E32_VIEWS_VARS)
 
 # the derivative's spare groups over the die and banks, for the run records
 .PHONY: e32-spare-map
-e32-spare-map: $(E32_PNR)/final.def
-	$(KLAYOUT_PYTHON) flow/spare_map.py $(E32_PNR)/final.def -o $(E32_PNR)/spare_map.png
+e32-spare-map: e32r-layout
+	$(KLAYOUT_PYTHON) flow/spare_map.py $(E32_FINAL_PNR)/final.def -o $(E32_FINAL_PNR)/spare_map.png
