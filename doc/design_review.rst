@@ -427,15 +427,23 @@ all four levels from a clean checkout.
        completes, S cannot drain before it commits, so L is replayed for
        ever. A register reset alone in mid-traffic does the same.
      - serious
-     - In A1 the core applies the widened rule from every register reset
-       until its own write of 0 to FWD_OFF has completed. The interface
-       specification (Rules for the core) and the integration chapter say
-       so, and STATUS bit 25 shows the value that the searches take.
-     - The message model with a register reset that the core does not see,
-       which passes for deadlock and livelock, and its variant where the
-       core ignores the reset, which livelocks (``make model``); the bench
-       cases of A1 with a store and a younger load of one checkpoint
-       straight after reset, the core following the rule
+     - In A1 a register reset sets FWD_OFF only where it meets a core
+       reset, and a register reset alone keeps the value that the core
+       wrote. The register reset mend makes this change in metal alone,
+       on three spare gates in A1 and three in the derivative. The core
+       applies the widened rule from each of its own resets until its own
+       write of 0 to FWD_OFF has completed. The interface specification
+       (Rules for the core) and the integration chapter say so, and STATUS
+       bit 25 shows the value that the searches take.
+     - The bench case of a register reset alone in mid-traffic, after
+       which a chunk and a younger load of one checkpoint must forward in
+       the fifth cycle, and which fails on the copies without the mend;
+       the bench cases of A1 with a store and a younger load of one
+       checkpoint straight after both resets, the core following the rule;
+       A1's message model with the mend, with a register reset that the
+       core does not see, and its variant (``make model-a1r``); the
+       sign-off of ``kvsq_1ghz_a1`` and ``kvsq_e32`` on their mended
+       layouts
    * - SP-2
      - The bench's common start holds both resets for 80 ns and writes no
        register, so on A1 every run starts with FWD_OFF set: the checkpoint
@@ -443,11 +451,12 @@ all four levels from a clean checkout.
        the gate-level runs and the mutants of ``kvsq_1ghz_a1``.
      - serious
      - The A1 testbench patch clears FWD_OFF in the common start and waits
-       out the write window. The register and reset cases leave it set and
-       check the new reset value.
+       out the write window. The register and reset cases leave FWD_OFF as
+       the resets set it, and check that both resets set it and that a
+       register reset alone keeps it.
      - The bench, coverage and mutants of ``kvsq_1ghz_a1`` in CI and in
        ``make signoff`` (runs 35 and 37); the reset value and STATUS bit 25
-       cases of the A1 patch
+       cases of the A1 patch and of the mend's bench patch
    * - SP-3
      - Spare flops with a tied clock outside the chains fail the floorplan
        and scan check (every flop scanned, chains cover every flop), are
@@ -472,9 +481,11 @@ all four levels from a clean checkout.
      - minor
      - The goal is the 8 touched nets with three moved neighbours each and
        one pin-access repair for each of the 8 reconnected pins, 40 in all,
-       fixed before the first routed A1 run. The claim is dropped.
+       fixed before the first routed A1 run. The register reset mend adds
+       46 by the same rule, fixed before its first routed run, so A1's goal
+       is 86 and the derivative's 46. The claim is dropped.
      - The sign-off's frozen and goals checks on ``kvsq_1ghz_a1`` (runs 35
-       and 37)
+       and 37) and on ``kvsq_e32``
 
 Release 1.5 review
 ------------------

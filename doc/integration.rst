@@ -28,9 +28,10 @@ level ``kvsq_1ghz`` and replaces release 1.3's layout of it with one that
 carries spare cells. It has release 1.2's function and takes the same slot.
 Stepping A1, the level ``kvsq_1ghz_a1``, is a metal-only revision of A0 with
 A0's base layers, pins, abstract and outline. It differs from A0 in two
-register fields. CONTROL resets to 0x1, so a register reset sets FWD_OFF,
-and STATUS bit 25 reads FWD_OFF as the searches take it. Where this chapter
-names no stepping, A0 and A1 behave alike.
+register fields. A register reset that meets a core reset sets FWD_OFF, so
+the block leaves power-on with forwarding off, and a register reset alone
+keeps it. STATUS bit 25 reads FWD_OFF as the searches take it. Where this
+chapter names no stepping, A0 and A1 behave alike.
 
 Release 1.5 adds the 32-entry derivative ``kvsq_e32`` in an outline of its
 own, and release 1.6 the low-power revision ``kvsq_lp``, release 1.2's
@@ -387,11 +388,12 @@ Crossing and exceptions
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 ``clk`` and ``apb_clk`` are unrelated. Every value that crosses between them
-is held by a request and acknowledge handshake, except FWD_OFF of release
-1.2, which crosses as a level into a two-flop synchronizer in the ``clk``
-domain. The raw resets go only to two-flop synchronizers. The constraints
-therefore bound these paths instead of timing them against the other clock,
-and the chip must keep these bounds when it times the block flat.
+is held by a request and acknowledge handshake, except FWD_OFF, which
+from release 1.2 on crosses as a level into a two-flop synchronizer in the
+``clk`` domain. The raw resets go only to two-flop synchronizers. The
+constraints therefore bound these paths instead of timing them against the
+other clock, and the chip must keep these bounds when it times the block
+flat.
 
 .. list-table::
    :header-rows: 1
@@ -403,7 +405,7 @@ and the chip must keep these bounds when it times the block flat.
      - ``set_max_delay 1250 -ignore_clock_latency``, and
        ``set_false_path -hold``
    * - ``apb_clk`` to ``clk``, from ``u_apb.control_fwd_off`` to
-       ``u_apb.u_forward_off_sync``, in release 1.2
+       ``u_apb.u_forward_off_sync``, from release 1.2 on
      - the same as every ``apb_clk`` to ``clk`` path, with no constraint of
        its own
    * - from ``rst_n`` and ``apb_rst_n``
@@ -477,11 +479,11 @@ which is 8 ``apb_clk`` cycles and 64 ``clk`` cycles. A core reset alone
 clears the queue and the core-domain registers while the register domain
 runs on, and an access to a core-domain register then ends with
 ``apb_slverr``. A register reset alone clears only the APB slave, the
-crossing and CONTROL, and the queue runs on. In A1 the register reset sets
-CONTROL to 0x1 instead of clearing it, so forwarding is off after every
-register reset. Forwarding disable gives what the core and the software
-must then do. The interface specification, Resets, gives the cycle-exact
-behaviour of each case.
+crossing and CONTROL, and the queue runs on. In A1 a register reset alone
+keeps CONTROL, and a register reset that meets a core reset sets it to 0x1
+instead of clearing it. Forwarding disable gives what the chip, the core
+and the software must then do. The interface specification, Resets, gives
+the cycle-exact behaviour of each case.
 
 Forwarding disable
 ~~~~~~~~~~~~~~~~~~
@@ -520,24 +522,33 @@ it, and a load replayed on runahead chunks waits for the runahead exit to
 remove them. The interface specification, Rules for the core, gives the
 rule in full.
 
-In A1 the register reset sets FWD_OFF, so the block comes out of power-on,
-and out of every later register reset, with forwarding off. The searches
-take the new value within the same window as after a write, counted from
-the first ``apb_clk`` edge at which the register domain is in reset. After
-both resets together, the first search after the core leaves reset sees
-FWD_OFF set. A core reset alone leaves CONTROL as it was, as in A0.
+In A1 a register reset sets FWD_OFF only where it meets a core reset. At
+power-on the chip must hold both resets low together, each for at least
+its minimum length, so that they overlap by two ``apb_clk`` cycles or more.
+The block then leaves power-on with forwarding off, and the first search
+after the core leaves reset sees FWD_OFF set. A register reset that does
+not meet a core reset leaves CONTROL as it was, so without that overlap
+CONTROL has no defined value after power-on. When resets set FWD_OFF, the
+searches take the new value within the same window as after a write,
+counted from the first ``apb_clk`` edge at which the register domain is in
+reset and sees the core in reset.
 
-Because FWD_OFF is set in A1 without any write by the core, the core must
-apply the widened restore rule above from every register reset until its
-own write of 0 to FWD_OFF has completed. This holds at power-on and for a
-register reset alone in mid-traffic, which sets FWD_OFF again even though
-the core need not see that reset. Without the rule, a load that would
-forward from a chunk of its own checkpoint is replayed for ever.
+After power-on the chip may apply a register reset alone at any time, also
+in mid-traffic, and need not tell the core. FWD_OFF keeps the value that the
+core last wrote, and the core follows its rule as before the reset. A core
+reset alone leaves CONTROL as it was, as in A0.
+
+Because resets that meet set FWD_OFF in A1 without any write by the core,
+the core must apply the widened restore rule above from each of its own
+resets until its own write of 0 to FWD_OFF has completed. The interface
+specification, Rules for the core, gives which write counts. Without the
+rule, a load that would forward from a chunk of its own checkpoint is
+replayed for ever.
 
 In A1, software clears FWD_OFF after bring-up with a write of 0 to CONTROL.
 STATUS (0x010) bit 25 reads the value of FWD_OFF that the searches take, so
-software may read it after that write, or after a register reset, to see
-which value is in force. The bit reads 0 in release 1.2 and in A0.
+software may read it after that write, or after any reset, to see which
+value is in force. The bit reads 0 in release 1.2 and in A0.
 
 Test
 ----
@@ -765,8 +776,8 @@ from A0's final layout and its sign-off, run 37 in the run records. A1's
 figures equal A0's to the digits shown, except where A1's own are given.
 
 A0's views are written by ``make grade-views`` to ``build/grade/1ghz/views``
-and A1's by ``make a1-views`` to ``build/grade/1ghz_a1/views``, both with
-the file names of the Views section. A1's abstract equals A0's byte for
+and A1's by ``make a1-views`` to ``build/grade/1ghz_a1_reset/views``, both
+with the file names of the Views section. A1's abstract equals A0's byte for
 byte, which ``make a1-views`` checks, so the chip's floorplan and its
 routing of the slot need no change between the steppings. The timing
 models, netlists, parasitics and stream differ, and the chip times and
@@ -826,8 +837,11 @@ The spare flops are clocked from the ungated ``clk`` or ``apb_clk``, take
 Test). The netlist view contains the spare cells, which have no counterpart
 in the RTL, and with ``scan_en`` low no cell reads a spare flop.
 
-A1 uses two spare gates of group 41, in the central bank row, and leaves
-the others unused.
+A1 uses five spare gates and leaves the others unused. The OR2 and the
+OAI21 of group 41, in the central bank row, carry A1's two register fields.
+The NOR2 and the NAND2 of group 41 and the AND2 of group 42 above it carry
+the register reset mend, by which a register reset sets FWD_OFF only where
+it meets a core reset. Group 41 holds an OR2 and not an AND2.
 
 .. list-table::
    :header-rows: 1
@@ -840,11 +854,23 @@ the others unused.
    * - ``spare_g41_or2_4``
      - ``OR2x2``
      - about 104.8, 33.5 um
-     - CONTROL resets to 0x1
+     - CONTROL in a register reset
    * - ``spare_g41_oai21_6``
      - ``OAI21x1``
      - about 104.0, 33.2 um
      - STATUS bit 25
+   * - ``spare_g41_nor2_3``
+     - ``NOR2x1``
+     - about 104.4, 33.8 um
+     - register reset mend
+   * - ``spare_g41_nand2_2``
+     - ``NAND2x1``
+     - about 104.2, 33.5 um
+     - register reset mend
+   * - ``spare_g42_and2_4``
+     - ``AND2x2``
+     - about 104.8, 56.4 um
+     - register reset mend, into D of CONTROL
 
 Clock
 ~~~~~
@@ -980,8 +1006,9 @@ delays of A0 and A1 agree to the digits shown.
 The crossings and the resets keep the exceptions of release 1.1, with every
 bound at 1,000 ps instead of 1,250 ps. The scan enables of the ``apb_clk``
 domain are held high in the shift mode for the same reason as in release
-1.1, the 1,000 ps bound. A1 adds no crossing and no exception. Its two new
-paths, from the register reset into CONTROL on ``apb_clk`` and from
+1.1, the 1,000 ps bound. A1 adds no crossing and no exception. Its new
+paths, from the register reset, the register domain's synchronized copy of
+the core reset and CONTROL itself into CONTROL on ``apb_clk``, and from
 FWD_OFF's synchronized copy into STATUS bit 25 on ``clk``, are timed within
 their own domains.
 
@@ -1098,9 +1125,9 @@ outline of its own, about 18% smaller, so it takes a slot of its own and not
 that of the 48-entry block. Its own layout rests on the same scripts. The
 figures below are from its final layout and its sign-off, run 45 in the run
 records. Its views are written by ``make e32-views`` to
-``build/derivative/e32/views``, with the file names of the Views section.
-CONFIG reads 32, and the core follows A1's rule for FWD_OFF after every
-register reset (the interface specification, Rules for the core).
+``build/derivative/e32_reset/views``, with the file names of the Views
+section. CONFIG reads 32. FWD_OFF and its resets are A1's, and so are what
+the chip and the core must do for them (Forwarding disable above).
 
 Outline and pins
 ~~~~~~~~~~~~~~~~
@@ -1174,7 +1201,7 @@ alternating between M3 and M5 on the north and south edges.
      - 0.645 um
 
 The exact position of every pin is in the abstract,
-``build/derivative/e32/views/kvsq.lef``. The south pins of a slice are
+``build/derivative/e32_reset/views/kvsq.lef``. The south pins of a slice are
 about 7% closer than in release 1.1.
 
 The supply pins are 36 VDD and 35 VSS straps on M7, 0.288 um wide at a
@@ -1252,7 +1279,7 @@ at SS, as ``flow/port_slack.py`` gives it.
      - 9.7 ns
 
 An accepted delay above the period means only that the port's own path is
-short. The crossings, resets and exceptions are release 1.2's with A1's two
+short. The crossings, resets and exceptions are release 1.2's with A1's
 register paths, which are timed within their domains.
 
 Slack, power and drop
@@ -1333,7 +1360,10 @@ slices (two in each band beside the bank row and one beside the bank) and
 12 in the central region, 472 cells and 52 ties in all, 1.36% of the final
 layout's cells. Every register lies within 16.3 um of a group after
 placement. The masters, the flops in the chains and the method of a
-metal-only change are those of A0 (the section Spare cells above).
+metal-only change are those of A0 (the section Spare cells above). The
+register reset mend uses ``spare_g41_nor2_3`` (about 98.2, 29.4 um),
+``spare_g41_nand2_2`` (about 98.0, 29.2 um) and ``spare_g40_and2_4`` (about
+98.6, 7.6 um), and the others are unused.
 
 Low-power revision
 ------------------

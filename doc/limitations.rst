@@ -24,7 +24,8 @@ gives the windows that no run read. Windows are about 9.8 x 9.3 um and are
 named by column and row from the south-west.
 Most of the unread ones lie over a bank, which the check reads as a black
 box, and the draw seldom picks such windows. The windows each run read are
-listed in ``runs/drc_windows.tsv``.
+listed in ``runs/drc_windows.tsv``. The rows of A1 and the derivative were
+read on their layouts before the register reset mend.
 
 =============  ============  =============  ===================================
 level          windows read  seed runs      windows never read
@@ -113,7 +114,9 @@ A1's proofs run without synthesis hints. With the hints of the grade's
 synthesis or of A1's own, the equivalence checker left the two changed
 compare points undecided. The grade's hints lead from the grade's RTL, and
 A1's lead to A1's own netlist, which differs from A0's, so neither set leads
-from A1's RTL to A0's netlist (run 35).
+from A1's RTL to A0's netlist (run 35). The register reset mend's proofs on
+A1 and the derivative run without hints as well, since the mended netlist
+is the released one with a patch.
 
 The A1 bench's register case fails at register-clock periods other than the
 10.0 ns of its run, because the released bench drives some core inputs
@@ -142,7 +145,16 @@ after W, so that edge is exercised by searches alone.
 
 The A1 message model adds to release 1.2's only the register reset and its
 variant where the core ignores it. It leaves out runahead and the store mask
-of column 1 to stay under five minutes (``make model-a1``).
+of column 1 to stay under five minutes (``make model-a1``). A1's message
+model with the mend and its variant (``make model-a1r``) are built on it and
+leave out the same.
+
+The bench applies the two resets only where their overlap is clear: both
+low together for more than two ``apb_clk`` cycles, a register reset that
+starts more than three ``apb_clk`` cycles after ``rst_n`` rises, or a
+register reset alone in mid-traffic. Overlaps and gaps shorter than that,
+in which resets may set FWD_OFF or keep it, are not exercised, in A1 or in
+the derivative.
 
 32-entry derivative
 -------------------

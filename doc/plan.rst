@@ -672,8 +672,10 @@ a metal-only revision. The grade's layout with spare cells is stepping A0 and
 keeps the level ``kvsq_1ghz``, its limits, the function of release 1.2 and
 its frozen table against release 1.1. The metal-only revision is stepping
 A1, the level and configuration ``kvsq_1ghz_a1``, whose locked limits are
-the grade's. Releases 1.1 and 1.2 keep their layouts without spare cells,
-and ``make`` still rebuilds them unchanged.
+the grade's. A1 is made in two metal-only steps on A0's spare cells, its
+register change and the register reset mend, and the second step serves
+the derivative of release 1.5 as well. Releases 1.1 and 1.2 keep their
+layouts without spare cells, and ``make`` still rebuilds them unchanged.
 
 Spare cells in A0
 ~~~~~~~~~~~~~~~~~
@@ -761,11 +763,12 @@ registers with the reason: nothing reads them with ``scan_en`` held low.
 The metal-only method
 ~~~~~~~~~~~~~~~~~~~~~
 
-The function of A1 is a patch of two statements in ``eco/a1/rtl.patch``, with
-the reference-model, testbench and message-model patches beside it, applied
-by ``make`` on top of release 1.2's patched copy. The change on the layout
+A1's register change is a patch of two statements in ``eco/a1/rtl.patch``,
+with the reference-model, testbench and message-model patches beside it,
+applied by ``make`` on top of release 1.2's patched copy. The register reset
+mend below is applied on top of it. The register change on the layout
 (``make a1-layout``, in ``tools/a1.mk``) starts from A0's routed and filled
-database:
+database and gives the released A1 database:
 
 #. ``flow/a1_map.py`` finds the cuts in the A0 netlist: by name, the
    inverted output of the register reset synchronizer and of FWD_OFF's
@@ -779,8 +782,8 @@ database:
 #. The patched netlist is proved equal to the A1 RTL by the equivalence
    checker before routing.
 #. ``flow/a1_route.tcl`` routes the touched nets again incrementally, with
-   the fill untouched, and the release's final stages write the views and
-   the GDS. The final netlist is proved again.
+   the fill untouched, and the release's final stages write the final
+   database and the GDS. The final netlist is proved again.
 
 .. list-table::
    :header-rows: 1
@@ -789,7 +792,7 @@ database:
    * - change
      - spare gate
      - new function of the endpoint
-   * - CONTROL resets to 0x1
+   * - CONTROL in a register reset
      - OR2
      - D of ``u_apb.control_fwd_off`` = register reset OR old D, where the
        old D already loads 0 in reset
@@ -799,19 +802,138 @@ database:
        FWD_OFF) AND NOT old D), which is old D OR (STATUS AND FWD_OFF); the
        inverter that drove the old D loses its output
 
+The mend takes the OR2's output as the old D of CONTROL.
+
 The configuration ``signoff/kvsq_1ghz_a1.toml`` adds a frozen table that
 starts from A0's final DEF and keeps the base layers, ports, pins, pin
 order and outline, and goals of no cell added, removed, moved or resized.
-Its goal of at most 40 rerouted nets was fixed before the first routed A1
-run: the 8 touched nets, three moved neighbours for each where the router
-makes room for the new wires, and one pin-access repair for each of the 8
-reconnected pins. Nothing checks that the other wires stay as they were.
+Its goal on rerouted nets counts each touched net, three moved neighbours
+for each where the router makes room for the new wires, and one pin-access
+repair for each reconnected pin. The register change touches 8 nets and
+reconnects 8 pins, which gives 40, fixed before the first routed A1 run.
+With the mend's 46 the goal is at most 86 rerouted nets. Nothing checks
+that the other wires stay as they were.
 
-A1's new paths are the register reset into CONTROL (``apb_clk``, 10 ns) and
-FWD_OFF's synchronized copy into bit 25 of the response word (``clk``,
-1.000 ns), each through one spare gate within 12 um of its endpoint. A
-metal-only change can add no hold cell, so a spare buffer would serve where
-a new path needed delay. Neither did.
+The register change's new paths are the register reset into CONTROL
+(``apb_clk``, 10 ns) and FWD_OFF's synchronized copy into bit 25 of the
+response word (``clk``, 1.000 ns), each through one spare gate within 12 um
+of its endpoint. A metal-only change can add no hold cell, so a spare buffer
+would serve where a new path needed delay. Neither did.
+
+Register reset mend
+~~~~~~~~~~~~~~~~~~~
+
+In A1 and in the derivative a register reset sets FWD_OFF only where it
+meets a core reset. At each ``apb_clk`` edge at which the register domain is
+in reset, CONTROL takes 0x1 if the register domain also sees the core in
+reset (its two-flop synchronized copy of ``rst_n`` is low), and keeps its
+value otherwise. Both resets together, as at power-on, therefore set
+FWD_OFF, and a register reset alone leaves it at the value that the core
+last wrote. The core need not see a register reset alone and keeps the
+restore rule that it had, so such a reset must not turn forwarding off. The
+interface specification gives the behaviour in Forwarding disable and
+Resets, and the core's rule in Rules for the core.
+
+The RTL change is ``eco/a1_reset/rtl.patch``, with the reference-model and
+testbench patches beside it. ``make`` applies them on top of the released
+patches (release 1.2's ``eco/forward_off/``, then ``eco/a1/``, and for the
+derivative its ``derivative/e32/`` patches) in copies under
+``build/grade/1ghz_a1_reset/src`` and ``build/derivative/e32_reset/src``.
+The released patches are not changed. The same copies without the RTL
+patch (``make a1r-src-unmended`` and ``make e32r-src-unmended``) carry the
+new bench, which must fail on them.
+
+The mend is a metal-only change on each level's released routed database.
+For A1 that is the released A1 database, A0's with the register change's
+two spare gates, and for the derivative its released database.
+``flow/reset_map.py`` finds the cuts by query in the routed netlist. The
+register reset is QN of the register reset synchronizer's last stage
+(``u_apb.u_apb_reset_sync.stage_last``), and the core reset as the register
+domain sees it is QN of ``u_apb.u_apb_core_reset_sync.stage_last``.
+FWD_OFF is the net that carries the register's value, found near the
+register and proved to be the complement of its QN. The new D is old D AND
+NOT (register reset AND NOT core reset AND NOT FWD_OFF), which three unused
+spare gates give, each the nearest of its kind to the register. The
+endpoint is D of ``u_apb.control_fwd_off``, and the distances are from that
+register.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 34 28 28
+
+   * - gate
+     - function
+     - A1
+     - derivative
+   * - NOR2
+     - NOT (core reset OR FWD_OFF)
+     - ``spare_g41_nor2_3``, 11.1 um
+     - ``spare_g41_nor2_3``, 13.6 um
+   * - NAND2
+     - NOT (register reset AND the NOR2's output)
+     - ``spare_g41_nand2_2``, 11.1 um
+     - ``spare_g41_nand2_2``, 13.1 um
+   * - AND2
+     - D of ``u_apb.control_fwd_off`` = old D AND the NAND2's output
+     - ``spare_g42_and2_4``, 22.3 um
+     - ``spare_g40_and2_4``, 19.1 um
+
+Group 41 of A1 holds an OR2 and not an AND2, so A1's AND2 comes from group
+42. Outside a register reset the NAND2's output is high and D is the old D.
+Within a register reset the old D is 1, and D is 1 where the core is in
+reset or FWD_OFF is set, so CONTROL is set or kept and never cleared.
+
+Each patch touches 9 nets (the three new gate outputs, the three cuts,
+CONTROL's old D net and two tie nets) and reconnects 10 pins. No cell is
+added, removed, moved or resized, fill included. The stages are those of
+A1's register change (``flow/a1_patch.tcl`` and ``flow/a1_route.tcl``,
+driven by ``tools/a1_reset.mk``):
+
+#. The mended sources are synthesized as the level's are, as the reference
+   of the proofs.
+#. ``flow/reset_map.py`` finds the cuts and the spare gates.
+#. ``flow/a1_patch.tcl`` reconnects the spare inputs and releases their
+   ties.
+#. The patched netlist is proved equal to the mended RTL by the
+   equivalence checker before routing.
+#. ``flow/a1_route.tcl`` routes the touched nets again with the fill
+   untouched, and the release's final and GDS stages follow. The final
+   netlist is proved again.
+
+The new paths run on ``apb_clk`` (10 ns) through the three gates and are
+far from critical.
+
+A1's goals are given above. The derivative's configuration,
+``signoff/kvsq_e32.toml``, has a frozen table against its released final
+DEF that keeps the base layers, ports, pins, pin order and outline, and
+goals of no cell added, removed, moved or resized and at most 46 rerouted
+nets. The mend's allowance of 46 on each level follows the rule of A1's
+register change and was fixed before the mend's first routed run. It is
+made of 9 touched nets, 27 moved neighbours and 10 pin-access repairs.
+
+The sign-off of A1 and of the derivative, the project's own checks on them
+(scan shift, the four-state run, the GDS layer, floorplan and target
+checks), their views and their drc seed runs read the mended layouts. The
+scan shift runs through A0's chains for A1 and through the released
+derivative's chains for the derivative, and the derivative's floorplan
+check reads its released placement, since the mend changes no cell.
+``make`` still rebuilds the released A1 and derivative final
+DEFs byte for byte, since they are the mend's start. CI's function runs of
+both levels use the mended copies, and A1's early sign-off reads the
+synthesis of A1's mended copy. The derivative's placement in CI is the
+released one, which the metal-only mend keeps.
+
+The bench's register reset case brings the core up, forwards a chunk,
+applies a register reset alone of 80 ns in mid-traffic with no register
+access, then offers a chunk and a younger load of one checkpoint, which
+must forward in the fifth cycle. It fails on the copies without the RTL
+patch. The register reset cases expect a register reset alone to keep
+FWD_OFF, and the cases with both resets expect it set. A further case
+applies both resets overlapping by more than two ``apb_clk`` cycles, which
+must set FWD_OFF, and a register reset that starts more than three
+``apb_clk`` cycles after ``rst_n`` rises, which must keep it. A1's message
+model with the mend and its variant (``make model-a1r``) cover a register
+reset that the core does not see.
 
 Release 1.5: a 32-entry derivative
 ----------------------------------
@@ -823,9 +945,10 @@ configuration have that name. It is the 800 MHz block with the function of
 stepping A1 at 32 entries, the smallest count that the requirements accept,
 in an outline of its own from 48% utilization of its own synthesis. Its die
 is 18.3% smaller than release 1.1's, for a slot that does not need 48
-stores in flight. Releases 1.1 and 1.2 and steppings A0 and A1 are not
-changed, and ``make`` still rebuilds each of their final DEFs byte for
-byte.
+stores in flight. Its final layout is the register reset mend (under
+release 1.4) on its released routed database. Release 1.5 does not change
+releases 1.1 and 1.2 or steppings A0 and A1, and ``make`` still rebuilds
+each of their released final DEFs byte for byte.
 
 Targets
 ~~~~~~~
@@ -845,8 +968,8 @@ table below gives another figure.
      - 32
    * - function
      - release 1.2's
-     - A1's, where CONTROL resets to 0x1 and STATUS bit 25 reads FWD_OFF as
-       the searches take it
+     - A1's, where resets that meet set FWD_OFF, a register reset alone
+       keeps it and STATUS bit 25 reads FWD_OFF as the searches take it
    * - synthesized cells
      - about 40,000, with 94,000 set for the size check
      - about 30,400, with 60,800 set for the size check and the check's
@@ -885,7 +1008,10 @@ of ``eco/a1/`` on top. ``make e32-src`` then applies the derivative's bench
 patch, ``derivative/e32/tb.patch``, and its entry-count patch,
 ``derivative/e32/entries.patch``, and writes the copy under
 ``build/derivative/e32/src`` with a design description of its own, which
-gives ``clk`` as 1.25 ns.
+gives ``clk`` as 1.25 ns. That copy builds the released layout.
+``make e32r-src`` applies the register reset mend's patches of
+``eco/a1_reset/`` on top, in ``build/derivative/e32_reset/src``, which the
+sign-off and CI's function runs read.
 
 Because the design description has no key for a parameter and the testbench
 may not override one, the entry count is set by a patch of the copy. It
@@ -1082,8 +1208,11 @@ other figure of the layout is derived by the same queries as in release
 The derivative does not set the grade's frozen slice width, and the
 floorplan derives the slice width from the slices' share of its own cell
 area. Its constraints and the setup margin of its routed repair are
-release 1.1's. Its configuration, ``signoff/kvsq_e32.toml``, has no frozen
-table, because the layout is new, and holds the die area as a goal.
+release 1.1's. The register reset mend (under release 1.4) then runs on
+the released database in ``build/derivative/e32_reset``
+(``make e32r-layout``). The configuration, ``signoff/kvsq_e32.toml``,
+holds the die area as a goal, and its frozen table against the released
+final DEF holds the mend to a metal-only change.
 
 Placement
 ~~~~~~~~~
@@ -1123,16 +1252,17 @@ Risks
 Verification
 ~~~~~~~~~~~~
 
-The locked testbench, with A1's patches and the derivative's bench patch,
-runs at 32 entries and 1.25 ns: every case, the workload's latency, rate and
-entry-count goals, and a full queue held by one checkpoint. Coverage and
-mutants run at 32 entries. The message models are not changed, because they
-run at the smallest size at which requests collide, which the entry count
-does not set. The twelve runs at 32 entries before and after the bench
-patch, and the patched testbench's logs at 48 entries against the locked
-testbench's, are recorded. ``make signoff`` signs off ``kvsq``,
-``kvsq_forward_off``, ``kvsq_1ghz`` (A0), ``kvsq_1ghz_a1`` and ``kvsq_e32``,
-with the project's own checks on each layout.
+The locked testbench, with A1's patches, the derivative's bench patch and
+the mend's patches, runs at 32 entries and 1.25 ns: every case, the
+workload's latency, rate and entry-count goals, and a full queue held by
+one checkpoint. Coverage and mutants run at 32 entries. The message models
+are not changed, because they run at the smallest size at which requests
+collide, which the entry count does not set. The twelve runs at 32 entries
+before and after the derivative's bench patch, and the patched
+testbench's logs at 48 entries against the locked testbench's, are
+recorded. ``make signoff`` signs off ``kvsq``, ``kvsq_forward_off``,
+``kvsq_1ghz`` (A0), ``kvsq_1ghz_a1`` and ``kvsq_e32``, with the project's
+own checks on each layout.
 
 Release 1.6: gated bank clocks, a low-power revision
 ----------------------------------------------------

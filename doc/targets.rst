@@ -8,16 +8,20 @@ GDS, a sign-off and the views for chip integration. Results go to
 ``build/``, and a stage runs again only when the content of one of its
 inputs has changed.
 
-========================================  ================================  ==================
-level                                     folder                            targets
-========================================  ================================  ==================
-``kvsq``, release 1.1                     ``build/synth``, ``build/pnr``    ``pnr-``, unprefixed
-``kvsq_forward_off``, release 1.2 (ECO)   ``build/eco/forward_off``         ``eco-``
-``kvsq_1ghz``, A0 of the 1 GHz grade      ``build/grade/1ghz``              ``grade-``
-``kvsq_1ghz_a1``, A1 of the 1 GHz grade   ``build/grade/1ghz_a1``           ``a1-``
-``kvsq_e32``, the 32-entry derivative     ``build/derivative/e32``          ``e32-``
-``kvsq_lp``, the low-power revision       ``build/lowpower``                ``lp-``
-========================================  ================================  ==================
+========================================  ===================================  ====================
+level                                     folder                               targets
+========================================  ===================================  ====================
+``kvsq``, release 1.1                     ``build/synth``, ``build/pnr``       ``pnr-``, unprefixed
+``kvsq_forward_off``, release 1.2 (ECO)   ``build/eco/forward_off``            ``eco-``
+``kvsq_1ghz``, A0 of the 1 GHz grade      ``build/grade/1ghz``                 ``grade-``
+``kvsq_1ghz_a1``, A1 of the 1 GHz grade   ``build/grade/1ghz_a1``, and         ``a1-``, and ``a1r-``
+                                          ``build/grade/1ghz_a1_reset`` for    for the mend
+                                          the register reset mend
+``kvsq_e32``, the 32-entry derivative     ``build/derivative/e32``, and        ``e32-``, and
+                                          ``build/derivative/e32_reset`` for   ``e32r-`` for the
+                                          the register reset mend              mend
+``kvsq_lp``, the low-power revision       ``build/lowpower``                   ``lp-``
+========================================  ===================================  ====================
 
 Main commands
 -------------
@@ -32,16 +36,17 @@ Main commands
      - The test command, run on each landing. Its parts are given under CI
        below.
    * - ``make``, ``make signoff``
-     - The six signed-off levels from RTL to GDS, the whole sign-off of
-       each, the project's own checks on the six layouts, and the views of
-       release 1.2, A0, A1, the derivative and the low-power revision with
-       their trials in a parent. Every part runs, and any one that fails
-       fails the target.
+     - The six signed-off levels from RTL to GDS, A1 and the derivative
+       with the register reset mend on their released layouts, the whole
+       sign-off of each, the project's own checks on the six layouts, and
+       the views of release 1.2, A0, A1, the derivative and the low-power
+       revision with their trials in a parent. Every part runs, and any one
+       that fails fails the target.
    * - ``make views``
      - The views for chip integration of release 1.2 in ``build/views``, of
        A0 in ``build/grade/1ghz/views``, of A1 in
-       ``build/grade/1ghz_a1/views``, of the derivative in
-       ``build/derivative/e32/views`` and of the low-power revision in
+       ``build/grade/1ghz_a1_reset/views``, of the derivative in
+       ``build/derivative/e32_reset/views`` and of the low-power revision in
        ``build/lowpower/views``, with their checks.
    * - ``make model``
      - The Murphi models of the queue protocol and the search pipeline with
@@ -66,7 +71,7 @@ netlists in the other, with seven cores for the sign-off runs of each lane.
    * - ``ci-function``
      - Lock, design, bench, coverage and mutants of release 1.1, release 1.2,
        A1, the derivative and the low-power revision, each on its copy of the
-       sources.
+       sources, the mended copies for A1 and the derivative.
    * - ``ci-flow``
      - Release 1.1's synthesis and flow through detailed placement
        (``pnr``).
@@ -87,14 +92,16 @@ netlists in the other, with seven cores for the sign-off runs of each lane.
        listed, its floorplan and scan check with the wrong inputs, and the
        early sign-off of its placed DEF.
    * - ``ci-e32``
-     - The same steps on the derivative at 32 entries.
+     - The same steps on the derivative at 32 entries, through its released
+       placement, which the metal-only mend keeps.
    * - ``ci-lp``
      - The low-power revision through placement with its bank clock gates,
        its placed netlist proved equal to its RTL, its floorplan and scan
        check with the wrong inputs, and the early sign-off of its placed DEF.
    * - ``ci-early-synth``
-     - The early sign-off of the ECO's and A1's synthesized netlists, since
-       both levels are made on routed databases that CI does not build.
+     - The early sign-off of the ECO's synthesized netlist and of the
+       synthesis of A1's mended copy, since both levels are made on routed
+       databases that CI does not build.
 
 Synthesis and layout stages
 ---------------------------
@@ -348,7 +355,11 @@ Release 1.2
 1 GHz grade, stepping A1
 ------------------------
 
-A1 is a metal-only change made on A0's routed and filled database.
+A1 is made in two metal-only steps. Its register change (``a1-``) runs on
+A0's routed and filled database and gives the released A1 database in
+``build/grade/1ghz_a1``. The register reset mend (``a1r-``) runs on that
+database and gives A1's final layout in ``build/grade/1ghz_a1_reset``,
+which A1's sign-off, checks and views read.
 
 .. list-table::
    :header-rows: 1
@@ -372,29 +383,63 @@ A1 is a metal-only change made on A0's routed and filled database.
    * - ``a1-route``
      - The touched nets routed again, with the fill left as it was.
    * - ``a1-layout``
-     - The final stage and GDS of A1 in ``build/grade/1ghz_a1``.
+     - The final stage and GDS of the released A1 database in
+       ``build/grade/1ghz_a1``, the mend's start.
    * - ``a1-equiv-final``
+     - The released A1 database's final netlist proved again.
+   * - ``a1r-src``
+     - A1's copy with the patches of ``eco/a1_reset/`` on top, in
+       ``build/grade/1ghz_a1_reset/src``.
+   * - ``a1r-src-unmended``
+     - The same copy without the RTL patch and with the new bench, in
+       ``build/grade/1ghz_a1_reset/src_unmended``, on which the bench must
+       fail.
+   * - ``a1r-synth``
+     - The mended copy synthesized as the grade's is, the reference of the
+       proofs.
+   * - ``a1r-map``
+     - The cuts and the three spare gates of the mend, found in the released
+       A1 database's final netlist.
+   * - ``a1r-patch``
+     - The spare inputs reconnected and the ties released, with no cell
+       added, removed, moved or resized.
+   * - ``a1r-equiv``
+     - The patched netlist proved equal to the mended RTL before routing.
+   * - ``a1r-route``
+     - The touched nets routed again, with the fill left as it was.
+   * - ``a1r-layout``
+     - The final stage and GDS of A1's final layout in
+       ``build/grade/1ghz_a1_reset``.
+   * - ``a1r-equiv-final``
      - A1's final netlist proved again.
    * - ``signoff-own-a1``
-     - The project's checks on A1's layout, with A0's chains and floorplan and
-       the four-state run from A1's reset.
+     - The project's checks on A1's final layout, with A0's chains and
+       floorplan and the four-state run from both resets.
    * - ``a1-floorplan-check``
      - A1's final layout against A0's floorplan and settings, and each wrong
        copy.
    * - ``a1-views``
-     - The views in ``build/grade/1ghz_a1/views`` with their check, their
-       trial and the wrong inputs, then ``a1-lef-check``.
+     - The views of A1's final layout in ``build/grade/1ghz_a1_reset/views``
+       with their check, their trial and the wrong inputs, then
+       ``a1-lef-check``.
    * - ``a1-lef-check``
      - A1's abstract compared with A0's, which it must equal.
    * - ``model-a1``
-     - A1's message model with the register reset, and its variant in which
-       the core does not see the reset.
+     - The message model of the released A1 with the register reset, and its
+       variant in which the core does not see the reset.
+   * - ``model-a1r``
+     - A1's message model with the mend and its variant.
    * - ``spare-maps``
-     - Pictures of A0's and A1's spare groups, the used ones in red
-       (``spare_map.png`` in each layout folder).
+     - Pictures of A0's spare groups and of those of A1's final layout, the
+       used ones in red (``spare_map.png`` in each layout folder).
 
 32-entry derivative
 -------------------
+
+The derivative is laid out by the release's stages (``e32-``), and the
+register reset mend (``e32r-``) runs on that released database as A1's does.
+It gives the derivative's final layout in ``build/derivative/e32_reset``,
+which the derivative's sign-off, checks and views read.
 
 .. list-table::
    :header-rows: 1
@@ -413,20 +458,48 @@ A1 is a metal-only change made on A0's routed and filled database.
      - Placement with the release's stages, the derivative's settings and
        the spare stage.
    * - ``e32-layout``
-     - The derivative through GDS in ``build/derivative/e32``.
+     - The released derivative through GDS in ``build/derivative/e32``, the
+       mend's start.
    * - ``e32-equiv``
-     - The placed netlist proved equal to the derivative's RTL, the unused
-       spare cells taken out and listed.
+     - The placed netlist proved equal to the released derivative's RTL, the
+       unused spare cells taken out and listed.
+   * - ``e32r-src``
+     - The derivative's copy with the patches of ``eco/a1_reset/`` on top,
+       in ``build/derivative/e32_reset/src``.
+   * - ``e32r-src-unmended``
+     - The same copy without the RTL patch and with the new bench, in
+       ``build/derivative/e32_reset/src_unmended``, on which the bench must
+       fail.
+   * - ``e32r-synth``
+     - The mended copy synthesized as the derivative's is, the reference of
+       the proofs.
+   * - ``e32r-map``
+     - The cuts and the three spare gates of the mend, found in the released
+       derivative's final netlist.
+   * - ``e32r-patch``
+     - The spare inputs reconnected and the ties released, with no cell
+       added, removed, moved or resized.
+   * - ``e32r-equiv``
+     - The patched netlist proved equal to the mended RTL before routing.
+   * - ``e32r-route``
+     - The touched nets routed again, with the fill left as it was.
+   * - ``e32r-layout``
+     - The final stage and GDS of the derivative's final layout in
+       ``build/derivative/e32_reset``.
+   * - ``e32r-equiv-final``
+     - The derivative's final netlist proved again.
    * - ``signoff-own-e32``
-     - The project's checks on the derivative's layout, each with its wrong
-       input.
+     - The project's checks on the derivative's final layout, with the
+       released chains and placement, each with its wrong input.
    * - ``e32-clock-table``
-     - The register skew and insertion delay at SS and FF.
+     - The register skew and insertion delay of the final layout at SS and
+       FF.
    * - ``e32-views``
-     - The views in ``build/derivative/e32/views`` with their check, their
-       trial and the wrong inputs of both.
+     - The views of the final layout in ``build/derivative/e32_reset/views``
+       with their check, their trial and the wrong inputs of both.
    * - ``e32-spare-map``
-     - A picture of the derivative's spare groups over the die and banks.
+     - A picture of the spare groups of the derivative's final layout over
+       the die and banks.
    * - ``e32-congestion-map``
      - The routing congestion maps of the derivative's and release 1.1's
        placed layouts.
@@ -498,9 +571,10 @@ Diagnostics for the run records
    * - target
      - what it does
    * - ``drc-seeds``
-     - The drc check with further seeds on the GDS of release 1.2, A0, A1,
-       the derivative and the low-power revision, each run in a separate folder, and the table of
-       the windows that each run read in ``runs/drc_windows.tsv``.
+     - The drc check with further seeds on the GDS of release 1.2, A0, A1
+       and the derivative with the mend, and the low-power revision, each
+       run in a separate folder, and the table of the windows that each run
+       read in ``runs/drc_windows.tsv``.
    * - ``drc-windows-bad``
      - The table's script on a run folder without window files, which must
        fail.
