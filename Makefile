@@ -26,6 +26,7 @@ include eco/a1/a1.mk
 include derivative/e32/e32.mk
 include derivative/e32/bench.mk
 include eco/a1_reset/sources.mk
+include eco/a1_reset/model.mk
 include lowpower/lp.mk
 include lowpower/bench.mk
 include runs/images.mk
@@ -161,7 +162,7 @@ pnr-congestion-map: $(PNR_DIR)/7_detail_place.def
 		--lef $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_64x64.lef -o $(PNR_DIR)/reports/congestion_map.txt
 
 # protocol models, outside CI, release 1.2's and A1's in patched copies
-model: model-eco model-a1
+model: model-eco model-a1r
 	$(MAKE) -C model/murphi
 
 # The whole sign-off of release 1.1, of the ECO, of the 1 GHz grade's A0,

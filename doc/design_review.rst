@@ -441,7 +441,7 @@ all four levels from a clean checkout.
        the bench cases of A1 with a store and a younger load of one
        checkpoint straight after both resets, the core following the rule;
        A1's message model with the mend, with a register reset that the
-       core does not see, and its variant (``make model-a1r``); the
+       core does not see, and its two variants (``make model-a1r``); the
        sign-off of ``kvsq_1ghz_a1`` and ``kvsq_e32`` on their mended
        layouts
    * - SP-2

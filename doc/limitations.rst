@@ -143,11 +143,15 @@ read lies after the window and must read the new value. A STATUS read never
 shows the value of edge p-2, because its request reaches the core domain
 after W, so that edge is exercised by searches alone.
 
-The A1 message model adds to release 1.2's only the register reset and its
-variant where the core ignores it. It leaves out runahead and the store mask
-of column 1 to stay under five minutes (``make model-a1``). A1's message
-model with the mend and its variant (``make model-a1r``) are built on it and
-leave out the same.
+A1's message model with the mend (``make model-a1r``) adds to release
+1.2's the core reset, with or without a register reset, and the register
+reset alone. It leaves out runahead and the store mask of column 1, which
+take it past five minutes (441 s with runahead). It also leaves out the APB
+slave and the crossing, any window of the core reset, which it takes as one
+step that drops all in flight, the three ``apb_clk`` cycles after ``rst_n``
+rises, a register reset and a write at one edge, and an overlap of the two
+resets shorter than two ``apb_clk`` cycles, whose two outcomes it covers as
+a reset of both domains and a core reset alone.
 
 The bench applies the two resets only where their overlap is clear: both
 low together for more than two ``apb_clk`` cycles, a register reset that

@@ -923,17 +923,16 @@ both levels use the mended copies, and A1's early sign-off reads the
 synthesis of A1's mended copy. The derivative's placement in CI is the
 released one, which the metal-only mend keeps.
 
-The bench's register reset case brings the core up, forwards a chunk,
-applies a register reset alone of 80 ns in mid-traffic with no register
-access, then offers a chunk and a younger load of one checkpoint, which
-must forward in the fifth cycle. It fails on the copies without the RTL
-patch. The register reset cases expect a register reset alone to keep
-FWD_OFF, and the cases with both resets expect it set. A further case
-applies both resets overlapping by more than two ``apb_clk`` cycles, which
-must set FWD_OFF, and a register reset that starts more than three
-``apb_clk`` cycles after ``rst_n`` rises, which must keep it. A1's message
-model with the mend and its variant (``make model-a1r``) cover a register
-reset that the core does not see.
+The bench's register reset case brings the core up, forwards a chunk, applies
+a register reset alone of 80 ns in mid-traffic with no register access, then
+offers a chunk and a younger load of one checkpoint, which must forward in the
+fifth cycle. It fails on the copies without the RTL patch. The register reset
+cases expect a register reset alone to keep FWD_OFF, and the cases with both
+resets expect it set. A further case applies both resets overlapping by more
+than two ``apb_clk`` cycles, which must set FWD_OFF, and a register reset that
+starts more than three ``apb_clk`` cycles after ``rst_n`` rises, which must
+keep it. A1's message model with the mend and its two variants
+(``make model-a1r``) cover a register reset that the core does not see.
 
 Release 1.5: a 32-entry derivative
 ----------------------------------

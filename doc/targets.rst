@@ -51,7 +51,7 @@ Main commands
    * - ``make model``
      - The Murphi models of the queue protocol and the search pipeline with
        their broken variants, and release 1.2's and A1's models
-       (``model-eco`` and ``model-a1``). The ``rumur`` package is needed.
+       (``model-eco`` and ``model-a1r``). The ``rumur`` package is needed.
 
 CI
 --
@@ -428,7 +428,9 @@ which A1's sign-off, checks and views read.
      - The message model of the released A1 with the register reset, and its
        variant in which the core does not see the reset.
    * - ``model-a1r``
-     - A1's message model with the mend and its variant.
+     - A1's message model with the mend, and its two variants: a register
+       reset alone that sets FWD_OFF, and a core that keeps the rule of its
+       last write through its own reset. Both must livelock.
    * - ``spare-maps``
      - Pictures of A0's spare groups and of those of A1's final layout, the
        used ones in red (``spare_map.png`` in each layout folder).

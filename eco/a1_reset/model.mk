@@ -1,0 +1,7 @@
+# the rest of the copy is release 1.2's, which model-eco checks
+MODEL_A1R_RUNS := $(addprefix $(MODEL_A1R_BUILD)/,configurations/messages-a1.pass variants/messages-a1-register-reset-alone.fail variants/messages-a1-core-reset-unseen.fail)
+
+.PHONY: model-a1r
+model-a1r: $(MODEL_A1R_DIR)/patched
+	$(MAKE) -C $(MODEL_A1R_DIR)/model/murphi BUILD=$(MODEL_A1R_BUILD) $(MODEL_A1R_RUNS)
+	@grep -H "states, " $(MODEL_A1R_BUILD)/configurations/messages-a1.log $(MODEL_A1R_BUILD)/variants/messages-a1-register-reset-alone.log $(MODEL_A1R_BUILD)/variants/messages-a1-core-reset-unseen.log
