@@ -274,22 +274,27 @@ DRC_LP_RUNS := $(addprefix build/signoff/lp-drc-seed-,$(DRC_LP_SEEDS))
 
 .PHONY: drc-seeds drc-windows-bad
 $(DRC_SEED_RUNS): build/signoff/drc-seed-%: $(ECO_DIR)/pnr/final.gds
+	mkdir -p $(@D)
 	signoff run $(ECO_CONFIG) --only drc --seed $* -j $(DRC_SEED_CORES) --out $@ > $@.log 2>&1 || { tail -5 $@.log; exit 1; }
 	tail -n 1 $@.log
 
 $(DRC_GRADE_RUNS): build/signoff/grade-drc-seed-%: $(GRADE_PNR)/final.gds
+	mkdir -p $(@D)
 	signoff run $(GRADE_CONFIG) --only drc --seed $* -j $(DRC_SEED_CORES) --out $@ > $@.log 2>&1 || { tail -5 $@.log; exit 1; }
 	tail -n 1 $@.log
 
 $(DRC_A1_RUNS): build/signoff/a1-drc-seed-%: $(A1R_PNR)/final.gds
+	mkdir -p $(@D)
 	signoff run $(A1_CONFIG) --only drc --seed $* -j $(DRC_SEED_CORES) --out $@ > $@.log 2>&1 || { tail -5 $@.log; exit 1; }
 	tail -n 1 $@.log
 
 $(DRC_E32_RUNS): build/signoff/e32-drc-seed-%: $(E32R_PNR)/final.gds
+	mkdir -p $(@D)
 	signoff run $(E32_CONFIG) --only drc --seed $* -j $(DRC_SEED_CORES) --out $@ > $@.log 2>&1 || { tail -5 $@.log; exit 1; }
 	tail -n 1 $@.log
 
 $(DRC_LP_RUNS): build/signoff/lp-drc-seed-%: $(LP_PNR)/final.gds
+	mkdir -p $(@D)
 	signoff run $(LP_CONFIG) --only drc --seed $* -j $(DRC_SEED_CORES) --out $@ > $@.log 2>&1 || { tail -5 $@.log; exit 1; }
 	tail -n 1 $@.log
 
