@@ -83,7 +83,7 @@ signoff-own-e32: e32r-layout
 
 # register skew and insertion delay at SS and FF
 e32-clock-table: e32r-layout
-	$(MAKE) --no-print-directory pnr-clock-table $(E32R_PNR_VARS)
+	$(MAKE) --no-print-directory pnr-clock-table $(E32R_PNR_VARS) -o $(E32R_PNR)/13_eco_hold.odb
 
 # hand-off views of the derivative, their check and their trial in a parent,
 # each with its wrong inputs
