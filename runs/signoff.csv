@@ -46,10 +46,10 @@ kvsq_1ghz_a1,hold_slack_ns,0.005971
 kvsq_1ghz_a1,max_delays_ns,1
 kvsq_1ghz_a1,period_ns,1
 kvsq_1ghz_a1,power_mw,81.0917
-kvsq_1ghz_a1,setup_slack_ns,0.031826
-kvsq_1ghz_a1,synth_cells,40497
+kvsq_1ghz_a1,setup_slack_ns,0.031808
+kvsq_1ghz_a1,synth_cells,40507
 kvsq_1ghz_a1,timed_endpoints,52611
-kvsq_1ghz_a1,wire_length_um,353183
+kvsq_1ghz_a1,wire_length_um,353252
 kvsq_e32,bench_config_entries,32
 kvsq_e32,bench_drain_rate_pct,100
 kvsq_e32,bench_enq_rate_pct,100
@@ -65,9 +65,9 @@ kvsq_e32,max_delays_ns,1.25
 kvsq_e32,period_ns,1.25
 kvsq_e32,power_mw,63.0717
 kvsq_e32,setup_slack_ns,0.166933
-kvsq_e32,synth_cells,29984
+kvsq_e32,synth_cells,30104
 kvsq_e32,timed_endpoints,42634
-kvsq_e32,wire_length_um,256507
+kvsq_e32,wire_length_um,256588
 kvsq_forward_off,bench_drain_rate_pct,100
 kvsq_forward_off,bench_enq_rate_pct,100
 kvsq_forward_off,bench_fwd_latency_cycles,5
