@@ -25,15 +25,16 @@ named by column and row from the south-west.
 Most of the unread ones lie over a bank, which the check reads as a black
 box, and the draw seldom picks such windows. The windows each run read are
 listed in ``runs/drc_windows.tsv``. The rows of A1 and the derivative were
-read on their layouts before the register reset mend.
+read again on their GDS with the register reset mend, with the same seeds,
+and came out the same, every run with no marker (run 60).
 
 =============  ============  =============  ===================================
 level          windows read  seed runs      windows never read
 =============  ============  =============  ===================================
 release 1.2    176 of 182    52, run 31     4,4 9,3 25,2 25,3 25,4 25,6
 A0             175 of 182    19, run 36     those of release 1.2, and 9,2
-A1             175 of 182    19, run 36     those of release 1.2, and 9,2
-derivative     132 of 138    22, run 44     6,2 6,3 15,2 17,2 17,3 22,4
+A1             175 of 182    19, run 60     those of release 1.2, and 9,2
+derivative     132 of 138    22, run 60     6,2 6,3 15,2 17,2 17,3 22,4
 low-power      176 of 182    22, run 51     those of release 1.2
 =============  ============  =============  ===================================
 
@@ -42,7 +43,7 @@ and 19 of 20 mutants are caught (28 of 30 in the low-power revision, below).
 Each changes ``removed`` only when at least 42 uncommitted chunks carry the
 tag committed at the recovery edge. The limit of 32 chunks a checkpoint
 rules that case out. At 32 entries the draw differs, and all 30 and 20 of
-the derivative's mutants are caught (run 41).
+the derivative's mutants are caught (runs 41 and 58).
 
 The scan enables of the ``apb_clk`` domain are held high in the shift mode,
 because a path from ``clk`` into them would be a crossing longer than the
@@ -302,3 +303,28 @@ Release 1.6 was checked by these runs:
   placement, and ``make lp-bench`` on the revision's copy
 
 The message models were not run for release 1.6.
+
+
+Release 1.6.1 runs
+------------------
+
+The register reset mend of A1 and the derivative was checked by these runs:
+
+- runs 55 and 56, the sign-off's layout checks on the first routed mend of
+  each level
+- run 57, the sign-off's bench on the copies without the RTL mend, which
+  fails the register reset run on both levels, and A1's message model with
+  the mend and its two variants
+- run 58, ``make signoff`` from a clean checkout: the whole sign-off of the
+  six levels, the project's own checks on the six layouts, the views with
+  their checks and trials, and the final proofs of A1 and of the derivative
+  (the derivative's clock table and final proof after its make rule was
+  mended)
+- run 59, the release bars of A1 and the derivative
+- run 60, the drc seed runs on the mended GDS of A1 and the derivative
+- run 61, CI
+
+The mend changes no cell, so the placement figures and the spare spread
+stand from the released layouts. The port budget figures quoted are those of
+the released layouts' views; the mended layouts' views passed their checks
+and their trials in a parent (run 58).

@@ -19,7 +19,11 @@ gate-level miss in the commits after them. Runs 39 to 45 ran on the working
 copies that the named commits took in, run 44's layout fixes in 3cf264c and
 c3f6d47. Runs 48 to 50 ran on the working copies that the named commits
 took in, run 48's first placement on that of 93f8d30. Run 53 ran on the
-working build of 354f7c9, whose final DEFs equal run 52's.
+working build of 354f7c9, whose final DEFs equal run 52's. Runs 55 and 56
+ran on the working copy of 17387fb on an earlier machine. Run 57's bench
+runs, and runs 59 and 60, ran in the checkout of run 58, pulled to 0373b9d
+for the derivative's clock table and final proof and to 0e970a5 for run 59,
+and run 57's message model in the working tree of ff4c1c8.
 
 .. list-table::
    :header-rows: 1
@@ -568,6 +572,76 @@ working build of 354f7c9, whose final DEFs equal run 52's.
    * - 54
      - CI (``.ci/run``) on a clean clone with an empty HOME, 12 min 10 s
      - 67fe013
+     - CI: function runs, placement, proofs, floorplan checks, early sign-off
+     - +86.9 (low-power, placed)
+     - 0
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - 55
+     - register reset mend of A1, first routed layout, sign-off without the function runs
+     - 17387fb
+     - sign-off
+     - +31.8
+     - 0
+     - +6.0
+     - 0
+     - pass
+     - 7,246.7 (cells)
+   * - 56
+     - register reset mend of the derivative, first routed layout, sign-off without the function runs
+     - 17387fb
+     - sign-off
+     - +166.9
+     - 0
+     - +4.8
+     - 0
+     - pass
+     - 5,520.6 (cells)
+   * - 57
+     - bench of A1 and the derivative without the RTL mend (fails reset_register, as it must); message model with the mend
+     - 55b1665
+     - bench, model
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - 58
+     - release 1.6.1, ``make signoff`` from a clean checkout, six levels with the mend
+     - 55b1665
+     - sign-off, own checks, views and their trials (the derivative's clock table and final proof after 0373b9d)
+     - +130.9 (low-power), +166.9 (derivative), +31.8 (A0, A1), +130.7 (release 1.2)
+     - 0
+     - +6.0, +4.8, +6.0, +6.0, +5.9
+     - 0
+     - pass
+     - 7,118.2, 5,520.6, 7,246.7, 7,246.7, 7,096.8 (cells)
+   * - 59
+     - release bars (``--release``) of A1 and the derivative, mended
+     - 0e970a5
+     - sign-off
+     - +31.8, +166.9
+     - 0
+     - +6.0, +4.8
+     - 0
+     - pass
+     - 7,246.7, 5,520.6 (cells)
+   * - 60
+     - drc seed runs on the mended GDS of A1 and the derivative
+     - 55b1665
+     - sign-off drc
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - pass, 0 markers in 175 of 182 and 132 of 138 windows
+     - n/a
+   * - 61
+     - RUN61_ROW
+     - RUN61_COMMIT
      - CI: function runs, placement, proofs, floorplan checks, early sign-off
      - +86.9 (low-power, placed)
      - 0

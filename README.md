@@ -9,14 +9,17 @@ entries and eight `fakeregfile_64x64` banks, closed on ASAP7 with M8 and M9
 removed, so signals and the power grid share M1 to M7. It runs at 800 MHz
 and, as a second speed grade, at 1 GHz. The grade comes in two steppings: A0
 carries 499 spare cells in 55 groups, and A1 is a metal-only revision of A0
-that reconnects two of them (the plan, Release 1.4). A1 differs from A0 in
-two register fields: CONTROL resets to 0x1, so a register reset sets
-FWD_OFF, and STATUS bit 25 reads FWD_OFF as the searches take it. In A1 the
-core applies the widened restore rule from every register reset until its
-own write of 0 to FWD_OFF has completed (the interface specification, Rules
-for the core). The derivative `kvsq_e32` is the 800 MHz block with A1's
+that reconnects five of them (the plan, Release 1.4 and Register reset
+mend). A1 differs from A0 in two register fields: CONTROL takes 0x1 where a
+register reset meets a core reset, so both resets together set FWD_OFF and
+a register reset alone keeps the value that the core wrote, and STATUS bit
+25 reads FWD_OFF as the searches take it. In A1 the core applies the
+widened restore rule from each of its own resets until its own write of 0
+to FWD_OFF has completed (the interface specification, Rules for the core).
+The derivative `kvsq_e32` is the 800 MHz block with A1's
 function at 32 entries, in an outline of its own about 18% smaller, with 52
-groups of spare cells (the plan, Release 1.5). The low-power revision
+groups of spare cells, three of which carry the same register reset
+mend (the plan, Release 1.5 and Register reset mend). The low-power revision
 `kvsq_lp` is release 1.2's block with a clock gate in front of each bank
 clock pin, so that each pin runs only in the cycles in which its port is
 used, in release 1.1's slot (the plan, Release 1.6).
@@ -25,40 +28,51 @@ used, in release 1.1's slot (the plan, Release 1.6).
 
 ## Status
 
-The signed-off release is 1.6. The sign-off is the machine's `signoff`
-command, which the project needs beside the tools listed in
+The signed-off release is 1.6.1: release 1.6 with the register reset mend
+of A1 and the derivative, a metal-only change on each one's released routed
+database (the plan, Register reset mend). The sign-off is the machine's
+`signoff` command, which the project needs beside the tools listed in
 [Tools](tools/README.rst). `make signoff` in a clean checkout of commit
-`354f7c9` built the six levels to GDS and gave SIGNOFF PASS for `kvsq`
-(release 1.1, 29 checks), `kvsq_forward_off` (release 1.2, 30 checks),
-`kvsq_1ghz` (A0, 30 checks), `kvsq_1ghz_a1` (A1, 30 checks), `kvsq_e32`
-(the derivative, 29 checks) and `kvsq_lp` (the low-power revision, 30
-checks), and every own check, view and trial in a parent passed (run 52 of
-the [run records](runs/runs.rst)). The build took 108 minutes on 8 cores,
-and the final DEFs of releases 1.1 and 1.2, A0, A1 and the derivative came
-out byte for byte as in release 1.5.
-`--release` passed on the low-power revision, the derivative and A1 (run
-53) and on the other levels in release 1.4 (run 38). The figures below are
-from run 52 unless the row names another run; the record of
-[Release 1.6](runs/16_release_1_6.rst) sets the revision beside release 1.2.
+`55b1665` built the six levels to GDS, with the mend of A1 and of the
+derivative, in 131 minutes on 8 cores and gave SIGNOFF PASS for `kvsq`
+(release 1.1), `kvsq_forward_off` (release 1.2), `kvsq_1ghz` (A0),
+`kvsq_1ghz_a1` (A1), `kvsq_e32` (the derivative) and `kvsq_lp` (the
+low-power revision), each with 30 checks passed and release 1.1 with 29
+(run 58 of the [run records](runs/runs.rst)). The lock check of the first
+two runs had nothing to compare in that checkout and passed in a run of its
+own. Every own check, view and trial in a parent passed, except that the
+target stopped at the derivative's clock table on a make rule that asked
+for a floorplan stage which the mend never builds; with that rule mended at
+`0373b9d`, the derivative's clock table and its final proof passed in the
+same checkout. `make signoff` has not been run whole at `0373b9d`. The
+final DEFs of releases 1.1 and 1.2, A0, the released A1, the released
+derivative and the low-power revision came out byte for byte as in release
+1.6, since they are the mend's start, and no script of an earlier stage
+fell out of use. `--release` passed on A1 and the derivative at `0e970a5` (run 59), on
+the low-power revision in release 1.6 (run 53) and on the other levels in
+release 1.4 (run 38). The figures below are from run 58
+unless the row names another run; the record of
+[Release 1.6.1](runs/17_release_1_6_1.rst) sets the mended levels beside
+the released ones.
 
 | target | requirement | release 1.2, 800 MHz | low-power, 800 MHz | A0, 1 GHz | A1, 1 GHz | derivative, 800 MHz | run |
 | --- | --- | --- | --- | --- | --- | --- | --- |
-| core clock, setup at SS 0.63 V 100 C | 40 ps uncertainty, 5% OCV; 1.25 ns or 1.000 ns | +130.7 ps | +130.9 ps | +31.8 ps | +31.8 ps | +166.9 ps | sign-off, run 52 |
-| hold at FF | 8 ps uncertainty | +5.9 ps | +6.0 ps | +6.0 ps | +6.0 ps | +4.8 ps | sign-off, run 52 |
+| core clock, setup at SS 0.63 V 100 C | 40 ps uncertainty, 5% OCV; 1.25 ns or 1.000 ns | +130.7 ps | +130.9 ps | +31.8 ps | +31.8 ps | +166.9 ps | sign-off, run 58 |
+| hold at FF | 8 ps uncertainty | +5.9 ps | +6.0 ps | +6.0 ps | +6.0 ps | +4.8 ps | sign-off, run 58 |
 | setup after placement | within 5% of the period (-62 ps, -50 ps) | +100.8 ps (release 1.1) | +86.9 ps | +48.2 ps | A0's placement | +163.2 ps | placement, runs 19, 48, 34 and 40 |
 | port budgets | the specification's, by grade | met, worst port slack +136.4 ps (commit and recovery) | met, worst +155.2 ps (commit and recovery) | met, worst +73.5 ps (commit and recovery) | met, worst +73.5 ps (commit and recovery) | met, worst +172.4 ps (commit and recovery) | sign-off and views, runs 34, 35, 45 and 50 |
-| power at the workload, TT | the low-power revision at most 52.0 mW | 64.86 mW | 47.63 mW (estimate, typical-only banks) | 81.25 mW | 81.09 mW | 63.07 mW | sign-off power, run 52 |
-| forwarding latency | at most 6 cycles; exactly 5 in the grade and the revision | 5 cycles | 5 cycles | 5 cycles | 5 cycles | 5 cycles | bench `workload`, run 52 |
-| enqueue, search and drain rates | 100% each | 100%, 100%, 100% | 100%, 100%, 100% | 100%, 100%, 100% | 100%, 100%, 100%, with FWD_OFF cleared | 100%, 100%, 100%, with FWD_OFF cleared | bench `workload`, run 52 |
-| outline | about 4:1, 48% at the floorplan | 3.99:1, 48.0% | 3.99:1, 48.08%, release 1.1's die and pins | 3.99:1, 48.24%, release 1.1's die and pins | A0's | 3.99:1, 48.00%, its own die of 229.662 x 59.130 um | floorplan check and sign-off frozen, run 52 |
-| layers | signals and grid on M1 to M7, no shape above M7 | no wire above M7, no shape on M8, M9, V7, V8, V9 or Pad | the same | the same | the same | the same | sign-off routing, GDS layer check, run 52 |
-| DRC | no class of error beyond a stock block's | router 0 markers; deck passes in all 176 of 182 windows read | the same, 0 markers in 176 of 182 windows read (run 51) | the same, 0 markers in 175 of 182 windows read | the same, 0 markers in 175 of 182 windows read | the same, 0 markers in 132 of 138 windows read (run 44) | sign-off drc, runs 52, 31, 36, 44 and 51 |
-| static IR drop | 3% per rail; 2 mW per bank, 2.5 mW in the grade | 1.01% (7.07 mV) | 0.72% (5.01 mV) | 1.07% (7.51 mV) | 1.07% (7.50 mV) | 0.93% (6.52 mV) | sign-off ir, run 52 |
-| SLVT share | at most 35% of cells | 2.5% of 49,442 cells | 2.5% of 49,174 cells | 2.3% of 50,649 cells | 2.3% of 50,649 cells | 2.0% of 38,505 cells | SLVT check of the final netlist, run 52 |
-| size | 32 to 48 entries; the grade at most 80,000 synthesized cells | 48 entries, 40,171 cells | 48 entries, 40,263 cells | 40,532 cells | 40,497 cells | 32 entries, 29,984 cells (ceiling 60,800), CONFIG reads 32 | sign-off size, run 52 |
-| spare cells | about 1% of the final cells, every register within about 20 um of a group | n/a | n/a | 499 and 55 ties (1.15%), 17.2 um at most after placement | 2 used | 472 and 52 ties (1.36%), 16.3 um at most after placement | floorplan and scan check, run 52 |
-| ECO change | goals fixed before the first routed ECO run | 65 added (480), 4 removed (340), 229 nets (1,050) | n/a | n/a | 0 cells added, removed, moved or resized, 8 nets (40), base layers kept | n/a | sign-off frozen and goals, run 52 |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks (release 1.1: 29) | SIGNOFF PASS, 30 checks | SIGNOFF PASS, 30 checks | SIGNOFF PASS, 30 checks | SIGNOFF PASS, 29 checks | sign-off, runs 52, 53 and 38 |
+| power at the workload, TT | the low-power revision at most 52.0 mW | 64.86 mW | 47.63 mW (estimate, typical-only banks) | 81.25 mW | 81.09 mW | 63.07 mW | sign-off power, run 58 |
+| forwarding latency | at most 6 cycles; exactly 5 in the grade and the revision | 5 cycles | 5 cycles | 5 cycles | 5 cycles | 5 cycles | bench `workload`, run 58 |
+| enqueue, search and drain rates | 100% each | 100%, 100%, 100% | 100%, 100%, 100% | 100%, 100%, 100% | 100%, 100%, 100%, with FWD_OFF cleared | 100%, 100%, 100%, with FWD_OFF cleared | bench `workload`, run 58 |
+| outline | about 4:1, 48% at the floorplan | 3.99:1, 48.0% | 3.99:1, 48.08%, release 1.1's die and pins | 3.99:1, 48.24%, release 1.1's die and pins | A0's | 3.99:1, 48.00%, its own die of 229.662 x 59.130 um | floorplan check and sign-off frozen, run 58 |
+| layers | signals and grid on M1 to M7, no shape above M7 | no wire above M7, no shape on M8, M9, V7, V8, V9 or Pad | the same | the same | the same | the same | sign-off routing, GDS layer check, run 58 |
+| DRC | no class of error beyond a stock block's | router 0 markers; deck passes in all 176 of 182 windows read | the same, 0 markers in 176 of 182 windows read (run 51) | the same, 0 markers in 175 of 182 windows read | the same, 0 markers in 175 of 182 windows read | the same, 0 markers in 132 of 138 windows read | sign-off drc, runs 58, 31, 36, 51 and 60 |
+| static IR drop | 3% per rail; 2 mW per bank, 2.5 mW in the grade | 1.01% (7.07 mV) | 0.72% (5.01 mV) | 1.07% (7.51 mV) | 1.07% (7.50 mV) | 0.93% (6.52 mV) | sign-off ir, run 58 |
+| SLVT share | at most 35% of cells | 2.5% of 49,442 cells | 2.5% of 49,174 cells | 2.3% of 50,649 cells | 2.3% of 50,649 cells | 2.0% of 38,505 cells | SLVT check of the final netlist, run 58 |
+| size | 32 to 48 entries; the grade at most 80,000 synthesized cells | 48 entries, 40,171 cells | 48 entries, 40,263 cells | 40,532 cells | 40,507 cells, of the mended RTL | 32 entries, 30,104 cells of the mended RTL (ceiling 60,800), CONFIG reads 32 | sign-off size, run 58 |
+| spare cells | about 1% of the final cells, every register within about 20 um of a group | n/a | n/a | 499 and 55 ties (1.15%), 17.2 um at most after placement | 5 used | 472 and 52 ties (1.36%), 16.3 um at most after placement; 3 used by the mend | floorplan and scan check and the mend's spare map, run 58 |
+| ECO change | goals fixed before the first routed ECO run | 65 added (480), 4 removed (340), 229 nets (1,050) | n/a | n/a | 0 cells added, removed, moved or resized, 14 nets (86), base layers kept | 0 cells added, removed, moved or resized, 9 nets (46), base layers kept | sign-off frozen and goals, run 58 |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks (release 1.1: 29) | SIGNOFF PASS, 30 checks | SIGNOFF PASS, 30 checks | SIGNOFF PASS, 30 checks | SIGNOFF PASS, 30 checks | sign-off, runs 58, 59, 53 and 38 |
 
 ## Building
 
@@ -77,7 +91,7 @@ and the run records in `runs/`.
 | --- | --- |
 | `make ci` | the test command, below |
 | `make`, `make signoff` | the six levels from RTL to GDS (release 1.1, its ECO, the 1 GHz grade's A0, its metal-only A1, the 32-entry derivative and the low-power revision), the whole sign-off of each, the project's own checks on the six layouts, and the views of release 1.2, A0, A1, the derivative and the low-power revision with their trials in a parent |
-| `make views` | the views for chip integration in `build/views` (release 1.2), `build/grade/1ghz/views` (A0), `build/grade/1ghz_a1/views` (A1), `build/derivative/e32/views` (the derivative) and `build/lowpower/views` (the low-power revision), and their checks |
+| `make views` | the views for chip integration in `build/views` (release 1.2), `build/grade/1ghz/views` (A0), `build/grade/1ghz_a1_reset/views` (A1), `build/derivative/e32_reset/views` (the derivative) and `build/lowpower/views` (the low-power revision), and their checks |
 | `make model` | the Murphi models of the queue protocol and the search pipeline, with release 1.2's and A1's (needs the `rumur` package) |
 | `make stack`, `make synth`, `make pnr` | the reduced stack under `build/platform`, synthesis of release 1.1, and its flow through placement |
 
@@ -91,8 +105,8 @@ Every other target is described, level by level, in
 | `kvsq`, release 1.1 | the function runs, placement, the placed netlist's proof, `--early` on the placed DEF, the floorplan and scan check and the four-state run |
 | `kvsq_forward_off`, release 1.2 | the function runs on the patched copy, `--early` on its synthesized netlist |
 | `kvsq_1ghz`, A0 | lock, design and bench at 1.000 ns, placement with the spare stage, the placed netlist's proof, the floorplan and scan check, `--early` on the placed DEF |
-| `kvsq_1ghz_a1`, A1 | the function runs on its patched copy at 1.000 ns, `--early` on its synthesized netlist |
-| `kvsq_e32`, the derivative | the function runs at 32 entries, placement with the spare stage, the placed netlist's proof, the floorplan and scan check, `--early` on the placed DEF |
+| `kvsq_1ghz_a1`, A1 | the function runs on its mended copy at 1.000 ns, `--early` on the mended copy's synthesized netlist |
+| `kvsq_e32`, the derivative | the function runs on its mended copy at 32 entries, placement with the spare stage (the released placement, which the metal-only mend keeps), the placed netlist's proof, the floorplan and scan check, `--early` on the placed DEF |
 | `kvsq_lp`, the low-power revision | the function runs on its patched copy, placement with the bank clock gates, the placed netlist's proof, the floorplan and scan check, `--early` on the placed DEF |
 
 The function runs are lock, design, bench, coverage and mutants. The
@@ -124,6 +138,13 @@ estimated or unchecked are below, and
   survives, since only the power shows it, so 28 of 30 mutants are caught.
 - The A1 bench's register case fails at register-clock periods other than
   the 10.0 ns of its run, through a drive timing of the released bench.
+- In A1 and the derivative, a register reset that overlaps a core reset by
+  less than two `apb_clk` cycles, or starts within three cycles of `rst_n`
+  rising, may set FWD_OFF or keep it. The bench applies only overlaps and
+  gaps longer than that, and the message model takes such a reset as one of
+  its two outcomes.
+- `make signoff` has not been run whole since the derivative's clock-table
+  rule was mended; its parts that the rule stopped passed on their own.
 - The netlists were simulated without delays, and the FWD_OFF window was
   run at RTL only.
 - The derivative's answer to an `ld_age` outside its 32 entries, which the
