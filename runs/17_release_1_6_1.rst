@@ -253,6 +253,8 @@ sign-off counts no other rerouted net beyond A1's register change.
 Run 61, CI
 ----------
 
-``.ci/run`` on a clean clone of CI_COMMIT with an empty HOME passed in
-CI_TIME. Its function runs of A1 and the derivative run on the mended copies, and A1's
+``.ci/run`` on a clean clone of 08dc3e7 with an empty HOME passed in 16
+min 50 s, with the five function runs side by side and then the two layout
+lanes on 7 cores each, against release 1.6's 12 min 10 s (run 54). Its
+function runs of A1 and the derivative run on the mended copies, and A1's
 early sign-off reads the synthesis of A1's mended copy.

@@ -640,8 +640,8 @@ and run 57's message model in the working tree of ff4c1c8.
      - pass, 0 markers in 175 of 182 and 132 of 138 windows
      - n/a
    * - 61
-     - RUN61_ROW
-     - RUN61_COMMIT
+     - CI (``.ci/run``) on a clean clone with an empty HOME, 16 min 50 s
+     - 08dc3e7
      - CI: function runs, placement, proofs, floorplan checks, early sign-off
      - +86.9 (low-power, placed)
      - 0

@@ -116,8 +116,8 @@ inputs. A0's RTL is release 1.2's, so its coverage and mutants are those of
 function runs go side by side on three cores each. The layout parts then run
 in two lanes side by side, release 1.1 and A0 in one and the derivative, the
 low-power revision and the two early runs of synthesized netlists in the
-other. CI passed in 12 min 10 s on a clean clone of `67fe013` with an
-empty HOME (run 54).
+other. CI passed in 16 min 50 s on a clean clone of `08dc3e7` with an
+empty HOME (run 61).
 
 ## Open
 
