@@ -132,9 +132,11 @@ first a register reset alone sets FWD_OFF as the released A1 did, and in
 the second the core does not apply the widened rule after a core reset.
 The configuration ran on one thread; on one thread the first variant ran
 past the models' limit of 300 s, and on four threads, with the machine
-loaded, it took 296 s. ``make model-a1r`` now gives each run 900 s
-(0e2b99d); the model runs were taken in the working tree of ff4c1c8, with
-the model patch of 7464ae5.
+loaded, it took 296 s. These runs were taken in the working tree of
+ff4c1c8, with the model patch of 7464ae5. ``make model-a1r`` now gives each
+run 900 s (0e2b99d), and at dbc5ccd, on four threads beside a sign-off run,
+it passed in 9 min 30 s: the configuration in 197 s with the same 366,267
+states, and the two variants failing as they must in 304 s and 68 s.
 
 Run 58, make signoff from a clean checkout
 ------------------------------------------
