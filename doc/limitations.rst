@@ -323,6 +323,8 @@ The register reset mend of A1 and the derivative was checked by these runs:
 - run 59, the release bars of A1 and the derivative
 - run 60, the drc seed runs on the mended GDS of A1 and the derivative
 - run 61, CI
+- run 62, ``make signoff`` from a clean checkout of the final commit, every
+  part of it
 
 The mend changes no cell, so the placement figures and the spare spread
 stand from the released layouts. The port budget figures quoted are those of

@@ -14,7 +14,8 @@ first routed mend of both levels with the sign-off's layout checks (runs 55
 and 56), the bench on the copies with and without the RTL change and the
 message model (run 57), ``make signoff`` of the six levels from a clean
 checkout (run 58), the release bars (run 59), the drc seed runs on the
-mended GDS (run 60) and CI (run 61).
+mended GDS (run 60), CI (run 61) and ``make signoff`` again from a clean
+checkout of the final commit (run 62).
 
 Runs 55 and 56, the first routed mend
 -------------------------------------
@@ -260,3 +261,25 @@ min 50 s, with the five function runs side by side and then the two layout
 lanes on 7 cores each, against release 1.6's 12 min 10 s (run 54). Its
 function runs of A1 and the derivative run on the mended copies, and A1's
 early sign-off reads the synthesis of A1's mended copy.
+
+Run 62, make signoff from a clean checkout of the final commit
+--------------------------------------------------------------
+
+``make signoff`` in a clean checkout of dbc5ccd, with the locked files
+beside it, built the six levels and the mend again and ran every part of
+the target, in 137 minutes on 8 cores:
+
+.. code-block:: text
+
+   SIGNOFF PASS kvsq: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS kvsq_forward_off: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS kvsq_1ghz: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS kvsq_1ghz_a1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS kvsq_e32: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS kvsq_lp: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Every own check, view, trial in a parent, the derivative's clock table and
+the final proofs of A1 and the derivative passed, each wrong input failing
+as it must, and the target ended with no error. The eight final DEFs came
+out byte for byte as in run 58, and every sign-off figure of the six
+levels equals run 58's.

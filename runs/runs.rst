@@ -649,3 +649,13 @@ and run 57's message model in the working tree of ff4c1c8.
      - n/a
      - n/a
      - n/a
+   * - 62
+     - release 1.6.1, ``make signoff`` from a clean checkout of the final commit, six levels with the mend
+     - dbc5ccd
+     - sign-off, own checks, views and their trials
+     - +130.9 (low-power), +166.9 (derivative), +31.8 (A0, A1), +130.7 (release 1.2)
+     - 0
+     - +6.0, +4.8, +6.0, +6.0, +5.9
+     - 0
+     - pass
+     - 7,118.2, 5,520.6, 7,246.7, 7,246.7, 7,096.8 (cells)

@@ -33,18 +33,15 @@ of A1 and the derivative, a metal-only change on each one's released routed
 database (the plan, Register reset mend). The sign-off is the machine's
 `signoff` command, which the project needs beside the tools listed in
 [Tools](tools/README.rst). `make signoff` in a clean checkout of commit
-`55b1665` built the six levels to GDS, with the mend of A1 and of the
-derivative, in 131 minutes on 8 cores and gave SIGNOFF PASS for `kvsq`
-(release 1.1), `kvsq_forward_off` (release 1.2), `kvsq_1ghz` (A0),
-`kvsq_1ghz_a1` (A1), `kvsq_e32` (the derivative) and `kvsq_lp` (the
-low-power revision), each with 30 checks passed and release 1.1 with 29
-(run 58 of the [run records](runs/runs.rst)). The lock check of the first
-two runs had nothing to compare in that checkout and passed in a run of its
-own. Every own check, view and trial in a parent passed, except that the
-target stopped at the derivative's clock table on a make rule that asked
-for a floorplan stage which the mend never builds; with that rule mended at
-`0373b9d`, the derivative's clock table and its final proof passed in the
-same checkout. `make signoff` has not been run whole at `0373b9d`. The
+`dbc5ccd` built the six levels to GDS, with the mend of A1 and of the
+derivative, in 137 minutes on 8 cores and gave SIGNOFF PASS for `kvsq`
+(release 1.1, 29 checks), `kvsq_forward_off` (release 1.2), `kvsq_1ghz`
+(A0), `kvsq_1ghz_a1` (A1), `kvsq_e32` (the derivative) and `kvsq_lp` (the
+low-power revision), 30 checks each, and every own check, view and trial
+in a parent passed (run 62 of the [run records](runs/runs.rst)). Its
+figures and final DEFs equal those of run 58, the same target in a clean
+checkout of `55b1665`, which stopped at a make rule of the derivative's
+clock table that `0373b9d` mended. The
 final DEFs of releases 1.1 and 1.2, A0, the released A1, the released
 derivative and the low-power revision came out byte for byte as in release
 1.6, since they are the mend's start, and no script of an earlier stage
@@ -72,7 +69,7 @@ the released ones.
 | size | 32 to 48 entries; the grade at most 80,000 synthesized cells | 48 entries, 40,171 cells | 48 entries, 40,263 cells | 40,532 cells | 40,507 cells, of the mended RTL | 32 entries, 30,104 cells of the mended RTL (ceiling 60,800), CONFIG reads 32 | sign-off size, run 58 |
 | spare cells | about 1% of the final cells, every register within about 20 um of a group | n/a | n/a | 499 and 55 ties (1.15%), 17.2 um at most after placement | 5 used | 472 and 52 ties (1.36%), 16.3 um at most after placement; 3 used by the mend | floorplan and scan check and the mend's spare map, run 58 |
 | ECO change | goals fixed before the first routed ECO run | 65 added (480), 4 removed (340), 229 nets (1,050) | n/a | n/a | 0 cells added, removed, moved or resized, 14 nets (86), base layers kept | 0 cells added, removed, moved or resized, 9 nets (46), base layers kept | sign-off frozen and goals, run 58 |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks (release 1.1: 29) | SIGNOFF PASS, 30 checks | SIGNOFF PASS, 30 checks | SIGNOFF PASS, 30 checks | SIGNOFF PASS, 30 checks | sign-off, runs 58, 59, 53 and 38 |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks (release 1.1: 29) | SIGNOFF PASS, 30 checks | SIGNOFF PASS, 30 checks | SIGNOFF PASS, 30 checks | SIGNOFF PASS, 30 checks | sign-off, runs 58, 62, 59, 53 and 38 |
 
 ## Building
 
@@ -143,8 +140,6 @@ estimated or unchecked are below, and
   rising, may set FWD_OFF or keep it. The bench applies only overlaps and
   gaps longer than that, and the message model takes such a reset as one of
   its two outcomes.
-- `make signoff` has not been run whole since the derivative's clock-table
-  rule was mended; its parts that the rule stopped passed on their own.
 - The netlists were simulated without delays, and the FWD_OFF window was
   run at RTL only.
 - The derivative's answer to an `ld_age` outside its 32 entries, which the
